@@ -1,0 +1,757 @@
+Verdigris-BGU interface
+=======================
+
+Verdigris-BGU computes the bonded forces of one compute tile. You load the
+positions of up to 1,024 atoms, stream in the bond, angle and dihedral terms
+of a step, and drain one force and energy record per atom at the end of the
+step. Configuration and the parameter table are reached through a register
+port on its own clock. This document gives everything that is visible at the
+ports of the top (``bgu``) and of the partition (``bgu_bank``), cycle by
+cycle where it matters, so that a testbench can be written from it alone.
+The arithmetic of the terms is given in the document Verdigris-BGU
+arithmetic and in the reference model under ``model/``.
+
+Conventions
+-----------
+
+All core ports are synchronous to the rising edge of ``clk``. All register
+port signals are synchronous to the rising edge of ``cfg_clk``. A transfer on
+a valid/ready interface takes place on a rising edge at which both valid and
+ready are 1. A source must not drop valid or change data while valid is 1 and
+ready is 0. Ready does not depend combinationally on valid.
+
+Fixed-point quantities use these units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Unit
+   * - Position coordinate
+     - 32-bit unsigned
+     - 2\ :sup:`-16` Å
+   * - Box length
+     - 32-bit unsigned
+     - 2\ :sup:`-16` Å
+   * - Force component, accumulated
+     - 32-bit two's complement
+     - 2\ :sup:`-12` kcal mol\ :sup:`-1` Å\ :sup:`-1`
+   * - Energy, accumulated
+     - 32-bit two's complement
+     - 2\ :sup:`-12` kcal mol\ :sup:`-1`
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1,066.7 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``term_valid``
+     - in
+     - 1
+     - clk
+     - Term record offered
+   * - ``term_ready``
+     - out
+     - 1
+     - clk
+     - A term buffer can take the record
+   * - ``term_data``
+     - in
+     - 64
+     - clk
+     - Term record
+   * - ``atom_valid``
+     - in
+     - 1
+     - clk
+     - Atom record offered
+   * - ``atom_ready``
+     - out
+     - 1
+     - clk
+     - The position cache can take the record
+   * - ``atom_data``
+     - in
+     - 128
+     - clk
+     - Atom record
+   * - ``force_valid``
+     - out
+     - 1
+     - clk
+     - Force record offered
+   * - ``force_ready``
+     - in
+     - 1
+     - clk
+     - Sink takes the force record
+   * - ``force_data``
+     - out
+     - 128
+     - clk
+     - Force record
+   * - ``force_last``
+     - out
+     - 1
+     - clk
+     - Marks the record of the last atom, qualified by ``force_valid``
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - Register port clock, 250 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - Register port reset, active low
+   * - ``cfg_req``
+     - in
+     - 1
+     - cfg_clk
+     - Access request, held until acknowledged
+   * - ``cfg_we``
+     - in
+     - 1
+     - cfg_clk
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 16
+     - cfg_clk
+     - Byte address of a 32-bit register
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - Write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - cfg_clk
+     - One-cycle acknowledge
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - Read data, valid while ``cfg_ack`` is 1
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs
+
+Records
+-------
+
+Term record (``term_data``, 64 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 9:0
+     - ``atom0``
+     - First atom index
+   * - 19:10
+     - ``atom1``
+     - Second atom index (the vertex of an angle)
+   * - 29:20
+     - ``atom2``
+     - Third atom index
+   * - 39:30
+     - ``atom3``
+     - Fourth atom index
+   * - 42:40
+     - ``type``
+     - 0 bond, 1 angle, 2 dihedral, 7 end of step, 3 to 6 unknown
+   * - 50:43
+     - ``param``
+     - Parameter table entry
+   * - 63:51
+     -
+     - Reserved, ignored
+
+A bond uses ``atom0`` and ``atom1``, an angle ``atom0`` to ``atom2`` and a
+dihedral all four. Unused index fields are ignored. Every step ends with an
+end-of-step record, whose other fields are ignored.
+
+Atom record (``atom_data``, 128 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 31:0
+     - ``x``
+     - Coordinate, in [0, box length x)
+   * - 63:32
+     - ``y``
+     - Coordinate, in [0, box length y)
+   * - 95:64
+     - ``z``
+     - Coordinate, in [0, box length z)
+   * - 105:96
+     - ``index``
+     - Atom index
+   * - 126:106
+     -
+     - Reserved, ignored
+   * - 127
+     - ``last``
+     - Last atom of the frame
+
+Force record (``force_data``, 128 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 31:0
+     - ``fx``
+     - Force on the atom, x
+   * - 63:32
+     - ``fy``
+     - Force on the atom, y
+   * - 95:64
+     - ``fz``
+     - Force on the atom, z
+   * - 127:96
+     - ``energy``
+     - The atom's share of the step's bonded energy
+
+Parameter record (64 bits, one parameter table entry):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Bits 15:0
+     - Bits 31:16
+     - Bits 47:32
+     - Bits 63:48
+   * - Bond
+     - ``k``, unsigned, 2\ :sup:`-4` kcal mol\ :sup:`-1` Å\ :sup:`-2`
+     - ``r0``, unsigned, 2\ :sup:`-12` Å
+     - ignored
+     - ignored
+   * - Angle
+     - ``k``, unsigned, 2\ :sup:`-6` kcal mol\ :sup:`-1` rad\ :sup:`-2`
+     - ``theta0``, unsigned, π·2\ :sup:`-15` rad
+     - ignored
+     - ignored
+   * - Dihedral
+     - ``k1``, signed, 2\ :sup:`-10` kcal mol\ :sup:`-1`
+     - ``k2``, signed, same unit
+     - ``k3``, signed, same unit
+     - ignored
+
+Step phases
+-----------
+
+A step runs through three phases, LOAD, COMPUTE and DRAIN, and the unit then
+returns to LOAD. The phase can be read in the ``STATUS`` register.
+
+LOAD
+   The atom input is ready. Each accepted atom record writes the atom's
+   position into the position cache of bank ``index[1:0]``. The record with
+   ``last`` set sets the positions-loaded flag. From the cycle after that
+   record is accepted, ``atom_ready`` stays 0 until the COMPUTE phase that
+   uses these positions has ended, so a source that runs ahead cannot
+   overwrite them.
+
+COMPUTE
+   COMPUTE starts on the first cycle in which the positions-loaded flag is
+   set and the previous step's drain has sent ``force_last`` (after a reset
+   there is nothing to drain). At that cycle the atom count and the three box
+   lengths are copied from their registers, and the copies are used for the
+   whole step. Writes to those registers during the step take effect at the
+   next step. The term streamer deals the stored terms to the four lanes in
+   input order, up to and including the end-of-step record. COMPUTE ends
+   once the end-of-step record has been reached, every term dealt before it
+   has retired and every force update has been written into the
+   accumulators. The positions-loaded flag is cleared as COMPUTE ends.
+
+DRAIN
+   The force output sends one record for each atom from index 0 to the atom
+   count minus one, in index order, with ``force_last`` set on the last
+   record. Each drained record is cleared to zero in the accumulator. DRAIN
+   ends with the transfer of the last record, and the unit returns to LOAD.
+   The atom input is ready again during DRAIN, so the next frame's positions
+   can be loaded while the forces are drained.
+
+The term input is independent of the phases. ``term_ready`` is 1 whenever a
+term buffer is free, in any phase, so the next step's terms can be stored
+while the current step computes or drains.
+
+Term input and term store
+-------------------------
+
+The term store has two buffers of 256 records. The input fills one buffer
+while the streamer reads the other. A buffer is closed when it holds 256
+records or when an end-of-step record has been written into it. The input
+then moves to the other buffer if that buffer is empty, and otherwise
+``term_ready`` is 0 until the streamer has emptied a buffer. A step can span
+any number of buffers.
+
+The streamer reads one record per cycle in COMPUTE, looks up its parameter
+entry and deals the term with its parameter record to the next lane, in
+round-robin order, that has a free term slot. It stalls when no lane has a
+free slot and for one cycle whenever the parameter table is written or read
+over the register port. The streamer never reads past an end-of-step record
+until the step has moved on to DRAIN.
+
+A term is dropped and never reaches a lane when:
+
+* its type is unknown (3 to 6), which sets ``ERROR.unknown_type``;
+* an index that its type uses is equal to or greater than the atom count of
+  the step, which sets ``ERROR.index_range``.
+
+A dropped term contributes nothing, and the step goes on.
+
+Forces and accumulation
+-----------------------
+
+Each term adds a force to each of its atoms and its energy to one or two of
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Energy share
+   * - Bond
+     - ``atom0`` gets E minus floor(E/2), ``atom1`` gets floor(E/2)
+   * - Angle
+     - ``atom1`` (the vertex) gets E
+   * - Dihedral
+     - ``atom1`` gets E minus floor(E/2), ``atom2`` gets floor(E/2)
+
+The accumulators add every update in 32-bit two's complement, wrapping on
+overflow, so the drained sums do not depend on the order in which updates
+arrive. The force and energy of each term are given by the reference model.
+A term whose displacements do not fit the 16-bit operand range (any
+component of a corrected displacement outside ±8 Å) is cancelled: it adds
+nothing to any atom and sets ``ERROR.range``.
+
+Register port
+-------------
+
+An access starts when ``cfg_req`` is 1 at a rising edge of ``cfg_clk`` while
+no access is open and neither clock domain is in reset. At that edge the port
+captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``. The access stays open
+until the cycle in which ``cfg_ack`` is 1, which lasts exactly one cycle; for
+a read, ``cfg_rdata`` holds the data in that cycle. The host must hold
+``cfg_req`` and the other inputs until it sees ``cfg_ack``. The port does not
+sample ``cfg_req`` at the edge that ends the acknowledge cycle, so a host may
+leave ``cfg_req`` at 1 and present the next access right after the
+acknowledge. An access takes about ten ``cfg_clk`` cycles, since the request
+and the acknowledge each pass a two-stage synchronizer.
+
+Every address is a 32-bit register. Reads of unmapped addresses return 0,
+writes to them and to read-only registers are ignored, and all are
+acknowledged. The two low address bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4247_0001
+     - Block identifier and revision
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - 0x0000_0040
+     - See below
+   * - 0x0008
+     - ``ATOM_COUNT``
+     - RW
+     - 0x0000_0400
+     - Atoms in the step, 1 to 1,024 (bits 10:0). A write of another value
+       is ignored.
+   * - 0x000C
+     - ``BOX_X``
+     - RW
+     - 0x0040_0000
+     - Box length x (64 Å after reset)
+   * - 0x0010
+     - ``BOX_Y``
+     - RW
+     - 0x0040_0000
+     - Box length y
+   * - 0x0014
+     - ``BOX_Z``
+     - RW
+     - 0x0040_0000
+     - Box length z
+   * - 0x0018
+     - ``ERROR``
+     - RW1C
+     - 0
+     - Sticky error flags, cleared by writing 1
+   * - 0x001C
+     - ``TERMS_RETIRED``
+     - RO
+     - 0
+     - Terms retired since the last COMPUTE started, dropped ones excluded
+   * - 0x0020
+     - ``STEP_CYCLES``
+     - RO
+     - 0
+     - ``clk`` cycles of the last complete COMPUTE phase
+   * - 0x0024
+     - ``CONTROL``
+     - WO
+     - 0
+     - Bit 0: writing 1 resets every latency monitor
+   * - 0x0100 + 0x10·lane + 4·bank
+     - ``LATENCY``
+     - RO
+     - 0x0000_00FF
+     - Gather latency of lane ``lane`` from bank ``bank``, in ``clk``
+       cycles: bits 7:0 the smallest, bits 15:8 the largest seen
+   * - 0x1000 + 8·entry
+     - ``PARAM_LO``
+     - RW
+     - none
+     - Low word of parameter entry ``entry`` (0 to 255)
+   * - 0x1004 + 8·entry
+     - ``PARAM_HI``
+     - RW
+     - none
+     - High word of parameter entry ``entry``
+
+``STATUS`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 1:0
+     - ``phase``
+     - 0 LOAD, 1 COMPUTE, 2 DRAIN
+   * - 2
+     - ``positions_loaded``
+     - The last-atom record has been accepted
+   * - 3
+     - ``sweep``
+     - The clearing sweep after a core reset is running
+   * - 5:4
+     - ``buffer_full``
+     - Term buffer 0 or 1 holds records
+   * - 6
+     - ``drain_done``
+     - The previous step's ``force_last`` has been sent
+
+``ERROR`` fields: bit 0 ``index_range``, bit 1 ``unknown_type``, bit 2
+``range``.
+
+Parameter writes
+~~~~~~~~~~~~~~~~
+
+A write to ``PARAM_LO`` of an entry only loads a staging register. A write
+to ``PARAM_HI`` then writes the whole entry, the staged low word with the new
+high word, into the table in one cycle. A term therefore sees either the old
+or the new entry, never a mix. Which of the terms in flight around the write
+see the new entry is free. The staging register is shared by all entries and
+is not cleared by a reset, so a ``PARAM_HI`` write uses the last
+``PARAM_LO`` value written, whatever its entry. A read of ``PARAM_LO`` or
+``PARAM_HI`` returns the word from the table, not the staging register. The
+table is not cleared by a reset.
+
+Latency monitors
+~~~~~~~~~~~~~~~~
+
+Each lane measures every gather from the cycle in which the request is
+loaded into its request port register to the cycle in which the operand
+built from the response is registered. Without contention this is 5 cycles
+for every bank, including the lane's own. The smallest and largest figure of
+each bank are kept, saturating at 255. ``CONTROL`` bit 0 and a core reset
+return them to 255 and 0.
+
+Resets
+------
+
+Both resets are asynchronous inputs. Each is synchronized to its own clock,
+asserted and released on that clock's edge, two cycles after the pin
+changes. ``test_mode`` selects the pin in place of the synchronizer.
+
+Core reset (``rst_n`` low) alone:
+
+* ``term_ready``, ``atom_ready`` and ``force_valid`` are 0 from the first
+  core edge at which the synchronized reset is asserted, so no transfer is
+  accepted on that edge or while the reset lasts.
+* All core state is cleared: the term buffers are emptied, the phase returns
+  to LOAD, the positions-loaded flag is cleared, ``drain_done`` is set, the
+  registers return to their reset values and any partly drained step is
+  lost.
+* After the reset is released, a clearing sweep writes zero into every
+  accumulator row. It takes 128 cycles and a few cycles of pipeline, and
+  ``term_ready`` and ``atom_ready`` stay 0 until it ends (``STATUS.sweep``
+  is 1 meanwhile).
+* The position cache, the parameter table and the staging register keep
+  their contents.
+* A register access that is open when the reset arrives is completed once
+  after the sweep and acknowledged then. If the core had already performed
+  it before the reset, its acknowledge may reach ``cfg_ack`` during the
+  reset or the sweep, and the effect of a write to a core register is then
+  lost to the reset. Software must therefore write the core registers again
+  after a core reset. Parameter table writes are not lost.
+
+Register port reset (``cfg_rst_n`` low) alone:
+
+* ``cfg_ack`` is 0 from the first ``cfg_clk`` edge at which the synchronized
+  reset is asserted.
+* Every core register, the phase and all traffic on the core ports are
+  unchanged.
+* An open access is still completed once in the core, and its acknowledge
+  is discarded. The port accepts a new request once the reset has been
+  released and the core half of the handshake has returned to idle.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two lanes scatter to one atom
+     - Both updates are added. The scatter arbiter of the atom's bank takes
+       one lane per cycle in round-robin order; the order is free because
+       the sum does not depend on it.
+   * - Back-to-back updates to one atom
+     - The accumulator accepts one update per cycle. The second update is
+       added to the forwarded sum of the first, so both are counted.
+   * - Two lanes gather from one bank
+     - The gather arbiter grants one lane per cycle in round-robin order.
+       The other request waits in its port register, and its latency grows
+       by the wait.
+   * - A gather and an atom load on one position cache
+     - Cannot meet: atom records are accepted only outside COMPUTE and
+       gathers happen only in COMPUTE.
+   * - A parameter write while the streamer reads
+     - The streamer stalls for the write cycle. Each term sees the old or
+       the new entry, never a mix; which terms see which is free.
+   * - Term input with both buffers busy
+     - ``term_ready`` is 0 until the streamer has emptied a buffer.
+   * - Force output held off
+     - The drain waits with ``force_valid`` at 1. The next COMPUTE does not
+       start before ``force_last`` has been transferred. Terms and the next
+       frame's positions are still accepted.
+   * - A register access across either reset
+     - See Resets.
+
+Partition ports
+---------------
+
+``bgu_bank`` holds one geometry lane and one bank. It is placed four times,
+as ``u_bank0`` to ``u_bank3``, and instance ``b`` holds lane ``b`` and bank
+``b``. Bank ``b`` holds the atoms whose index has ``index[1:0] = b``, at local
+index ``index[9:2]``. All ports are synchronous to ``clk``. The parameter
+``MUL_COLUMNS`` sets the lane's multiplier columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Clock, and the spine's synchronized core reset (synchronous)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - Test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - Two scan chains
+   * - ``ctl_lane_id``
+     - in
+     - 2
+     - Instance number, tied at the top
+   * - ``ctl_box_x``, ``ctl_box_y``, ``ctl_box_z``
+     - in
+     - 32
+     - Box lengths of the step, static during COMPUTE
+   * - ``ctl_atom_count``
+     - in
+     - 11
+     - Atom count of the step, static during COMPUTE and DRAIN
+   * - ``ctl_drain_start``
+     - in
+     - 1
+     - One-cycle pulse that starts the bank's drain
+   * - ``ctl_mon_clear``
+     - in
+     - 1
+     - One-cycle pulse that resets the latency monitors
+   * - ``lane_term_valid``, ``lane_term_ready``
+     - in, out
+     - 1
+     - Term handshake from the streamer
+   * - ``lane_term_data``
+     - in
+     - 128
+     - Parameter record in bits 127:64, term record in bits 63:0
+   * - ``lane_req_valid``
+     - out
+     - 1
+     - Gather request port register holds a request
+   * - ``lane_req_atom``
+     - out
+     - 10
+     - Atom index of the request; bits 1:0 select the bank
+   * - ``lane_req_grant``
+     - in
+     - 1
+     - The bank's arbiter takes the request in this cycle
+   * - ``lane_rsp_valid``
+     - in
+     - 1
+     - Gather response, in the cycle that ends at edge 4 of the gather
+       path below
+   * - ``lane_rsp_data``
+     - in
+     - 96
+     - Position ``{z, y, x}``
+   * - ``lane_sct_valid``
+     - out
+     - 1
+     - Scatter port register holds an update
+   * - ``lane_sct_atom``
+     - out
+     - 10
+     - Atom index of the update
+   * - ``lane_sct_data``
+     - out
+     - 128
+     - Update ``{energy, fz, fy, fx}``
+   * - ``lane_sct_grant``
+     - in
+     - 1
+     - The bank's scatter arbiter takes the update in this cycle
+   * - ``bank_req_valid``, ``bank_req_index``
+     - in
+     - 1, 8
+     - Gather request into the bank request port register
+   * - ``bank_rsp_valid``, ``bank_rsp_data``
+     - out
+     - 1, 96
+     - Response port register, two cycles after the request port register
+   * - ``bank_sct_valid``, ``bank_sct_index``, ``bank_sct_data``
+     - in
+     - 1, 8, 128
+     - Force update into the bank scatter port register
+   * - ``bank_load_valid``, ``bank_load_index``, ``bank_load_data``
+     - in
+     - 1, 8, 96
+     - Position write into the position cache
+   * - ``bank_drain_valid``, ``bank_drain_ready``, ``bank_drain_data``
+     - out, in, out
+     - 1, 1, 128
+     - Drained records of the bank's atoms, in local index order
+   * - ``mon_latency``
+     - out
+     - 64
+     - Latency monitors, ``{max, min}`` of bank ``b`` in bits 16b+15:16b
+   * - ``mon_idle``
+     - out
+     - 1
+     - The lane holds no term, no pending gather or scatter, and its
+       scatter port register is empty
+   * - ``mon_retired``
+     - out
+     - 1
+     - One-cycle pulse for each term that the lane retires
+   * - ``mon_range``
+     - out
+     - 1
+     - One-cycle pulse for each term cancelled for its range
+   * - ``mon_ready``
+     - out
+     - 1
+     - The bank's clearing sweep has ended
+
+The gather path, edge by edge, with edge 0 the one that loads the lane's
+request port register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Gather step
+   * - 0
+     - Lane request port register loaded
+   * - 1
+     - Request crosses the spine arbiter into the bank request port register
+   * - 2
+     - Position cache captures the address
+   * - 3
+     - Read data captured in the bank response port register
+   * - 4
+     - Response crosses the spine into the lane response port register
+   * - 5
+     - Position filed into the term's operand store (the operand)
+
+The request-to-operand time is therefore 5 cycles for every bank. The lane
+may issue a term's gathers out of order, so it keeps raw positions and forms
+the displacements, with the nearest-image correction and the narrowing to 16
+bits, when the term enters the compute pipeline.
+
+A scatter crosses the spine the same way, from the lane scatter port register
+to the bank scatter port register in one cycle. The bank reads the atom's
+accumulator row on the next edge, adds the update and writes the row back on
+the edge after that. The drain of bank ``b`` sends records for local indices
+0 to n - 1, with n = floor((count + 3 - b) / 4), and clears each one.

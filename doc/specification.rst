@@ -1,0 +1,645 @@
+Verdigris-BGU specification
+===========================
+
+Verdigris-BGU is the bonded-force geometry unit of one compute tile of the
+molecular dynamics accelerator. The chip carries 16 of them, one per tile.
+Each unit evaluates the bond, angle and dihedral terms of the atoms that its
+tile holds, while the tile's non-bonded pipelines run beside it. It is built
+in ASAP7 for a 1,066.7 MHz core clock, as a top level (``bgu``) that holds a
+crossbar spine and four placements of one hardened bank partition
+(``bgu_bank``), in about 110,000 placed cells and 23 SRAM macros.
+
+What you see at the ports and registers, cycle by cycle, is specified in
+Verdigris-BGU interface (``doc/interface.rst``), and the lane arithmetic in
+Verdigris-BGU arithmetic. This document covers the structure, the rate, the
+floorplan, the clocking and the budgets.
+
+Data flow
+---------
+
+You load the positions of up to 1,024 atoms over the atom input, and each
+record is written into the position cache of bank ``index[1:0]``. Terms
+arrive over the term input and are stored in a double-buffered term store
+in the spine. The term streamer reads one 64-bit record per cycle, looks up
+its force constants in the parameter table and deals the term, with its
+parameter record, to one of four geometry lanes, one in each partition.
+
+A lane gathers the positions of the term's atoms through the spine crossbar
+from the banks that hold them. It forms the displacements with the
+nearest-image correction, narrows them to 16-bit fixed point and runs them
+through its vector unit (dot and cross products) and its function unit
+(reciprocal square root, arctangent and the dihedral's cosine series). A
+bond takes one pass, an angle two and a dihedral three. The lane then
+scatters one force and energy update for each atom back through the crossbar
+to the atom's bank, where the force accumulator adds it by read-modify-write
+in 32-bit fixed point. Because integer addition is exact, the sums do not
+depend on the order in which updates arrive. At the end of the step the
+force output drains one record per atom.
+
+Units and memories
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - Term store
+     - Spine
+     - Two buffers of 256 term records, filled from the term input
+   * - Parameter table
+     - Spine
+     - 256 entries of 64 bits, written whole through a staging register
+   * - Term streamer
+     - Spine
+     - Reads records, drops bad terms and deals the rest to the lanes
+   * - Crossbar
+     - Spine
+     - A gather arbiter and a scatter arbiter for each bank, and response
+       steering by a delayed copy of the grant
+   * - Atom loader and drain sequencer
+     - Spine
+     - Steer atom records to their bank, and merge the four banks' drains
+       into the force output in index order
+   * - Register block
+     - Spine
+     - Register port handshake across ``cfg_clk`` and ``clk``, core
+       registers, reset synchronizers
+   * - Geometry lane (``bgu_lane``)
+     - Partition
+     - Eight term slots, the gather and scatter window, the compute core
+       (``bgu_lane_compute``) and the latency monitors
+   * - Position cache
+     - Partition
+     - Positions of the bank's 256 atoms, 96 bits each
+   * - Force accumulator
+     - Partition
+     - 256 rows of ``{energy, fz, fy, fx}``, read-modify-write with
+       forwarding, clearing sweep and drain
+
+Every memory is a macro of the kit behind a wrapper in ``rtl/common/``. The
+sizes below are taken from the kit's LEF files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Size (um)
+     - Area each (um\ :sup:`2`)
+     - Area in all (um\ :sup:`2`)
+   * - ``fakeram_256x128``
+     - 4
+     - Position cache, one per partition
+     - 16.72 x 84.00
+     - 1,404.5
+     - 5,617.9
+   * - ``fakeregfile_128x64``
+     - 16
+     - Force accumulator, four per partition (two rows of 128 by two
+       words of 64 bits)
+     - 8.36 x 33.60
+     - 280.9
+     - 4,494.3
+   * - ``fakeram_256x64``
+     - 3
+     - Spine: the two term buffers and the parameter table
+     - 16.72 x 42.00
+     - 702.2
+     - 2,106.7
+   * - In all
+     - 23
+     -
+     -
+     -
+     - 12,218.9
+
+The kit gives these macros a typical Liberty view only (0.7 V, 25 C). The
+flow derates them by 10% at every corner, and every figure that rests on
+them (macro access and setup times, macro power, and the slack of paths
+through them) is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 1,066.7 MHz (937.5 ps)
+     - Locked to the tile memory's LPDDR5X command clock
+     - 30 ps
+     - 8 ps
+   * - ``cfg_clk``
+     - 250 MHz (4.0 ns)
+     - Asynchronous to ``clk``
+     - 120 ps
+     - 8 ps
+
+Timing is closed at SS, 0.63 V, 100 C with 5% OCV, and must also hold at
+FF, 0.77 V, 0 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Timed at sign-off
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` and ``cfg_clk`` at full rate, asynchronous
+     - Yes
+   * - ``shift``
+     - 1
+     - 1
+     - Both at 100 MHz, timed together
+     - Yes
+   * - Capture
+     - 0
+     - 1
+     - One pulse of one clock per capture cycle
+     - No, see Scan
+
+Every flop resets synchronously from an active-low reset, because the ASAP7
+scan flops have no asynchronous reset. ``rst_n`` and ``cfg_rst_n`` each pass
+a two-flop reset synchronizer on their own clock, and ``test_mode`` selects
+the pin in place of the synchronizer so that a tester controls the reset
+directly. Each ready output and ``cfg_ack`` is forced low by the synchronized
+reset itself, so no transfer is taken on the edge at which a reset begins.
+Datapath registers that need no reset have none. What a reset of either
+domain alone does to the state and to an open register access is given in
+Verdigris-BGU interface, section Resets.
+
+Every register group of 8 bits or more that has a load enable is clocked
+through an integrated clock gate (``bgu_clock_gate``, cell
+``ICGx1_ASAP7_75t_R``) whose test enable is tied to ``scan_en``, so gated
+registers shift. Single control flops and the port registers that a
+crossbar grant holds use a D-input mux instead.
+
+The register port crosses into ``clk`` by a request and acknowledge
+handshake, each through a two-stage synchronizer (``bgu_sync``). Address and
+data are held in the port register while the access is open, so they are
+stable whenever the core samples them.
+
+Step phases and gather timing
+-----------------------------
+
+A step runs through LOAD, COMPUTE and DRAIN. The conditions that start and
+end each phase, and the ports that are ready in each, are given in
+Verdigris-BGU interface, section Step phases. The next step's COMPUTE does
+not start before the previous drain has sent ``force_last``, and
+``atom_ready`` stays low from the last atom until the COMPUTE that uses
+those positions has ended.
+
+A gather takes a fixed 5 cycles from request to operand without contention,
+the same for every bank including the lane's own, against a limit of 6. The
+edge-by-edge table is in Verdigris-BGU interface, section Partition ports.
+The path has two one-cycle hops across the spine, lane to bank for the
+request and bank to lane for the response, and a scatter uses the same hop
+from the lane's scatter port register to the bank's. Each hop is budgeted
+below.
+
+Throughput
+----------
+
+The target is 0.9 terms per cycle sustained on the workload below, with
+``MUL_COLUMNS`` = 6, and 0.75 with 3 columns. The rate is set by the
+crossbar and by the accumulator forwarding, not by the lanes' arithmetic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Atoms
+     - Passes
+     - Vector multiplies
+     - Terms per atom in the mix
+   * - Bond
+     - 2
+     - 1
+     - 6
+     - 1.0
+   * - Angle
+     - 3
+     - 2
+     - 21
+     - 1.8
+   * - Dihedral
+     - 4
+     - 3
+     - 39
+     - 2.6
+   * - Mean per term
+     - 3.30
+     - 2.30
+     - 26.9
+     - 5.4 in all
+
+Every atom of a term costs one gather and one scatter. At 0.9 terms per
+cycle the four lanes need 0.9 x 3.30 = 2.97 gathers and as many scatters per
+cycle. Atoms interleave across the banks by ``index[1:0]``, so each bank's
+position cache and accumulator see about 0.74 accesses per cycle, and each
+lane must move 0.74 requests per cycle through each of its two crossbar
+ports.
+
+A lane with a single in-order request register behind a 4x4 round-robin
+crossbar saturates near 0.66 requests per cycle, because a request that
+loses arbitration blocks the requests behind it, and the design review found
+that this holds a synthetic 70-residue chain near 0.80 terms per cycle. The
+lane therefore keeps a window of pending
+gathers and scatters and offers the oldest one whose bank is its turn bank,
+(lane + cycle) mod 4. The four lanes' turn banks differ in every cycle, so
+requests offered in turn do not contend. The design review's queueing model
+of this crossbar gave about 0.88 requests per lane per cycle, 19% above the
+0.74 needed.
+
+Terms of a chain share atoms. Each atom receives 3.30 x 5.4 = 17.8 updates a
+step. Neighbouring terms in the input often share atoms and are dealt to
+different lanes, so updates to one atom often reach its bank in consecutive
+cycles. The accumulator must take one update per cycle in every case. It
+reads the atom's row on the edge after the scatter port register, adds the
+update and writes the row back on the next edge, and it forwards the new sum
+when the next update hits the same row. This loop (two-port read, 32-bit
+add, forwarding compare) has no spare cycle, and any stall on a collision
+would come straight off the term rate.
+
+A multiplier column is a slice of three 16x16 multipliers, so a lane has
+3 x ``MUL_COLUMNS`` multipliers. The mix needs 26.9 vector multiplies per
+term, which is 24.2 per cycle at 0.9 terms per cycle, or 6.1 per lane. Six
+columns give 18 multipliers per lane and three give 9, so the multiply count
+alone would allow about 2.7 terms per cycle at 6 columns and 1.3 at 3. How
+each pass uses the columns is given in Verdigris-BGU arithmetic. The
+requirements accept 3 to 6 columns,
+planned at 6. The columns move the partition's size more than anything else,
+so the value is chosen at the first synthesis from the partition's cell
+count against the 24,000-cell estimate and from the sustained run's rate.
+
+.. note::
+
+   ``MUL_COLUMNS`` has not been chosen yet. The choice, with the cell count
+   and the term rate that decided it, will be recorded in
+   ``runs/first_synthesis.rst``, and this note will then give the value.
+
+Workload
+--------
+
+The sustained run uses a synthetic polypeptide-like chain of 1,024 atoms
+with about 1.0 bond, 1.8 angles and 2.6 dihedrals per atom, which is typical
+of the bonded terms of protein force fields. That is about 5,530 terms a
+step, or about 6,140 cycles of COMPUTE at 0.9 terms per cycle. The chain is
+written by the project's own generator in ``tests/gen/``, and no outside
+structure or data set is used. The testbench's ``workload`` run prints the
+rate as ``FIGURE terms_per_cycle`` and gives the activity for power
+analysis.
+
+Floorplan
+---------
+
+The die is about 1.46 times as tall as it is wide. The spine runs
+north-south through the middle and the partitions sit in pairs on either
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Position
+     - Orientation
+     - Pin edge
+   * - ``u_bank0``
+     - Southwest
+     - MY
+     - East
+   * - ``u_bank1``
+     - Southeast
+     - R0
+     - West
+   * - ``u_bank2``
+     - Northwest
+     - MY
+     - East
+   * - ``u_bank3``
+     - Northeast
+     - R0
+     - West
+
+Every partition's pins face the spine. The channel between the north and the
+south partition of a pair is 10 um wide, within the 12 um limit. A top-level
+strip 12 um tall runs along the south edge under the south pair. It holds
+the port buffers, the clock entry and the southwest-corner ports, because
+the top has no horizontal signal layer over a partition.
+
+Inside a partition the four register files stand in one column along the far
+edge (4 x 33.6 = 134.4 um of the 150 um height), and the position cache
+stands in a column between the lane logic and the accumulator logic, each
+with its pins toward the spine side. The crossbar pins sit at the middle of
+the spine-facing edge, with the load, drain and term pins beside them. In
+the spine the three 256x64 macros stand back to back at the south end, with
+their pins toward the logic on either side, and no macro stands in the
+crossbar's region.
+
+Sizes
+~~~~~
+
+The partition outline comes from the estimates at 54% utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Area (um\ :sup:`2`)
+   * - Standard cells
+     - 24,000 cells x 0.15 um\ :sup:`2`
+     - 3,600
+   * - Macros
+     - 1,404.5 + 4 x 280.9
+     - 2,528
+   * - Outline
+     - 6,128 / 0.54
+     - 11,348, or 75.7 x 150 um
+
+The spine needs 14,000 x 0.15 + 2,106.7 = 4,207 um\ :sup:`2`, which fills
+only 19% of a 70 x 310 um strip. Its width comes from its routing. The
+timed buses that cross the spine north-south, between the south partitions'
+crossbar pins and the arbiters at mid-height, are counted below, with the
+static buses of the north pair added on the assumption that the register
+block sits at the south end beside the register port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buses across the spine
+     - Wires
+   * - Crossbar buses of ``u_bank0`` and ``u_bank1`` (``lane_req_``,
+       ``lane_rsp_``, ``lane_sct_``, ``bank_req_``, ``bank_rsp_``,
+       ``bank_sct_``), 2 x 492
+     - 984
+   * - Term, load and drain buses of ``u_bank2`` and ``u_bank3``
+       (``lane_term_``, ``bank_load_``, ``bank_drain_``), 2 x 365
+     - 730
+   * - ``ctl_`` and ``mon_`` of ``u_bank2`` and ``u_bank3``, 2 x 179
+     - 358
+   * - In all
+     - 2,072
+
+A 70 um spine holds 1,944 M3 tracks (36 nm pitch), 1,458 M5 tracks (48 nm)
+and 1,094 M7 tracks (64 nm), 4,496 in all. With about 14% of each layer
+given to power straps and the router's global-routing derating of 25%,
+about 2,900 remain, so the spine's vertical routing is about 71% full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - Size (um)
+   * - Partition
+     - From the outline above
+     - 75.7 x 150
+   * - Spine width
+     - From its routing
+     - 70
+   * - Die width
+     - 75.7 + 70 + 75.7
+     - 221
+   * - Die height
+     - 12 (south strip) + 150 + 10 (channel) + 150
+     - 322
+
+The outline is fixed at RTL freeze from the synthesized area, and the
+figures here are the first estimates.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Every partition pin sits on the 150 um spine-facing edge. Counted from the
+partition port table in Verdigris-BGU interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+   * - ``lane_req_``, ``lane_rsp_``, ``lane_sct_``
+     - 12 + 97 + 140 = 249
+   * - ``bank_req_``, ``bank_rsp_``, ``bank_sct_``
+     - 9 + 97 + 137 = 243
+   * - ``lane_term_``, ``bank_load_``, ``bank_drain_``
+     - 130 + 105 + 130 = 365
+   * - ``ctl_``
+     - 111
+   * - ``mon_``
+     - 68
+   * - Clock, reset and test
+     - 8
+   * - In all
+     - 1,044
+
+The edge offers 3,125 M4 tracks (48 nm pitch) and 2,343 M6 tracks (64 nm).
+With pins on every second track of both layers there are 2,734 pin slots,
+or about 18 per um of edge, so the 1,044 pins fill 38% of the slots and
+about 57 um of the edge. The 492 crossbar pins take about 27 um at the
+middle of the edge.
+
+Timing budgets
+--------------
+
+The one-cycle hop across the spine is split from the mean clock arrival at
+the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Share
+     - Budget (ps)
+   * - Partition output, port register to pin
+     - 15%
+     - 140.6
+   * - Spine, pin to pin with the arbiter and steering
+     - 50%
+     - 468.8
+   * - Partition input, pin to port register with setup
+     - 15%
+     - 140.6
+   * - Reserve
+     - 20%
+     - 187.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reserve item
+     - Budget (ps)
+   * - Setup uncertainty
+     - 30
+   * - Skew between any two partitions' port registers, at most
+     - 50
+   * - OCV on the unshared clock, 5% of each of two branches of about
+       550 ps
+     - 55
+   * - Margin for the refinement after the first placement
+     - 52.5
+
+The longest hops are the far-diagonal request (lane 0 to bank 3), the
+response on the way back, and the grant's round trip from a lane to an
+arbiter at mid-height and back. Each is about 230 um of spine wiring, so the
+spine's 468.8 ps must cover that wire and the four-way arbiter. The
+partition budgets are written once for the one abstract and take the worst
+of the four instance positions, so they hold in both orientations. The flow
+refines them after the first placement.
+
+The stream, register and test ports take their external delays from the
+specification's limits. The share left inside the block is the period less
+the external delay and the setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Period
+     - External delay
+     - Inside the block
+   * - ``term_*``, ``atom_*``
+     - 937.5 ps
+     - 420 ps
+     - 487.5 ps
+   * - ``force_*``
+     - 937.5 ps
+     - 375 ps
+     - 532.5 ps
+   * - ``cfg_*``
+     - 4.0 ns
+     - 2.0 ns
+     - 1.88 ns
+   * - ``scan_*``, ``test_mode``
+     - 937.5 ps
+     - 40% (375 ps)
+     - 532.5 ps
+   * - Every port in ``shift``
+     - 10 ns
+     - 40% (4.0 ns)
+     - 5.97 ns (5.88 ns on ``cfg_*``)
+
+Ports are driven by ``BUFx4_ASAP7_75t_L`` and drive 10 fF. Port budgets
+count from the mean clock arrival at the port registers, so the clock tree's
+insertion delay does not reduce them, but the port registers must stay near
+that mean.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, runs along the south strip to the
+spine and up it, and reaches each partition's clock pin at the middle of its
+spine-facing edge. The path to ``u_bank3`` is the longest, about 385 um of
+top-level tree, so the northeast partition sets the insertion delay. All
+four partitions carry the same tree from their clock pin, and the top tree
+delays the branches to the nearer partitions to match the northeast one.
+Macros hang on the register tree, not on a separate macro tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Limit
+   * - Insertion delay to every flop and macro
+     - 595 ps
+   * - Skew across both levels
+     - 100 ps
+   * - Skew between the port registers of any two partitions
+     - 50 ps
+
+Power and IR drop
+-----------------
+
+The macro power figures are estimates for IR analysis. Standard-cell power
+comes from the sign-off power analysis on the activity of the ``workload``
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power each (mW)
+     - Count
+     - Power in all (mW)
+   * - ``fakeram_256x128``
+     - 6
+     - 4
+     - 24
+   * - ``fakeregfile_128x64``
+     - 4
+     - 16
+     - 64
+   * - ``fakeram_256x64``
+     - 3
+     - 3
+     - 9
+   * - In all
+     -
+     - 23
+     - 97
+
+A partition's macros take 22 mW. The static drop is at most 3% on each
+rail, shared as 1% inside the partition and 2% in the top, because the drops
+of the two levels add. The top's analysis must carry each partition's full
+power, its macros and its cells at the workload's activity, as current drawn
+at the partition's M6 power pins. Note that the sign-off power check adds
+each hardened instance's power from the partition's own run to the top.
+
+The top is fed at points on its M9 straps on a 40 um grid for each rail,
+which stands for the chip's bump array.
+
+Layers and Vt mix
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Power
+   * - Partition
+     - M1 to M6
+     - Grid ending in M6 straps, which are the partition's power pins
+   * - Top
+     - M1 to M7
+     - M7 straps onto the partition pins, an M8 and M9 mesh, feed points on
+       M9
+
+M8 and M9 carry only power. SLVT cells may be at most 35% of the cells at
+each level. LVT is not restricted.
+
+Scan
+----
+
+The block has eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``), two
+through each partition, and the spine's flops are stitched into the same
+chains at the top level. Chains shift at 100 MHz with both clocks timed
+together in ``shift``. The ``cfg_clk`` tree is about 500 ps shorter than the
+``clk`` tree, so a lockup latch is placed at each change of clock domain
+along a chain to avoid a hold failure in shift.
+
+In the capture cycle the two clock ports must be driven separately, and only
+one clock domain may be pulsed in any capture cycle. A path that crosses
+between the domains and is shorter than the difference of the two trees'
+insertion delays would otherwise race, and no sign-off mode times capture.
+This is a pattern constraint for test integration.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. The freeze will be declared here with its commit
+and the partition outline from the synthesized area, and the outline then
+joins the limits.

@@ -1,0 +1,207 @@
+Verdigris-BGU design review
+===========================
+
+The plan was reviewed against the requirements before design work began.
+Each finding was shown with a failing case worked through the plan, and the
+plan was then fixed. The tables give each finding, its severity, the fix or
+the reason for none, and the testbench run or the layout and sign-off run
+that covers it. Testbench runs are named by their ``+test`` name. A run
+marked "not run yet" does not exist yet or has not been run on this design.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 1
+     - The spine hop was split 22% out, 48% spine and 30% in, which used the
+       whole 937.5 ps and left nothing for setup uncertainty, OCV on the
+       unshared clock or skew between partitions. A far-diagonal hop (lane 0
+       to bank 3) that met every share missed by 60 to 210 ps.
+     - Serious
+     - Split 15% out, 50% spine, 15% in, with 20% in reserve and at most
+       50 ps of skew between port registers (specification, Timing
+       budgets).
+     - Placed timing of the partition and flat timing across both levels,
+       on the far-diagonal and grant paths. Not run yet.
+   * - 2
+     - With the atom input ready in DRAIN and COMPUTE starting at the last
+       atom, a force output held off let step N+1 scatter into the undrained
+       sums of step N, which the drain then sent and cleared.
+     - Serious
+     - COMPUTE starts only when positions are loaded and the previous drain
+       has sent ``force_last``.
+     - ``back_to_back``, with the force output held off.
+   * - 3
+     - One in-order request register per lane behind a 4x4 round-robin
+       crossbar saturates near 0.66 requests per lane per cycle, where 0.9
+       terms per cycle at 3.3 atoms per term needs 0.74. A synthetic
+       70-residue chain reached 0.80 terms per cycle.
+     - Serious
+     - Each lane offers, from a window of pending gathers and scatters, the
+       oldest one whose bank is its turn bank, (lane + cycle) mod 4. A
+       queueing model of the crossbar gave 0.88 requests per lane per cycle.
+     - ``workload``, its ``terms_per_cycle`` figure.
+   * - 4
+     - Vector multiplies per term (about 6 for a bond, 21 for an angle and
+       39 for a dihedral) average 27 on the protein-like mix. Six
+       multipliers per lane, 24 in all, capped the rate at 0.88 before any
+       scalar work, and three at 0.44 against 0.75.
+     - Serious
+     - A multiplier column is three 16x16 multipliers, so 6 columns give 18
+       multipliers per lane.
+     - First synthesis (partition cell count against 24,000), not run yet.
+       ``workload`` at the chosen ``MUL_COLUMNS``.
+   * - 5
+     - With coordinates as fractions of the box, one 1.09 Å bond in a
+       64 x 64 x 96 Å box gave fractional lengths that differ by a factor of
+       1.5 between x and z, so no single ``r0`` fits.
+     - Serious
+     - Coordinates are fixed-point lengths, the box lengths are per-axis
+       registers, and the lane applies the nearest-image correction before
+       narrowing.
+     - ``box``, with bonds across the boundary of a non-cubic box.
+   * - 6
+     - The register port is 32 bits and the parameter SRAM has no write
+       mask, so a term read between the two halves of a parameter write saw
+       a new low word with an old high word.
+     - Serious
+     - A write to ``PARAM_LO`` only loads a staging register, and the write
+       to ``PARAM_HI`` writes the whole entry in one cycle.
+     - ``param_rewrite``, which rewrites an entry while terms use it.
+   * - 7
+     - A core reset just after the core raised its acknowledge cleared the
+       read data, so the port acknowledged a read with zero. A register-port
+       reset just after a request left it to chance whether the write took
+       place.
+     - Serious
+     - An access is open once captured. A core reset completes it after the
+       sweep and acknowledges it then. A register-port reset lets it
+       complete once and discards its acknowledge.
+     - ``reset_core`` and ``reset_cfg``, each reset alone in mid-traffic,
+       with an access in the first cycle after it ends.
+   * - 8
+     - The ``cfg_clk`` flops had to join a ``clk`` scan chain. With the
+       ``clk`` tree near 595 ps and the ``cfg_clk`` tree near 100 ps, shift
+       hold failed by about 470 ps, or went unchecked with the clocks
+       asynchronous.
+     - Serious
+     - A lockup latch at each change of clock domain in a chain, and both
+       clocks timed together in ``shift``.
+     - Sign-off timing in ``shift`` at both corners, and the scan shift
+       simulation. Not run yet.
+   * - 9
+     - Bank 0 filled the die corner to both edges, and the top has only M7,
+       which runs vertically, for signals over a partition. The southwest
+       corner ports and the clock could not reach the spine.
+     - Serious
+     - A top-level strip 12 um tall along the south edge holds the port
+       buffers, the clock entry and the corner ports.
+     - Top-level routing and the floorplan check of pin sides. Not run
+       yet.
+   * - 10
+     - About 1,700 wires cross the spine between the south crossbar pins and
+       the arbiters. A 45 um spine beside a 16.72 um macro column kept about
+       1,700 usable vertical tracks.
+     - Serious
+     - The spine is 70 um wide, the partitions about 76 x 150 um, and the
+       three spine macros stand at the south end, away from the crossbar.
+     - The top's global-route congestion report. Not run yet.
+   * - 11
+     - Ready outputs were cleared on the same edge as the core state, so a
+       transfer offered on the first edge of a reset was taken and lost.
+     - Minor
+     - Each ready output and ``cfg_ack`` is forced low by the synchronized
+       reset.
+     - ``reset_core`` and ``reset_cfg``.
+   * - 12
+     - A smallest-latency register that reset to zero would always read
+       zero.
+     - Minor
+     - It resets to all ones (255).
+     - ``latency``.
+   * - 13
+     - An atom count changed during the drain could skip the last record, so
+       ``force_last`` was never sent. The count of 1,024 also needs 11 bits.
+     - Minor
+     - The count (1 to 1,024, 11 bits) is copied from its register when
+       COMPUTE starts.
+     - ``back_to_back``.
+   * - 14
+     - Adding the whole insertion delay of the clock tree (about 495 ps) to
+       the force output path left the stream port budgets short.
+     - Not taken
+     - Port budgets count from the mean clock arrival at the port
+       registers, so the insertion delay does not reduce them. The port
+       registers must stay near that mean.
+     - Sign-off clock check of port registers against the mean arrival. Not
+       run yet.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 15
+     - The atom input stayed ready after the last atom, so a source running
+       ahead overwrote the positions of the frame still being computed with
+       those of the next.
+     - Serious
+     - ``atom_ready`` is 0 from the last atom until the COMPUTE that uses
+       those positions has ended (interface, Step phases).
+     - ``back_to_back``.
+   * - 16
+     - A core reset between the two words of a parameter write corrupted the
+       entry, because the staging register was cleared while the access was
+       completed after the sweep.
+     - Serious
+     - The staging register has no reset.
+     - ``reset_core``, with a core reset between the two words and during
+       the second.
+   * - 17
+     - The top's IR analysis carried no current for the four partitions, so
+       the top's share of the drop was understated.
+     - Serious
+     - The top's analysis loads each partition instance with the power of
+       the partition's own run.
+     - The top's sign-off ``ir`` check. Not run yet.
+   * - 18
+     - Box lengths written during a step took effect at once, while the atom
+       count waited for the next step, so one step mixed two boxes.
+     - Serious
+     - The box lengths are copied with the atom count when COMPUTE starts.
+     - ``box``.
+   * - 19
+     - In scan capture a path crossing between ``clk`` and ``cfg_clk`` could
+       race when both clocks pulse together, and no mode timed it.
+     - Serious
+     - Only one clock domain is pulsed in each capture cycle, as a pattern
+       constraint for test integration (integration notes, Scan).
+     - The integration notes and the scan pattern constraint. No sign-off
+       mode times capture.
+   * - 20
+     - An acknowledge already in the synchronizer when a core reset arrived
+       reached ``cfg_ack`` during the reset, which broke the stated
+       core-reset guarantee.
+     - Serious
+     - Such an access may be acknowledged during the reset or the sweep with
+       its register effect lost, and software writes the core registers
+       again after a core reset (interface, Resets).
+     - ``reset_core``, which sweeps the reset across that window.
+
+A later change to the architecture is reviewed in the same way and adds its
+rows here.

@@ -1,0 +1,58 @@
+# bgu_bank functional mode
+
+# Core clock
+set period 937.5
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Test controls
+# Hold scan shift off, so that only functional paths are timed.
+set_case_analysis 0 [get_ports scan_en]
+# Hold the reset bypass off, so that resets come from the spine's synchronizer.
+set_case_analysis 0 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# The kit has only a typical view of its memories, so they get 10% instead of 5%.
+set macros [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late 1.10 -cell_delay $macros
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Crossbar hop, streamer and bank loads
+# The spine takes 50% of the period and 20% stays in reserve, so each partition side keeps 15%.
+set hop_inputs [get_ports {lane_term_valid lane_term_data lane_req_grant lane_rsp_valid lane_rsp_data lane_sct_grant
+                           bank_req_valid bank_req_index bank_sct_valid bank_sct_index bank_sct_data
+                           bank_load_valid bank_load_index bank_load_data bank_drain_ready}]
+set hop_outputs [get_ports {lane_term_ready lane_req_valid lane_req_atom lane_sct_valid lane_sct_atom lane_sct_data
+                            bank_rsp_valid bank_rsp_data bank_drain_valid bank_drain_data}]
+set_input_delay {*}$outside -max [expr {0.85 * $period}] $hop_inputs
+set_input_delay {*}$outside -min 0 $hop_inputs
+set_output_delay {*}$outside -max [expr {0.85 * $period}] $hop_outputs
+set_output_delay {*}$outside -min 0 $hop_outputs
+
+# Step registers and status
+# The spine's step, reset and status registers can sit at the far end of the spine from any instance, so the
+# wire takes half the period and each side keeps the other half.
+set step_inputs [get_ports {rst_n ctl_lane_id ctl_box_x ctl_box_y ctl_box_z ctl_atom_count ctl_drain_start ctl_mon_clear}]
+set status_outputs [get_ports {mon_latency mon_idle mon_retired mon_range mon_ready}]
+set_input_delay {*}$outside -max [expr {0.50 * $period}] $step_inputs
+set_input_delay {*}$outside -min 0 $step_inputs
+set_output_delay {*}$outside -max [expr {0.50 * $period}] $status_outputs
+set_output_delay {*}$outside -min 0 $status_outputs
+
+# Test ports
+set test_inputs [get_ports {scan_en test_mode scan_in}]
+set_input_delay {*}$outside -max [expr {0.40 * $period}] $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -1,0 +1,23 @@
+# Tool commands
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH_TOOL := gatesyn
+SYNTH := $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_REFERENCE := $(SYNTH_TOOL) ref
+
+# Place and route, with OpenROAD's command line and Tcl
+PNR_TOOL := laypnr
+PNR := $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_EXE := $(shell command -v $(PNR_TOOL))
+
+# Simulation
+SIM_TOOL := poppy
+SIM := $(SIM_TOOL) sim
+
+# Equivalence
+LEC_TOOL := eqcheck
+LEC := tools/equivalence.sh
+
+TOOL_VERSIONS := $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(LEC_TOOL)

@@ -1,0 +1,86 @@
+# Verdigris-BGU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+MUL_COLUMNS ?= 6
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS := L R SL
+slow_libs = $(foreach vt,$(VT_TAGS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+SLOW_LIBS := $(slow_libs)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Flops without a scan twin, flops with an asynchronous set or clear, and the scan flops themselves, which the
+# flow swaps in after the floorplan. The small and fractional drives stay out as in the platform.
+DONT_USE_CELLS := DFFHQx4* DFFLQx4* DFFASRHQN* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+export DONT_USE_CELLS
+
+# Levels
+BANK_MACROS := fakeram_256x128 fakeregfile_128x64
+TOP_MACROS := fakeram_256x64
+BANK_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
+TOP_RTL := $(BANK_RTL) $(sort $(wildcard rtl/spine/*.sv))
+BANK_SDC := constraints/bgu_bank.func.sdc
+TOP_SDC := constraints/bgu.func.sdc
+
+BANK_SYNTH_DIR := $(BUILD)/bgu_bank/synth
+TOP_SYNTH_DIR := $(BUILD)/bgu/synth
+BANK_NETLIST := $(BANK_SYNTH_DIR)/bgu_bank.v
+TOP_NETLIST := $(TOP_SYNTH_DIR)/bgu.v
+
+.PHONY: all synth place signoff views test ci clean FORCE
+FORCE:
+
+all: synth
+
+# Synthesis
+
+synth: $(BANK_NETLIST) $(TOP_NETLIST)
+
+$(BANK_SYNTH_DIR)/inputs.sha256: FORCE
+	@scripts/stamp $@ MUL_COLUMNS=$(MUL_COLUMNS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  $(BANK_RTL) $(BANK_SDC) tools/synth.tcl
+
+$(TOP_SYNTH_DIR)/inputs.sha256: FORCE
+	@scripts/stamp $@ DONT_USE_CELLS="$(DONT_USE_CELLS)" $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+
+$(BANK_NETLIST): $(BANK_SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: bgu_bank, MUL_COLUMNS=$(MUL_COLUMNS)"
+	@rm -rf $(BANK_SYNTH_DIR)/stages $(BANK_SYNTH_DIR)/summary.txt
+	@SYNTH_TOP=bgu_bank SYNTH_OUT=$(BANK_SYNTH_DIR) SYNTH_SDC=$(BANK_SDC) \
+	SYNTH_LIBS="$(SLOW_LIBS) $(BANK_MACROS:%=$(LIB_DIR)/%.lib)" \
+	SYNTH_LEFS="$(KIT_LEFS) $(BANK_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)" \
+	SYNTH_RTL="$(BANK_RTL)" SYNTH_PARAMETERS="MUL_COLUMNS=$(MUL_COLUMNS)" SYNTH_BLACKBOXES="" THREADS=$(THREADS) \
+	  $(SYNTH) > $(BANK_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(BANK_SYNTH_DIR)/synth.log; exit 1; }
+	@scripts/cell_report.py $@ --top bgu_bank $(addprefix --lib ,$(SLOW_LIBS)) \
+	  $(addprefix --macro ,$(BANK_MACROS)) --out $(BANK_SYNTH_DIR)/summary.txt
+
+$(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: bgu, bgu_bank as a black box"
+	@rm -rf $(TOP_SYNTH_DIR)/stages $(TOP_SYNTH_DIR)/summary.txt
+	@SYNTH_TOP=bgu SYNTH_OUT=$(TOP_SYNTH_DIR) SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_LIBS="$(SLOW_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib)" \
+	SYNTH_LEFS="$(KIT_LEFS) $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)" \
+	SYNTH_RTL="$(TOP_RTL)" SYNTH_PARAMETERS="" SYNTH_BLACKBOXES="bgu_bank" THREADS=$(THREADS) \
+	  $(SYNTH) > $(TOP_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(TOP_SYNTH_DIR)/synth.log; exit 1; }
+	@scripts/cell_report.py $@ --top bgu $(addprefix --lib ,$(SLOW_LIBS)) \
+	  $(addprefix --macro ,$(TOP_MACROS) bgu_bank) --out $(TOP_SYNTH_DIR)/summary.txt
+
+clean:
+	rm -rf $(BUILD)/bgu_bank $(BUILD)/bgu $(BUILD)/fe

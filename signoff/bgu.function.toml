@@ -1,0 +1,1 @@
+# bgu function checks

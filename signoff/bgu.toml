@@ -1,0 +1,59 @@
+# bgu top level
+include = ["signoff/bgu.limits.toml", "signoff/bgu.function.toml"]
+design = "designs/bgu.json"
+
+# About 110,000 cells flat, so every tool gets three times its usual time
+patience = 3
+
+[files]
+synth = "build/bgu/synth/bgu.v"
+def = "build/bgu/final/bgu.def"
+gds = "build/bgu/final/bgu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bgu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bgu.shift.sdc"]
+
+# The hardened partition, placed four times
+[[macro]]
+name = "bgu_bank"
+lef = "build/views/bgu_bank/bgu_bank.lef"
+gds = "build/views/bgu_bank/bgu_bank.gds"
+lib = { slow = "build/views/bgu_bank/bgu_bank.slow.lib", typical = "build/views/bgu_bank/bgu_bank.typical.lib", fast = "build/views/bgu_bank/bgu_bank.fast.lib" }
+
+# Kit memories at this level and inside the partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "outside pins, each released through a two-flop reset synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode selects the pins in place of the synchronizers, and the tester holds both resets still while it shifts"
+
+# Scan flops, chains and their ports are put in by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; the RTL ties scan_out low"

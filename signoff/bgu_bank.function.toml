@@ -1,0 +1,1 @@
+# bgu_bank function checks

@@ -1,0 +1,77 @@
+# bgu_bank partition
+include = ["signoff/bgu_bank.limits.toml", "signoff/bgu_bank.function.toml"]
+design = "designs/bgu_bank.json"
+
+[files]
+synth = "build/bgu_bank/synth/bgu_bank.v"
+def = "build/bgu_bank/final/bgu_bank.def"
+gds = "build/bgu_bank/final/bgu_bank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bgu_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bgu_bank.shift.sdc"]
+
+# Kit memories, with the project's own model of the register file, whose shipped model has other ports
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# Port budgets of the partition, as shares of the clock period. They split the one-cycle hop between port
+# registers in two partitions: 15% inside each partition, 50% in the spine and 20% in reserve. They are
+# written once for the one abstract and take the worst of the four instance positions, so they hold in both
+# orientations (R0 and MY).
+[[timing.port]]
+name = ["lane_term_valid", "lane_term_data", "lane_req_grant", "lane_rsp_*", "lane_sct_grant",
+        "bank_req_*", "bank_sct_*", "bank_load_*", "bank_drain_ready"]
+modes = ["func"]
+input_pct = [0.0, 85.0]
+
+[[timing.port]]
+name = ["lane_term_ready", "lane_req_valid", "lane_req_atom", "lane_sct_valid", "lane_sct_atom",
+        "lane_sct_data", "bank_rsp_*", "bank_drain_valid", "bank_drain_data"]
+modes = ["func"]
+output_pct = [0.0, 85.0]
+
+# The step, reset and status registers of the spine can sit at its far end from any instance, so the wire
+# takes half the period.
+[[timing.port]]
+name = ["rst_n", "ctl_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["mon_*"]
+modes = ["func"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Scan flops, chains and their ports are put in by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; the RTL ties scan_out low"

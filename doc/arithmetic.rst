@@ -1,0 +1,363 @@
+Verdigris-BGU arithmetic
+========================
+
+Each geometry lane turns the raw positions of a term's atoms into one force
+and energy update per atom. It forms nearest-image displacements, narrows
+them to 16-bit operands and runs them through a vector unit of 16x16 signed
+multipliers and a function unit that evaluates reciprocal square roots, an
+arctangent and the dihedral's cosine series. The reference model
+``model/bgu_model.py`` is the specification of this arithmetic. It is
+written as the same sequence of integer operations, and the compute core
+(``bgu_lane_compute``) must equal it bit for bit. This document explains
+the steps, the widths and the reasons for them. Where the two disagree, the
+model is right and this document is to be corrected.
+
+You can print the updates of one term with the model's command line, for
+example::
+
+   python3 model/bgu_model.py bond --param 0x100012C0 655360,655360,655360 753664,655360,655360
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Unit
+   * - Position, box length
+     - 32-bit unsigned
+     - 2\ :sup:`-16` Å
+   * - Displacement operand
+     - 16-bit signed (Q4.12)
+     - 2\ :sup:`-12` Å
+   * - Bond length, bond deviation
+     - signed integer
+     - 2\ :sup:`-16` Å
+   * - Angle, angle deviation
+     - signed integer
+     - π·2\ :sup:`-20` rad
+   * - Cosine, sine squared
+     - Q0.16 magnitude and sign, Q0.32
+     -
+   * - Dihedral polynomial sums
+     - signed integer
+     - 2\ :sup:`-26` kcal mol\ :sup:`-1`
+   * - Force update
+     - 32-bit signed, saturated to ±(2\ :sup:`31` - 1)
+     - 2\ :sup:`-12` kcal mol\ :sup:`-1` Å\ :sup:`-1`
+   * - Energy update
+     - 32-bit signed, saturated to ±(2\ :sup:`31` - 1)
+     - 2\ :sup:`-12` kcal mol\ :sup:`-1`
+
+The parameter record formats are those of the document Verdigris-BGU
+interface, section Records.
+
+Inside the function unit a scalar is held as a sign, a 16-bit mantissa
+``m`` with bit 15 set (or zero) and an exponent ``e``, for the value
+m·2\ :sup:`e`. Exact integers enter this format through leading-zero
+normalization, which keeps the top 16 bits and drops the rest (truncation).
+The product of two scalars is the 32-bit product of the mantissas, shifted
+right by 16 when bit 31 is set and by 15 otherwise, so every multiply
+truncates once. A conversion back to a fixed-point integer is a floor shift
+of the mantissa.
+
+Displacements
+-------------
+
+For a pair of atoms the lane forms d = p\ :sub:`j` - p\ :sub:`i` per axis
+as a 34-bit signed value. With L the box length of the axis and h = L >> 1,
+d becomes d - L when d >= h and d + L when d < -h, which is the nearest
+image for coordinates inside the box. The operand is d >> 4 (floor). A
+term is cancelled when any operand of any of its displacements falls
+outside -32,768 to 32,767, that is outside ±8 Å. A cancelled term sends no
+update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Displacements
+   * - Bond
+     - r = d(p\ :sub:`1` - p\ :sub:`0`)
+   * - Angle
+     - a = d(p\ :sub:`0` - p\ :sub:`1`), b = d(p\ :sub:`2` - p\ :sub:`1`)
+   * - Dihedral
+     - b\ :sub:`1` = d(p\ :sub:`1` - p\ :sub:`0`), b\ :sub:`2` = d(p\ :sub:`2` - p\ :sub:`1`),
+       b\ :sub:`3` = d(p\ :sub:`3` - p\ :sub:`2`)
+
+Vector unit
+-----------
+
+A column holds three 16x16 signed multipliers, one per component. Every
+operand is 16 bits, so every vector that feeds the unit is narrowed first.
+A column performs one of three operations:
+
+* dot: the three products summed, exact in 34 bits;
+* cross half: u\ :sub:`y`\ v\ :sub:`z`, u\ :sub:`z`\ v\ :sub:`x`,
+  u\ :sub:`x`\ v\ :sub:`y` or the mirrored half, so that one cross product
+  takes two columns and is exact in 33 bits;
+* scale: one 16-bit scalar mantissa times the three components.
+
+Two scale columns whose scalars share an exponent are added component by
+component (a scale sum, exact in 33 bits). Results stay exact until they are
+narrowed or turned into forces.
+
+Narrowing takes one or more exact vectors and one shift ``s`` for all of
+them, the smallest that brings every component into 16-bit signed range
+after a floor shift. The shift joins the vector's exponent. Scalars that
+feed one scale sum are first brought to a common exponent: the largest
+exponent sets it, and each mantissa is shifted right to 15 bits and given
+its sign (truncation of the magnitude).
+
+A force component is an exact vector-unit result P with exponent E, written
+as floor(P·2\ :sup:`E`) and saturated to ±(2\ :sup:`31` - 1). Where a force
+is a sum or difference of such components (angle atom 1, dihedral atoms 1
+and 2), the saturated components are combined and saturated again, so the
+forces of an unsaturated term add up to exactly zero.
+
+Function unit
+-------------
+
+Reciprocal square root
+   The input mantissa m stands for w = m/2\ :sup:`15` in [1, 2) when the
+   exponent e plus 14 is odd and for w = m/2\ :sup:`14` in [2, 4) when it
+   is even (even normalization). Bits 14:9 of m select one of 64 segments
+   in each half, and bits 8:0 are the fraction f. The result mantissa is
+   ``start - ((slope * f) >> 9)`` and its exponent is -16 - (e + 15)/2 or
+   -16 - (e + 14)/2. The largest error is 3.6·10\ :sup:`-5` relative.
+
+Arctangent
+   The input t is a Q0.16 value in [0, 1). Bits 15:9 select one of 128
+   segments and bits 8:0 are the fraction. The result is
+   ``start + ((slope * f) >> 9)`` in units of π·2\ :sup:`-21` rad.
+
+Tables
+   ``model/gen_tables.py`` computes both tables once in double precision
+   and writes them to ``model/bgu_tables.py`` and to the RTL modules
+   ``bgu_rsqrt_table`` and ``bgu_atan_table``. Each slope is the secant of
+   its segment, rounded to the nearest integer. Each start value is chosen
+   so that the largest errors above and below the function, with the floor
+   of the interpolation product, are equal, and is then rounded to the
+   nearest integer. The reciprocal square root table has 16-bit starts and
+   10-bit slopes, the arctangent table 19-bit starts and 13-bit slopes.
+
+Cosine front
+   The angle and the dihedral share one sequence. From x = u·u, y = v·v and
+   z = u·v (u, v are a, b or m, n) it computes P = x·y, r = 1/sqrt(P) =
+   1/(\|u\| \|v\|), r², 1/x = y·r², 1/y = x·r², the cosine c = z·r, its Q0.16
+   magnitude c\ :sub:`16` (at most 65,535) and c/x, c/y. A single
+   reciprocal square root of the product is about twice as accurate as the
+   product of two of them.
+
+Bond
+----
+
+#. s = r·r on the vector unit (one dot column).
+#. 1/\|r\| = rsqrt(s), with s taken as at least 1. The length \|r\| = s·rsqrt(s)
+   is converted to 2\ :sup:`-16` Å, and δ = \|r\| - 16·r0.
+#. kδ = k·\|δ\|, g = kδ·rsqrt(s)·2\ :sup:`-7` with the sign of -δ, and
+   E = kδ·\|δ\|·2\ :sup:`-24`.
+#. F1 = floor(g·r), F0 = -F1 (one scale column). Atom 0 gets E - floor(E/2)
+   of the energy and atom 1 gets floor(E/2).
+
+Angle
+-----
+
+The angle is θ = atan2(sin θ, cos θ) with
+sin θ = sqrt(1 - cos²θ), and folds the arctangent by the half-angle
+identity, tan(θ/2) = (1 - \|c\|)/sin θ for the octant, so its argument is
+always in [0, 1] and only one reciprocal (1/sin θ) is needed, which the
+force needs anyway.
+
+#. x = a·a, y = b·b, z = a·b (three dot columns). x and y are taken as at
+   least 1.
+#. Cosine front, giving r, c, c\ :sub:`16`, c/x and c/y.
+#. sin²θ = 2\ :sup:`32` - c\ :sub:`16`\ :sup:`2` in Q0.32, at least
+   2\ :sup:`18` (sin θ >= 2\ :sup:`-7`, which keeps a straight angle
+   finite), and 1/sin θ = rsqrt(sin²θ).
+#. t = (1 - \|c\|)/sin θ in Q0.16 (at most 65,535), φ = atan(t) from the
+   table. θ = φ when c >= 0 and θ = 2\ :sup:`20` - φ otherwise, in
+   π·2\ :sup:`-20` rad, and δ = θ - 32·θ0.
+#. With kπ = k·π and h = kπ/sin θ, the force coefficients are
+   A = h·r·δ/2, B = -h·(c/x)·δ/2 and C = -h·(c/y)·δ/2, and
+   E = kπ·π·δ²·2\ :sup:`-34`.
+#. F0 = floor(A·b + B·a), F2 = floor(A·a + C·b) (four scale columns) and
+   F1 = -(F0 + F2). Atom 1 (the vertex) gets the energy.
+
+Dihedral
+--------
+
+#. m = b\ :sub:`1` × b\ :sub:`2`, n = b\ :sub:`2` × b\ :sub:`3` (four cross
+   half columns), each narrowed on its own, with shifts s\ :sub:`m` and
+   s\ :sub:`n`.
+#. x = m·m, y = n·n, z = m·n (three dot columns). When s\ :sub:`m` is 0, x
+   is taken as at least 2\ :sup:`28`, which keeps \|m\| at least
+   2\ :sup:`-10` Å\ :sup:`2`, and likewise y.
+#. Cosine front. With c\ :sub:`2` = c\ :sub:`16`\ :sup:`2` >> 16 and
+   c\ :sub:`3` = c\ :sub:`2`\ ·c\ :sub:`16` >> 16 (both Q0.16), and every
+   k·c product exact,
+
+   * dE/dc = 2\ :sup:`16`\ (k1 - 3k3) + 4·k2·c + 12·k3·c\ :sub:`2`,
+   * E = 2\ :sup:`16`\ (k1 + k3) + k1·c + 2·k2·c\ :sub:`2` + 4·k3·c\ :sub:`3`
+     - 3·k3·c, then E >> 14 into the energy unit,
+
+   both in 2\ :sup:`-26` kcal mol\ :sup:`-1`. These are the series
+   k1(1 + T1) + k2(1 + T2) + k3(1 + T3) with the Chebyshev polynomials
+   T1 = c, T2 = 2c² - 1, T3 = 4c³ - 3c.
+#. The coefficients of G\ :sub:`m`' = -(dE/dc)·∂c/∂m and
+   G\ :sub:`n`' = -(dE/dc)·∂c/∂n in the narrowed units are
+   A\ :sub:`m` = -(dE/dc)·r·2\ :sup:`-2-s_m`,
+   B\ :sub:`m` = (dE/dc)·(c/x)·2\ :sup:`-2-s_m`,
+   A\ :sub:`n` = -(dE/dc)·r·2\ :sup:`-2-s_n` and
+   C\ :sub:`n` = (dE/dc)·(c/y)·2\ :sup:`-2-s_n`, all four on one exponent.
+#. G\ :sub:`m`' = A\ :sub:`m`\ ·n + B\ :sub:`m`\ ·m and
+   G\ :sub:`n`' = A\ :sub:`n`\ ·m + C\ :sub:`n`\ ·n (four scale columns),
+   narrowed together with one shift.
+#. u1 = b\ :sub:`2` × G\ :sub:`m`', u2 = G\ :sub:`m`' × b\ :sub:`1` +
+   b\ :sub:`3` × G\ :sub:`n`', u3 = G\ :sub:`n`' × b\ :sub:`2` (eight cross
+   half columns), each turned into forces. F0 = -u1, F1 = u1 - u2,
+   F2 = u2 - u3, F3 = u3. Atom 1 gets E - floor(E/2) of the energy and atom
+   2 gets floor(E/2).
+
+Passes
+------
+
+A bond makes one pass through the vector and function units, an angle two
+and a dihedral three, and each term ends with its force formation on the
+vector unit. The second pass of an angle runs through the function unit
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Pass 1
+     - Pass 2
+     - Pass 3
+     - Force formation
+     - Columns in all
+   * - Bond
+     - 1 dot, bond section
+     -
+     -
+     - 1 scale
+     - 2
+   * - Angle
+     - 3 dot, cosine front
+     - sine, arctangent, coefficients
+     -
+     - 4 scale
+     - 7
+   * - Dihedral
+     - 4 cross half, narrowing
+     - 3 dot, cosine front, series
+     - 4 scale, narrowing
+     - 8 cross half
+     - 19
+
+With fewer columns than a pass needs, the pass takes more cycles of the
+vector unit. The schedules are given in the compute core's description.
+
+Clamps
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Floor
+     - Effect
+   * - Bond s, angle x and y
+     - 1
+     - Coincident atoms give a zero force instead of a division by zero
+   * - Angle sin²θ
+     - 2\ :sup:`-14` (sin θ >= 2\ :sup:`-7`)
+     - A straight or folded angle (within 0.45 degrees) gives a finite force
+   * - Dihedral \|m\|², \|n\|²
+     - 2\ :sup:`28` in the operand units (\|m\| >= 2\ :sup:`-10` Å\ :sup:`2`)
+     - Three collinear atoms give a finite force
+   * - Cosine magnitude, arctangent argument
+     - at most 65,535/65,536
+     - Keeps both in their table and Q0.16 ranges
+
+Accuracy
+--------
+
+``tests/unit/model/test_physics.py`` compares the model with a float64
+evaluation of the same energies, and its forces with central finite
+differences of the float energy, on random terms in a 64 x 72 x 96 Å box,
+about half of them placed within 2.5 Å of a box face. Bonds are 0.9 to 2 Å
+long, angles are drawn both uniformly in 5 to 175 degrees and like random
+directions, and dihedrals take any torsion. The float side uses the model's
+own narrowed displacements, so the 2\ :sup:`-12` Å operand step is not
+counted. The force error of a term is relative to its largest force
+component, or to the force of a 0.05 Å (0.05 rad) excursion from its
+minimum when that is larger. The energy error is relative to the energy,
+or to k·0.05² (bonds, angles) or \|k1\| + \|k2\| + \|k3\| (dihedrals) when
+that is larger. The run with seed 1 and 4,000 terms of each type gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Terms
+     - Force error, worst
+     - Force error, mean
+     - Limit in the test
+   * - Bonds
+     - 4,000
+     - 1.2·10\ :sup:`-3`
+     - 9.7·10\ :sup:`-5`
+     - 2·10\ :sup:`-3`
+   * - Angles, 30 to 150 degrees
+     - 3,180
+     - 1.0·10\ :sup:`-3`
+     - 8.4·10\ :sup:`-5`
+     - 2·10\ :sup:`-3`
+   * - Angles, 5 to 30 degrees
+     - 412
+     - 4.3·10\ :sup:`-3`
+     - 3.3·10\ :sup:`-4`
+     - 10\ :sup:`-2`
+   * - Angles, 150 to 175 degrees
+     - 408
+     - 6.8·10\ :sup:`-3`
+     - 3.9·10\ :sup:`-4`
+     - 10\ :sup:`-2`
+   * - Dihedrals, torsion 20 to 160 degrees
+     - 3,106
+     - 3.5·10\ :sup:`-3`
+     - 1.8·10\ :sup:`-4`
+     - 5·10\ :sup:`-3`
+   * - Dihedrals, within 5 to 20 degrees of 0 or 180
+     - 671
+     - 1.9·10\ :sup:`-3`
+     - 3.3·10\ :sup:`-4`
+     - 5·10\ :sup:`-3`
+   * - Dihedrals, within 5 degrees of 0 or 180
+     - 223
+     - 4.8·10\ :sup:`-3`
+     - 9.3·10\ :sup:`-4`
+     - 2·10\ :sup:`-2`
+
+Energies met 2·10\ :sup:`-3` (bonds and angles from 30 to 150 degrees),
+10\ :sup:`-2` (other angles) and 10\ :sup:`-3` (dihedrals) in the same run.
+The bond error comes from the 16-bit mantissas (the length is good to
+about 4·10\ :sup:`-5` relative, a quarter of the operand step at 1.5 Å).
+Angles and dihedrals take their angle from the cosine, whose error of about
+5·10\ :sup:`-5` grows as 1/sin near 0 and 180 degrees. The dihedral's worst
+case in the middle band is a term whose dE/dc nearly cancels between the k2
+and k3 series. Moving every term of a step across the box faces changes no
+bit of its updates.
+
+What is not modelled
+--------------------
+
+The model gives no timing: schedules, latency, the reservation of the
+vector unit and the order of completions belong to the compute core. It
+does not model the term slots, gathers or scatters of the lane, or the
+accumulator's forwarding (``StepModel`` adds the updates in term order,
+which gives the same sums because the additions wrap). Positions outside
+[0, L) are corrected once per axis and are not checked.

@@ -1,0 +1,47 @@
+# bgu_bank flow settings
+
+set top_module bgu_bank
+
+# Libraries
+set vt_tags {L R SL}
+set lef_dir [file join $platform_dir lef]
+set lib_dir [file join $platform_dir lib NLDM]
+set block_lefs [list \
+  [file join $lef_dir fakeram_256x128.lef] \
+  [file join $lef_dir fakeregfile_128x64.lef]]
+set block_libs [dict create \
+  slow [list [file join $lib_dir fakeram_256x128.lib] [file join $lib_dir fakeregfile_128x64.lib]] \
+  fast [list [file join $lib_dir fakeram_256x128.lib] [file join $lib_dir fakeregfile_128x64.lib]]]
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* DLL* DHL*}
+
+# Floorplan
+set target_utilization 0.54
+set core_rows 556
+set halo_pin_side 2.16
+set halo_other_side 1.08
+set accumulator_width 16.2
+set row_min_width 14.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layers {M4 M6}
+set clock_wire_layer M5
+
+# Placement
+set place_density 0.62
+
+# Scan
+set scan_chain_count 2
+set scan_exclude_patterns {}
+set sync_first_stage_patterns {*u_sync*stage1* *u_sync*first*}
+set scan_band 2.7
+set scan_buffer BUFx4_ASAP7_75t_R
+set slew_margin 10
+set cap_margin 10
+set setup_margin 10
+set hold_margin 10
+set memory_clock_buffer BUFx12_ASAP7_75t_L

@@ -1,0 +1,121 @@
+# Clock tree helpers
+
+# Clock pins of the memories, with the nets that they are on
+proc memory_clock_pins {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend found [list $iterm [$iterm getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Take the memory clock pins off their nets before the tree is built
+#
+# The tree builder gives macros a tree of their own, which was seen to clock
+# them well before the registers, so they join the register tree afterwards.
+proc hold_memory_clocks {} {
+  set held {}
+  foreach item [memory_clock_pins] {
+    lassign $item iterm net
+    lappend held [list [$iterm getInst] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+  puts "clock: [llength $held] memory clock pins held off the tree"
+  return $held
+}
+
+# Leaf nets of a clock net: nets below it, through buffers only, that
+# reach register clock pins
+proc clock_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUFx* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[$iterm isClocked]} {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+# Hang each held memory on the register tree
+#
+# A memory clock pin loads about 25 fF, as much as a whole leaf of
+# registers, so each memory gets a leaf buffer of its own. It is driven from
+# the net that feeds the nearest register leaf, which puts the memory at the
+# same depth of the tree as the registers.
+proc hang_memory_clocks {held buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set by_inst {}
+  foreach item $held {
+    lassign $item inst pin net_name
+    dict lappend by_inst [$inst getName] [list $pin $net_name]
+  }
+  dict for {inst_name pins} $by_inst {
+    set inst [$block findInst $inst_name]
+    set root [$block findNet [lindex $pins 0 1]]
+    set first [$inst findITerm [lindex $pins 0 0]]
+    lassign [$first getAvgXY] ok x y
+
+    # Nearest register leaf and the net that feeds it
+    set feed $root
+    set best -1
+    foreach leaf [clock_leaves $root] {
+      foreach driver [$leaf getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        lassign [$driver getAvgXY] ok dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best < 0 || $distance < $best} {
+          set best $distance
+          set feed [[[$driver getInst] findITerm A] getNet]
+        }
+      }
+    }
+    if {$feed eq "NULL"} {
+      set feed $root
+    }
+
+    set name [string map {\\ {} [ _ ] _ . _} $inst_name]
+    set net [odb::dbNet_create $block clknet_${name}]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master clkbuf_${name}]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x - [dbu 3.0]}] $y
+    $buffer setPlacementStatus PLACED
+    foreach item $pins {
+      [$inst findITerm [lindex $item 0]] connect $net
+    }
+    puts [format "clock: %s on its own leaf from %s" $inst_name [$feed getName]]
+  }
+  global_connect
+}

@@ -23,7 +23,7 @@ SOURCES := $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(ROOT)
   $(LANE_FILES) $(sort $(wildcard $(BANK_DIR)/*.sv)) $(ROOT)/tests/unit/bank/tb_bank.sv
 
 VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-SPECIFYIGN --x-assign unique --x-initial unique --top-module tb_bank
+  -Wno-SPECIFYIGN --x-assign unique --x-initial 0 --top-module tb_bank
 
 .PHONY: all lint verilator fourstate
 

@@ -4,8 +4,8 @@
 
 module tb_bank;
 
-  logic         clk;
-  logic         rst_n;
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
   logic         scan_en;
   logic         test_mode;
   logic [1:0]   scan_in;
@@ -56,7 +56,6 @@ module tb_bank;
   int unsigned cycle_limit = 400000;
 
   initial begin
-    clk = 1'b0;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);

@@ -37,9 +37,9 @@ Number formats
      - 2\ :sup:`-16` Å
    * - Angle, angle deviation
      - signed integer
-     - π·2\ :sup:`-20` rad
-   * - Cosine, sine squared
-     - Q0.16 magnitude and sign, Q0.32
+     - π·2\ :sup:`-21` rad
+   * - Cosine (dihedral), arctangent argument
+     - Q0.16 magnitude and sign
      -
    * - Dihedral polynomial sums
      - signed integer
@@ -132,6 +132,7 @@ Arctangent
    The input t is a Q0.16 value in [0, 1). Bits 15:9 select one of 128
    segments and bits 8:0 are the fraction. The result is
    ``start + ((slope * f) >> 9)`` in units of π·2\ :sup:`-21` rad.
+   Octant folding keeps t in range.
 
 Tables
    ``model/gen_tables.py`` computes both tables once in double precision
@@ -157,32 +158,34 @@ Bond
 #. s = r·r on the vector unit (one dot column).
 #. 1/\|r\| = rsqrt(s), with s taken as at least 1. The length \|r\| = s·rsqrt(s)
    is converted to 2\ :sup:`-16` Å, and δ = \|r\| - 16·r0.
-#. kδ = k·\|δ\|, g = kδ·rsqrt(s)·2\ :sup:`-7` with the sign of -δ, and
-   E = kδ·\|δ\|·2\ :sup:`-24`.
+#. g = (k·rsqrt(s))·\|δ\|·2\ :sup:`-7` with the sign of -δ, and
+   E = (k·\|δ\|)·\|δ\|·2\ :sup:`-24`.
 #. F1 = floor(g·r), F0 = -F1 (one scale column). Atom 0 gets E - floor(E/2)
    of the energy and atom 1 gets floor(E/2).
 
 Angle
 -----
 
-The angle is θ = atan2(sin θ, cos θ) with
-sin θ = sqrt(1 - cos²θ), and folds the arctangent by the half-angle
-identity, tan(θ/2) = (1 - \|c\|)/sin θ for the octant, so its argument is
-always in [0, 1] and only one reciprocal (1/sin θ) is needed, which the
-force needs anyway.
+The angle is θ = atan2(sin θ, \|cos θ\|) folded into one octant. Because
+sin²θ = 1 - cos²θ = D/P with P = \|a\|²\|b\|² and D = P - (a·b)², the
+tangent of the octant is sqrt(D)/\|a·b\| or its inverse, so sine and cosine
+come from the same two products and their errors stay consistent near 0 and
+180 degrees. Every reciprocal is a reciprocal square root of a square.
 
 #. x = a·a, y = b·b, z = a·b (three dot columns). x and y are taken as at
    least 1.
-#. Cosine front, giving r, c, c\ :sub:`16`, c/x and c/y.
-#. sin²θ = 2\ :sup:`32` - c\ :sub:`16`\ :sup:`2` in Q0.32, at least
-   2\ :sup:`18` (sin θ >= 2\ :sup:`-7`, which keeps a straight angle
-   finite), and 1/sin θ = rsqrt(sin²θ).
-#. t = (1 - \|c\|)/sin θ in Q0.16 (at most 65,535), φ = atan(t) from the
-   table. θ = φ when c >= 0 and θ = 2\ :sup:`20` - φ otherwise, in
-   π·2\ :sup:`-20` rad, and δ = θ - 32·θ0.
+#. Cosine front, giving P, r, c, c/x and c/y.
+#. Q = z², D = P - Q (P's exponent, 32 bits, floor alignment of Q), at least
+   P·2\ :sup:`-14` (sin θ >= 2\ :sup:`-7`, which keeps a straight angle
+   finite). 1/sqrt(D) and 1/sqrt(Q) from the table, sqrt(D) = D/sqrt(D) and
+   1/sin θ = sqrt(P)/sqrt(D) with sqrt(P) = P·r.
+#. When D >= Q (sin θ >= \|cos θ\|), t = \|z\|/sqrt(D) and the folded angle
+   is π/2 - atan(t), otherwise t = sqrt(D)/\|z\| and it is atan(t). t is
+   taken in Q0.16 (at most 65,535). For z < 0, θ = π minus the folded
+   angle. θ is in π·2\ :sup:`-21` rad, and δ = θ - 64·θ0.
 #. With kπ = k·π and h = kπ/sin θ, the force coefficients are
-   A = h·r·δ/2, B = -h·(c/x)·δ/2 and C = -h·(c/y)·δ/2, and
-   E = kπ·π·δ²·2\ :sup:`-34`.
+   A = h·r·δ/4, B = -h·(c/x)·δ/4 and C = -h·(c/y)·δ/4, and
+   E = k·π²·δ²·2\ :sup:`-36` (π² is one constant).
 #. F0 = floor(A·b + B·a), F2 = floor(A·a + C·b) (four scale columns) and
    F1 = -(F0 + F2). Atom 1 (the vertex) gets the energy.
 
@@ -246,7 +249,7 @@ only.
      - 2
    * - Angle
      - 3 dot, cosine front
-     - sine, arctangent, coefficients
+     - sine, tangent, arctangent, coefficients
      -
      - 4 scale
      - 7
@@ -272,7 +275,7 @@ Clamps
    * - Bond s, angle x and y
      - 1
      - Coincident atoms give a zero force instead of a division by zero
-   * - Angle sin²θ
+   * - Angle sin²θ (D over P)
      - 2\ :sup:`-14` (sin θ >= 2\ :sup:`-7`)
      - A straight or folded angle (within 0.45 degrees) gives a finite force
    * - Dihedral \|m\|², \|n\|²
@@ -313,19 +316,19 @@ that is larger. The run with seed 1 and 4,000 terms of each type gave:
      - 2·10\ :sup:`-3`
    * - Angles, 30 to 150 degrees
      - 3,180
-     - 1.0·10\ :sup:`-3`
-     - 8.4·10\ :sup:`-5`
+     - 9.0·10\ :sup:`-4`
+     - 8.8·10\ :sup:`-5`
      - 2·10\ :sup:`-3`
    * - Angles, 5 to 30 degrees
      - 412
-     - 4.3·10\ :sup:`-3`
-     - 3.3·10\ :sup:`-4`
-     - 10\ :sup:`-2`
+     - 2.0·10\ :sup:`-3`
+     - 2.9·10\ :sup:`-4`
+     - 5·10\ :sup:`-3`
    * - Angles, 150 to 175 degrees
      - 408
-     - 6.8·10\ :sup:`-3`
-     - 3.9·10\ :sup:`-4`
-     - 10\ :sup:`-2`
+     - 2.8·10\ :sup:`-3`
+     - 2.8·10\ :sup:`-4`
+     - 5·10\ :sup:`-3`
    * - Dihedrals, torsion 20 to 160 degrees
      - 3,106
      - 3.5·10\ :sup:`-3`
@@ -342,12 +345,14 @@ that is larger. The run with seed 1 and 4,000 terms of each type gave:
      - 9.3·10\ :sup:`-4`
      - 2·10\ :sup:`-2`
 
-Energies met 2·10\ :sup:`-3` (bonds and angles from 30 to 150 degrees),
-10\ :sup:`-2` (other angles) and 10\ :sup:`-3` (dihedrals) in the same run.
+Energies met 3·10\ :sup:`-3` (bonds), 2·10\ :sup:`-3` (angles from 30 to
+150 degrees), 5·10\ :sup:`-3` (other angles) and 10\ :sup:`-3` (dihedrals)
+in the same run, and seeds 2 to 6 also passed every limit.
 The bond error comes from the 16-bit mantissas (the length is good to
 about 4·10\ :sup:`-5` relative, a quarter of the operand step at 1.5 Å).
-Angles and dihedrals take their angle from the cosine, whose error of about
-5·10\ :sup:`-5` grows as 1/sin near 0 and 180 degrees. The dihedral's worst
+Angle and torsion errors grow as 1/sin near 0 and 180 degrees, and more for
+the dihedral, which takes its torsion from the cosine alone (error about
+5·10\ :sup:`-5`). The dihedral's worst
 case in the middle band is a term whose dE/dc nearly cancels between the k2
 and k3 series. Moving every term of a step across the box faces changes no
 bit of its updates.

@@ -45,14 +45,12 @@ FORCE_LIMIT = (1 << 31) - 1
 OPERAND_MIN = -(1 << 15)
 OPERAND_MAX = (1 << 15) - 1
 
-# Pi as a normalized mantissa, value 51472 * 2^-14
+# Pi and pi squared as normalized mantissas, 51472 * 2^-14 and 40426 * 2^-12
 PI = (0, 51472, -14)
+PI_SQUARED = (0, 40426, -12)
 
 # One as a normalized mantissa, so that a single norm takes the product path of the function unit
 ONE = (0, 1 << 15, -15)
-
-# Angle sine floor: sin^2 >= 2^-14 in Q0.32, so sin >= 2^-7
-SINE_SQUARED_FLOOR = 1 << 18
 
 # Dihedral normal floor: |m|^2 >= 2^28 in (2^-24 A^2)^2, so |m| >= 2^-10 A^2
 NORMAL_SQUARED_FLOOR = 1 << 28
@@ -212,23 +210,26 @@ def displacement(p_to, p_from, box):
 # Function unit sections
 
 def cosine_front(x, y, z):
-    """Reciprocal norms and cosine of two vectors from their dot products.
+    """Normalized inputs, reciprocal norms and cosine of two vectors from their dot products.
 
-    x = u.u, y = v.v, z = u.v. Returns r = 1/(|u||v|), the cosine as a
-    scalar and as a Q0.16 magnitude, c/|u|^2 and c/|v|^2.
+    x = u.u, y = v.v, z = u.v. Returns a dictionary with the normalized x, y,
+    |z| and P = x*y, r = 1/sqrt(P) = 1/(|u||v|), the cosine as a scalar and
+    as a Q0.16 magnitude, and c/|u|^2 and c/|v|^2.
     """
     nx = normalize(x)
     ny = normalize(y)
     nz = normalize(abs(z))
-    r = reciprocal_sqrt(multiply(nx, ny))
+    product = multiply(nx, ny)
+    r = reciprocal_sqrt(product)
+    cosine = multiply((1 if z < 0 else 0, nz[1], nz[2]), r)
+    c16 = min(to_fixed(cosine, 16), 65535)
     r2 = multiply(r, r)
     ix = multiply(ny, r2)
     iy = multiply(nx, r2)
-    cosine = multiply((1 if z < 0 else 0, nz[1], nz[2]), r)
-    c16 = min(to_fixed(cosine, 16), 65535)
     cix = multiply(cosine, ix)
     ciy = multiply(cosine, iy)
-    return r, cosine, c16, cix, ciy
+    return {"nx": nx, "ny": ny, "nz": nz, "product": product, "r": r, "cosine": cosine,
+            "c16": c16, "cix": cix, "ciy": ciy}
 
 
 def bond(r, param):
@@ -237,15 +238,16 @@ def bond(r, param):
 
     s = dot(r, r)
     ns = normalize(max(s, 1))
+    nk = normalize(k)
     rs = reciprocal_sqrt(multiply(ns, ONE))
     length = shift(ns[1] * rs[1], ns[2] + rs[2] + 4)
+    krs = multiply(nk, rs)
     delta = length - (r0 << 4)
 
-    nk = normalize(k)
     nd = normalize(abs(delta))
-    kd = multiply(nk, nd)
-    g = multiply(kd, rs)
+    g = multiply(krs, nd)
     g = scaled((1 if delta > 0 else 0, g[1], g[2]), -7)
+    kd = multiply(nk, nd)
     energy = saturate(to_fixed(multiply(kd, nd), -24))
 
     (g16,), exponent = block([g])
@@ -255,6 +257,19 @@ def bond(r, param):
     return [(0,) + f0 + (energy - half,), (1,) + f1 + (half,)]
 
 
+def sine_squared_residue(product, square):
+    """D = P - Q for P = |a|^2 |b|^2 and Q = (a.b)^2, at least P * 2^-14, as a normalized scalar."""
+    _, mp, ep = product
+    _, mq, eq = square
+    difference = ep - eq
+    if difference >= 0:
+        residue = (mp << 16) - ((mq << 16) >> min(difference, 31))
+    else:
+        residue = 0
+    residue = max(residue, mp << 2)
+    return scaled(normalize(residue), ep - 16)
+
+
 def angle(a, b, param):
     k = param & 0xFFFF
     theta0 = (param >> 16) & 0xFFFF
@@ -262,29 +277,45 @@ def angle(a, b, param):
     x = dot(a, a)
     y = dot(b, b)
     z = dot(a, b)
-    r, cosine, c16, cix, ciy = cosine_front(max(x, 1), max(y, 1), z)
+    front = cosine_front(max(x, 1), max(y, 1), z)
+    r = front["r"]
+    cosine = front["cosine"]
+    c16 = front["c16"]
 
-    sine_squared = max((1 << 32) - c16 * c16, SINE_SQUARED_FLOOR)
-    rsin = reciprocal_sqrt(scaled(normalize(sine_squared), -32))
-    half_tangent = multiply(scaled(normalize(65536 - c16), -16), rsin)
-    t16 = min(to_fixed(half_tangent, 16), 65535)
+    # sin^2 = 1 - cos^2 = D / P with D = P - Q, and tan = sqrt(D) / |a.b|
+    square = multiply(front["nz"], front["nz"])
+    residue = sine_squared_residue(front["product"], square)
+    rd = reciprocal_sqrt(residue)
+    rq = reciprocal_sqrt(square)
+    root_product = multiply(front["product"], r)
+    rsin = multiply(rd, root_product)
+    root_residue = multiply(residue, rd)
+
+    # Octant folding: the smaller of sin and |cos| over the larger
+    sine_larger = residue[2] > square[2] or (residue[2] == square[2] and residue[1] >= square[1])
+    if sine_larger:
+        tangent = multiply(front["nz"], rd)
+    else:
+        tangent = multiply(root_residue, rq)
+    t16 = min(to_fixed(tangent, 16), 65535)
     phi = arctangent(t16)
-    theta = (1 << 20) - phi if cosine[0] else phi
-    delta = theta - (theta0 << 5)
+    folded = (1 << 20) - phi if sine_larger else phi
+    theta = (1 << 21) - folded if cosine[0] else folded
+    delta = theta - (theta0 << 6)
 
     nk = normalize(k)
     kpi = multiply(nk, PI)
-    kpi2 = multiply(kpi, PI)
+    kpi2 = multiply(nk, PI_SQUARED)
     krs = multiply(kpi, rsin)
     hr = multiply(krs, r)
-    hb = multiply(krs, cix)
-    hc = multiply(krs, ciy)
+    hb = multiply(krs, front["cix"])
+    hc = multiply(krs, front["ciy"])
     nd = normalize(abs(delta))
     sd = 1 if delta < 0 else 0
-    coef_a = scaled(multiply(hr, (sd, nd[1], nd[2])), -1)
-    coef_b = negate(scaled(multiply(hb, (sd, nd[1], nd[2])), -1))
-    coef_c = negate(scaled(multiply(hc, (sd, nd[1], nd[2])), -1))
-    energy = saturate(to_fixed(multiply(kpi2, multiply(nd, nd)), -34))
+    coef_a = scaled(multiply(hr, (sd, nd[1], nd[2])), -2)
+    coef_b = negate(scaled(multiply(hb, (sd, nd[1], nd[2])), -2))
+    coef_c = negate(scaled(multiply(hc, (sd, nd[1], nd[2])), -2))
+    energy = saturate(to_fixed(multiply(kpi2, multiply(nd, nd)), -36))
 
     (ma, mb, mc), exponent = block([coef_a, coef_b, coef_c])
     f0 = force(scale_sum(ma, b, mb, a), exponent)
@@ -307,7 +338,12 @@ def dihedral(b1, b2, b3, param):
         x = max(x, NORMAL_SQUARED_FLOOR)
     if shift_n == 0:
         y = max(y, NORMAL_SQUARED_FLOOR)
-    r, cosine, c16, cix, ciy = cosine_front(x, y, z)
+    front = cosine_front(x, y, z)
+    r = front["r"]
+    cosine = front["cosine"]
+    c16 = front["c16"]
+    cix = front["cix"]
+    ciy = front["ciy"]
 
     cs = -c16 if cosine[0] else c16
     c2 = (c16 * c16) >> 16

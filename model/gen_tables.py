@@ -55,7 +55,7 @@ def make_rsqrt():
 
 
 def make_atan():
-    # Output unit is pi * 2^-21 rad, so twice the arctangent comes out in pi * 2^-20 rad
+    # Output unit is pi * 2^-21 rad
     scale = (1 << 21) / math.pi
     starts = []
     slopes = []

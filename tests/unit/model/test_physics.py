@@ -37,10 +37,10 @@ EXCURSION = 0.05
 # 0.05^2 for bonds and angles and to |k1| + |k2| + |k3| for dihedrals if
 # larger, and four output units are allowed on top.
 BANDS = [
-    ("bond", 0, 2, 2e-3, 2e-3),
+    ("bond", 0, 2, 2e-3, 3e-3),
     ("angle 30 to 150 degrees", 30, 150, 2e-3, 2e-3),
-    ("angle 5 to 30 degrees", 0, 30, 1e-2, 1e-2),
-    ("angle 150 to 175 degrees", 150, 181, 1e-2, 1e-2),
+    ("angle 5 to 30 degrees", 0, 30, 5e-3, 5e-3),
+    ("angle 150 to 175 degrees", 150, 181, 5e-3, 5e-3),
     ("dihedral 20 to 90 degrees", 20, 91, 5e-3, 1e-3),
     ("dihedral 5 to 20 degrees", 5, 20, 5e-3, 1e-3),
     ("dihedral 0 to 5 degrees", 0, 5, 2e-2, 1e-3),

@@ -56,7 +56,8 @@ First review
        scalar work, and three at 0.44 against 0.75.
      - Serious
      - A multiplier column is three 16x16 multipliers, so 6 columns give 18
-       multipliers per lane.
+       multipliers per lane. The arithmetic as built needs 19 columns for a
+       dihedral (specification, Throughput).
      - First synthesis (partition cell count against 24,000), not run yet.
        ``workload`` at the chosen ``MUL_COLUMNS``.
    * - 5
@@ -85,7 +86,7 @@ First review
      - An access is open once captured. A core reset completes it after the
        sweep and acknowledges it then. A register-port reset lets it
        complete once and discards its acknowledge.
-     - ``reset_core`` and ``reset_cfg``, each reset alone in mid-traffic,
+     - ``core_reset`` and ``cfg_reset``, each reset alone in mid-traffic,
        with an access in the first cycle after it ends.
    * - 8
      - The ``cfg_clk`` flops had to join a ``clk`` scan chain. With the
@@ -120,20 +121,21 @@ First review
      - Minor
      - Each ready output and ``cfg_ack`` is forced low by the synchronized
        reset.
-     - ``reset_core`` and ``reset_cfg``.
+     - ``core_reset`` and ``cfg_reset``.
    * - 12
      - A smallest-latency register that reset to zero would always read
        zero.
      - Minor
      - It resets to all ones (255).
-     - ``latency``.
+     - ``latency`` and ``core_reset``.
    * - 13
      - An atom count changed during the drain could skip the last record, so
        ``force_last`` was never sent. The count of 1,024 also needs 11 bits.
      - Minor
      - The count (1 to 1,024, 11 bits) is copied from its register when
        COMPUTE starts.
-     - ``back_to_back``.
+     - ``box``, whose second step's count and box lengths are written
+       during the first step's COMPUTE.
    * - 14
      - Adding the whole insertion delay of the clock tree (about 495 ps) to
        the force output path left the stream port budgets short.
@@ -163,15 +165,16 @@ Second review
      - Serious
      - ``atom_ready`` is 0 from the last atom until the COMPUTE that uses
        those positions has ended (interface, Step phases).
-     - ``back_to_back``.
+     - ``back_to_back``. The testbench's atom source checks the rule in
+       every run.
    * - 16
      - A core reset between the two words of a parameter write corrupted the
        entry, because the staging register was cleared while the access was
        completed after the sweep.
      - Serious
      - The staging register has no reset.
-     - ``reset_core``, with a core reset between the two words and during
-       the second.
+     - ``core_reset``, with a core reset after the first word and at each
+       point of the second word's access.
    * - 17
      - The top's IR analysis carried no current for the four partitions, so
        the top's share of the drop was understated.
@@ -184,7 +187,7 @@ Second review
        count waited for the next step, so one step mixed two boxes.
      - Serious
      - The box lengths are copied with the atom count when COMPUTE starts.
-     - ``box``.
+     - ``box``, as in row 13.
    * - 19
      - In scan capture a path crossing between ``clk`` and ``cfg_clk`` could
        race when both clocks pulse together, and no mode timed it.
@@ -201,7 +204,7 @@ Second review
      - Such an access may be acknowledged during the reset or the sweep with
        its register effect lost, and software writes the core registers
        again after a core reset (interface, Resets).
-     - ``reset_core``, which sweeps the reset across that window.
+     - ``core_reset``, which sweeps the reset across that window.
 
 A later change to the architecture is reviewed in the same way and adds its
 rows here.

@@ -213,37 +213,43 @@ Throughput
 ----------
 
 The target is 0.9 terms per cycle sustained on the workload below, with
-``MUL_COLUMNS`` = 6, and 0.75 with 3 columns. The rate is set by the
-crossbar and by the accumulator forwarding, not by the lanes' arithmetic.
+``MUL_COLUMNS`` = 6, and 0.75 with 3 columns. With 6 columns the rate is set
+by the crossbar and by the accumulator forwarding, not by the lanes'
+arithmetic.
 
 .. list-table::
    :header-rows: 1
 
    * - Term
      - Atoms
-     - Passes
-     - Vector multiplies
-     - Terms per atom in the mix
+     - Vector-unit columns
+     - Cycles at 6 columns
+     - Cycles at 3 columns
+     - Terms in the workload
    * - Bond
      - 2
-     - 1
-     - 6
-     - 1.0
+     - 2
+     - 2
+     - 2
+     - 1,023
    * - Angle
      - 3
+     - 7
      - 2
-     - 21
-     - 1.8
+     - 3
+     - 1,872
    * - Dihedral
      - 4
-     - 3
-     - 39
-     - 2.6
+     - 19
+     - 5
+     - 8
+     - 2,666
    * - Mean per term
      - 3.30
-     - 2.30
-     - 26.9
-     - 5.4 in all
+     - 11.8
+     - 3.44
+     - 5.21
+     - 5,561 in all
 
 Every atom of a term costs one gather and one scatter. At 0.9 terms per
 cycle the four lanes need 0.9 x 3.30 = 2.97 gathers and as many scatters per
@@ -254,17 +260,19 @@ ports.
 
 A lane with a single in-order request register behind a 4x4 round-robin
 crossbar saturates near 0.66 requests per cycle, because a request that
-loses arbitration blocks the requests behind it, and the design review found
-that this holds a synthetic 70-residue chain near 0.80 terms per cycle. The
-lane therefore keeps a window of pending
-gathers and scatters and offers the oldest one whose bank is its turn bank,
-(lane + cycle) mod 4. The four lanes' turn banks differ in every cycle, so
-requests offered in turn do not contend. The design review's queueing model
-of this crossbar gave about 0.88 requests per lane per cycle, 19% above the
-0.74 needed.
+loses arbitration blocks the requests behind it. The design review found
+that this holds a synthetic 70-residue chain near 0.80 terms per cycle.
+Each lane therefore offers, from its window of pending gathers (the open
+atoms of its eight term slots) and from its window of pending scatters, the
+oldest one whose bank is its turn bank, (lane + cycle) mod 4, and the oldest
+one of any bank only when none is in turn. The four lanes' turn banks differ
+in every cycle, so requests offered in turn do not contend. The design
+review's queueing model of this crossbar gave about 0.88 requests per lane
+per cycle, 19% above the 0.74 needed, which allows 0.88 x 4 / 3.30 = 1.07
+terms per cycle.
 
-Terms of a chain share atoms. Each atom receives 3.30 x 5.4 = 17.8 updates a
-step. Neighbouring terms in the input often share atoms and are dealt to
+Terms of a chain share atoms. Each atom receives 3.30 x 5.43 = 17.9 updates
+a step. Neighbouring terms in the input often share atoms and are dealt to
 different lanes, so updates to one atom often reach its bank in consecutive
 cycles. The accumulator must take one update per cycle in every case. It
 reads the atom's row on the edge after the scatter port register, adds the
@@ -274,15 +282,20 @@ add, forwarding compare) has no spare cycle, and any stall on a collision
 would come straight off the term rate.
 
 A multiplier column is a slice of three 16x16 multipliers, so a lane has
-3 x ``MUL_COLUMNS`` multipliers. The mix needs 26.9 vector multiplies per
-term, which is 24.2 per cycle at 0.9 terms per cycle, or 6.1 per lane. Six
-columns give 18 multipliers per lane and three give 9, so the multiply count
-alone would allow about 2.7 terms per cycle at 6 columns and 1.3 at 3. How
-each pass uses the columns is given in Verdigris-BGU arithmetic. The
-requirements accept 3 to 6 columns,
-planned at 6. The columns move the partition's size more than anything else,
-so the value is chosen at the first synthesis from the partition's cell
-count against the 24,000-cell estimate and from the sustained run's rate.
+3 x ``MUL_COLUMNS`` multipliers. The column operations of each term are
+given in Verdigris-BGU arithmetic, section Passes, and a step of a pass that
+needs more columns than the lane has takes more cycles. Counting each step
+in whole cycles of the vector unit gives the cycles in the table, an average
+of 3.44 per term at 6 columns and 5.21 at 3. Four lanes then allow 1.16
+terms per cycle at 6 columns, above the crossbar's 1.07, and 0.77 at 3
+columns, which is why the target falls to 0.75 there. By the same count 4
+and 5 columns take as many cycles as 6, because no step uses 5 or 6 columns
+and the 8-column force step of a dihedral takes two cycles in each case.
+
+The requirements accept 3 to 6 columns, planned at 6. The columns move the
+partition's size more than anything else, so the value is chosen at the
+first synthesis from the partition's cell count against the 24,000-cell
+estimate and from the sustained run's rate.
 
 .. note::
 
@@ -293,11 +306,14 @@ count against the 24,000-cell estimate and from the sustained run's rate.
 Workload
 --------
 
-The sustained run uses a synthetic polypeptide-like chain of 1,024 atoms
-with about 1.0 bond, 1.8 angles and 2.6 dihedrals per atom, which is typical
-of the bonded terms of protein force fields. That is about 5,530 terms a
-step, or about 6,140 cycles of COMPUTE at 0.9 terms per cycle. The chain is
-written by the project's own generator in ``tests/gen/``, and no outside
+The sustained run uses a synthetic polypeptide-like chain of 1,024 atoms,
+built from residue templates with hydrogens, whose bonded terms are taken
+from its bond graph as a force field would take them. It has 1,023 bonds,
+1,872 angles and 2,666 dihedrals, about 1.0, 1.8 and 2.6 per atom, which is
+typical of the bonded terms of protein force fields. The 5,561 terms are
+streamed in chain order and take about 6,180 cycles of COMPUTE at 0.9 terms
+per cycle. The chain is written by the project's own generator
+(``tests/gen/chain.py``, through ``tests/gen/bgu_cases.py``), and no outside
 structure or data set is used. The testbench's ``workload`` run prints the
 rate as ``FIGURE terms_per_cycle`` and gives the activity for power
 analysis.
@@ -340,7 +356,8 @@ the port buffers, the clock entry and the southwest-corner ports, because
 the top has no horizontal signal layer over a partition.
 
 Inside a partition the four register files stand in one column along the far
-edge (4 x 33.6 = 134.4 um of the 150 um height), and the position cache
+edge (4 x 33.6 = 134.4 um of macro, about 144 um with the halos between
+them, of the 150 um height), and the position cache
 stands in a column between the lane logic and the accumulator logic, each
 with its pins toward the spine side. The crossbar pins sit at the middle of
 the spine-facing edge, with the load, drain and term pins beside them. In
@@ -446,11 +463,10 @@ partition port table in Verdigris-BGU interface:
    * - In all
      - 1,044
 
-The edge offers 3,125 M4 tracks (48 nm pitch) and 2,343 M6 tracks (64 nm).
-With pins on every second track of both layers there are 2,734 pin slots,
-or about 18 per um of edge, so the 1,044 pins fill 38% of the slots and
-about 57 um of the edge. The 492 crossbar pins take about 27 um at the
-middle of the edge.
+The edge offers 3,125 M4 tracks (48 nm pitch) and 2,343 M6 tracks (64 nm),
+5,468 in all, so the pins take one track in five. The flow places the pins
+of a group 80 nm apart, which puts the 1,044 pins on about 84 um of the
+edge, with the 492 crossbar pins on about 39 um at its middle.
 
 Timing budgets
 --------------

@@ -361,9 +361,9 @@ them, of the 150 um height), and the position cache
 stands in a column between the lane logic and the accumulator logic, each
 with its pins toward the spine side. The crossbar pins sit at the middle of
 the spine-facing edge, with the load, drain and term pins beside them. In
-the spine the three 256x64 macros stand back to back at the south end, with
-their pins toward the logic on either side, and no macro stands in the
-crossbar's region.
+the spine the two term store buffers stand back to back at the south end,
+with their pins toward the logic on either side, and the parameter table
+stands above the western one. No macro stands in the crossbar's region.
 
 Sizes
 ~~~~~

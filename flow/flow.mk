@@ -4,14 +4,19 @@
 # is redone when the content of its inputs changes, by a stamp per stage.
 
 FLOW_COMMON := flow/scripts/common.tcl flow/scripts/checks.tcl
+KIT_LEF_DIR := $(PLATFORM_DIR)/lef
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 BANK_DIR := $(BUILD)/bgu_bank
 TOP_DIR := $(BUILD)/bgu
 
-bank_env = DESIGN=bgu_bank BUILD_DIR=$(BANK_DIR) NETLIST=$(BANK_NETLIST) SDC=$(BANK_SDC) \
-  SHIFT_SDC=constraints/bgu_bank.shift.sdc FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS)
-top_env = DESIGN=bgu BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
-  SHIFT_SDC=constraints/bgu.shift.sdc FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) BANK_DIR=$(BANK_DIR)
+# The top starts from the partition's placed abstract; set BANK_ABSTRACT_STAGE=6_final once it is routed
+BANK_ABSTRACT_STAGE ?= 3_2_place
+
+bgu_bank_env = DESIGN=bgu_bank BUILD_DIR=$(BANK_DIR) NETLIST=$(BANK_NETLIST) SDC=$(BANK_SDC) \
+  FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS)
+bgu_env = DESIGN=bgu BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
+  FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) BANK_DIR=$(BANK_DIR)
 
 # One stage: level, stage, script, inputs
 define layout_stage
@@ -23,31 +28,102 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
 	@mkdir -p $(BUILD)/$(1)/logs
 	@$$($(1)_env) $$(PNR) flow/scripts/$(3).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
 	  { grep -v '^read ' $(BUILD)/$(1)/logs/$(2).log | tail -n 30; exit 1; }
-	@grep -E '^(check|scan|pins|outline|macro|[0-9]_[0-9a-z_]+):' $(BUILD)/$(1)/logs/$(2).log || true
+	@grep -E '^(check|scan|pins|outline|macro|clock|[0-9]_[0-9a-z_]+):' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
-bgu_bank_env = $(bank_env)
-bgu_env = $(top_env)
-
 # Partition
+BANK_SETUP := flow/bgu_bank/setup.tcl
 $(eval $(call layout_stage,bgu_bank,2_1_floorplan,floorplan,\
   $(BANK_NETLIST) $(BANK_SDC) $(FLOW_COMMON) flow/scripts/floorplan.tcl \
-  flow/bgu_bank/setup.tcl flow/bgu_bank/floorplan.tcl flow/bgu_bank/pdn.tcl flow/bgu_bank/pins.tcl))
+  $(BANK_SETUP) flow/bgu_bank/floorplan.tcl flow/bgu_bank/pdn.tcl flow/bgu_bank/pins.tcl))
 $(eval $(call layout_stage,bgu_bank,2_2_scan,scan_swap,\
-  $(BANK_DIR)/2_1_floorplan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/scan_swap.tcl flow/bgu_bank/setup.tcl))
+  $(BANK_DIR)/2_1_floorplan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/scan_swap.tcl $(BANK_SETUP)))
 $(eval $(call layout_stage,bgu_bank,3_1_gplace,global_place,\
-  $(BANK_DIR)/2_2_scan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/global_place.tcl flow/bgu_bank/setup.tcl))
+  $(BANK_DIR)/2_2_scan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/global_place.tcl \
+  flow/bgu_bank/scan.tcl $(BANK_SETUP)))
 $(eval $(call layout_stage,bgu_bank,3_2_place,place,\
-  $(BANK_DIR)/3_1_gplace.odb $(FLOW_COMMON) flow/scripts/place.tcl flow/bgu_bank/setup.tcl))
+  $(BANK_DIR)/3_1_gplace.odb $(FLOW_COMMON) flow/scripts/place.tcl $(BANK_SETUP)))
+$(eval $(call layout_stage,bgu_bank,4_cts,cts,\
+  $(BANK_DIR)/3_2_place.odb $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/clock_lib.tcl \
+  flow/bgu_bank/clock.tcl $(BANK_SETUP)))
+$(eval $(call layout_stage,bgu_bank,5_route,route,\
+  $(BANK_DIR)/4_cts.odb $(FLOW_COMMON) flow/scripts/route.tcl $(BANK_SETUP)))
+$(eval $(call layout_stage,bgu_bank,6_final,finish,\
+  $(BANK_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(BANK_SETUP)))
 
-.PHONY: bank-gplace bank-place
+# Partition views, one session a corner
+$(BANK_DIR)/views.sha256: $(BANK_DIR)/$(BANK_ABSTRACT_STAGE).odb FORCE
+	@scripts/stamp $@ $< $(BANK_SDC) flow/scripts/abstract.tcl $(FLOW_COMMON) $(BANK_SETUP)
+
+$(BANK_DIR)/views/bgu_bank.lef: $(BANK_DIR)/views.sha256
+	@echo "layout: bgu_bank views from $(BANK_ABSTRACT_STAGE)"
+	@mkdir -p $(BANK_DIR)/logs
+	@for corner in slow fast; do \
+	  $(bgu_bank_env) ABSTRACT_STAGE=$(BANK_ABSTRACT_STAGE) ABSTRACT_CORNER=$$corner \
+	    $(PNR) flow/scripts/abstract.tcl > $(BANK_DIR)/logs/views_$$corner.log 2>&1 || \
+	    { tail -n 30 $(BANK_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+# Top
+TOP_SETUP := flow/bgu/setup.tcl
+$(eval $(call layout_stage,bgu,2_1_floorplan,floorplan,\
+  $(TOP_NETLIST) $(TOP_SDC) $(FLOW_COMMON) flow/scripts/floorplan.tcl $(BANK_DIR)/views/bgu_bank.lef \
+  $(TOP_SETUP) flow/bgu/floorplan.tcl flow/bgu/pdn.tcl flow/bgu/pins.tcl))
+$(eval $(call layout_stage,bgu,2_2_scan,scan_swap,\
+  $(TOP_DIR)/2_1_floorplan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/scan_swap.tcl $(TOP_SETUP)))
+$(eval $(call layout_stage,bgu,3_1_gplace,global_place,\
+  $(TOP_DIR)/2_2_scan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/global_place.tcl \
+  flow/bgu/scan.tcl $(TOP_SETUP)))
+$(eval $(call layout_stage,bgu,3_2_place,place,\
+  $(TOP_DIR)/3_1_gplace.odb $(FLOW_COMMON) flow/scripts/place.tcl $(TOP_SETUP)))
+$(eval $(call layout_stage,bgu,4_cts,cts,\
+  $(TOP_DIR)/3_2_place.odb $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/clock_lib.tcl \
+  flow/bgu/clock.tcl $(TOP_SETUP)))
+$(eval $(call layout_stage,bgu,5_route,route,\
+  $(TOP_DIR)/4_cts.odb $(FLOW_COMMON) flow/scripts/route.tcl $(TOP_SETUP)))
+$(eval $(call layout_stage,bgu,6_final,finish,\
+  $(TOP_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(TOP_SETUP)))
+
+# GDS, merged with the kit's cells and the partition's GDS
+$(BANK_DIR)/final/bgu_bank.gds: $(BANK_DIR)/6_final.odb flow/scripts/def2gds.py
+	@echo "layout: bgu_bank GDS"
+	@FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def=$(BANK_DIR)/final/bgu_bank.def -rd out=$@ \
+	  -rd lefs="$(KIT_LEFS) $(BANK_MACROS:%=$(KIT_LEF_DIR)/%.lef)" -rd gds="$(KIT_GDS)" -rd empty="fake*" \
+	  -r flow/scripts/def2gds.py > $(BANK_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(BANK_DIR)/logs/gds.log; exit 1; }
+
+$(TOP_DIR)/final/bgu.gds: $(TOP_DIR)/6_final.odb $(BANK_DIR)/final/bgu_bank.gds flow/scripts/def2gds.py
+	@echo "layout: bgu GDS"
+	@FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def=$(TOP_DIR)/final/bgu.def -rd out=$@ \
+	  -rd lefs="$(KIT_LEFS) $(TOP_MACROS:%=$(KIT_LEF_DIR)/%.lef) $(BANK_DIR)/views/bgu_bank.lef" \
+	  -rd gds="$(KIT_GDS) $(BANK_DIR)/final/bgu_bank.gds" -rd empty="fake*" \
+	  -r flow/scripts/def2gds.py > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/gds.log; exit 1; }
+
+# Pictures of a placed level
+picture_lefs = $(BANK_MACROS:%=$(KIT_LEF_DIR)/%.lef) $(TOP_MACROS:%=$(KIT_LEF_DIR)/%.lef) $(BANK_DIR)/views/bgu_bank.lef
+
+$(BUILD)/%/picture.png: $(BUILD)/%/3_2_place.odb flow/scripts/picture.tcl
+	@echo "layout: picture of $*"
+	@$($*_env) DB=$(BUILD)/$*/3_2_place.odb OUT=$(BUILD)/$*/3_2_place.def $(PNR) flow/scripts/write_def.tcl \
+	  > $(BUILD)/$*/logs/picture_def.log 2>&1
+	@QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg FLOW_HOME=$(FLOW_HOME) \
+	  PICTURE_LEFS="$(picture_lefs)" PICTURE_DEF=$(BUILD)/$*/3_2_place.def PICTURE_PNG=$(abspath $@) \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -gui -no_init -exit flow/scripts/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+PICTURE_WIDTH ?= 480
+
+.PHONY: bank-gplace bank-place bank-route bank-final top-place top-route top-final check-floorplan
 bank-gplace: $(BANK_DIR)/3_1_gplace.odb
 bank-place: $(BANK_DIR)/3_2_place.odb
+bank-route: $(BANK_DIR)/5_route.odb
+bank-final: $(BANK_DIR)/final/bgu_bank.gds
+top-place: $(TOP_DIR)/3_2_place.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/final/bgu.gds
 
-# Floorplan and scan target check of the placed partition
-.PHONY: check-floorplan
-check-floorplan: $(BANK_DIR)/3_1_gplace.odb
-	@echo "check: floorplan and scan targets of bgu_bank"
-	@DESIGN=bgu_bank BUILD_DIR=$(BANK_DIR) CHECK_DB=$(BANK_DIR)/3_1_gplace.odb FLOW_HOME=$(FLOW_HOME) \
-	  $(PNR) scripts/check_floorplan.tcl > $(BANK_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|      |floorplan check)' $(BANK_DIR)/logs/check_floorplan.log; exit $$status
+# Floorplan and scan target check of a placed level (LEVEL=bgu_bank or bgu, STAGE as in the build folder)
+LEVEL ?= bgu_bank
+STAGE ?= 3_1_gplace
+check-floorplan: $(BUILD)/$(LEVEL)/$(STAGE).odb
+	@echo "check: floorplan and scan targets of $(LEVEL) at $(STAGE)"
+	@$($(LEVEL)_env) CHECK_DB=$(BUILD)/$(LEVEL)/$(STAGE).odb \
+	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/$(LEVEL)/logs/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|      |floorplan check)' $(BUILD)/$(LEVEL)/logs/check_floorplan.log; exit $$status

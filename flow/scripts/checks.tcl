@@ -25,11 +25,12 @@ proc check_constrained {} {
 
 # Fail on a macro that is unplaced, off the grid, outside the core,
 # overlapping another or turned other than R0 or MY
+#
+# Memories stand on the sites and rows. A master named in macro_grids keeps
+# its own grid, such as a partition whose pins must meet the top's tracks.
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set site [dbu 0.054]
-  set row [dbu 0.27]
   set faults {}
   set boxes {}
   foreach inst [$block getInsts] {
@@ -38,6 +39,12 @@ proc check_macros {} {
     }
     set name [$inst getName]
     set box [$inst getBBox]
+    set grid {0.054 0.27}
+    if {[info exists ::macro_grids] && [dict exists $::macro_grids [[$inst getMaster] getName]]} {
+      set grid [dict get $::macro_grids [[$inst getMaster] getName]]
+    }
+    set site [dbu [lindex $grid 0]]
+    set row [dbu [lindex $grid 1]]
     set x [$box xMin]
     set y [$box yMin]
     if {![$inst isPlaced]} {

@@ -4,7 +4,8 @@
 proc memory_clock_pins {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![string match fakeram* [[$inst getMaster] getName]] &&
+        ![string match fakeregfile* [[$inst getMaster] getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {

@@ -26,8 +26,8 @@ proc step {text} {
   puts "\n== $::design: $text"
 }
 
-# Read technology, cells and macros for both corners
-proc read_libraries {} {
+# Read technology, cells and macros for the corners
+proc read_libraries {{corners {slow fast}}} {
   set lef_dir [file join $::platform_dir lef]
   set lib_dir [file join $::platform_dir lib NLDM]
 
@@ -39,8 +39,9 @@ proc read_libraries {} {
     read_lef $lef
   }
 
-  define_corners slow fast
-  foreach {corner process} {slow SS fast FF} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set process [dict get {slow SS fast FF} $corner]
     foreach tag $::vt_tags {
       set vt [dict get {L LVT R RVT SL SLVT} $tag]
       foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
@@ -97,10 +98,17 @@ proc read_checked_sdc {file} {
 }
 
 # Open a saved stage
-proc load_stage {name} {
+#
+# Behind the clock tree the constraints are read with clock_tree_built set,
+# so that port budgets count from the registers' mean clock arrival.
+proc load_stage {name {tree_built 0}} {
   read_libraries
   read_db [file join $::build_dir $name.odb]
+  set ::clock_tree_built $tree_built
   read_checked_sdc $::env(SDC)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_wire_values
 }
 

@@ -207,3 +207,69 @@ proc scan_stitch {chain_count band buffer_master sync_patterns} {
   }
   global_connect
 }
+
+# Clock port that a register's clock pin comes from, through buffers,
+# inverters and clock gates
+proc clock_root_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUFx* $master] || [string match INVx* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Chain a list of scan flops behind a net and return the net of the last
+# flop's output
+proc stitch_segment {head flops} {
+  set block [ord::get_db_block]
+  set previous $head
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$inst getName]__scan_out]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  return $previous
+}
+
+# Put a lockup latch behind the last flop of one clock domain
+#
+# The latch is open while the launching clock is low, so a chain that
+# passes to a register on a later tree still shifts one bit per cycle.
+proc lockup_latch {net launch_flop master_name name} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect [[$launch_flop findITerm CLK] getNet]
+  set out [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $out
+  set box [$launch_flop getBBox]
+  $latch setLocation [$box xMin] [$box yMin]
+  $latch setPlacementStatus PLACED
+  return $out
+}

@@ -10,7 +10,7 @@ step "global placement"
 global_placement -timing_driven -density $place_density
 
 step "scan chains"
-scan_stitch $scan_chain_count $scan_band $scan_buffer $sync_first_stage_patterns
+source [file join $flow_dir $design scan.tcl]
 
 step "checks"
 check_constrained

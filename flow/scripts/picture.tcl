@@ -13,13 +13,17 @@ foreach lef [split $::env(PICTURE_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros, pins and the upper straps only
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Layers/M1" visible false
-gui::set_display_controls "Layers/M2" visible false
-gui::set_display_controls "Layers/M3" visible false
+# Draw cells, macros and the upper straps
+gui::set_display_controls "Layers/*" visible false
+foreach layer {M5 M6 M7 M8 M9} {
+  gui::set_display_controls "Layers/$layer" visible true
+}
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+
+# Save the whole die at the given width
+set die [[ord::get_db_block] getDieArea]
+set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+               [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"

@@ -1,0 +1,38 @@
+# bgu power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps of the spine and strip, M7 across the partitions, M8 and M9 mesh
+#
+# Each rail's M9 straps repeat every 40 um, so that the feed points of a rail
+# stand on a 40 um grid.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: their M6 strap pins meet the M7 straps
+define_pdn_grid -name partitions -macro -cells {bgu_bank} -orient {R0 MY} -halo {0 0 0 0} -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Memories: denser M5 down to their M4 supply bars
+define_pdn_grid -name memories -macro -cells {fakeram_256x64} -orient {R0 MY} \
+  -halo {1.08 1.08 1.08 1.08} -voltage_domains CORE
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen

@@ -1,0 +1,51 @@
+# bgu flow settings
+
+set top_module bgu
+
+# Libraries
+set vt_tags {L R SL}
+set lef_dir [file join $platform_dir lef]
+set lib_dir [file join $platform_dir lib NLDM]
+set bank_views [file join [file normalize $::env(BANK_DIR)] views]
+set block_lefs [list [file join $lef_dir fakeram_256x64.lef] [file join $bank_views bgu_bank.lef]]
+set block_libs [dict create \
+  slow [list [file join $lib_dir fakeram_256x64.lib] [file join $bank_views bgu_bank.slow.lib]] \
+  fast [list [file join $lib_dir fakeram_256x64.lib] [file join $bank_views bgu_bank.fast.lib]]]
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* DLL* DHL*}
+
+# Floorplan
+set spine_width 70.0
+set strip_height 12.0
+set channel_height 10.0
+set partition_halo 1.08
+set macro_halo 1.08
+set row_min_width 14.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set clock_wire_layer M5
+set routing_adjustment 0.25
+
+# Placement and repair
+set place_density 0.55
+set slew_margin 10
+set cap_margin 10
+set setup_margin 10
+set hold_margin 10
+
+# Scan
+set scan_chain_count 8
+set scan_band 5.4
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_exclude_patterns {*_reset_sync.*}
+set sync_first_stage_patterns {*_sync.meta_q*}
+set lockup_latch DLLx1_ASAP7_75t_R
+
+# Clock tree
+set memory_clock_buffer BUFx12_ASAP7_75t_L
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+set macro_grids {bgu_bank {0.054 0.192}}

@@ -11,8 +11,7 @@ crossbar spine and four placements of one hardened bank partition
 
 What you see at the ports and registers, cycle by cycle, is specified in
 Verdigris-BGU interface (``doc/interface.rst``), and the lane arithmetic in
-Verdigris-BGU arithmetic. This document covers the structure, the rate, the
-floorplan, the clocking and the budgets.
+Verdigris-BGU arithmetic.
 
 Data flow
 ---------
@@ -98,8 +97,8 @@ sizes below are taken from the kit's LEF files.
      - 5,617.9
    * - ``fakeregfile_128x64``
      - 16
-     - Force accumulator, four per partition (two rows of 128 by two
-       words of 64 bits)
+     - Force accumulator, four per partition (rows 0 to 127 in one pair
+       and rows 128 to 255 in the other, each pair 128 bits wide)
      - 8.36 x 33.60
      - 280.9
      - 4,494.3

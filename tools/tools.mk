@@ -11,6 +11,7 @@ SYNTH_REFERENCE := $(SYNTH_TOOL) ref
 PNR_TOOL := laypnr
 PNR := $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_EXE := $(shell command -v $(PNR_TOOL))
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Simulation
 SIM_TOOL := poppy

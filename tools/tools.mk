@@ -22,3 +22,10 @@ LEC_TOOL := eqcheck
 LEC := tools/equivalence.sh
 
 TOOL_VERSIONS := $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(LEC_TOOL)
+
+.PHONY: tool-versions
+tool-versions:
+	@for tool in $(TOOL_VERSIONS); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	  echo "tools: $$($$tool --version 2>&1 | grep -v '^generated-by' | head -n 1)"; \
+	done

@@ -44,7 +44,7 @@ TOP_SYNTH_DIR := $(BUILD)/bgu/synth
 BANK_NETLIST := $(BANK_SYNTH_DIR)/bgu_bank.v
 TOP_NETLIST := $(TOP_SYNTH_DIR)/bgu.v
 
-.PHONY: all synth place signoff views test ci clean FORCE
+.PHONY: all synth place signoff views test ci clean equivalence FORCE
 FORCE:
 
 all: synth
@@ -82,5 +82,92 @@ $(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha256
 	@scripts/cell_report.py $@ --top bgu $(addprefix --lib ,$(SLOW_LIBS)) \
 	  $(addprefix --macro ,$(TOP_MACROS) bgu_bank) --out $(TOP_SYNTH_DIR)/summary.txt
 
+# Layout, by the physical flow's stage rules
+
+include flow/flow.mk
+
+place: bank-place top-place
+
+# Equivalence of the partition after global placement, the last netlist of the CI flow
+
+BANK_PLACED_NETLIST := $(BANK_DIR)/3_1_gplace.v
+BANK_LEC_DIR := $(BANK_DIR)/equivalence
+
+$(BANK_LEC_DIR)/inputs.sha256: FORCE
+	@scripts/stamp $@ MUL_COLUMNS=$(MUL_COLUMNS) $(BANK_RTL) tools/equivalence.sh tools/equivalence.yaml.in
+
+$(BANK_LEC_DIR)/pass: $(BANK_DIR)/3_1_gplace.odb $(BANK_LEC_DIR)/inputs.sha256
+	@rm -f $@
+	@THREADS=$(THREADS) LEC_BUDGET=1200 LEC_PARAMETERS="MUL_COLUMNS=$(MUL_COLUMNS)" \
+	LEC_LIBS="$(SLOW_LIBS) $(BANK_MACROS:%=$(LIB_DIR)/%.lib)" \
+	  $(LEC) bgu_bank $(BANK_PLACED_NETLIST) $(BANK_SYNTH_DIR)/stages $(BANK_LEC_DIR) -- $(BANK_RTL)
+	@touch $@
+
+.PHONY: equivalence
+equivalence: $(BANK_LEC_DIR)/pass
+
+# Hand-off views of both levels, from the routed databases
+
+VIEW_DIR := $(BUILD)/views
+
+$(TOP_DIR)/views/bgu.lef: $(TOP_DIR)/6_final.odb
+	@echo "layout: bgu views from 6_final"
+	@for corner in slow fast; do \
+	  $(bgu_env) ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$$corner \
+	    $(PNR) flow/scripts/abstract.tcl > $(TOP_DIR)/logs/views_$$corner.log 2>&1 || \
+	    { tail -n 30 $(TOP_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+views:
+	@$(MAKE) --no-print-directory BANK_ABSTRACT_STAGE=6_final bank-final top-final $(TOP_DIR)/views/bgu.lef
+	@for level in bgu_bank bgu; do \
+	  mkdir -p $(VIEW_DIR)/$$level; \
+	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
+	     $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.slow.lib $(BUILD)/$$level/views/$$level.fast.lib \
+	     $(VIEW_DIR)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(VIEW_DIR)/$$level/; \
+	  echo "views: $(VIEW_DIR)/$$level"; \
+	done
+
+# Sign-off of every level, from the RTL to GDS
+
+PROJECT_CHECKS += check-floorplan-bgu_bank check-floorplan-bgu
+
+.PHONY: check-floorplan-bgu_bank check-floorplan-bgu signoff-bgu_bank signoff-bgu
+check-floorplan-bgu_bank:
+	@$(MAKE) --no-print-directory check-floorplan LEVEL=bgu_bank STAGE=6_final BANK_ABSTRACT_STAGE=6_final
+check-floorplan-bgu:
+	@$(MAKE) --no-print-directory check-floorplan LEVEL=bgu STAGE=6_final BANK_ABSTRACT_STAGE=6_final
+
+signoff-bgu_bank:
+	signoff run signoff/bgu_bank.toml
+signoff-bgu:
+	signoff run signoff/bgu.toml
+
+signoff:
+	@$(MAKE) --no-print-directory BANK_ABSTRACT_STAGE=6_final synth bank-final top-final
+	@CHECK_LOG_DIR=$(BUILD)/checks/signoff scripts/run_checks.sh signoff-bgu_bank signoff-bgu $(PROJECT_CHECKS)
+
+# Continuous integration
+
+.PHONY: bench-bgu_bank bench-bgu early-bgu_bank early-bgu check-gplace-bgu_bank
+bench-bgu_bank:
+	signoff run signoff/bgu_bank.toml --only lock,design,bench
+bench-bgu:
+	signoff run signoff/bgu.toml --only lock,design,bench
+check-gplace-bgu_bank:
+	@$(MAKE) --no-print-directory check-floorplan LEVEL=bgu_bank STAGE=3_1_gplace
+early-bgu_bank: $(BANK_DIR)/3_1_gplace.odb
+	signoff run signoff/bgu_bank.toml --early $(BANK_DIR)/3_1_gplace.def
+early-bgu: $(TOP_NETLIST)
+	signoff run signoff/bgu.toml --early $(TOP_NETLIST)
+
+CI_CHECKS := bench-bgu_bank bench-bgu bank-gplace equivalence early-bgu_bank early-bgu check-gplace-bgu_bank
+
+test:
+	@scripts/run_checks.sh $(CI_CHECKS)
+
+ci: test
+
 clean:
-	rm -rf $(BUILD)/bgu_bank $(BUILD)/bgu $(BUILD)/fe
+	rm -rf $(BUILD)/bgu_bank $(BUILD)/bgu $(BUILD)/views $(BUILD)/checks $(BUILD)/signoff

@@ -21,9 +21,9 @@ sdc = ["constraints/bgu.shift.sdc"]
 # The hardened partition, placed four times
 [[macro]]
 name = "bgu_bank"
-lef = "build/views/bgu_bank/bgu_bank.lef"
-gds = "build/views/bgu_bank/bgu_bank.gds"
-lib = { slow = "build/views/bgu_bank/bgu_bank.slow.lib", typical = "build/views/bgu_bank/bgu_bank.typical.lib", fast = "build/views/bgu_bank/bgu_bank.fast.lib" }
+lef = "build/bgu_bank/views/bgu_bank.lef"
+gds = "build/bgu_bank/final/bgu_bank.gds"
+lib = { slow = "build/bgu_bank/views/bgu_bank.slow.lib", fast = "build/bgu_bank/views/bgu_bank.fast.lib" }
 
 # Kit memories at this level and inside the partition
 [[macro]]

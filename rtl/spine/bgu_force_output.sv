@@ -17,7 +17,7 @@ module bgu_force_output (
   output logic force_last,
   output logic drain_finished
 );
-  // Collection: one record a turn, banks in atom order
+  // Bank turns in atom order
   logic [3:0] turn;
   logic [10:0] remaining;
   logic take;

@@ -5,7 +5,7 @@ module bgu_rr_arbiter (
   input  logic [3:0] request,
   output logic [3:0] grant
 );
-  // Lanes numbered above the last winner; all zero after reset, so lane 0 leads
+  // Lanes numbered above the last winner, all zero after reset so that lane 0 leads
   logic [3:0] above_last;
   logic [3:0] masked;
   logic [3:0] first_masked;

@@ -32,7 +32,7 @@ module bgu_term_store (
   logic switch_buffer;
   logic [7:0] fill_count_next;
 
-  // Buffer state: held from close until the streamer has read the last record
+  // Buffers held from their close until the streamer has read the last record
   logic [1:0] held;
   logic [1:0] held_next;
   logic [1:0] eos_closed;
@@ -101,7 +101,7 @@ module bgu_term_store (
     );
   end
 
-  // Register the accepted record; reserved bits 63:51 are not kept
+  // Register the accepted record without its reserved bits
   bgu_gated_register #(.WIDTH(59), .RESETTABLE(1'b0)) u_write_stage (
     .clk(clk),
     .rst_n(rst_n),

@@ -1,0 +1,193 @@
+// Term streamer
+module bgu_term_streamer (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic compute,
+  input  logic [10:0] atom_count,
+  input  logic port_notice,
+  input  logic finish_step,
+
+  input  logic [1:0] readable,
+  input  logic [1:0] ends_step,
+  input  logic [1:0][8:0] record_count,
+  output logic read_enable,
+  output logic read_buffer,
+  output logic [7:0] read_address,
+  // Bits 63:51 are the reserved field, stored as zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0] read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic release_enable,
+  output logic release_buffer,
+
+  output logic param_read,
+  output logic [7:0] param_entry,
+  input  logic [63:0] param_data,
+
+  output logic [3:0] lane_term_valid,
+  input  logic [3:0] lane_term_ready,
+  output logic [127:0] lane_term_data,
+
+  output logic at_step_end,
+  output logic drop_index_range,
+  output logic drop_unknown_type
+);
+  localparam int QUEUE_DEPTH = 4;
+
+  // Read pointer
+  logic next_buffer;
+  logic [7:0] next_address;
+  logic stopped;
+  logic last_record;
+  logic end_record;
+  logic can_read;
+  logic [2:0] in_flight;
+  logic [7:0] address_increment;
+
+  // Read stage, with the term record on the store's read data
+  logic read_valid;
+  logic read_last;
+  logic read_owner;
+
+  // Lookup stage, with the parameter record on the table's read data
+  logic lookup_valid;
+  logic [50:0] lookup_term;
+  logic [2:0] lookup_type;
+  logic [3:0][9:0] lookup_atom;
+  logic [3:0] index_out;
+  logic unknown_type;
+  logic index_range;
+  logic push;
+
+  // Deal queue, head in entry 0
+  logic [2:0] queue_count;
+  logic [QUEUE_DEPTH-1:0][114:0] queue_entry;
+  logic take;
+  logic [2:0] push_position;
+
+  // Issue one read a cycle while the queue can take every record in flight
+  assign last_record = ({1'b0, next_address} + 9'd1) == record_count[next_buffer];
+  assign end_record = last_record & ends_step[next_buffer];
+  assign in_flight = {2'b00, read_valid} + {2'b00, lookup_valid} + queue_count;
+  assign can_read = compute & ~stopped & readable[next_buffer];
+
+  // Skip the read in the cycle before a register port table access, so that no
+  // lookup meets the port at the table
+  assign read_enable = can_read & ~end_record & ~port_notice & (in_flight < 3'(QUEUE_DEPTH));
+  assign read_buffer = next_buffer;
+  assign read_address = next_address;
+  assign address_increment = last_record ? 8'd0 : next_address + 8'd1;
+
+  bgu_gated_register #(.WIDTH(8)) u_next_address (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(read_enable | finish_step),
+    .d(finish_step ? 8'd0 : address_increment),
+    .q(next_address)
+  );
+
+  // Stop at the end-of-step record without reading it, and step past it as COMPUTE ends
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_buffer <= 1'b0;
+      stopped <= 1'b0;
+      read_valid <= 1'b0;
+      read_last <= 1'b0;
+      read_owner <= 1'b0;
+      lookup_valid <= 1'b0;
+    end else begin
+      if (finish_step) begin
+        next_buffer <= ~next_buffer;
+        stopped <= 1'b0;
+      end else begin
+        if (read_enable && last_record) next_buffer <= ~next_buffer;
+        if (can_read && end_record) stopped <= 1'b1;
+      end
+      read_valid <= read_enable;
+      read_last <= read_enable & last_record;
+      read_owner <= next_buffer;
+      lookup_valid <= read_valid;
+    end
+  end
+
+  // Free a buffer once its last record has left the store
+  assign release_enable = (read_valid & read_last) | finish_step;
+  assign release_buffer = finish_step ? next_buffer : read_owner;
+
+  // Look up the parameter entry straight from the store's read data
+  assign param_read = read_valid;
+  assign param_entry = read_data[50:43];
+
+  bgu_gated_register #(.WIDTH(51), .RESETTABLE(1'b0)) u_lookup_term (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(read_valid),
+    .d(read_data[50:0]),
+    .q(lookup_term)
+  );
+
+  // Drop unknown types and indices at or above the step's atom count
+  assign lookup_type = lookup_term[42:40];
+  assign lookup_atom = lookup_term[39:0];
+  assign unknown_type = (lookup_type == 3'd3) | (lookup_type[2] & (lookup_type != 3'd7));
+  assign index_out[0] = {1'b0, lookup_atom[0]} >= atom_count;
+  assign index_out[1] = {1'b0, lookup_atom[1]} >= atom_count;
+  assign index_out[2] = ({1'b0, lookup_atom[2]} >= atom_count) & (lookup_type != 3'd0);
+  assign index_out[3] = ({1'b0, lookup_atom[3]} >= atom_count) & (lookup_type == 3'd2);
+  assign index_range = ~unknown_type & (index_out != 4'b0000);
+  assign push = lookup_valid & ~unknown_type & ~index_range;
+  assign drop_unknown_type = lookup_valid & unknown_type;
+  assign drop_index_range = lookup_valid & index_range;
+
+  // Deal the head to the next ready lane after the last one served
+  bgu_rr_arbiter u_deal_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(lane_term_ready & {4{queue_count != 3'd0}}),
+    .grant(lane_term_valid)
+  );
+
+  assign take = lane_term_valid != 4'b0000;
+  assign lane_term_data = {queue_entry[0][114:51], 13'b0, queue_entry[0][50:0]};
+
+  // Shift the queue on a deal and append behind the last entry
+  assign push_position = queue_count - {2'b00, take};
+
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue
+    logic shift_here;
+    logic push_here;
+    logic [114:0] shift_data;
+
+    if (slot < QUEUE_DEPTH - 1) begin : g_shift
+      assign shift_here = take & (3'(slot + 1) < queue_count);
+      assign shift_data = queue_entry[slot + 1];
+    end else begin : g_tail
+      assign shift_here = 1'b0;
+      assign shift_data = '0;
+    end
+
+    assign push_here = push & (push_position == 3'(slot));
+
+    bgu_gated_register #(.WIDTH(115), .RESETTABLE(1'b0)) u_entry (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .load(shift_here | push_here),
+      .d(push_here ? {param_data, lookup_term} : shift_data),
+      .q(queue_entry[slot])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 3'd0;
+    end else begin
+      queue_count <= queue_count + {2'b00, push} - {2'b00, take};
+    end
+  end
+
+  assign at_step_end = stopped & ~read_valid & ~lookup_valid & (queue_count == 3'd0);
+endmodule

@@ -1,0 +1,53 @@
+// Crossbar port register
+
+module bgu_lane_port_register #(
+  parameter int WIDTH = 10
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             candidate_valid,
+  input  logic [WIDTH-1:0] candidate_data,
+  input  logic             grant,
+  output logic             port_valid,
+  output logic [WIDTH-1:0] port_data,
+  output logic             granted,
+  output logic             loaded
+);
+
+  // The grant arrives late from the far side of the spine. It is the last
+  // select in front of the register and sets the granted flop, and all
+  // bookkeeping works from that flop one cycle later. What the register
+  // takes without a grant is prepared from registered signals. A clock gate
+  // is not used because its enable would see the same late arrival.
+  logic             hold_valid;
+  logic [WIDTH-1:0] hold_data;
+  logic             previous_valid;
+
+  assign hold_valid = port_valid | candidate_valid;
+  assign hold_data  = port_valid ? port_data : candidate_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid     <= 1'b0;
+      granted        <= 1'b0;
+      previous_valid <= 1'b0;
+    end else begin
+      port_valid     <= grant ? candidate_valid : hold_valid;
+      granted        <= grant & port_valid;
+      previous_valid <= port_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= grant ? candidate_data : hold_data;
+  end
+
+  // The register took the candidate at the last edge
+  assign loaded = granted | ~previous_valid;
+
+  hold_without_grant : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    port_valid && !grant |=> port_valid && $stable(port_data)
+  );
+
+endmodule

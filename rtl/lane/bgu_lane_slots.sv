@@ -1,0 +1,221 @@
+// Lane term slots
+
+module bgu_lane_slots #(
+  parameter int SLOTS = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  input  logic                        term_valid,
+  output logic                        term_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Type bit 2, the parameter index and the reserved bits are not needed.
+  input  logic [127:0]                term_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic [SLOTS-1:0][3:0]       pending,
+  output logic [SLOTS-1:0][3:0][9:0]  atoms,
+  output logic [SLOTS-1:0][SLOTS-1:0] older,
+  input  logic [SLOTS-1:0][3:0]       taken,
+  input  logic [SLOTS-1:0][3:0]       filed,
+
+  output logic                        issue_valid,
+  output logic [1:0]                  issue_type,
+  output logic [3:0]                  issue_used,
+  output logic [3:0][9:0]             issue_atoms,
+  output logic [63:0]                 issue_param,
+  output logic [SLOTS-1:0][3:0]       issue_select,
+  input  logic                        admit,
+
+  output logic                        empty
+);
+
+  function automatic logic [3:0] positions_of(input logic [1:0] term_type);
+    case (term_type)
+      2'd0:    return 4'b0011;
+      2'd1:    return 4'b0111;
+      default: return 4'b1111;
+    endcase
+  endfunction
+
+  logic [SLOTS-1:0]        busy;
+  logic [SLOTS-1:0][3:0]   missing;
+  logic [SLOTS-1:0][1:0]   types;
+  logic [SLOTS-1:0][63:0]  params;
+  logic [SLOTS-1:0]        issue_slot;
+
+  // Lowest free slot
+  logic [SLOTS-1:0] free_slot;
+
+  always_comb begin
+    free_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (!busy[s]) begin
+        free_slot    = '0;
+        free_slot[s] = 1'b1;
+      end
+    end
+  end
+
+  // Slot events of this cycle
+  logic             accept;
+  logic [SLOTS-1:0] accepted;
+  logic [SLOTS-1:0] admitted;
+  logic [3:0]       term_positions;
+
+  assign accept         = term_valid & term_ready;
+  assign accepted       = {SLOTS{accept}} & free_slot;
+  assign admitted       = {SLOTS{admit}} & issue_slot;
+  assign term_positions = positions_of(term_data[41:40]);
+
+  // Ready for the next term
+  // Both outcomes of this cycle's transfer are prepared, so that the late
+  // term_valid only selects between them.
+  logic [SLOTS-1:0] still_free;
+  logic             ready_after_accept;
+  logic             ready_after_idle;
+
+  assign still_free         = ~busy | admitted;
+  assign ready_after_accept = |(still_free & ~free_slot);
+  assign ready_after_idle   = |still_free;
+
+  // Slot state
+  // term_valid arrives late from the streamer, so it sets only the busy bit
+  // and the record's clock gate on the edge of the transfer. The gathers of
+  // the new term open one cycle later, from a registered copy of the event.
+  logic [SLOTS-1:0] arrived;
+  logic [3:0]       arrived_positions;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy       <= '0;
+      arrived    <= '0;
+      pending    <= '0;
+      missing    <= '0;
+      term_ready <= 1'b0;
+    end else begin
+      busy    <= (busy | accepted) & ~admitted;
+      arrived <= accepted;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (arrived[s]) begin
+          pending[s] <= arrived_positions;
+          missing[s] <= arrived_positions;
+        end else begin
+          pending[s] <= pending[s] & ~taken[s];
+          missing[s] <= missing[s] & ~filed[s];
+        end
+      end
+      term_ready <= accept ? ready_after_accept : ready_after_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrived_positions <= term_positions;
+  end
+
+  // Term and parameter records
+  for (genvar s = 0; s < SLOTS; s++) begin : g_record
+    logic            record_clk;
+    logic [3:0][9:0] record_atoms;
+    logic [1:0]      record_type;
+    logic [63:0]     record_param;
+
+    bgu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accepted[s]),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record_atoms <= term_data[39:0];
+      record_type  <= term_data[41:40];
+      record_param <= term_data[127:64];
+    end
+
+    assign atoms[s]  = record_atoms;
+    assign types[s]  = record_type;
+    assign params[s] = record_param;
+  end
+
+  bgu_lane_age_matrix #(
+    .ENTRIES (SLOTS)
+  ) u_age (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .insert  (arrived),
+    .older   (older)
+  );
+
+  // Next term for the compute core
+  // A slot whose last position is filed on this edge already counts, so the
+  // term is offered in the cycle after the filing.
+  logic [SLOTS-1:0] gathered;
+  logic [SLOTS-1:0] next_issue;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      gathered[s] = busy[s] & ~arrived[s] & ~issue_slot[s] & ~|(missing[s] & ~filed[s]);
+    end
+  end
+
+  bgu_lane_oldest #(
+    .ENTRIES (SLOTS)
+  ) u_next_issue (
+    .request (gathered),
+    .older   (older),
+    .oldest  (next_issue)
+  );
+
+  // Issue register
+  // It holds its slot until the compute core takes it, and is empty (all
+  // zero) when no slot is complete.
+  logic issue_load;
+  logic issue_clk;
+
+  assign issue_load = ~issue_valid | admit;
+
+  bgu_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    if (!rst_n) begin
+      issue_slot   <= '0;
+      issue_select <= '0;
+    end else begin
+      issue_slot <= next_issue;
+      for (int s = 0; s < SLOTS; s++) begin
+        issue_select[s] <= {4{next_issue[s]}} & positions_of(types[s]);
+      end
+    end
+  end
+
+  // Records of the issued slot
+  always_comb begin
+    issue_type  = '0;
+    issue_atoms = '0;
+    issue_param = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      issue_type  = issue_type | ({2{issue_slot[s]}} & types[s]);
+      issue_atoms = issue_atoms | ({40{issue_slot[s]}} & atoms[s]);
+      issue_param = issue_param | ({64{issue_slot[s]}} & params[s]);
+    end
+  end
+
+  assign issue_valid = |issue_slot;
+  assign issue_used  = positions_of(issue_type);
+
+  assign empty = ~|busy;
+
+  // Slot protocol
+  filing_into_missing_position : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (filed & ~missing) == '0
+  );
+
+endmodule

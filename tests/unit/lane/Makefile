@@ -1,0 +1,70 @@
+# Lane unit bench
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+FLOW_HOME ?= /opt/orfs/flow
+
+include $(ROOT)/tools/tools.mk
+
+BUILD_DIR ?= $(ROOT)/build/lane/unit
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SEEDS ?= 1 2 3
+
+# The lane with its compute core, or with a stand-in for the core given as COMPUTE_STANDIN=file
+COMPUTE_STANDIN ?=
+LANE_FILES := $(sort $(wildcard $(ROOT)/rtl/lane/*.sv))
+ifneq ($(COMPUTE_STANDIN),)
+LANE_FILES := $(filter-out %/bgu_lane_compute.sv,$(LANE_FILES)) $(abspath $(COMPUTE_STANDIN))
+else ifeq ($(wildcard $(ROOT)/rtl/lane/bgu_lane_compute.sv),)
+$(error rtl/lane/bgu_lane_compute.sv is missing; give COMPUTE_STANDIN=file to run against a stand-in)
+endif
+
+SOURCES := $(ROOT)/rtl/common/bgu_clock_gate.sv $(LANE_FILES) $(ROOT)/tests/unit/lane/tb_bgu_lane.sv
+
+VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-SPECIFYIGN --x-assign unique --x-initial unique --top-module tb
+
+.PHONY: all lint verilator fourstate
+
+all: lint verilator fourstate
+
+lint:
+	@echo "lane lint"
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module bgu_lane \
+	  $(ROOT)/tests/unit/lane/lint.vlt $(filter-out %/tb_bgu_lane.sv,$(SOURCES)) -v $(KIT_CELLS)
+
+$(BUILD_DIR)/verilator/Vtb: $(SOURCES)
+	@mkdir -p $(BUILD_DIR)
+	@echo "lane bench: building with Verilator"
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD_DIR)/verilator -j 2 $(SOURCES) -v $(KIT_CELLS) \
+	  > $(BUILD_DIR)/verilator_build.log 2>&1 || { tail -n 30 $(BUILD_DIR)/verilator_build.log; exit 1; }
+
+verilator: $(BUILD_DIR)/verilator/Vtb
+	@failed=0; \
+	for seed in $(SEEDS); do \
+	  log=$(BUILD_DIR)/verilator_$$seed.log; \
+	  echo -n "lane bench, Verilator: seed=$$seed ... "; \
+	  if $(BUILD_DIR)/verilator/Vtb +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1 && \
+	     grep -q "^PASS tb_bgu_lane" $$log; then \
+	    echo "pass, $$(grep -m 1 '^FIGURE' $$log)"; \
+	  else \
+	    echo "FAIL (see $$log)"; grep -m 5 "ERROR\|FAIL\|Assertion" $$log || true; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+fourstate:
+	@mkdir -p $(BUILD_DIR)
+	@failed=0; \
+	for seed in $(SEEDS); do \
+	  log=$(BUILD_DIR)/fourstate_$$seed.log; \
+	  echo -n "lane bench, four-state: seed=$$seed ... "; \
+	  if $(SIM) -nospecify -notimingchecks --timescale 1ns/1ps --top tb --seed $$seed $(SOURCES) $(KIT_CELLS) \
+	       > $$log 2>&1 && grep -q "^PASS tb_bgu_lane" $$log; then \
+	    echo "pass, $$(grep -m 1 '^FIGURE' $$log)"; \
+	  else \
+	    echo "FAIL (see $$log)"; grep -m 5 "ERROR\|FAIL\|ssert" $$log || true; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed

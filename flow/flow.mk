@@ -127,3 +127,31 @@ check-floorplan: $(BUILD)/$(LEVEL)/$(STAGE).odb
 	@$($(LEVEL)_env) CHECK_DB=$(BUILD)/$(LEVEL)/$(STAGE).odb \
 	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/$(LEVEL)/logs/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|      |floorplan check)' $(BUILD)/$(LEVEL)/logs/check_floorplan.log; exit $$status
+
+# Feed points of the top's supplies, for the sign-off's power sources
+$(TOP_DIR)/power_sources.toml: $(TOP_DIR)/2_1_floorplan.odb flow/scripts/power_sources.tcl
+	@$(bgu_env) SOURCES_OUT=$@ $(PNR) flow/scripts/power_sources.tcl > $(TOP_DIR)/logs/power_sources.log 2>&1 || \
+	  { tail -n 20 $(TOP_DIR)/logs/power_sources.log; exit 1; }
+	@grep '^power:' $(TOP_DIR)/logs/power_sources.log
+
+# Project measurements: layout figures of each level, then flat timing and clock across both levels
+MEASURE_STAGE ?= 6_final
+.PHONY: measure measure-flat
+measure: $(BANK_DIR)/$(MEASURE_STAGE).odb $(TOP_DIR)/$(MEASURE_STAGE).odb
+	@for level in bgu_bank bgu; do \
+	  echo "measure: layout of $$level at $(MEASURE_STAGE)"; \
+	  if [ $$level = bgu ]; then env="$(bgu_env)"; else env="$(bgu_bank_env)"; fi; \
+	  env $$env MEASURE_DB=$(BUILD)/$$level/$(MEASURE_STAGE).odb $(PNR) scripts/measure_layout.tcl \
+	    > $(BUILD)/$$level/logs/measure_layout.log 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|MISS)' $(BUILD)/$$level/logs/measure_layout.log; [ $$status = 0 ] || exit $$status; \
+	done
+
+measure-flat: $(BANK_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	@mkdir -p $(BUILD)/flat
+	@for corner in slow fast; do \
+	  echo "measure: flat timing, func mode, $$corner corner"; \
+	  FLOW_HOME=$(FLOW_HOME) CORNER=$$corner MODE=func SDC=$(TOP_SDC) BANK_FINAL=$(BANK_DIR)/final \
+	    TOP_FINAL=$(TOP_DIR)/final REPORT_PREFIX=$(BUILD)/flat/func_$$corner \
+	    $(PNR) scripts/measure_flat.tcl > $(BUILD)/flat/func_$$corner.log 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|MISS|      )' $(BUILD)/flat/func_$$corner.log; [ $$status = 0 ] || exit $$status; \
+	done

@@ -51,7 +51,6 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 source [file join [file dirname [info script]] check_floorplan_$design.tcl]
 
 # Settings against the targets
-result [expr {$target_utilization == 0.54}] "utilization target in the settings is 54% ([expr {100 * $target_utilization}]%)"
 lassign [split $signal_layers -] low_layer high_layer
 result [expr {$high_layer eq $top_signal_layer}] "signal routing ends at $top_signal_layer (settings: $signal_layers)"
 result [expr {$tap_distance <= 25}] "taps at most 25 um apart in a row, for 30 um to every cell ($tap_distance um)"
@@ -72,7 +71,7 @@ foreach net [$block getNets] {
   $decoder begin $wire
   while {1} {
     set op [$decoder next]
-    if {$op == 7} {
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
       break
     }
     set layer [$decoder getLayer]

@@ -5,6 +5,7 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 # Outline
+result [expr {$target_utilization == 0.54}] "utilization target in the settings is 54% ([expr {100 * $target_utilization}]%)"
 set outline_file [file join $build_dir reports outline.txt]
 if {[file exists $outline_file]} {
   set stream [open $outline_file]

@@ -17,10 +17,11 @@ proc loads_through_buffers {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUFx* $master] || [string match INVx* $master]} {
+      set inverter [expr {[string match INV* $master] || [string match CKINV* $master]}]
+      if {$inverter || [string match BUF* $master] || [string match HB* $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
-          lappend queue [list $output [expr {$inverted ^ [string match INVx* $master]}]]
+          lappend queue [list $output [expr {$inverted ^ $inverter}]]
         }
       } elseif {!$inverted} {
         lappend found [list pin $iterm]
@@ -130,4 +131,113 @@ proc matches_any {name patterns} {
     }
   }
   return 0
+}
+
+# Follow each top chain from its scan-in port through the spine flops to its
+# partition's scan-in pin, and hold it to the targets
+proc check_top_chains {count latch_master} {
+  set block [ord::get_db_block]
+  set on_chain {}
+  set broken 0
+  set crossings 0
+  set latches 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set bank u_bank[expr {$chain / 2}]
+    set target "$bank/scan_in\[[expr {$chain % 2}]\]"
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set length 0
+    set reached 0
+    set domain ""
+    while {$net ne "NULL" && $length <= 100000} {
+      set next "NULL"
+      foreach item [loads_through_buffers $net] {
+        lassign $item kind load
+        if {$kind eq "port"} {
+          continue
+        }
+        set inst [$load getInst]
+        set pin [[$load getMTerm] getName]
+        if {"[$inst getName]/$pin" eq $target} {
+          set reached 1
+          break
+        }
+        if {[[$inst getMaster] getName] eq $latch_master && $pin eq "D"} {
+          incr latches
+          set next [[$inst findITerm Q] getNet]
+          set domain lockup
+          break
+        }
+        if {$pin eq "SI"} {
+          dict set on_chain [$inst getName] $chain
+          incr length
+          set root [clock_root_port $inst]
+          if {$domain ne "" && $domain ne "lockup" && $root ne $domain} {
+            incr crossings
+            puts "      chain $chain passes from $domain to $root at [$inst getName] without a lockup latch"
+          }
+          set domain $root
+          set next [[$inst findITerm QN] getNet]
+          break
+        }
+      }
+      if {$reached} {
+        break
+      }
+      set net $next
+    }
+    if {!$reached} {
+      incr broken
+      puts "      chain $chain does not reach $target after $length spine flops"
+    }
+    puts "      chain $chain: $length spine flops into $target"
+  }
+  result [expr {$broken == 0}] "$count chains run from scan_in through the spine into the partitions"
+  result [expr {$crossings == 0}] "a lockup latch wherever a chain passes between clk and cfg_clk ($latches latches)"
+
+  set off_chain 0
+  foreach inst $::flops {
+    if {![dict exists $on_chain [$inst getName]]} {
+      incr off_chain
+      if {$off_chain <= 5} {
+        puts "      [$inst getName] is on no chain"
+      }
+    }
+  }
+  result [expr {$off_chain == 0}] "every spine scan flop is on a chain ($off_chain of [llength $::flops] off)"
+  set plain 0
+  foreach inst $::plain_flops {
+    if {![matches_any [$inst getName] $::scan_exclude_patterns]} {
+      incr plain
+      if {$plain <= 5} {
+        puts "      [$inst getName] is still a plain flop"
+      }
+    }
+  }
+  result [expr {$plain == 0}] "every flop but the reset synchronizers' is a scan flop ($plain plain)"
+}
+
+# Clock port that a register's clock pin comes from
+proc clock_root_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return ""
 }

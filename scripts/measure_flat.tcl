@@ -1,0 +1,132 @@
+# Flat timing and clock figures across both levels
+
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set process [dict get {slow SS fast FF} $corner]
+set bank_final $::env(BANK_FINAL)
+set top_final $::env(TOP_FINAL)
+puts "flat: $mode mode at the $corner corner"
+
+# Kit cells and every memory, with the partition as its netlist
+set lef_dir [file join $platform_dir lef]
+set lib_dir [file join $platform_dir lib NLDM]
+read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+foreach tag {L R SL} {
+  read_lef [file join $lef_dir asap7sc7p5t_28_${tag}_1x_220121a.lef]
+}
+foreach memory {fakeram_256x128 fakeregfile_128x64 fakeram_256x64} {
+  read_lef [file join $lef_dir $memory.lef]
+}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
+                 SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz} {
+    read_liberty [file join $lib_dir asap7sc7p5t_[string map [list % ${vt}_$process] $group]]
+  }
+}
+foreach memory {fakeram_256x128 fakeregfile_128x64 fakeram_256x64} {
+  read_liberty [file join $lib_dir $memory.lib]
+}
+read_verilog [file join $bank_final bgu_bank.v]
+read_verilog [file join $top_final bgu.v]
+link_design -hier bgu
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef [file join $top_final bgu.spef]
+foreach index {0 1 2 3} {
+  read_spef -path u_bank$index [file join $bank_final bgu_bank.spef]
+}
+
+# Slack
+set setup [expr {[sta::worst_slack_cmd max] / 1e-12}]
+set setup_total [expr {[sta::total_negative_slack_cmd max] / 1e-12}]
+set hold [expr {[sta::worst_slack_cmd min] / 1e-12}]
+puts [format "FIGURE flat_%s_%s_setup_wns_ps %.1f" $mode $corner $setup]
+puts [format "FIGURE flat_%s_%s_setup_tns_ps %.1f" $mode $corner $setup_total]
+puts [format "FIGURE flat_%s_%s_hold_wns_ps %.1f" $mode $corner $hold]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::env(REPORT_PREFIX).setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $::env(REPORT_PREFIX).hold.rpt
+
+# Clock arrival at every register and memory clock pin of clk
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+set latencies {}
+set by_partition [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  set time [arrival $pin]
+  if {$time eq "" || $time eq "INF"} {
+    continue
+  }
+  lappend latencies $time
+  set name [get_full_name $pin]
+  if {[regexp {^u_bank([0-3])/} $name -> index]} {
+    dict lappend by_partition $index $time
+  } else {
+    dict lappend by_partition spine $time
+  }
+}
+set latencies [lsort -real $latencies]
+set insertion [lindex $latencies end]
+set skew [expr {$insertion - [lindex $latencies 0]}]
+puts [format "FIGURE flat_%s_clock_sinks %d" $corner [llength $latencies]]
+puts [format "FIGURE flat_%s_insertion_delay_ps %.1f" $corner $insertion]
+puts [format "FIGURE flat_%s_clock_skew_ps %.1f" $corner $skew]
+dict for {part times} $by_partition {
+  set times [lsort -real $times]
+  puts [format "      %-6s %5d sinks, latency %.1f to %.1f ps" $part [llength $times] [lindex $times 0] [lindex $times end]]
+}
+
+# Mean clock arrival at each partition's crossbar port registers
+set crossbar_inputs {lane_req_grant lane_rsp_valid lane_rsp_data* lane_sct_grant bank_req_* bank_sct_*}
+set crossbar_outputs {lane_req_valid lane_req_atom* lane_sct_valid lane_sct_atom* lane_sct_data* bank_rsp_*}
+set means {}
+foreach index {0 1 2 3} {
+  set registers [dict create]
+  foreach pattern $crossbar_inputs {
+    foreach pin [get_pins u_bank$index/$pattern] {
+      foreach end [get_fanout -from $pin -endpoints_only] {
+        set cell [get_cells -of_objects $end]
+        foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+          dict set registers [get_full_name $clock_pin] [arrival $clock_pin]
+        }
+      }
+    }
+  }
+  foreach pattern $crossbar_outputs {
+    foreach pin [get_pins u_bank$index/$pattern] {
+      foreach start [get_fanin -to $pin -startpoints_only] {
+        if {[get_property $start is_register_clock]} {
+          dict set registers [get_full_name $start] [arrival $start]
+        }
+      }
+    }
+  }
+  set times [dict values $registers]
+  set mean [expr {[tcl::mathop::+ {*}$times] / max([llength $times], 1)}]
+  lappend means $mean
+  puts [format "      u_bank%d port registers: mean clock arrival %.1f ps" $index $mean]
+}
+set port_skew [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+puts [format "FIGURE flat_%s_port_register_skew_ps %.1f" $corner $port_skew]
+
+set missed 0
+if {$corner eq "slow" && $insertion > 595} {
+  puts "MISS  insertion delay over 595 ps"
+  set missed 1
+}
+if {$skew > 100} {
+  puts "MISS  clock skew over 100 ps across both levels"
+  set missed 1
+}
+if {$port_skew > 50} {
+  puts "MISS  port-register skew between partitions over 50 ps"
+  set missed 1
+}
+if {$setup < 0 || $hold < 0} {
+  puts "MISS  flat slack below zero"
+  set missed 1
+}
+exit $missed

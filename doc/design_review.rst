@@ -29,8 +29,9 @@ First review
      - Split 15% out, 50% spine, 15% in, with 20% in reserve and at most
        50 ps of skew between port registers (specification, Timing
        budgets).
-     - Placed timing of the partition and flat timing across both levels,
-       on the far-diagonal and grant paths. Not run yet.
+     - Placed timing of the partition and flat timing across both levels
+       (``scripts/measure_flat.tcl``), on the far-diagonal and grant paths.
+       Not run yet.
    * - 2
      - With the atom input ready in DRAIN and COMPUTE starting at the last
        atom, a force output held off let step N+1 scatter into the undrained
@@ -105,8 +106,8 @@ First review
      - Serious
      - A top-level strip 12 um tall along the south edge holds the port
        buffers, the clock entry and the corner ports.
-     - Top-level routing and the floorplan check of pin sides. Not run
-       yet.
+     - Top-level routing and the top's floorplan check of port sides and
+       the south strip (``scripts/check_floorplan_bgu.tcl``). Not run yet.
    * - 10
      - About 1,700 wires cross the spine between the south crossbar pins and
        the arbiters. A 45 um spine beside a 16.72 um macro column kept about

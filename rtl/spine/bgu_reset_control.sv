@@ -8,12 +8,12 @@ module bgu_reset_control (
   input  logic [3:0] bank_ready,
 
   output logic core_rst_n,
-  output logic port_enable,
+  output logic core_rst_sync_n,
   output logic run,
+  output logic run_next,
   output logic core_up,
   output logic cfg_rst_sync_n
 );
-  logic core_rst_sync_n;
   logic core_rst_stage;
 
   bgu_reset_sync u_core_reset_sync (
@@ -39,12 +39,14 @@ module bgu_reset_control (
 
   // Run once out of reset and every bank has finished its clearing sweep. The
   // synchronizer output also takes part, so that run falls at the edge after
-  // the reset is asserted, before the spine state is cleared.
+  // the reset is asserted, before the spine state is cleared. The stream ports
+  // register their ready from run_next and gate it with the synchronizer
+  // output, so they take nothing from the first edge of a reset until the
+  // sweep ends.
+  assign run_next = core_rst_sync_n & core_rst_n & (bank_ready == 4'b1111);
+
   always_ff @(posedge clk) begin
-    run <= core_rst_sync_n & core_rst_n & (bank_ready == 4'b1111);
+    run <= run_next;
     core_up <= core_rst_sync_n & core_rst_n;
   end
-
-  // Stream ports take nothing from the first edge of a reset until the sweep ends
-  assign port_enable = core_rst_sync_n & run;
 endmodule

@@ -70,6 +70,7 @@ module bgu_spine (
   logic core_rst_n;
   logic port_enable;
   logic run;
+  logic run_next;
   logic core_up;
   logic cfg_rst_sync_n;
 
@@ -134,8 +135,9 @@ module bgu_spine (
     .test_mode(test_mode),
     .bank_ready(mon_ready),
     .core_rst_n(core_rst_n),
-    .port_enable(port_enable),
+    .core_rst_sync_n(port_enable),
     .run(run),
+    .run_next(run_next),
     .core_up(core_up),
     .cfg_rst_sync_n(cfg_rst_sync_n)
   );
@@ -147,6 +149,7 @@ module bgu_spine (
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .port_enable(port_enable),
+    .run_next(run_next),
     .term_valid(term_valid),
     .term_ready(term_ready),
     .term_data(term_data),
@@ -261,6 +264,7 @@ module bgu_spine (
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .run(run),
+    .run_next(run_next),
     .last_atom_loaded(last_atom_loaded),
     .at_step_end(at_step_end),
     .lane_idle(mon_idle),

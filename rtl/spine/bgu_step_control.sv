@@ -4,6 +4,7 @@ module bgu_step_control (
   input  logic rst_n,
   input  logic scan_en,
   input  logic run,
+  input  logic run_next,
 
   input  logic last_atom_loaded,
   input  logic at_step_end,
@@ -41,9 +42,10 @@ module bgu_step_control (
   logic [1:0] idle_cycles;
   logic [31:0] compute_cycles;
   logic [2:0] retired_now;
+  logic compute_next;
+  logic positions_loaded_next;
 
   assign compute = phase == PHASE_COMPUTE;
-  assign load_open = ~positions_loaded & ~compute;
   assign start_step = (phase == PHASE_LOAD) & positions_loaded & run;
   assign all_idle = lane_idle == 4'b1111;
 
@@ -56,10 +58,15 @@ module bgu_step_control (
   // with idle reported a cycle late.
   assign finish_step = compute & at_step_end & all_idle & (idle_cycles == 2'd3);
 
+  // Open the atom input from a register, for the port's budget
+  assign compute_next = start_step | (compute & ~finish_step);
+  assign positions_loaded_next = last_atom_loaded | (positions_loaded & ~finish_step);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= PHASE_LOAD;
       positions_loaded <= 1'b0;
+      load_open <= 1'b0;
       drain_done <= 1'b1;
       ctl_drain_start <= 1'b0;
       idle_cycles <= 2'd0;
@@ -78,8 +85,8 @@ module bgu_step_control (
       end
 
       // Hold the positions from the last atom until COMPUTE ends
-      if (last_atom_loaded) positions_loaded <= 1'b1;
-      else if (finish_step) positions_loaded <= 1'b0;
+      positions_loaded <= positions_loaded_next;
+      load_open <= ~positions_loaded_next & ~compute_next & run_next;
 
       // Count idle cycles at the end of the step
       if (compute && at_step_end && all_idle && !finish_step) idle_cycles <= idle_cycles + 2'd1;

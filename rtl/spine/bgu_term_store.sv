@@ -4,6 +4,7 @@ module bgu_term_store (
   input  logic rst_n,
   input  logic scan_en,
   input  logic port_enable,
+  input  logic run_next,
 
   input  logic term_valid,
   output logic term_ready,
@@ -30,6 +31,8 @@ module bgu_term_store (
   logic accept;
   logic closing;
   logic switch_buffer;
+  logic fill_buffer_next;
+  logic room;
   logic [7:0] fill_count_next;
 
   // Buffers held from their close until the streamer has read the last record
@@ -47,8 +50,8 @@ module bgu_term_store (
   logic data_buffer;
   logic [1:0][63:0] sram_rdata;
 
-  // Accept into the filling buffer while it has room
-  assign term_ready = ~held[fill_buffer] & port_enable;
+  // Accept into the filling buffer while it has room, from a register for the port's budget
+  assign term_ready = room & port_enable;
   assign accept = term_valid & term_ready;
   assign closing = (fill_count == 8'd255) | (term_data[42:40] == 3'd7);
 
@@ -61,16 +64,20 @@ module bgu_term_store (
     if (release_enable) held_next[release_buffer] = 1'b0;
   end
 
+  assign fill_buffer_next = switch_buffer ? ~fill_buffer : fill_buffer;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_buffer <= 1'b0;
+      room <= 1'b0;
       held <= 2'b00;
       eos_closed <= 2'b00;
       write_valid <= 1'b0;
       write_buffer <= 1'b0;
     end else begin
       held <= held_next;
-      if (switch_buffer) fill_buffer <= ~fill_buffer;
+      fill_buffer <= fill_buffer_next;
+      room <= ~held_next[fill_buffer_next] & run_next;
       if (accept && closing) eos_closed[fill_buffer] <= (term_data[42:40] == 3'd7);
       write_valid <= accept;
       if (accept) write_buffer <= fill_buffer;

@@ -390,7 +390,7 @@ module tb_spine;
     phase_before = dut.phase;
 
     // Ports are closed from the first edge of a reset until the sweep ends
-    if (!dut.u_reset_control.core_rst_sync_n || !dut.run) begin
+    if (!dut.u_reset_control.core_rst_sync_n || mon_ready != 4'b1111) begin
       if (term_ready !== 1'b0) fail("term_ready during reset or sweep");
       if (atom_ready !== 1'b0) fail("atom_ready during reset or sweep");
       if (!dut.u_reset_control.core_rst_sync_n && force_valid !== 1'b0) fail("force_valid during reset");

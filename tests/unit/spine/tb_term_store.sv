@@ -6,7 +6,7 @@ module tb_term_store;
   int errors = 0;
   int seed = 1;
 
-  logic port_enable = 1'b1;
+  logic port_enable = 1'b0;
   logic term_valid = 1'b0;
   logic term_ready;
   logic [63:0] term_data = '0;
@@ -26,6 +26,7 @@ module tb_term_store;
     .rst_n(rst_n),
     .scan_en(1'b0),
     .port_enable(port_enable),
+    .run_next(port_enable),
     .term_valid(term_valid),
     .term_ready(term_ready),
     .term_data(term_data),
@@ -49,6 +50,11 @@ module tb_term_store;
   logic [63:0] to_send[$];
   logic [63:0] in_store[$];
   int records_read;
+
+  // The store registers its ready from the enable of the cycle before
+  logic port_enable_before = 1'b0;
+
+  always @(posedge clk) port_enable_before <= port_enable;
 
   // Reference model of the buffer state
   bit model_held[2];
@@ -83,7 +89,7 @@ module tb_term_store;
     cycle++;
     if (rst_n) begin
       // Ready and status against the model
-      if (term_ready !== (!model_held[model_fill] && port_enable)) fail($sformatf("term_ready %b, model expects %b", term_ready, !model_held[model_fill]));
+      if (term_ready !== (!model_held[model_fill] && port_enable && port_enable_before)) fail($sformatf("term_ready %b, model expects %b", term_ready, !model_held[model_fill]));
       for (int buffer = 0; buffer < 2; buffer++) begin
         if (holds_records[buffer] !== (model_held[buffer] || (model_fill == buffer && model_count != 0))) fail($sformatf("holds_records[%0d] %b", buffer, holds_records[buffer]));
       end
@@ -186,6 +192,8 @@ module tb_term_store;
     void'($urandom(seed));
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    port_enable = 1'b1;
     repeat (2) @(negedge clk);
 
     $display("term store: steps of 0, 1, 254, 255, 256 and 600 terms at full rate");

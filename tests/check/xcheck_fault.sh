@@ -7,13 +7,14 @@
 set -euo pipefail
 
 out=${1:-build/bench/xfault}
+design=${XFAULT_DESIGN:-designs/bgu.json}
 file=${XFAULT_FILE:-rtl/spine/bgu_step_control.sv}
 line=${XFAULT_LINE:-phase <= PHASE_LOAD;}
 
 # Copy every RTL file of the top
 rm -rf "$out"
 mkdir -p "$out"
-files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/bgu.json"))["files"]))')
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 copies=()
 for source in $files; do
   mkdir -p "$out/$(dirname "$source")"

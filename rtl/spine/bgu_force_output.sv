@@ -107,6 +107,6 @@ module bgu_force_output (
   end
 
   assign force_valid = out_valid & port_enable;
-  assign force_last = out_last;
+  assign force_last = out_last & port_enable;
   assign drain_finished = send & out_last;
 endmodule

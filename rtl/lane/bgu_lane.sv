@@ -37,25 +37,31 @@ module bgu_lane #(
   // A lane must carry 0.225 terms per cycle (0.9 over four lanes), or about
   // 0.74 gathers and 0.74 scatters per cycle at 3.3 atoms per term. By
   // Little's law each store must hold that rate times its residence time.
+  // The figures below take a compute core latency of about 24, 30 and 38
+  // cycles for a bond, an angle and a dihedral (32.7 on the mix).
   //
   // A slot holds a term from its arrival until the compute core takes it,
-  // about 16 cycles under contention (gathers of 2 to 4 atoms, 5 cycles
-  // each, queued behind the other terms' gathers), so 3.6 slots are in use
-  // on average and eight leave room for bursts. The gather window is the
-  // open atom positions of the slots themselves (up to 32 entries), so it
-  // never fills and needs no storage of its own.
+  // at least 8 to 10 cycles (2 to 4 gathers of 5 cycles each, one issued
+  // per cycle) and about 16 under contention, so 3.6 slots are in use on
+  // average and eight leave room for bursts. The gather window is the open
+  // atom positions of the slots themselves (up to 32 entries), so it never
+  // fills and needs no storage of its own.
   //
   // A term inside the compute core keeps only its atom indices, under a
-  // tag of its own, so that the slot is free for the next term during the
-  // 10 to 30 cycles of the core. Eight tags cover 0.225 x 30 = 6.8 terms.
+  // tag of its own, so that its slot is free for the next term. The 3-bit
+  // tag of the core allows eight, which caps the lane at 8 / 32.7 = 0.245
+  // terms per cycle.
   //
-  // The scatter window has a column for each atom position. Every term
-  // uses columns 0 and 1, and reserves one entry in each from admission to
-  // the scatter port, which is about 0.225 x (core latency + 4) entries.
+  // The scatter window has a column for each atom position, and a term
+  // reserves one entry in each column it uses from admission until the
+  // entry leaves for the port register. Column 0 and 1 serve every term
+  // (0.225 x (32.7 + 4) = 8.3 entries in use), column 2 angles and
+  // dihedrals (7.1) and column 3 dihedrals (4.5). The depths leave about
+  // 40% for bursts.
   localparam int SLOTS        = 8;
   localparam int TAGS         = 8;
   localparam int TAG_BITS     = $clog2(TAGS);
-  localparam int SCATTER_ROWS = 8;
+  localparam logic [3:0][4:0] SCATTER_ROWS = {5'd7, 5'd10, 5'd12, 5'd12};
 
   // Turn bank
   // All lanes leave reset on the same edge, so lane_id plus the cycle count

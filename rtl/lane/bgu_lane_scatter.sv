@@ -1,7 +1,7 @@
 // Lane scatter window and scatter port
 
 module bgu_lane_scatter #(
-  parameter int ROWS = 4
+  parameter logic [3:0][4:0] ROWS = {5'd4, 5'd4, 5'd4, 5'd4}
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -26,35 +26,69 @@ module bgu_lane_scatter #(
   input  logic              lane_sct_grant
 );
 
-  // The window has one column of ROWS entries for each atom position of a
-  // term, so an update is written straight from the compute core's output
-  // into its own column without a steering mux. Entry e is row e % ROWS of
-  // column e / ROWS, so the four updates of one term lie in index order as
-  // the age matrix expects.
-  localparam int ENTRIES    = 4 * ROWS;
-  localparam int COUNT_BITS = $clog2(ROWS + 1);
+  // The window has one column of ROWS[k] entries for each atom position k
+  // of a term, so an update is written straight from the compute core's
+  // output into its own column without a steering mux. The columns lie one
+  // after the other in entry order, so the updates of one term are inserted
+  // in index order as the age matrix expects.
+  function automatic int base_of(input int column);
+    int base;
+    base = 0;
+    for (int k = 0; k < column; k++) begin
+      base += int'(ROWS[k]);
+    end
+    return base;
+  endfunction
+
+  function automatic int column_of(input int entry);
+    int column;
+    column = 0;
+    for (int k = 1; k < 4; k++) begin
+      if (entry >= base_of(k)) begin
+        column = k;
+      end
+    end
+    return column;
+  endfunction
+
+  function automatic int most_rows();
+    int most;
+    most = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (int'(ROWS[k]) > most) begin
+        most = int'(ROWS[k]);
+      end
+    end
+    return most;
+  endfunction
+
+  localparam int ENTRIES    = base_of(4);
+  localparam int MOST_ROWS  = most_rows();
+  localparam int COUNT_BITS = $clog2(MOST_ROWS + 1);
 
   logic [ENTRIES-1:0]        valid;
   logic [ENTRIES-1:0][9:0]   entry_atom;
   logic [ENTRIES-1:0][127:0] entry_update;
   logic [ENTRIES-1:0]        taken;
 
-  // Lowest free row of each column
-  logic [3:0][ROWS-1:0] free_row;
-  logic [ENTRIES-1:0]   write;
+  // Lowest free entry of each column
+  logic [ENTRIES-1:0] free_entry;
+  logic [ENTRIES-1:0] write;
 
   always_comb begin
+    free_entry = '0;
     for (int k = 0; k < 4; k++) begin
-      free_row[k] = '0;
-      for (int r = ROWS - 1; r >= 0; r--) begin
-        if (!valid[k * ROWS + r]) begin
-          free_row[k]    = '0;
-          free_row[k][r] = 1'b1;
+      for (int e = base_of(k + 1) - 1; e >= base_of(k); e--) begin
+        if (!valid[e]) begin
+          for (int other = base_of(k); other < base_of(k + 1); other++) begin
+            free_entry[other] = 1'b0;
+          end
+          free_entry[e] = 1'b1;
         end
       end
-      for (int r = 0; r < ROWS; r++) begin
-        write[k * ROWS + r] = insert_valid & insert_used[k] & free_row[k][r];
-      end
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      write[e] = insert_valid & insert_used[column_of(e)] & free_entry[e];
     end
   end
 
@@ -72,8 +106,8 @@ module bgu_lane_scatter #(
     );
 
     always_ff @(posedge entry_clk) begin
-      atom   <= insert_atoms[e / ROWS];
-      update <= insert_updates[e / ROWS];
+      atom   <= insert_atoms[column_of(e)];
+      update <= insert_updates[column_of(e)];
     end
 
     assign entry_atom[e]   = atom;
@@ -106,18 +140,26 @@ module bgu_lane_scatter #(
   // has a credit. The credit comes back when its entry leaves for the port
   // register, or at once when the term is cancelled and writes nothing.
   logic [3:0][COUNT_BITS-1:0] credit;
+  logic [3:0]                 returned;
+
+  always_comb begin
+    returned = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      returned[column_of(e)] = returned[column_of(e)] | taken[e];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
-        credit[k] <= COUNT_BITS'(ROWS);
+        credit[k] <= COUNT_BITS'(ROWS[k]);
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
         credit[k] <= credit[k]
                      - COUNT_BITS'(reserve_valid & reserve_used[k])
                      + COUNT_BITS'(release_valid & release_used[k])
-                     + COUNT_BITS'(|taken[k * ROWS +: ROWS]);
+                     + COUNT_BITS'(returned[k]);
       end
     end
   end
@@ -202,9 +244,9 @@ module bgu_lane_scatter #(
 
   // Credit rule
   for (genvar k = 0; k < 4; k++) begin : g_check
-    insert_into_free_row : assert property (
+    insert_into_free_entry : assert property (
       @(posedge clk) disable iff (!rst_n)
-      insert_valid && insert_used[k] |-> |free_row[k]
+      insert_valid && insert_used[k] |-> |free_entry[base_of(k) +: int'(ROWS[k])]
     );
 
     reserve_with_credit : assert property (

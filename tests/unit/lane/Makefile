@@ -1,6 +1,7 @@
 # Lane unit bench
 
 SHELL := /bin/bash
+.DEFAULT_GOAL := all
 .SHELLFLAGS := -eu -o pipefail -c
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 FLOW_HOME ?= /opt/orfs/flow

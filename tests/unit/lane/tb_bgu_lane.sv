@@ -5,7 +5,6 @@
 module tb;
 
   localparam int LANE_ID = 2;
-  localparam int ROWS    = 8;
 
   // Grant models of the crossbar
   typedef enum int {
@@ -438,7 +437,7 @@ module tb;
           end
         end
         for (int k = 0; k < term.used; k++) begin
-          if (reserved[k] + windowed[k] >= ROWS) begin
+          if (reserved[k] + windowed[k] >= int'(dut.SCATTER_ROWS[k])) begin
             fail($sformatf("term %0d admitted with scatter column %0d full (%0d reserved, %0d waiting)", serial,
                            k, reserved[k], windowed[k]));
           end
@@ -742,8 +741,17 @@ module tb;
     source_percent = 100;
     add_terms(200);
     repeat (400) @(negedge clk);
-    if (windowed[0] + reserved[0] < ROWS - 1) begin
-      fail($sformatf("stall: scatter column 0 holds %0d and reserves %0d of %0d", windowed[0], reserved[0], ROWS));
+    // The lane must have stopped on a full column, not before
+    begin
+      bit full;
+      full = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        full |= windowed[k] + reserved[k] == int'(dut.SCATTER_ROWS[k]);
+      end
+      if (!full || source.size() == 0) begin
+        fail($sformatf("stall: no scatter column full (%0d %0d %0d %0d waiting) with %0d terms left", windowed[0],
+                       windowed[1], windowed[2], windowed[3], source.size()));
+      end
     end
     $display("  stall: %0d terms in, %0d completed, %0d updates waiting", accepted_count, completed_count,
              scatters.size());

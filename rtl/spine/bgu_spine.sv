@@ -89,7 +89,7 @@ module bgu_spine (
   // Term store to streamer
   logic [1:0] readable;
   logic [1:0] ends_step;
-  logic [1:0][8:0] record_count;
+  logic [1:0][7:0] last_address;
   logic read_enable;
   logic read_buffer;
   logic [7:0] read_address;
@@ -155,7 +155,7 @@ module bgu_spine (
     .term_data(term_data),
     .readable(readable),
     .ends_step(ends_step),
-    .record_count(record_count),
+    .last_address(last_address),
     .read_enable(read_enable),
     .read_buffer(read_buffer),
     .read_address(read_address),
@@ -175,7 +175,7 @@ module bgu_spine (
     .finish_step(finish_step),
     .readable(readable),
     .ends_step(ends_step),
-    .record_count(record_count),
+    .last_address(last_address),
     .read_enable(read_enable),
     .read_buffer(read_buffer),
     .read_address(read_address),

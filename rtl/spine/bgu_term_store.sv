@@ -15,7 +15,7 @@ module bgu_term_store (
 
   output logic [1:0] readable,
   output logic [1:0] ends_step,
-  output logic [1:0][8:0] record_count,
+  output logic [1:0][7:0] last_address,
   input  logic read_enable,
   input  logic read_buffer,
   input  logic [7:0] read_address,
@@ -96,15 +96,15 @@ module bgu_term_store (
     .q(fill_count)
   );
 
-  // Record the size of each buffer as it closes
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_count
-    bgu_gated_register #(.WIDTH(9)) u_record_count (
+  // Record the address of each buffer's closing record
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_last
+    bgu_gated_register #(.WIDTH(8)) u_last_address (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .load(accept & closing & (fill_buffer == 1'(buffer))),
-      .d({1'b0, fill_count} + 9'd1),
-      .q(record_count[buffer])
+      .d(fill_count),
+      .q(last_address[buffer])
     );
   end
 

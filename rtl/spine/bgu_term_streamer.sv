@@ -10,7 +10,7 @@ module bgu_term_streamer (
 
   input  logic [1:0] readable,
   input  logic [1:0] ends_step,
-  input  logic [1:0][8:0] record_count,
+  input  logic [1:0][7:0] last_address,
   output logic read_enable,
   output logic read_buffer,
   output logic [7:0] read_address,
@@ -67,7 +67,7 @@ module bgu_term_streamer (
   logic [2:0] push_position;
 
   // Issue one read a cycle while the queue can take every record in flight
-  assign last_record = ({1'b0, next_address} + 9'd1) == record_count[next_buffer];
+  assign last_record = next_address == last_address[next_buffer];
   assign end_record = last_record & ends_step[next_buffer];
   assign in_flight = {2'b00, read_valid} + {2'b00, lookup_valid} + queue_count;
   assign can_read = compute & ~stopped & readable[next_buffer];

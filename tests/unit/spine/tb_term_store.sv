@@ -12,7 +12,7 @@ module tb_term_store;
   logic [63:0] term_data = '0;
   logic [1:0] readable;
   logic [1:0] ends_step;
-  logic [1:0][8:0] record_count;
+  logic [1:0][7:0] last_address;
   logic read_enable = 1'b0;
   logic read_buffer = 1'b0;
   logic [7:0] read_address = '0;
@@ -32,7 +32,7 @@ module tb_term_store;
     .term_data(term_data),
     .readable(readable),
     .ends_step(ends_step),
-    .record_count(record_count),
+    .last_address(last_address),
     .read_enable(read_enable),
     .read_buffer(read_buffer),
     .read_address(read_address),
@@ -156,13 +156,13 @@ module tb_term_store;
       read_enable = 1'b0;
       if (readable[reader_buffer] && $urandom_range(99) < read_percent) begin
         if (reader_address == 0) begin
-          if (int'(record_count[reader_buffer]) != closed_sizes[0]) fail($sformatf("buffer closed with %0d records, count reads %0d", closed_sizes[0], record_count[reader_buffer]));
+          if (int'(last_address[reader_buffer]) + 1 != closed_sizes[0]) fail($sformatf("buffer closed with %0d records, last address reads %0d", closed_sizes[0], last_address[reader_buffer]));
           void'(closed_sizes.pop_front());
         end
         read_enable = 1'b1;
         read_buffer = reader_buffer;
         read_address = 8'(reader_address);
-        if (reader_address + 1 == int'(record_count[reader_buffer])) begin
+        if (reader_address == int'(last_address[reader_buffer])) begin
           data_last = 1'b1;
           if (ends_step[reader_buffer] !== (in_store[data_pending ? 1 : 0][42:40] == 3'd7)) fail("end-of-step flag does not match the closing record");
         end else begin

@@ -13,11 +13,8 @@ foreach lef [split $::env(PICTURE_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros and the upper straps
+# Draw cells and macros without the wiring
 gui::set_display_controls "Layers/*" visible false
-foreach layer {M5 M6 M7 M8 M9} {
-  gui::set_display_controls "Layers/$layer" visible true
-}
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 

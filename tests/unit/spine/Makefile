@@ -15,7 +15,7 @@ SEEDS ?= 1 2 3
 
 # Bench and test pairs
 RUNS := crossbar:all force_output:all term_store:all \
-  spine:stream spine:steps spine:port spine:params spine:core_reset spine:cfg_reset
+  spine:stream spine:steps spine:port spine:params spine:core_reset spine:cfg_reset spine:rate
 
 COMMON_FILES := $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(ROOT)/sim/*.sv))
 SPINE_FILES := $(filter-out %/bgu.sv,$(sort $(wildcard $(SPINE_DIR)/*.sv)))

@@ -8,6 +8,7 @@ module spine_partition_model
   input  logic rst_n,
   input  int ready_percent,
   input  int work_cycles,
+  input  bit sink_mode,
 
   input  logic [10:0] ctl_atom_count,
   input  logic ctl_drain_start,
@@ -138,6 +139,13 @@ module spine_partition_model
         responses_seen = 0;
         scatters_sent = 0;
         wait_left = work_cycles;
+      end
+
+      // Retire at once in sink mode, so that only the streamer sets the rate
+      if (working && sink_mode) begin
+        mon_retired <= 1'b1;
+        void'(slots.pop_front());
+        working = 1'b0;
       end
 
       scattering = 1'b0;

@@ -92,6 +92,7 @@ module tb_spine;
   int model_errors[4];
   int ready_percent = 70;
   int work_cycles = 2;
+  bit sink_mode;
 
   bgu_spine dut (
     .clk(clk),
@@ -109,6 +110,7 @@ module tb_spine;
       .rst_n(bank_rst_n),
       .ready_percent(ready_percent),
       .work_cycles(work_cycles),
+      .sink_mode(sink_mode),
       .ctl_atom_count(ctl_atom_count),
       .ctl_drain_start(ctl_drain_start),
       .ctl_mon_clear(ctl_mon_clear),
@@ -216,7 +218,7 @@ module tb_spine;
         step_kept[step]++;
         if (param_table[term[50:43]][63:48] == CANCEL_MARK) begin
           errors_expected[2] = 1'b1;
-        end else if (!dynamic_sums) begin
+        end else if (!dynamic_sums && !sink_mode) begin
           for (int k = 0; k < used; k++) begin
             expected_sums[step][term[10 * k +: 10]] = add_fields(expected_sums[step][term[10 * k +: 10]], update_of(term, param_table[term[50:43]], k));
           end
@@ -942,6 +944,22 @@ module tb_spine;
     cfg_expect(ADDR_ATOM_COUNT, 32'd400, "ATOM_COUNT after register port resets");
   endtask
 
+  // Streamer rate with lanes that retire every term at once
+  task automatic test_rate();
+    logic [31:0] cycles;
+    real rate;
+    load_params();
+    sink_mode = 1'b1;
+    ready_percent = 100;
+    term_percent = 100;
+    make_step(1024, 2000, 1, 0);
+    run_steps(0, 0);
+    cfg_access(1'b0, ADDR_STEP_CYCLES, '0, cycles);
+    rate = 2001.0 / real'(cycles);
+    $display("rate: 2001 records, %0d dealt, in %0d cycles of COMPUTE: %0.3f records per cycle", step_kept[0], cycles, rate);
+    if (rate < 0.95) fail($sformatf("the streamer read %0.3f records per cycle", rate));
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", seed)) $display("seed %0d", seed);
     if ($value$plusargs("test=%s", test_name)) $display("test %s", test_name);
@@ -956,6 +974,7 @@ module tb_spine;
       "params": test_params();
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
+      "rate": test_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -23,10 +23,20 @@ endif
 
 SOURCES := $(ROOT)/rtl/common/bgu_clock_gate.sv $(LANE_FILES) $(ROOT)/tests/unit/lane/tb_bgu_lane.sv
 
+# The real core is checked against the reference model's updates, a stand-in with random terms only
+CASE_DIR := $(BUILD_DIR)/cases
+ifeq ($(COMPUTE_STANDIN),)
+CASE_ARGS := +lane_cases=$(CASE_DIR)
+CASES := $(CASE_DIR)/terms.hex
+endif
+
 VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-SPECIFYIGN --x-assign unique --x-initial unique --top-module tb
 
 .PHONY: all lint verilator fourstate
+
+$(CASE_DIR)/terms.hex: $(ROOT)/tests/unit/lane/lane_cases.py $(wildcard $(ROOT)/model/*.py) $(wildcard $(ROOT)/tests/gen/*.py)
+	python3 $(ROOT)/tests/unit/lane/lane_cases.py --out $(CASE_DIR)
 
 all: lint verilator fourstate
 
@@ -41,12 +51,12 @@ $(BUILD_DIR)/verilator/Vtb: $(SOURCES)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD_DIR)/verilator -j 2 $(SOURCES) -v $(KIT_CELLS) \
 	  > $(BUILD_DIR)/verilator_build.log 2>&1 || { tail -n 30 $(BUILD_DIR)/verilator_build.log; exit 1; }
 
-verilator: $(BUILD_DIR)/verilator/Vtb
+verilator: $(BUILD_DIR)/verilator/Vtb $(CASES)
 	@failed=0; \
 	for seed in $(SEEDS); do \
 	  log=$(BUILD_DIR)/verilator_$$seed.log; \
 	  echo -n "lane bench, Verilator: seed=$$seed ... "; \
-	  if $(BUILD_DIR)/verilator/Vtb +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1 && \
+	  if $(BUILD_DIR)/verilator/Vtb +verilator+rand+reset+2 +verilator+seed+$$seed $(CASE_ARGS) > $$log 2>&1 && \
 	     grep -q "^PASS tb_bgu_lane" $$log; then \
 	    echo "pass, $$(grep -m 1 '^FIGURE' $$log)"; \
 	  else \
@@ -55,13 +65,13 @@ verilator: $(BUILD_DIR)/verilator/Vtb
 	done; \
 	exit $$failed
 
-fourstate:
+fourstate: $(CASES)
 	@mkdir -p $(BUILD_DIR)
 	@failed=0; \
 	for seed in $(SEEDS); do \
 	  log=$(BUILD_DIR)/fourstate_$$seed.log; \
 	  echo -n "lane bench, four-state: seed=$$seed ... "; \
-	  if $(SIM) -nospecify -notimingchecks --timescale 1ns/1ps --top tb --seed $$seed $(SOURCES) $(KIT_CELLS) \
+	  if $(SIM) -nospecify -notimingchecks --timescale 1ns/1ps --top tb --seed $$seed $(SOURCES) $(KIT_CELLS) $(CASE_ARGS) \
 	       > $$log 2>&1 && grep -q "^PASS tb_bgu_lane" $$log; then \
 	    echo "pass, $$(grep -m 1 '^FIGURE' $$log)"; \
 	  else \

@@ -22,6 +22,7 @@ module tb;
     logic [63:0] param;
     bit          cancelled;
     int          scatters_left;
+    int          case_index;
   } term_t;
 
   typedef struct {
@@ -102,6 +103,16 @@ module tb;
 
   // Bench state
   logic [95:0] position [1024];
+
+  // Terms and updates of the reference model, when given
+  localparam int CASE_LIMIT = 8192;
+
+  bit           use_cases;
+  string        case_dir;
+  int           case_count;
+  int           case_next;
+  logic [127:0] case_term [CASE_LIMIT];
+  logic [511:0] case_update [CASE_LIMIT];
 
   int          errors;
   int unsigned now;
@@ -207,10 +218,34 @@ module tb;
     return waited >= 3 || $urandom_range(99) < chance;
   endfunction
 
+  // Next term of the model's cases, with the bench serial in the ignored
+  // parameter bits 63:48
+  function automatic term_t case_term_next();
+    term_t        term;
+    logic [127:0] word;
+    word = case_term[case_next];
+    term.serial = next_serial;
+    next_serial++;
+    term.kind = word[41:40];
+    term.used = int'(term.kind) + 2;
+    for (int k = 0; k < 4; k++) begin
+      term.atom[k] = word[10*k +: 10];
+    end
+    term.param = {16'(term.serial), word[111:64]};
+    term.cancelled = word[63];
+    term.scatters_left = 0;
+    term.case_index = case_next;
+    case_next = (case_next + 1) % case_count;
+    return term;
+  endfunction
+
   // Terms of the protein-like mix
   function automatic term_t make_term();
     term_t term;
     int    roll;
+    if (use_cases) begin
+      return case_term_next();
+    end
     roll = $urandom_range(99);
     term.serial = next_serial;
     next_serial++;
@@ -233,12 +268,27 @@ module tb;
     endcase
     term.cancelled = 1'b0;
     term.scatters_left = 0;
+    term.case_index = -1;
     return term;
   endfunction
 
   // Positions: a cluster of 6 A around the box centre, with the top 16
   // atoms 20 A away so that their terms leave the 16-bit range.
   task automatic load_positions();
+    if (use_cases) begin
+      $readmemh({case_dir, "/positions.hex"}, position);
+      $readmemh({case_dir, "/terms.hex"}, case_term);
+      $readmemh({case_dir, "/updates.hex"}, case_update);
+      case_count = 0;
+      while (case_count < CASE_LIMIT && !$isunknown(case_term[case_count])) begin
+        case_count++;
+      end
+      $display("bench: %0d model terms from %s", case_count, case_dir);
+      if (case_count == 0) begin
+        $fatal(1, "no terms in %s/terms.hex", case_dir);
+      end
+      return;
+    end
     for (int i = 0; i < 1024; i++) begin
       logic [31:0] x;
       logic [31:0] y;
@@ -453,6 +503,9 @@ module tb;
       serial = tag_serial[core_out_tag];
       term = terms[serial];
       completed_count++;
+      if (term.case_index >= 0) begin
+        check_against_model(term);
+      end
       for (int k = 0; k < term.used; k++) begin
         reserved[k]--;
       end
@@ -471,6 +524,23 @@ module tb;
       end
     end
   endtask
+
+  // Updates of the compute core against the reference model
+  function automatic void check_against_model(input term_t term);
+    logic [511:0] expected;
+    expected = case_update[term.case_index];
+    if (core_out_cancel !== term.cancelled) begin
+      fail($sformatf("term %0d (case %0d) cancel %b, model %b", term.serial, term.case_index, core_out_cancel,
+                     term.cancelled));
+    end else if (!term.cancelled) begin
+      for (int k = 0; k < 4; k++) begin
+        if (core_out_update[128*k +: 128] !== expected[128*k +: 128]) begin
+          fail($sformatf("term %0d (case %0d) atom %0d update %h, model %h", term.serial, term.case_index, k,
+                         core_out_update[128*k +: 128], expected[128*k +: 128]));
+        end
+      end
+    end
+  endfunction
 
   task automatic check_scatter_port();
     // Hold without grant
@@ -680,6 +750,8 @@ module tb;
     next_serial = 0;
     running = 1'b0;
     check_choice = 1'b1;
+    use_cases = $value$plusargs("lane_cases=%s", case_dir);
+    case_next = 0;
     load_positions();
 
     // Without contention every gather takes five cycles

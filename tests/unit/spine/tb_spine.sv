@@ -546,6 +546,11 @@ module tb_spine;
 
     make_step(1, 20, 4, 0);
     run_steps(3, 3);
+
+    // End-of-step records alone in a buffer and as a buffer's 256th record
+    make_step(50, 256, 5, 0);
+    make_step(60, 255, 6, 0);
+    run_steps(4, 5);
   endtask
 
   // Back-to-back steps with the force output held off

@@ -46,12 +46,15 @@ module bgu_lane_slots #(
   logic [SLOTS-1:0]        issue_slot;
 
   // Lowest free slot
+  // A slot is taken from the edge of the transfer (arrived) and busy from
+  // the edge after it.
+  logic [SLOTS-1:0] arrived;
   logic [SLOTS-1:0] free_slot;
 
   always_comb begin
     free_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!busy[s]) begin
+      if (!busy[s] && !arrived[s]) begin
         free_slot    = '0;
         free_slot[s] = 1'b1;
       end
@@ -76,27 +79,31 @@ module bgu_lane_slots #(
   logic             ready_after_accept;
   logic             ready_after_idle;
 
-  assign still_free         = ~busy | admitted;
+  assign still_free         = ~(busy | arrived) | admitted;
   assign ready_after_accept = |(still_free & ~free_slot);
   assign ready_after_idle   = |still_free;
 
   // Slot state
-  // term_valid arrives late from the streamer, so it sets only the busy bit
-  // and the record's clock gate on the edge of the transfer. The gathers of
-  // the new term open one cycle later, from a registered copy of the event.
-  logic [SLOTS-1:0] arrived;
+  // term_valid arrives late from the streamer, so on the edge of the
+  // transfer it reaches only the record's clock gate, one flop and the
+  // ready mux. The slot and the gathers of the new term are set up one
+  // cycle later from that flop and a registered copy of the free slot.
+  logic             arrival;
+  logic [SLOTS-1:0] arrival_slot;
   logic [3:0]       arrived_positions;
+
+  assign arrived = {SLOTS{arrival}} & arrival_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy       <= '0;
-      arrived    <= '0;
+      arrival    <= 1'b0;
       pending    <= '0;
       missing    <= '0;
       term_ready <= 1'b0;
     end else begin
-      busy    <= (busy | accepted) & ~admitted;
-      arrived <= accepted;
+      busy    <= (busy | arrived) & ~admitted;
+      arrival <= accept;
       for (int s = 0; s < SLOTS; s++) begin
         if (arrived[s]) begin
           pending[s] <= arrived_positions;
@@ -111,6 +118,7 @@ module bgu_lane_slots #(
   end
 
   always_ff @(posedge clk) begin
+    arrival_slot      <= free_slot;
     arrived_positions <= term_positions;
   end
 
@@ -156,7 +164,7 @@ module bgu_lane_slots #(
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      gathered[s] = busy[s] & ~arrived[s] & ~issue_slot[s] & ~|(missing[s] & ~filed[s]);
+      gathered[s] = busy[s] & ~issue_slot[s] & ~|(missing[s] & ~filed[s]);
     end
   end
 
@@ -210,7 +218,7 @@ module bgu_lane_slots #(
   assign issue_valid = |issue_slot;
   assign issue_used  = positions_of(issue_type);
 
-  assign empty = ~|busy;
+  assign empty = ~|busy & ~arrival;
 
   // Slot protocol
   filing_into_missing_position : assert property (

@@ -150,6 +150,7 @@ module bgu_tb;
 
   longint cycle;
   longint cfg_cycle;
+  longint drain_delay;
 
   // ------------------------------------------------------------------
   // Reporting
@@ -385,6 +386,7 @@ module bgu_tb;
   bit           force_restart;
   int           force_restart_entry;
   bit           force_hold;
+  bit           force_enable;
   bit           force_was_held;
   logic [127:0] force_held_data;
   logic         force_held_last;
@@ -463,7 +465,7 @@ module bgu_tb;
         end
       end
     end
-    force_ready <= !force_hold && !chance(force_stall_percent);
+    force_ready <= force_enable && !force_hold && !chance(force_stall_percent);
   end
 
   // ------------------------------------------------------------------
@@ -504,6 +506,8 @@ module bgu_tb;
     if (cfg_ack === 1'b1) begin
       if (cfg_low_edges >= RESET_ACTS_EDGE || (cfg_high_edges >= 1 && cfg_high_edges <= 2 && cfg_low_edges == 0 && !host_open)) begin
         error("cfg_ack while the register port is in reset");
+      end else if (cfg_low_edges > 0 && !host_open) begin
+        // Before the synchronized reset has acted nothing is judged
       end else if (host_ack_last) begin
         error("cfg_ack lasts more than one cycle");
       end else if (!host_open) begin
@@ -672,6 +676,7 @@ module bgu_tb;
       end
     end
     clear_entries(0);
+    force_enable = 1'b1;
   endtask
 
   task automatic clear_entries(input int first);
@@ -764,9 +769,15 @@ module bgu_tb;
     if (entry > 0 && drain_done_cycle[entry - 1] > atoms_done_cycle[entry]) begin
       compute_cycles = drain_first_cycle[entry] - drain_done_cycle[entry - 1];
     end
+    // The drain starts a fixed number of cycles after COMPUTE ends
     if (longint'(value) > compute_cycles || longint'(value) + 16 < compute_cycles) begin
       error($sformatf("STEP_CYCLES after step %0d is %0d, the ports saw %0d cycles from COMPUTE start to the drain",
                       step, value, compute_cycles));
+    end else if (drain_delay < 0) begin
+      drain_delay = compute_cycles - longint'(value);
+    end else if (compute_cycles - longint'(value) != drain_delay) begin
+      error($sformatf("STEP_CYCLES after step %0d is %0d, %0d cycles short of the ports' %0d, where earlier steps were %0d short",
+                      step, value, compute_cycles - longint'(value), compute_cycles, drain_delay));
     end
     if (step_field(step, STEP_ERROR) != 0) begin
       cfg_write(REG_ERROR, 32'h0);
@@ -819,6 +830,7 @@ module bgu_tb;
   initial begin
     errors = 0;
     cycle = 0;
+    drain_delay = -1;
     cfg_cycle = 0;
     host_posted = 0;
     host_issued = 0;
@@ -848,6 +860,7 @@ module bgu_tb;
     force_index = 0;
     force_restart = 1'b0;
     force_hold = 1'b0;
+    force_enable = 1'b0;
     force_was_held = 1'b0;
     force_checked = 0;
     schedule_length = 0;

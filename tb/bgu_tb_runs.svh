@@ -450,14 +450,7 @@
       release_cycle = cycle;
 
       // Offer traffic and an access at once
-      atom_last_hold = 1'b1;
-      term_restart_entry = 0;
-      atom_restart_entry = 0;
-      force_restart_entry = 0;
-      term_restart = 1'b1;
-      atom_restart = 1'b1;
-      force_restart = 1'b1;
-      clear_entries(0);
+      restart_sources_held();
       cfg_post(1'b0, REG_ATOM_COUNT, 32'h0, first_slot);
       cfg_post(1'b0, REG_STATUS, 32'h0, check_slots[0]);
       cfg_post(1'b0, REG_ERROR, 32'h0, check_slots[1]);
@@ -529,12 +522,43 @@
       error("the reset rounds missed a phase of the step or of the acknowledge");
     end
 
+    // With test_mode set, the pin resets the core without the synchronizer
+    test_mode = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    repeat (3) begin
+      @(posedge clk);
+      if (term_ready !== 1'b0 || atom_ready !== 1'b0 || force_valid !== 1'b0) begin
+        error("a ready or force_valid is 1 in a test-mode reset");
+      end
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    restart_sources_held();
+    forget_registers();
+    write_step_registers(0);
+    wait_sweep();
+    test_mode = 1'b0;
+
     // A full step after the last reset
     atom_last_hold = 1'b0;
     while (force_entry < 2) begin
       @(posedge clk);
     end
     $display("bench: %0d force records checked", force_checked);
+  endtask
+
+  // Restart every source and the checker at the first step, with its last atom held
+  task automatic restart_sources_held();
+    atom_last_hold = 1'b1;
+    term_restart_entry = 0;
+    atom_restart_entry = 0;
+    force_restart_entry = 0;
+    term_restart = 1'b1;
+    atom_restart = 1'b1;
+    force_restart = 1'b1;
+    clear_entries(0);
   endtask
 
   // ------------------------------------------------------------------
@@ -601,6 +625,18 @@
       end
       $display("bench: round %0d, kind %0d, reset %0d cfg_clk cycles after the request, %0d steps drained",
                round, kind, offset, force_entry);
+    end
+
+    // With test_mode set, the pin resets the register port without the synchronizer
+    test_mode = 1'b1;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (3) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    cfg_expect(REG_ID, ID_VALUE, "ID after a test-mode register-port reset");
+    test_mode = 1'b0;
+    foreach (watched[index]) begin
+      cfg_expect(watched[index], held_values[index], "core register after a test-mode register-port reset");
     end
     if (force_entry < 4) begin
       error($sformatf("only %0d steps drained across the register-port resets", force_entry));

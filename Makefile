@@ -34,8 +34,10 @@ export DONT_USE_CELLS
 # Levels
 BANK_MACROS := fakeram_256x128 fakeregfile_128x64
 TOP_MACROS := fakeram_256x64
-BANK_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
-TOP_RTL := $(BANK_RTL) $(sort $(wildcard rtl/spine/*.sv))
+# Take each level's RTL from its design description, which sign-off reads too
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+BANK_RTL := $(call design_files,designs/bgu_bank.json)
+TOP_RTL := $(call design_files,designs/bgu.json)
 BANK_SDC := constraints/bgu_bank.func.sdc
 TOP_SDC := constraints/bgu.func.sdc
 

@@ -38,6 +38,17 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_cfg_port.request_level*", "u_spine.u_core_port.acknowledge_level*", "u_spine.u_reset_control.core_up*"]
+reason = "the request and acknowledge levels of the register port and the core's up flag, each into a two-stage synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_cfg_port.u_held_access.q*", "u_spine.u_core_port.u_read_hold.q*"]
+reason = "access fields and read data, loaded before the level that follows them is raised and held until it has been acknowledged"
+
 # Resets
 [[crossing]]
 scheme = "reset"

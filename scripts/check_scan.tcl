@@ -133,8 +133,8 @@ proc matches_any {name patterns} {
   return 0
 }
 
-# Follow each top chain from its scan-in port through the spine flops to its
-# partition's scan-in pin, and hold it to the targets
+# Follow each top chain from its scan-in port into its partition, and from
+# the partition's scan-out pin through the spine flops to its scan-out port
 proc check_top_chains {count latch_master} {
   set block [ord::get_db_block]
   set on_chain {}
@@ -142,25 +142,57 @@ proc check_top_chains {count latch_master} {
   set crossings 0
   set latches 0
   for {set chain 0} {$chain < $count} {incr chain} {
-    set bank u_bank[expr {$chain / 2}]
-    set target "$bank/scan_in\[[expr {$chain % 2}]\]"
+    set bank [$block findInst u_bank[expr {$chain / 2}]]
+    set pin_index [expr {$chain % 2}]
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set entry 0
+    set head_length 0
+    while {$net ne "NULL" && !$entry && $head_length <= 100000} {
+      set next "NULL"
+      foreach item [loads_through_buffers $net] {
+        lassign $item kind load
+        if {$kind ne "pin"} {
+          continue
+        }
+        set inst [$load getInst]
+        if {$inst eq $bank && [[$load getMTerm] getName] eq "scan_in\[$pin_index\]"} {
+          set entry 1
+          break
+        }
+        if {[[$load getMTerm] getName] eq "SI"} {
+          dict set on_chain [$inst getName] $chain
+          incr head_length
+          if {[clock_root_port $inst] ne "clk"} {
+            incr crossings
+            puts "      chain $chain enters its partition from a [clock_root_port $inst] flop"
+          }
+          set next [[$inst findITerm QN] getNet]
+          break
+        }
+      }
+      set net $next
+    }
+    if {!$entry} {
+      incr broken
+      puts "      scan_in\[$chain\] does not reach [$bank getName]/scan_in\[$pin_index\]"
+    }
+
+    set net [[$bank findITerm scan_out\[$pin_index\]] getNet]
     set length 0
     set reached 0
-    set domain ""
+    set domain clk
     while {$net ne "NULL" && $length <= 100000} {
       set next "NULL"
       foreach item [loads_through_buffers $net] {
         lassign $item kind load
         if {$kind eq "port"} {
+          if {[$load getName] eq "scan_out\[$chain\]"} {
+            set reached 1
+          }
           continue
         }
         set inst [$load getInst]
         set pin [[$load getMTerm] getName]
-        if {"[$inst getName]/$pin" eq $target} {
-          set reached 1
-          break
-        }
         if {[[$inst getMaster] getName] eq $latch_master && $pin eq "D"} {
           incr latches
           set next [[$inst findITerm Q] getNet]
@@ -171,7 +203,7 @@ proc check_top_chains {count latch_master} {
           dict set on_chain [$inst getName] $chain
           incr length
           set root [clock_root_port $inst]
-          if {$domain ne "" && $domain ne "lockup" && $root ne $domain} {
+          if {$domain ne "lockup" && $root ne $domain} {
             incr crossings
             puts "      chain $chain passes from $domain to $root at [$inst getName] without a lockup latch"
           }
@@ -180,18 +212,18 @@ proc check_top_chains {count latch_master} {
           break
         }
       }
-      if {$reached} {
+      if {$reached && $next eq "NULL"} {
         break
       }
       set net $next
     }
     if {!$reached} {
       incr broken
-      puts "      chain $chain does not reach $target after $length spine flops"
+      puts "      chain $chain does not reach scan_out\[$chain\] after $length spine flops"
     }
-    puts "      chain $chain: $length spine flops into $target"
+    puts "      chain $chain: $head_length spine flops, [$bank getName] chain $pin_index, then $length spine flops"
   }
-  result [expr {$broken == 0}] "$count chains run from scan_in through the spine into the partitions"
+  result [expr {$broken == 0}] "$count chains run from scan_in through the partitions and the spine to scan_out"
   result [expr {$crossings == 0}] "a lockup latch wherever a chain passes between clk and cfg_clk ($latches latches)"
 
   set off_chain 0

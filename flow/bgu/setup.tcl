@@ -46,6 +46,6 @@ set sync_first_stage_patterns {*_sync.meta_q*}
 set lockup_latch DLLx1_ASAP7_75t_R
 
 # Clock tree
-set memory_clock_buffer BUFx12_ASAP7_75t_L
+set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
 set macro_grids {bgu_bank {0.054 0.192}}

@@ -1,6 +1,8 @@
 # bgu_bank clock tree
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
+# Build the tree of SLVT buffers, because at 15,000 registers an LVT tree
+# took 354 ps of the 595 ps that the top and the partition share.
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
   {*}[tool_options cts]

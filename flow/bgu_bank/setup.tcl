@@ -44,6 +44,6 @@ set slew_margin 10
 set cap_margin 10
 set setup_margin 10
 set hold_margin 10
-set memory_clock_buffer BUFx12_ASAP7_75t_L
+set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set routing_adjustment 0.25
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

@@ -107,10 +107,8 @@ $(BUILD)/%/picture.png: $(BUILD)/%/3_2_place.odb flow/scripts/picture.tcl
 	  > $(BUILD)/$*/logs/picture_def.log 2>&1
 	@QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg FLOW_HOME=$(FLOW_HOME) \
 	  PICTURE_LEFS="$(picture_lefs)" PICTURE_DEF=$(BUILD)/$*/3_2_place.def PICTURE_PNG=$(abspath $(BUILD))/$*/picture_full.png \
-	  PICTURE_WIDTH=1200 openroad -gui -no_init -exit flow/scripts/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	  openroad -gui -no_init -exit flow/scripts/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 	@convert $(BUILD)/$*/picture_full.png -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$@
-
-# Cells are drawn only where they span a few pixels, so the picture is drawn large and then scaled down.
 PICTURE_WIDTH ?= 480
 
 .PHONY: bank-gplace bank-place bank-route bank-final top-place top-route top-final check-floorplan

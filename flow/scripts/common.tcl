@@ -129,8 +129,9 @@ proc report_stage {name} {
   report_design_area >> $file
   set wns [sta::worst_slack_cmd max]
   set tns [sta::total_negative_slack_cmd max]
-  puts [format "%s: worst slack %.1f ps, total negative slack %.1f ps" \
-          $name [expr {$wns / 1e-12}] [expr {$tns / 1e-12}]]
+  set hold [sta::worst_slack_cmd min]
+  puts [format "%s: worst slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
+          $name [expr {$wns / 1e-12}] [expr {$tns / 1e-12}] [expr {$hold / 1e-12}]]
   report_design_area
 }
 

@@ -18,9 +18,11 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 
-# Save the whole die at the given width
+# Save the whole die at 0.12 um a pixel, because cells narrower than a few
+# pixels are not drawn
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
                [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+set width [expr {int(([lindex $area 2] - [lindex $area 0]) / 0.12)}]
+save_image -area $area -width $width $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"

@@ -1,0 +1,42 @@
+Layout checks on bad inputs
+===========================
+
+The layout stages that CI runs stop on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro and an unconnected
+supply, and ``scripts/check_floorplan.tcl`` holds a placed level to the
+floorplan and scan targets. Each was run once on an input made bad on
+purpose, on a scratch netlist with the partition's ports and memories,
+made before the lane's RTL was in git. The netlist and the bad inputs were
+made in the build folder and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Unconstrained endpoint (floorplan stage)
+     - ``constraints/bgu_bank.func.sdc`` without the late output delay of
+       the ``mon_`` ports
+     - Exit 1, ``There are 68 unconstrained endpoints`` with the ports
+       listed
+   * - Constraint that matches nothing (floorplan stage)
+     - The same file with ``set_false_path -to [get_ports mon_busy]``
+     - Exit 1, ``constraint matches nothing: get_ports mon_busy``
+   * - Illegal macro
+     - The floorplan with the position cache turned MX and moved 10 nm
+     - ``3 illegal macros``: turned MX, off the placement grid, outside
+       the core
+   * - Unconnected supply
+     - The floorplan with one cell's VDD pin taken off its net
+     - ``1 supply pins are unconnected``
+   * - Floorplan and scan targets
+     - The placed partition with a register file turned MY, the clock pin
+       moved to the south edge on M5 and one scan flop's SI pin opened
+     - Exit 1, 10 of 24 checks fail: macro orientation, the register-file
+       column, the accumulator channel, rows in keep-outs, pin side, pin
+       layer, clock pin position, chains, flops on no chain, chain balance
+
+The same scripts pass on the unchanged inputs. The check of wires above
+the top signal layer was tried on the routed top with M6 given as the top
+layer and found 4,998 nets on M7.

@@ -1,0 +1,5 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+bank-first-placement,2026-12-21,0169feb,bgu_bank,3_2_place,-198.2,-94629.7,-8.5,,,13822,68900,scratch compute core; outline 144.7 x 150.1 um at 54%
+bank-first-placement,2026-12-21,0169feb,bgu_bank,4_cts,-218.3,-158232.6,0.7,75% of the die over capacity,,14347,74180,SLVT tree; insertion 249 to 276 ps; worst paths in the scratch core
+top-first-placement,2026-12-21,0169feb,bgu,3_2_place,86.7,0.0,-9.8,,,90845,11955,spine flops at both ends of every chain; die 359.9 x 322.4 um
+top-first-placement,2026-12-21,0169feb,bgu,4_cts,3.2,0.0,10.0,,,90813,12895,SLVT tree; spine registers at 478 to 543 ps

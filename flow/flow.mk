@@ -14,9 +14,9 @@ TOP_DIR := $(BUILD)/bgu
 BANK_ABSTRACT_STAGE ?= 3_2_place
 
 bgu_bank_env = DESIGN=bgu_bank BUILD_DIR=$(BANK_DIR) NETLIST=$(BANK_NETLIST) SDC=$(BANK_SDC) \
-  FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS)
+  SHIFT_SDC=constraints/bgu_bank.shift.sdc FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS)
 bgu_env = DESIGN=bgu BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
-  FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) BANK_DIR=$(BANK_DIR)
+  SHIFT_SDC=constraints/bgu.shift.sdc FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) BANK_DIR=$(BANK_DIR)
 
 # One stage: level, stage, script, inputs
 define layout_stage
@@ -43,11 +43,14 @@ $(eval $(call layout_stage,bgu_bank,3_1_gplace,global_place,\
   flow/bgu_bank/scan.tcl $(BANK_SETUP)))
 $(eval $(call layout_stage,bgu_bank,3_2_place,place,\
   $(BANK_DIR)/3_1_gplace.odb $(FLOW_COMMON) flow/scripts/place.tcl $(BANK_SETUP)))
-$(eval $(call layout_stage,bgu_bank,4_cts,cts,\
+$(eval $(call layout_stage,bgu_bank,4_1_cts,cts,\
   $(BANK_DIR)/3_2_place.odb $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/clock_lib.tcl \
   flow/bgu_bank/clock.tcl $(BANK_SETUP)))
+$(eval $(call layout_stage,bgu_bank,4_2_shift,shift_hold,\
+  $(BANK_DIR)/4_1_cts.odb $(FLOW_COMMON) flow/scripts/shift_hold.tcl $(BANK_SETUP) \
+  constraints/bgu_bank.shift.sdc))
 $(eval $(call layout_stage,bgu_bank,5_route,route,\
-  $(BANK_DIR)/4_cts.odb $(FLOW_COMMON) flow/scripts/route.tcl $(BANK_SETUP)))
+  $(BANK_DIR)/4_2_shift.odb $(FLOW_COMMON) flow/scripts/route.tcl $(BANK_SETUP)))
 $(eval $(call layout_stage,bgu_bank,6_final,finish,\
   $(BANK_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(BANK_SETUP)))
 
@@ -76,11 +79,14 @@ $(eval $(call layout_stage,bgu,3_1_gplace,global_place,\
   flow/bgu/scan.tcl $(TOP_SETUP)))
 $(eval $(call layout_stage,bgu,3_2_place,place,\
   $(TOP_DIR)/3_1_gplace.odb $(FLOW_COMMON) flow/scripts/place.tcl $(TOP_SETUP)))
-$(eval $(call layout_stage,bgu,4_cts,cts,\
+$(eval $(call layout_stage,bgu,4_1_cts,cts,\
   $(TOP_DIR)/3_2_place.odb $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/clock_lib.tcl \
   flow/bgu/clock.tcl $(TOP_SETUP)))
+$(eval $(call layout_stage,bgu,4_2_shift,shift_hold,\
+  $(TOP_DIR)/4_1_cts.odb $(FLOW_COMMON) flow/scripts/shift_hold.tcl $(TOP_SETUP) \
+  constraints/bgu.shift.sdc))
 $(eval $(call layout_stage,bgu,5_route,route,\
-  $(TOP_DIR)/4_cts.odb $(FLOW_COMMON) flow/scripts/route.tcl $(TOP_SETUP)))
+  $(TOP_DIR)/4_2_shift.odb $(FLOW_COMMON) flow/scripts/route.tcl $(TOP_SETUP)))
 $(eval $(call layout_stage,bgu,6_final,finish,\
   $(TOP_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(TOP_SETUP)))
 

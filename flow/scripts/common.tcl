@@ -101,11 +101,14 @@ proc read_checked_sdc {file} {
 #
 # Behind the clock tree the constraints are read with clock_tree_built set,
 # so that port budgets count from the registers' mean clock arrival.
-proc load_stage {name {tree_built 0}} {
+proc load_stage {name {tree_built 0} {sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC)
+  }
   read_libraries
   read_db [file join $::build_dir $name.odb]
   set ::clock_tree_built $tree_built
-  read_checked_sdc $::env(SDC)
+  read_checked_sdc $sdc
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }

@@ -28,4 +28,4 @@ detailed_placement
 check_placement -verbose
 check_supplies
 
-save_stage 4_cts
+save_stage 4_1_cts

@@ -11,7 +11,6 @@ set block_lefs [list [file join $lef_dir fakeram_256x64.lef] [file join $bank_vi
 set block_libs [dict create \
   slow [list [file join $lib_dir fakeram_256x64.lib] [file join $bank_views bgu_bank.slow.lib]] \
   fast [list [file join $lib_dir fakeram_256x64.lib] [file join $bank_views bgu_bank.fast.lib]]]
-
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* DLL* DHL*}
 
 # Floorplan
@@ -20,15 +19,10 @@ set strip_height 12.0
 set channel_height 10.0
 set partition_halo 1.08
 set macro_halo 1.08
+set macro_grids {bgu_bank {0.054 0.192}}
 set row_min_width 14.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-
-# Routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-set clock_wire_layer M5
-set routing_adjustment 0.25
 
 # Placement and repair
 set place_density 0.55
@@ -46,6 +40,11 @@ set sync_first_stage_patterns {*_sync.meta_q*}
 set lockup_latch DLLx1_ASAP7_75t_R
 
 # Clock tree
+set clock_wire_layer M5
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
+
+# Routing and fill
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
-set macro_grids {bgu_bank {0.054 0.192}}

@@ -12,7 +12,6 @@ set block_lefs [list \
 set block_libs [dict create \
   slow [list [file join $lib_dir fakeram_256x128.lib] [file join $lib_dir fakeregfile_128x64.lib]] \
   fast [list [file join $lib_dir fakeram_256x128.lib] [file join $lib_dir fakeregfile_128x64.lib]]]
-
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* DLL* DHL*}
 
 # Floorplan
@@ -24,26 +23,28 @@ set accumulator_width 16.2
 set row_min_width 14.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-
-# Routing
-set signal_layers M2-M6
-set clock_layers M4-M6
 set pin_layers {M4 M6}
-set clock_wire_layer M5
 
-# Placement
+# Placement and repair
 set place_density 0.62
-
-# Scan
-set scan_chain_count 2
-set scan_exclude_patterns {}
-set sync_first_stage_patterns {*u_sync*stage1* *u_sync*first*}
-set scan_band 2.7
-set scan_buffer BUFx4_ASAP7_75t_R
 set slew_margin 10
 set cap_margin 10
 set setup_margin 10
 set hold_margin 10
+
+# Scan
+set scan_chain_count 2
+set scan_band 2.7
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_exclude_patterns {*_reset_sync.*}
+set sync_first_stage_patterns {*_sync.meta_q*}
+
+# Clock tree
+set clock_wire_layer M5
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
+
+# Routing and fill
+set signal_layers M2-M6
+set clock_layers M4-M6
 set routing_adjustment 0.25
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

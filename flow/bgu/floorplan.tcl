@@ -47,6 +47,8 @@ foreach {index x y orient} [list \
 #
 # The two term store buffers face away from each other, pins to the logic on
 # either side of the spine, and the parameter table stands above the west one.
+# They stand at least 0.2 um apart, because their M4 obstructions reach
+# their edges and a 20 nm gap between them broke the M4 spacing rule.
 set memories [macros_of fakeram_256x64]
 if {[llength $memories] != 3} {
   error "expected 3 fakeram_256x64, found [llength $memories]"
@@ -63,7 +65,7 @@ foreach inst $memories {
 set centre [expr {$spine_west + $spine / 2}]
 set memory_y [expr {ceil(($south_y + $macro_halo) / 2.16) * 2.16}]
 set west_x [snap [expr {$centre - 16.72}] $site_width]
-set east_x [expr {ceil(($west_x + 16.72) / $site_width) * $site_width}]
+set east_x [expr {ceil(($west_x + 16.72 + 0.2) / $site_width) * $site_width}]
 place_macro -macro_name [[lindex $term_stores 0] getName] -location [list $west_x $memory_y] -orientation R0 -exact
 place_macro -macro_name [[lindex $term_stores 1] getName] -location [list $east_x $memory_y] -orientation MY -exact
 set table_y [expr {ceil(($memory_y + 42.0 + 2 * $macro_halo) / 2.16) * 2.16}]

@@ -78,9 +78,27 @@ step registers at the spine's south end.
 
 The picture shows the placement before the clock tree.
 
+Route
+-----
+
+The same top then went through the shift hold stage (679 hold buffers),
+global and detailed routing and the final stage. The 70 um spine held its
+buses: the global route left 41 gcell edges 43 tracks over the derated
+capacity, all with free tracks, for 591 mm of wire. Detailed routing ended
+with one M4 spacing violation between the two term store memories, which
+stood 20 nm apart; the floorplan now leaves 0.2 um between them.
+
+.. code-block:: text
+
+   6_final: worst slack 36.6 ps, total negative slack 0.0 ps, worst hold slack 10.6 ps
+
+With extracted wires the top meets setup by 36.6 ps and hold by 10.6 ps,
+with the partition as its timing model. SLVT cells are 18.4% of the top's
+cells and the channels between the pairs are 10.0 um.
+
 Not run
 -------
 
-The top was not routed in this run, and no flat timing across both levels
-was run, because the partition is not routed. The die's shape fails the
-floorplan check with this partition.
+No flat timing across both levels was run, because the partition is not
+routed. The top's GDS was not merged, for the same reason. The die's shape
+fails the floorplan check with this partition.

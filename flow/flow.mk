@@ -131,8 +131,8 @@ LEVEL ?= bgu_bank
 STAGE ?= 3_1_gplace
 check-floorplan: $(BUILD)/$(LEVEL)/$(STAGE).odb
 	@echo "check: floorplan and scan targets of $(LEVEL) at $(STAGE)"
-	@$($(LEVEL)_env) CHECK_DB=$(BUILD)/$(LEVEL)/$(STAGE).odb \
-	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/$(LEVEL)/logs/check_floorplan.log 2>&1; status=$$?; \
+	@status=0; $($(LEVEL)_env) CHECK_DB=$(BUILD)/$(LEVEL)/$(STAGE).odb \
+	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/$(LEVEL)/logs/check_floorplan.log 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL|      |floorplan check)' $(BUILD)/$(LEVEL)/logs/check_floorplan.log; exit $$status
 
 # Feed points of the top's supplies, for the sign-off's power sources
@@ -148,8 +148,8 @@ measure: $(BANK_DIR)/$(MEASURE_STAGE).odb $(TOP_DIR)/$(MEASURE_STAGE).odb
 	@for level in bgu_bank bgu; do \
 	  echo "measure: layout of $$level at $(MEASURE_STAGE)"; \
 	  if [ $$level = bgu ]; then env="$(bgu_env)"; else env="$(bgu_bank_env)"; fi; \
-	  env $$env MEASURE_DB=$(BUILD)/$$level/$(MEASURE_STAGE).odb $(PNR) scripts/measure_layout.tcl \
-	    > $(BUILD)/$$level/logs/measure_layout.log 2>&1; status=$$?; \
+	  status=0; env $$env MEASURE_DB=$(BUILD)/$$level/$(MEASURE_STAGE).odb $(PNR) scripts/measure_layout.tcl \
+	    > $(BUILD)/$$level/logs/measure_layout.log 2>&1 || status=$$?; \
 	  grep -E '^(FIGURE|MISS)' $(BUILD)/$$level/logs/measure_layout.log; [ $$status = 0 ] || exit $$status; \
 	done
 
@@ -157,8 +157,8 @@ measure-flat: $(BANK_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	@mkdir -p $(BUILD)/flat
 	@for corner in slow fast; do \
 	  echo "measure: flat timing, func mode, $$corner corner"; \
-	  FLOW_HOME=$(FLOW_HOME) CORNER=$$corner MODE=func SDC=$(TOP_SDC) BANK_FINAL=$(BANK_DIR)/final \
+	  status=0; FLOW_HOME=$(FLOW_HOME) CORNER=$$corner MODE=func SDC=$(TOP_SDC) BANK_FINAL=$(BANK_DIR)/final \
 	    TOP_FINAL=$(TOP_DIR)/final REPORT_PREFIX=$(BUILD)/flat/func_$$corner \
-	    $(PNR) scripts/measure_flat.tcl > $(BUILD)/flat/func_$$corner.log 2>&1; status=$$?; \
+	    $(PNR) scripts/measure_flat.tcl > $(BUILD)/flat/func_$$corner.log 2>&1 || status=$$?; \
 	  grep -E '^(FIGURE|MISS|      )' $(BUILD)/flat/func_$$corner.log; [ $$status = 0 ] || exit $$status; \
 	done

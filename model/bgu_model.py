@@ -113,7 +113,7 @@ def to_fixed(a, fraction_bits):
 def reciprocal_sqrt(a):
     """1/sqrt(a) by table and linear interpolation after even normalization."""
     sign, mantissa, exponent = a
-    assert sign == 0 and mantissa >> 15 == 1
+    assert sign == 0 and (mantissa >> 15 == 1 or mantissa == 0)
     segment = (mantissa >> 9) & 63
     fraction = mantissa & 511
     # Odd exponent + 14: the mantissa stands for w = m / 2^15 in [1, 2); even: w = m / 2^14 in [2, 4)

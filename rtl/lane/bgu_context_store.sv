@@ -1,0 +1,71 @@
+// Term context store
+
+module bgu_context_store
+  import bgu_compute_pkg::*;
+(
+  input  logic clk,
+  input  logic scan_en,
+
+  // Displacements and parameters, written as the operands form
+  input  logic operand_write,
+  input  logic [2:0] operand_tag,
+  input  vector_t operand [3],
+  input  logic [47:0] param,
+
+  // Narrowed dihedral normals m and n
+  input  logic normal_write,
+  input  logic [2:0] normal_tag,
+  input  vector_t normal [2],
+
+  // Reads
+  input  logic [2:0] param_tag [2],
+  output logic [47:0] param_read [2],
+  input  logic [2:0] operand_tag_read [3],
+  output vector_t operand_read [3][3],
+  input  logic [2:0] normal_tag_read,
+  output vector_t normal_read [2]
+);
+
+  vector_t operand_entry [8][3];
+  logic [47:0] param_entry [8];
+  vector_t normal_entry [8][2];
+
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    logic operand_clk;
+    logic normal_clk;
+
+    bgu_clock_gate u_operand_gate (
+      .clk(clk),
+      .enable(operand_write && operand_tag == 3'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(operand_clk)
+    );
+
+    bgu_clock_gate u_normal_gate (
+      .clk(clk),
+      .enable(normal_write && normal_tag == 3'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(normal_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      operand_entry[entry] <= operand;
+      param_entry[entry] <= param;
+    end
+
+    always_ff @(posedge normal_clk) begin
+      normal_entry[entry] <= normal;
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      param_read[port] = param_entry[param_tag[port]];
+    end
+    for (int port = 0; port < 3; port++) begin
+      operand_read[port] = operand_entry[operand_tag_read[port]];
+    end
+    normal_read = normal_entry[normal_tag_read];
+  end
+
+endmodule

@@ -1,0 +1,78 @@
+# Compute core unit bench
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.SHELLFLAGS := -eu -o pipefail -c
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+FLOW_HOME ?= /opt/orfs/flow
+
+include $(ROOT)/tools/tools.mk
+
+BUILD_DIR ?= $(ROOT)/build/compute/unit
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+COLUMNS ?= 6 3
+SEEDS ?= 1 2
+TERMS ?= 3000
+
+# The core's files, package first
+CORE_FILES := $(ROOT)/rtl/lane/bgu_compute_pkg.sv \
+  $(filter-out %/bgu_compute_pkg.sv %/bgu_lane.sv $(wildcard $(ROOT)/rtl/lane/bgu_lane_*.sv),$(sort $(wildcard $(ROOT)/rtl/lane/bgu_*.sv))) \
+  $(ROOT)/rtl/lane/bgu_lane_compute.sv
+SOURCES := $(ROOT)/rtl/common/bgu_clock_gate.sv $(CORE_FILES) $(ROOT)/tests/unit/compute/tb_lane_compute.sv
+
+VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-SPECIFYIGN --top-module tb
+
+.PHONY: all lint vectors verilator fourstate
+
+all: lint verilator fourstate
+
+lint:
+	@echo "compute lint"
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module bgu_lane_compute \
+	  $(ROOT)/tests/unit/compute/lint.vlt $(ROOT)/rtl/common/bgu_clock_gate.sv $(CORE_FILES) -v $(KIT_CELLS)
+
+$(BUILD_DIR)/vectors_%/count.txt: $(ROOT)/tests/unit/compute/gen_vectors.py $(wildcard $(ROOT)/model/*.py)
+	python3 $(ROOT)/tests/unit/compute/gen_vectors.py --out $(dir $@) --count $(TERMS) --seed $*
+
+vectors: $(foreach seed,$(SEEDS),$(BUILD_DIR)/vectors_$(seed)/count.txt)
+
+$(BUILD_DIR)/verilator_%/Vtb: $(SOURCES)
+	@mkdir -p $(BUILD_DIR)
+	@echo "compute bench: building with Verilator, MUL_COLUMNS=$*"
+	verilator $(VERILATOR_FLAGS) -GMUL_COLUMNS=$* -Mdir $(dir $@) -j 2 $(SOURCES) -v $(KIT_CELLS) \
+	  > $(BUILD_DIR)/verilator_$*_build.log 2>&1 || { tail -n 30 $(BUILD_DIR)/verilator_$*_build.log; exit 1; }
+
+# Every run must pass; the gap argument leaves a share of cycles without an offered term
+verilator: vectors $(foreach columns,$(COLUMNS),$(BUILD_DIR)/verilator_$(columns)/Vtb)
+	@failed=0; \
+	for columns in $(COLUMNS); do \
+	  for seed in $(SEEDS); do \
+	    log=$(BUILD_DIR)/verilator_$${columns}_$$seed.log; \
+	    echo -n "compute bench, Verilator: MUL_COLUMNS=$$columns seed=$$seed ... "; \
+	    if $(BUILD_DIR)/verilator_$$columns/Vtb +verilator+seed+$$seed +gap=$$(( (seed - 1) * 20 )) \
+	         +vectors=$(BUILD_DIR)/vectors_$$seed > $$log 2>&1 && grep -q "^PASS tb_lane_compute" $$log; then \
+	      echo "pass, $$(grep -m 1 '^FIGURE' $$log)"; \
+	    else \
+	      echo "FAIL (see $$log)"; grep -m 5 "ERROR" $$log || true; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+fourstate: vectors
+	@mkdir -p $(BUILD_DIR)
+	@failed=0; \
+	for columns in $(COLUMNS); do \
+	  seed=$(firstword $(SEEDS)); \
+	  log=$(BUILD_DIR)/fourstate_$$columns.log; \
+	  echo -n "compute bench, four-state: MUL_COLUMNS=$$columns seed=$$seed ... "; \
+	  if $(SIM) -nospecify -notimingchecks --timescale 1ns/1ps --top tb --seed $$seed -G MUL_COLUMNS=$$columns \
+	       $(SOURCES) $(KIT_CELLS) +vectors=$(BUILD_DIR)/vectors_$$seed > $$log 2>&1 && \
+	     grep -q "^PASS tb_lane_compute" $$log; then \
+	    echo "pass, $$(grep -m 1 '^FIGURE' $$log)"; \
+	  else \
+	    echo "FAIL (see $$log)"; grep -m 5 "ERROR\|rror" $$log || true; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed

@@ -1,13 +1,21 @@
 {
   "top": "bgu_bank",
   "files": [
+    "rtl/lane/bgu_compute_pkg.sv",
     "rtl/common/bgu_clock_gate.sv",
     "rtl/common/bgu_regfile_128x64.sv",
     "rtl/common/bgu_reset_sync.sv",
     "rtl/common/bgu_sram_256x128.sv",
     "rtl/common/bgu_sram_256x64.sv",
     "rtl/common/bgu_sync.sv",
+    "rtl/lane/bgu_arctangent.sv",
     "rtl/lane/bgu_atan_table.sv",
+    "rtl/lane/bgu_context_store.sv",
+    "rtl/lane/bgu_delay.sv",
+    "rtl/lane/bgu_displacement.sv",
+    "rtl/lane/bgu_force_former.sv",
+    "rtl/lane/bgu_fu_multiplier.sv",
+    "rtl/lane/bgu_function_unit.sv",
     "rtl/lane/bgu_lane.sv",
     "rtl/lane/bgu_lane_age_matrix.sv",
     "rtl/lane/bgu_lane_compute.sv",
@@ -19,7 +27,11 @@
     "rtl/lane/bgu_lane_scatter.sv",
     "rtl/lane/bgu_lane_slots.sv",
     "rtl/lane/bgu_lane_tags.sv",
+    "rtl/lane/bgu_narrow.sv",
+    "rtl/lane/bgu_normalize.sv",
+    "rtl/lane/bgu_rsqrt.sv",
     "rtl/lane/bgu_rsqrt_table.sv",
+    "rtl/lane/bgu_vector_unit.sv",
     "rtl/bank/bgu_accumulator.sv",
     "rtl/bank/bgu_bank.sv",
     "rtl/bank/bgu_drain_buffer.sv",

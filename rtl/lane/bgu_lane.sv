@@ -37,8 +37,8 @@ module bgu_lane #(
   // A lane must carry 0.225 terms per cycle (0.9 over four lanes), or about
   // 0.74 gathers and 0.74 scatters per cycle at 3.3 atoms per term. By
   // Little's law each store must hold that rate times its residence time.
-  // The figures below take a compute core latency of about 24, 30 and 38
-  // cycles for a bond, an angle and a dihedral (32.7 on the mix).
+  // The compute core takes 25, 31 and 39 cycles for a bond, an angle and a
+  // dihedral at six columns, 33.7 on the mix and about 35 with its waits.
   //
   // A slot holds a term from its arrival until the compute core takes it,
   // at least 8 to 10 cycles (2 to 4 gathers of 5 cycles each, one issued
@@ -49,19 +49,19 @@ module bgu_lane #(
   //
   // A term inside the compute core keeps only its atom indices, under a
   // tag of its own, so that its slot is free for the next term. The 3-bit
-  // tag of the core allows eight, which caps the lane at 8 / 32.7 = 0.245
-  // terms per cycle.
+  // tag of the core allows eight terms inside it, which caps the lane at
+  // 8 / 35 = 0.23 terms per cycle.
   //
   // The scatter window has a column for each atom position, and a term
   // reserves one entry in each column it uses from admission until the
-  // entry leaves for the port register. Column 0 and 1 serve every term
-  // (0.225 x (32.7 + 4) = 8.3 entries in use), column 2 angles and
-  // dihedrals (7.1) and column 3 dihedrals (4.5). The depths leave about
-  // 40% for bursts.
+  // entry leaves for the port register. Columns 0 and 1 serve every term
+  // (0.225 x (35 + 4) = 8.8 entries in use), column 2 angles and dihedrals
+  // (7.5) and column 3 dihedrals (4.9). Dihedrals come in runs along a
+  // chain, so column 3 gets the largest margin.
   localparam int SLOTS        = 8;
   localparam int TAGS         = 8;
   localparam int TAG_BITS     = $clog2(TAGS);
-  localparam logic [3:0][4:0] SCATTER_ROWS = {5'd7, 5'd10, 5'd12, 5'd12};
+  localparam logic [3:0][4:0] SCATTER_ROWS = {5'd9, 5'd11, 5'd12, 5'd12};
 
   // Turn bank
   // All lanes leave reset on the same edge, so lane_id plus the cycle count

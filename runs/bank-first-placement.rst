@@ -78,9 +78,6 @@ within 30 um), and the memories' own leaf buffers became SLVT too.
 The worst setup paths lie in the scratch compute core, whose one-cycle
 16-bit multipliers stand for nothing in the design.
 
-.. image:: bgu_bank_placed.png
-
-The picture shows the placement before the clock tree.
 
 Not run
 -------

@@ -4,3 +4,5 @@ bank-first-placement,2026-12-21,0169feb,bgu_bank,4_cts,-218.3,-158232.6,0.7,75% 
 top-first-placement,2026-12-21,0169feb,bgu,3_2_place,86.7,0.0,-9.8,,,90845,11955,spine flops at both ends of every chain; die 359.9 x 322.4 um
 top-first-placement,2026-12-21,0169feb,bgu,4_cts,3.2,0.0,10.0,,,90813,12895,SLVT tree; spine registers at 478 to 543 ps
 top-first-placement,2026-12-21,0169feb,bgu,6_final,36.6,0.0,10.6,43 tracks on 41 gcell edges,1,91143,16820,extracted; partition as its placed timing model; one M4 spacing fault between the term store memories
+bank-full-rtl-placement,2026-12-21,8c934ed,bgu_bank,3_2_place,-337.9,-239780.6,-8.2,,,22898,135835,whole RTL; outline 230.7 x 150.1 um at 54%
+bank-full-rtl-placement,2026-12-21,8c934ed,bgu_bank,4_1_cts,-332.5,-296645.2,1.0,85% of the die over capacity,,23611,142941,insertion 259 to 280 ps; worst paths in u_displacement and the function unit

@@ -103,12 +103,12 @@ package bgu_compute_pkg;
   localparam int OPERAND_CYCLE = 3;
   localparam int BOND_FU_ENTRY = 6;
   localparam int BOND_SCALE_CYCLE = 19;
-  localparam int BOND_DONE = 24;
+  localparam int BOND_DONE = 25;
   localparam int ANGLE_FU_ENTRY = 6;
   localparam int ANGLE_SCALE_CYCLE = 25;
 
   function automatic int angle_done(input int columns);
-    return 29 + pair_cycles(2, columns);
+    return 30 + pair_cycles(2, columns);
   endfunction
 
   // Dihedral: the cross products of n follow those of m by one cycle with one pair slot
@@ -133,7 +133,7 @@ package bgu_compute_pkg;
   endfunction
 
   function automatic int dihedral_done(input int columns);
-    return dihedral_cross_cycle(columns) + 3 / pair_slots(columns) + 5;
+    return dihedral_cross_cycle(columns) + 3 / pair_slots(columns) + 6;
   endfunction
 
   function automatic int horizon(input int columns);

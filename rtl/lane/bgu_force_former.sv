@@ -6,7 +6,7 @@ module bgu_force_former
   input  logic clk,
   input  logic rst_n,
 
-  // Shift stage: exact results with their exponent
+  // Exact results with their exponent, two cycles before the combine stage
   input  logic signed [33:0] lane [3][3],
   input  logic signed [EXPONENT_BITS-1:0] exponent,
 
@@ -25,40 +25,36 @@ module bgu_force_former
 
   localparam logic signed [33:0] LIMIT = 34'sh0_7FFF_FFFF;
 
-  // floor(value * 2^exponent), saturated to +-(2^31 - 1)
+  // floor(value * 2^exponent), saturated to +-(2^31 - 1). The overflow test uses the significant length
+  // of the value beside the shift, instead of a compare after it.
   function automatic logic signed [31:0] scaled_force(input logic signed [33:0] value,
                                                       input logic signed [EXPONENT_BITS-1:0] amount);
-    logic signed [65:0] widened;
+    logic [33:0] magnitude_bits;
+    logic [5:0] length;
+    logic signed [EXPONENT_BITS:0] scaled_length;
     logic signed [33:0] shifted;
     logic signed [31:0] result;
+    magnitude_bits = value ^ {34{value[33]}};
+    length = '0;
+    for (int bit_index = 0; bit_index < 34; bit_index++) begin
+      if (magnitude_bits[bit_index]) begin
+        length = 6'(bit_index + 1);
+      end
+    end
+    scaled_length = (EXPONENT_BITS+1)'(length) + (EXPONENT_BITS+1)'(amount);
     if (amount >= 0) begin
-      if (value == 34'sd0) begin
-        result = 32'sd0;
-      end else if (amount > EXPONENT_BITS'(31)) begin
-        result = value[33] ? -32'sh7FFF_FFFF : 32'sh7FFF_FFFF;
-      end else begin
-        widened = 66'(value) <<< amount;
-        if (widened > 66'(LIMIT)) begin
-          result = 32'sh7FFF_FFFF;
-        end else if (widened < -66'(LIMIT)) begin
-          result = -32'sh7FFF_FFFF;
-        end else begin
-          result = 32'(widened);
-        end
-      end
+      shifted = value <<< amount[4:0];
+    end else if (amount < -EXPONENT_BITS'(33)) begin
+      shifted = value >>> 33;
     end else begin
-      if (amount < -EXPONENT_BITS'(40)) begin
-        shifted = value >>> 40;
-      end else begin
-        shifted = value >>> (-amount);
-      end
-      if (shifted > LIMIT) begin
-        result = 32'sh7FFF_FFFF;
-      end else if (shifted < -LIMIT) begin
-        result = -32'sh7FFF_FFFF;
-      end else begin
-        result = 32'(shifted);
-      end
+      shifted = value >>> (-amount);
+    end
+    if (length != 6'd0 && scaled_length > 31) begin
+      result = value[33] ? -32'sh7FFF_FFFF : 32'sh7FFF_FFFF;
+    end else if (shifted[31:0] == 32'h8000_0000) begin
+      result = -32'sh7FFF_FFFF;
+    end else begin
+      result = shifted[31:0];
     end
     return result;
   endfunction
@@ -75,13 +71,20 @@ module bgu_force_former
     return result;
   endfunction
 
-  // Shift and saturate
+  // Take the results, then shift and saturate
+  logic signed [33:0] lane_r [3][3];
+  logic signed [EXPONENT_BITS-1:0] exponent_r;
   logic signed [31:0] force_lane [3][3];
+
+  always_ff @(posedge clk) begin
+    lane_r <= lane;
+    exponent_r <= exponent;
+  end
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 3; index++) begin
       for (int component = 0; component < 3; component++) begin
-        force_lane[index][component] <= scaled_force(lane[index][component], exponent);
+        force_lane[index][component] <= scaled_force(lane_r[index][component], exponent_r);
       end
     end
   end

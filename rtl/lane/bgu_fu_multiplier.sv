@@ -9,18 +9,20 @@ module bgu_fu_multiplier (
   output logic high
 );
 
-  logic [23:0] low_part;
-  logic [23:0] high_part;
+  logic [21:0] low_part;
+  logic [21:0] middle_part;
+  logic [19:0] high_part;
   logic [31:0] sum;
 
-  // Split 16x16 into two 16x8 partial products
+  // Split 16x16 into three short partial products, so that an operand mux fits before them
   always_ff @(posedge clk) begin
-    low_part <= a * b[7:0];
-    high_part <= a * b[15:8];
+    low_part <= a * b[5:0];
+    middle_part <= a * b[11:6];
+    high_part <= a * b[15:12];
   end
 
   // Add, and renormalize by at most one bit
-  assign sum = {8'd0, low_part} + {high_part, 8'd0};
+  assign sum = 32'(low_part) + (32'(middle_part) << 6) + (32'(high_part) << 12);
 
   always_ff @(posedge clk) begin
     product <= sum;

@@ -79,8 +79,6 @@ module bgu_function_unit
   // ---------------------------------------------------------------------------------------------
   // Stage 1: clamp and normalize the dot products and k
 
-  logic [31:0] x_clamped;
-  logic [31:0] y_clamped;
   logic [15:0] nx_mantissa;
   logic [15:0] ny_mantissa;
   logic [15:0] nz_mantissa;
@@ -89,20 +87,26 @@ module bgu_function_unit
   logic signed [EXPONENT_BITS-1:0] ny_exponent;
   logic signed [EXPONENT_BITS-1:0] nz_exponent;
   logic signed [EXPONENT_BITS-1:0] nk_exponent;
+  logic x_floor;
+  logic y_floor;
+  scalar_t floor_value;
 
-  // Floors: 1 for bond and angle, 2^28 for a dihedral normal that was not narrowed
+  // Floors: 1 for bond and angle, 2^28 for a dihedral normal that was not narrowed. The floor is chosen
+  // beside the normalization, so that the compare is not in series with it.
   always_comb begin
     if (in_type == TYPE_DIHEDRAL) begin
-      x_clamped = (in_shift_m == 6'd0 && in_x < 32'h1000_0000) ? 32'h1000_0000 : in_x;
-      y_clamped = (in_shift_n == 6'd0 && in_y < 32'h1000_0000) ? 32'h1000_0000 : in_y;
+      x_floor = in_shift_m == 6'd0 && in_x < 32'h1000_0000;
+      y_floor = in_shift_n == 6'd0 && in_y < 32'h1000_0000;
+      floor_value = '{sign: 1'b0, mantissa: 16'h8000, exponent: EXPONENT_BITS'(13)};
     end else begin
-      x_clamped = (in_x == 32'd0) ? 32'd1 : in_x;
-      y_clamped = (in_y == 32'd0) ? 32'd1 : in_y;
+      x_floor = in_x == 32'd0;
+      y_floor = in_y == 32'd0;
+      floor_value = '{sign: 1'b0, mantissa: 16'h8000, exponent: -EXPONENT_BITS'(15)};
     end
   end
 
-  bgu_normalize #(.WIDTH(32)) u_normalize_x (.value(x_clamped), .mantissa(nx_mantissa), .exponent(nx_exponent));
-  bgu_normalize #(.WIDTH(32)) u_normalize_y (.value(y_clamped), .mantissa(ny_mantissa), .exponent(ny_exponent));
+  bgu_normalize #(.WIDTH(32)) u_normalize_x (.value(in_x), .mantissa(nx_mantissa), .exponent(nx_exponent));
+  bgu_normalize #(.WIDTH(32)) u_normalize_y (.value(in_y), .mantissa(ny_mantissa), .exponent(ny_exponent));
   bgu_normalize #(.WIDTH(32)) u_normalize_z (.value(in_z_magnitude), .mantissa(nz_mantissa), .exponent(nz_exponent));
   bgu_normalize #(.WIDTH(16)) u_normalize_k (.value(in_param[15:0]), .mantissa(nk_mantissa), .exponent(nk_exponent));
 
@@ -115,8 +119,8 @@ module bgu_function_unit
   logic [5:0] shift_n_r [1:17];
 
   always_ff @(posedge clk) begin
-    nx_r[1] <= '{sign: 1'b0, mantissa: nx_mantissa, exponent: nx_exponent};
-    ny_r[1] <= '{sign: 1'b0, mantissa: ny_mantissa, exponent: ny_exponent};
+    nx_r[1] <= x_floor ? floor_value : '{sign: 1'b0, mantissa: nx_mantissa, exponent: nx_exponent};
+    ny_r[1] <= y_floor ? floor_value : '{sign: 1'b0, mantissa: ny_mantissa, exponent: ny_exponent};
     nz_r[1] <= '{sign: in_z_negative, mantissa: nz_mantissa, exponent: nz_exponent};
     nk_r[1] <= '{sign: 1'b0, mantissa: nk_mantissa, exponent: nk_exponent};
     param_r[1] <= in_param;

@@ -36,9 +36,9 @@ module bgu_lane_compute
   localparam int DIHEDRAL_SCALE_LAST = DIHEDRAL_SCALE + pair_cycles(2, M) - 1;
   localparam int DIHEDRAL_NARROW = DIHEDRAL_SCALE_LAST + 3;
   localparam int DIHEDRAL_N_DELAY = dihedral_n_delay(M);
-  localparam int BOND_SHIFT = BOND_DONE - 2;
-  localparam int ANGLE_SHIFT = ANGLE_DONE - 2;
-  localparam int DIHEDRAL_SHIFT = DIHEDRAL_DONE - 2;
+  localparam int BOND_SHIFT = BOND_DONE - 3;
+  localparam int ANGLE_SHIFT = ANGLE_DONE - 3;
+  localparam int DIHEDRAL_SHIFT = DIHEDRAL_DONE - 3;
   localparam int RESOURCES = M + 2;
   localparam int FU_BIT = M;
   localparam int OUT_BIT = M + 1;
@@ -241,9 +241,25 @@ module bgu_lane_compute
     end
   end
 
-  function automatic logic at(input control_t entry, input logic [1:0] term_type);
-    return entry.valid && entry.term_type == term_type;
-  endfunction
+  // Decoded copy of the pipeline: a term of each type, k cycles after its start
+  logic active [1:HORIZON][3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= HORIZON; stage++) begin
+        for (int term_type = 0; term_type < 3; term_type++) begin
+          active[stage][term_type] <= 1'b0;
+        end
+      end
+    end else begin
+      for (int term_type = 0; term_type < 3; term_type++) begin
+        active[1][term_type] <= start_valid && start_type == 2'(term_type);
+        for (int stage = 2; stage <= HORIZON; stage++) begin
+          active[stage][term_type] <= active[stage-1][term_type];
+        end
+      end
+    end
+  end
 
   // -----------------------------------------------------------------------------------------------
   // Displacements, stages 1 and 2
@@ -296,7 +312,7 @@ module bgu_lane_compute
     .operand_tag(control[OPERAND_CYCLE].tag),
     .operand(operand),
     .param(param_delayed[1]),
-    .normal_write(at(control[DIHEDRAL_DOT], TYPE_DIHEDRAL)),
+    .normal_write(active[DIHEDRAL_DOT][TYPE_DIHEDRAL]),
     .normal_tag(control[DIHEDRAL_DOT].tag),
     .normal(normal),
     .param_tag(param_tag),
@@ -334,17 +350,17 @@ module bgu_lane_compute
   logic dihedral_cross_clk;
 
   bgu_clock_gate u_bond_group_gate (
-    .clk(clk), .enable(at(control[BOND_SCALE_CYCLE-1], TYPE_BOND)), .test_enable(scan_en), .gated_clk(bond_group_clk)
+    .clk(clk), .enable(active[BOND_SCALE_CYCLE-1][TYPE_BOND]), .test_enable(scan_en), .gated_clk(bond_group_clk)
   );
   bgu_clock_gate u_angle_group_gate (
-    .clk(clk), .enable(at(control[ANGLE_SCALE_CYCLE-1], TYPE_ANGLE)), .test_enable(scan_en), .gated_clk(angle_group_clk)
+    .clk(clk), .enable(active[ANGLE_SCALE_CYCLE-1][TYPE_ANGLE]), .test_enable(scan_en), .gated_clk(angle_group_clk)
   );
   bgu_clock_gate u_dihedral_scale_gate (
-    .clk(clk), .enable(at(control[DIHEDRAL_SCALE-1], TYPE_DIHEDRAL)), .test_enable(scan_en),
+    .clk(clk), .enable(active[DIHEDRAL_SCALE-1][TYPE_DIHEDRAL]), .test_enable(scan_en),
     .gated_clk(dihedral_scale_clk)
   );
   bgu_clock_gate u_dihedral_cross_gate (
-    .clk(clk), .enable(at(control[DIHEDRAL_CROSS-1], TYPE_DIHEDRAL)), .test_enable(scan_en),
+    .clk(clk), .enable(active[DIHEDRAL_CROSS-1][TYPE_DIHEDRAL]), .test_enable(scan_en),
     .gated_clk(dihedral_cross_clk)
   );
 
@@ -470,12 +486,12 @@ module bgu_lane_compute
     pair_subtract = '0;
     pair_single = '0;
 
-    if (at(control[OPERAND_CYCLE], TYPE_BOND)) begin
+    if (active[OPERAND_CYCLE][TYPE_BOND]) begin
       column_a[BOND_DOT_COLUMN] = operand[0];
       column_b[BOND_DOT_COLUMN] = operand[0];
     end
 
-    if (at(control[OPERAND_CYCLE], TYPE_ANGLE)) begin
+    if (active[OPERAND_CYCLE][TYPE_ANGLE]) begin
       column_a[ANGLE_DOT_COLUMN % M] = operand[0];
       column_b[ANGLE_DOT_COLUMN % M] = operand[0];
       column_a[(ANGLE_DOT_COLUMN + 1) % M] = operand[1];
@@ -484,7 +500,7 @@ module bgu_lane_compute
       column_b[(ANGLE_DOT_COLUMN + 2) % M] = operand[1];
     end
 
-    if (at(control[DIHEDRAL_DOT], TYPE_DIHEDRAL)) begin
+    if (active[DIHEDRAL_DOT][TYPE_DIHEDRAL]) begin
       column_a[DIHEDRAL_DOT_COLUMN % M] = normal_m;
       column_b[DIHEDRAL_DOT_COLUMN % M] = normal_m;
       column_a[(DIHEDRAL_DOT_COLUMN + 1) % M] = normal_n;
@@ -493,14 +509,14 @@ module bgu_lane_compute
       column_b[(DIHEDRAL_DOT_COLUMN + 2) % M] = normal_n;
     end
 
-    if (at(control[BOND_SCALE_CYCLE], TYPE_BOND)) begin
+    if (active[BOND_SCALE_CYCLE][TYPE_BOND]) begin
       column_a[BOND_SCALE_COLUMN] = bond_pair.even_a;
       column_b[BOND_SCALE_COLUMN] = bond_pair.even_b;
       pair_single[BOND_SCALE_COLUMN / 2] = 1'b1;
     end
 
     for (int pair = 0; pair < 2; pair++) begin
-      if (at(control[cycle_of(ANGLE_SCALE_CYCLE, pair)], TYPE_ANGLE)) begin
+      if (active[cycle_of(ANGLE_SCALE_CYCLE, pair)][TYPE_ANGLE]) begin
         column_a[2*slot_of(ANGLE_SCALE_SLOT, pair)] = angle_pairs[pair].even_a;
         column_b[2*slot_of(ANGLE_SCALE_SLOT, pair)] = angle_pairs[pair].even_b;
         column_a[2*slot_of(ANGLE_SCALE_SLOT, pair)+1] = angle_pairs[pair].odd_a;
@@ -509,14 +525,14 @@ module bgu_lane_compute
     end
 
     for (int pair = 0; pair < 2; pair++) begin
-      if (at(control[cycle_of(OPERAND_CYCLE, pair)], TYPE_DIHEDRAL)) begin
+      if (active[cycle_of(OPERAND_CYCLE, pair)][TYPE_DIHEDRAL]) begin
         column_a[2*slot_of(DIHEDRAL_CROSS_SLOT, pair)] = dihedral_first_pairs[pair].even_a;
         column_b[2*slot_of(DIHEDRAL_CROSS_SLOT, pair)] = dihedral_first_pairs[pair].even_b;
         column_a[2*slot_of(DIHEDRAL_CROSS_SLOT, pair)+1] = dihedral_first_pairs[pair].odd_a;
         column_b[2*slot_of(DIHEDRAL_CROSS_SLOT, pair)+1] = dihedral_first_pairs[pair].odd_b;
         pair_subtract[slot_of(DIHEDRAL_CROSS_SLOT, pair)] = 1'b1;
       end
-      if (at(control[cycle_of(DIHEDRAL_SCALE, pair)], TYPE_DIHEDRAL)) begin
+      if (active[cycle_of(DIHEDRAL_SCALE, pair)][TYPE_DIHEDRAL]) begin
         column_a[2*slot_of(DIHEDRAL_SCALE_SLOT, pair)] = dihedral_scale_pairs[pair].even_a;
         column_b[2*slot_of(DIHEDRAL_SCALE_SLOT, pair)] = dihedral_scale_pairs[pair].even_b;
         column_a[2*slot_of(DIHEDRAL_SCALE_SLOT, pair)+1] = dihedral_scale_pairs[pair].odd_a;
@@ -526,7 +542,7 @@ module bgu_lane_compute
     end
 
     for (int pair = 0; pair < 4; pair++) begin
-      if (at(control[cycle_of(DIHEDRAL_CROSS, pair)], TYPE_DIHEDRAL)) begin
+      if (active[cycle_of(DIHEDRAL_CROSS, pair)][TYPE_DIHEDRAL]) begin
         column_a[2*slot_of(0, pair)] = dihedral_cross_pairs[pair].even_a;
         column_b[2*slot_of(0, pair)] = dihedral_cross_pairs[pair].even_b;
         column_a[2*slot_of(0, pair)+1] = dihedral_cross_pairs[pair].odd_a;
@@ -588,11 +604,11 @@ module bgu_lane_compute
   end
 
   bgu_narrow #(.WIDTH(33), .VECTORS(1)) u_narrow_m (
-    .clk(clk), .scan_en(scan_en), .enable(at(control[OPERAND_CYCLE+3], TYPE_DIHEDRAL)),
+    .clk(clk), .scan_en(scan_en), .enable(active[OPERAND_CYCLE+3][TYPE_DIHEDRAL]),
     .value(cross_m), .narrowed(narrowed_m), .amount(amount_m)
   );
   bgu_narrow #(.WIDTH(33), .VECTORS(1)) u_narrow_n (
-    .clk(clk), .scan_en(scan_en), .enable(at(control[OPERAND_CYCLE+3+DIHEDRAL_N_DELAY], TYPE_DIHEDRAL)),
+    .clk(clk), .scan_en(scan_en), .enable(active[OPERAND_CYCLE+3+DIHEDRAL_N_DELAY][TYPE_DIHEDRAL]),
     .value(cross_n), .narrowed(narrowed_n), .amount(amount_n)
   );
 
@@ -628,12 +644,12 @@ module bgu_lane_compute
     fu_y = '0;
     fu_z_magnitude = '0;
     fu_z_negative = 1'b0;
-    if (at(control[BOND_FU_ENTRY], TYPE_BOND)) begin
+    if (active[BOND_FU_ENTRY][TYPE_BOND]) begin
       fu_valid = 1'b1;
       fu_type = TYPE_BOND;
       fu_x = dot[BOND_DOT_COLUMN][31:0];
     end
-    if (at(control[ANGLE_FU_ENTRY], TYPE_ANGLE)) begin
+    if (active[ANGLE_FU_ENTRY][TYPE_ANGLE]) begin
       fu_valid = 1'b1;
       fu_type = TYPE_ANGLE;
       fu_x = dot[ANGLE_DOT_COLUMN % M][31:0];
@@ -641,7 +657,7 @@ module bgu_lane_compute
       fu_z_magnitude = dot_magnitude[(ANGLE_DOT_COLUMN + 2) % M];
       fu_z_negative = dot_negative[(ANGLE_DOT_COLUMN + 2) % M];
     end
-    if (at(control[DIHEDRAL_ENTRY], TYPE_DIHEDRAL)) begin
+    if (active[DIHEDRAL_ENTRY][TYPE_DIHEDRAL]) begin
       fu_valid = 1'b1;
       fu_type = TYPE_DIHEDRAL;
       fu_x = dot[DIHEDRAL_DOT_COLUMN % M][31:0];
@@ -698,7 +714,7 @@ module bgu_lane_compute
   end
 
   bgu_narrow #(.WIDTH(33), .VECTORS(2)) u_narrow_g (
-    .clk(clk), .scan_en(scan_en), .enable(at(control[DIHEDRAL_NARROW], TYPE_DIHEDRAL)),
+    .clk(clk), .scan_en(scan_en), .enable(active[DIHEDRAL_NARROW][TYPE_DIHEDRAL]),
     .value(gradient), .narrowed(dihedral_g), .amount(amount_g)
   );
 
@@ -827,20 +843,20 @@ module bgu_lane_compute
         lane[index][component] = '0;
       end
     end
-    if (at(control[BOND_SHIFT], TYPE_BOND)) begin
+    if (active[BOND_SHIFT][TYPE_BOND]) begin
       shift_exponent = bond_exponent_late;
       for (int component = 0; component < 3; component++) begin
         lane[0][component] = 34'(pair[BOND_SCALE_COLUMN / 2][component]);
       end
     end
-    if (at(control[ANGLE_SHIFT], TYPE_ANGLE)) begin
+    if (active[ANGLE_SHIFT][TYPE_ANGLE]) begin
       shift_exponent = angle_exponent_late;
       for (int component = 0; component < 3; component++) begin
         lane[0][component] = angle_first[component];
         lane[1][component] = 34'(pair[slot_of(ANGLE_SCALE_SLOT, 1)][component]);
       end
     end
-    if (at(control[DIHEDRAL_SHIFT], TYPE_DIHEDRAL)) begin
+    if (active[DIHEDRAL_SHIFT][TYPE_DIHEDRAL]) begin
       shift_exponent = dihedral_exponent_late;
       lane[0] = dihedral_u1;
       lane[1] = dihedral_u2;
@@ -851,15 +867,15 @@ module bgu_lane_compute
   always_comb begin
     combine_control = '0;
     combine_energy = '0;
-    if (at(control[BOND_DONE-1], TYPE_BOND)) begin
+    if (active[BOND_DONE-1][TYPE_BOND]) begin
       combine_control = control[BOND_DONE-1];
       combine_energy = bond_energy_late;
     end
-    if (at(control[ANGLE_DONE-1], TYPE_ANGLE)) begin
+    if (active[ANGLE_DONE-1][TYPE_ANGLE]) begin
       combine_control = control[ANGLE_DONE-1];
       combine_energy = angle_energy_late;
     end
-    if (at(control[DIHEDRAL_DONE-1], TYPE_DIHEDRAL)) begin
+    if (active[DIHEDRAL_DONE-1][TYPE_DIHEDRAL]) begin
       combine_control = control[DIHEDRAL_DONE-1];
       combine_energy = dihedral_energy_late;
     end

@@ -23,9 +23,9 @@ SOURCES := $(ROOT)/rtl/common/bgu_clock_gate.sv $(CORE_FILES) $(ROOT)/tests/unit
 VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-SPECIFYIGN --top-module tb
 
-.PHONY: all lint vectors verilator fourstate
+.PHONY: all lint vectors verilator fourstate rate
 
-all: lint verilator fourstate
+all: lint verilator fourstate rate
 
 lint:
 	@echo "compute lint"
@@ -76,3 +76,11 @@ fourstate: vectors
 	  fi; \
 	done; \
 	exit $$failed
+
+# Admission rate that the reservation table allows, with tags reused while in flight
+rate: vectors $(foreach columns,$(COLUMNS),$(BUILD_DIR)/verilator_$(columns)/Vtb)
+	@for columns in $(COLUMNS); do \
+	  log=$(BUILD_DIR)/rate_$$columns.log; \
+	  $(BUILD_DIR)/verilator_$$columns/Vtb +rate +vectors=$(BUILD_DIR)/vectors_$(firstword $(SEEDS)) > $$log 2>&1; \
+	  echo "compute bench, rate: MUL_COLUMNS=$$columns $$(grep -m 1 '^FIGURE' $$log)"; \
+	done

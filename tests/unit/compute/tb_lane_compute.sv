@@ -49,6 +49,7 @@ module tb;
   logic [515:0] expected [MAX_TERMS];
   int count;
   int gap_percent;
+  bit rate_mode;
   int errors;
   int completed;
   int next_term;
@@ -62,6 +63,7 @@ module tb;
   int latency_max [3];
   int type_count [3];
   int cancelled;
+  bit accepted;
 
   task automatic fail(input string text);
     errors++;
@@ -79,6 +81,9 @@ module tb;
     if (!$value$plusargs("gap=%d", gap_percent)) begin
       gap_percent = 0;
     end
+    // Rate mode offers terms back to back with tags reused while in flight, so that only the
+    // reservation table limits the rate; updates are not checked then
+    rate_mode = $test$plusargs("rate");
     handle = $fopen({dir, "/count.txt"}, "r");
     if (handle == 0 || $fscanf(handle, "%d", count) != 1) begin
       $fatal(1, "no count.txt in %s", dir);
@@ -125,8 +130,14 @@ module tb;
       @(posedge clk);
       cycle++;
 
-      // Transfer
-      if (in_valid && in_ready) begin
+      // Transfer, as the core saw it before the edge
+      accepted = in_valid && in_ready;
+      if (accepted && rate_mode) begin
+        if (first_start < 0) begin
+          first_start = cycle;
+        end
+        next_term++;
+      end else if (accepted) begin
         tag_busy[in_tag] = 1'b1;
         tag_term[in_tag] = next_term;
         tag_start[in_tag] = cycle;
@@ -137,7 +148,10 @@ module tb;
       end
 
       // Completion
-      if (out_valid) begin
+      if (out_valid && rate_mode) begin
+        completed++;
+        last_done = cycle;
+      end else if (out_valid) begin
         if (!tag_busy[out_tag]) begin
           fail($sformatf("completion for free tag %0d", out_tag));
         end else begin
@@ -181,17 +195,18 @@ module tb;
 
       // Offer the next term with a free tag, holding it until it is taken
       #0.1;
-      if (!(in_valid && !in_ready)) begin
+      if (accepted || !in_valid) begin
         int free_tag;
         free_tag = -1;
         for (int index = 0; index < 8; index++) begin
-          if (!tag_busy[index] && free_tag < 0 && !(in_valid && in_tag == 3'(index))) begin
+          if (!tag_busy[index] && free_tag < 0) begin
             free_tag = index;
           end
         end
-        if (in_valid && in_ready) begin
-          in_valid = 1'b0;
+        if (rate_mode) begin
+          free_tag = next_term % 8;
         end
+        in_valid = 1'b0;
         if (!in_valid && next_term < count && free_tag >= 0 && ($urandom_range(99) >= gap_percent)) begin
           in_valid = 1'b1;
           in_tag = 3'(free_tag);
@@ -206,7 +221,11 @@ module tb;
       $display("compute bench: type %0d, %0d terms, latency %0d to %0d cycles", index, type_count[index],
                latency_min[index], latency_max[index]);
     end
-    $display("FIGURE terms_per_cycle %0.3f", real'(completed) / real'(last_done - first_start + 1));
+    if (rate_mode) begin
+      $display("FIGURE schedule_terms_per_cycle %0.3f", real'(completed) / real'(last_done - first_start + 1));
+    end else begin
+      $display("FIGURE terms_per_cycle %0.3f", real'(completed) / real'(last_done - first_start + 1));
+    end
     $display("compute bench: %0d terms checked, %0d cancelled, %0d errors", completed, cancelled, errors);
     if (errors == 0 && completed == count) begin
       $display("PASS tb_lane_compute");

@@ -235,7 +235,7 @@ module bgu_lane_gather #(
   assign sample_latency = stage_wait[2] + 8'd5;
 
   response_in_step : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     lane_rsp_valid == stage_valid[1]
   );
 

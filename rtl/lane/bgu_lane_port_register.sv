@@ -46,7 +46,7 @@ module bgu_lane_port_register #(
   assign loaded = granted | ~previous_valid;
 
   hold_without_grant : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     port_valid && !grant |=> port_valid && $stable(port_data)
   );
 

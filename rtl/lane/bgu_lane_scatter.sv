@@ -245,12 +245,12 @@ module bgu_lane_scatter #(
   // Credit rule
   for (genvar k = 0; k < 4; k++) begin : g_check
     insert_into_free_entry : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       insert_valid && insert_used[k] |-> |free_entry[base_of(k) +: int'(ROWS[k])]
     );
 
     reserve_with_credit : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       reserve_valid && reserve_used[k] |-> credit[k] != '0
     );
   end

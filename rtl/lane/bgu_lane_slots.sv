@@ -222,7 +222,7 @@ module bgu_lane_slots #(
 
   // Slot protocol
   filing_into_missing_position : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (filed & ~missing) == '0
   );
 

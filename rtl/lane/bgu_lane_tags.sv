@@ -110,12 +110,12 @@ module bgu_lane_tags #(
 
   // Tag protocol
   admit_into_free_tag : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     admit |-> tag_valid && !busy[tag]
   );
 
   complete_busy_tag : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     complete_valid |-> busy[complete_tag]
   );
 

@@ -6,11 +6,13 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 4
-MUL_COLUMNS ?= 6
+# Chosen at the first synthesis, see runs/first_synthesis.rst
+MUL_COLUMNS ?= 4
 BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include tools/sim.mk
 
 # Kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -133,7 +135,7 @@ views:
 
 # Sign-off of every level, from the RTL to GDS
 
-PROJECT_CHECKS += check-floorplan-bgu_bank check-floorplan-bgu
+PROJECT_CHECKS += check-floorplan-bgu_bank check-floorplan-bgu xcheck
 
 .PHONY: check-floorplan-bgu_bank check-floorplan-bgu signoff-bgu_bank signoff-bgu
 check-floorplan-bgu_bank:

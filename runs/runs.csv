@@ -6,3 +6,8 @@ top-first-placement,2026-12-21,0169feb,bgu,4_cts,3.2,0.0,10.0,,,90813,12895,SLVT
 top-first-placement,2026-12-21,0169feb,bgu,6_final,36.6,0.0,10.6,43 tracks on 41 gcell edges,1,91143,16820,extracted; partition as its placed timing model; one M4 spacing fault between the term store memories
 bank-full-rtl-placement,2026-12-21,8c934ed,bgu_bank,3_2_place,-337.9,-239780.6,-8.2,,,22898,135835,whole RTL; outline 230.7 x 150.1 um at 54%
 bank-full-rtl-placement,2026-12-21,8c934ed,bgu_bank,4_1_cts,-332.5,-296645.2,1.0,85% of the die over capacity,,23611,142941,insertion 259 to 280 ps; worst paths in u_displacement and the function unit
+first-synthesis,2026-12-21,03099fc,bgu_bank,synth,-332.0,,,,,15021.4,93078,MUL_COLUMNS=3; 0.450 terms per cycle; slack by synthesis estimate
+first-synthesis,2026-12-21,03099fc,bgu_bank,synth,-221.0,,,,,15484.2,97479,"MUL_COLUMNS=4, chosen; 0.700 terms per cycle; slack by synthesis estimate"
+first-synthesis,2026-12-21,03099fc,bgu_bank,synth,-286.0,,,,,15714.5,99288,MUL_COLUMNS=5; 0.692 terms per cycle; slack by synthesis estimate
+first-synthesis,2026-12-21,03099fc,bgu_bank,synth,-280.0,,,,,16160.1,102488,MUL_COLUMNS=6; 0.702 terms per cycle; slack by synthesis estimate
+first-synthesis,2026-12-21,03099fc,bgu,synth,0.0,0.0,,,,1041.8,7186,partitions as black boxes; met by 3 ps on the synthesis estimate

@@ -8,7 +8,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(?:#\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
 LIBERTY_CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)")
 LIBERTY_AREA = re.compile(r"^\s*area\s*:\s*([0-9.eE+-]+)")
@@ -112,7 +112,8 @@ def main():
     if missing:
         sys.exit(f"cell_report: no area for {', '.join(sorted(missing))}")
 
-    total = sum(kinds.values())
+    # Count as sign-off does: macros and hardened blocks aside, and logic cells without buffers and ties
+    total = sum(kinds.values()) - kinds["macro"]
     standard = sum(flavours.values())
     figures = {
         "synth_cells": total,

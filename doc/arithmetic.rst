@@ -261,7 +261,91 @@ only.
      - 19
 
 With fewer columns than a pass needs, the pass takes more cycles of the
-vector unit. The schedules are given in the compute core's description.
+vector unit, as the section Compute core shows.
+
+Compute core
+------------
+
+``bgu_lane_compute`` runs the passes above as a fixed schedule for each term
+type. A term starts when its schedule fits a reservation table of the
+vector-unit columns, the function unit's entry and the completion cycle, so
+at most one term completes in a cycle and nothing stalls once a term has
+started. The function unit takes a new term at most every other cycle,
+because each of its multipliers serves two neighbouring stages. One term can
+wait in a holding register while the next one starts in front of it, so
+``in_ready`` is 1 when the holding register is free or the offered type fits.
+Displacements, narrowed normals and parameters are kept per tag, and
+``out_update`` is not defined when ``out_cancel`` is 1.
+
+The schedule gives each step's cycle counted from the start (cycle 0). A
+pass that needs more columns than the unit has takes the next cycle too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Bond
+     - Angle
+     - Dihedral, 6 columns
+     - Dihedral, 3 columns
+   * - Operands formed
+     - 3
+     - 3
+     - 3
+     - 3
+   * - First vector-unit pass
+     - 3
+     - 3
+     - 3
+     - 3, 4
+   * - Dot products of the normals
+     -
+     -
+     - 7
+     - 8
+   * - Function unit entry
+     - 6
+     - 6
+     - 10
+     - 11
+   * - Scale pass
+     - 19
+     - 25 (25, 26 with 3 columns)
+     - 28
+     - 29, 30
+   * - Cross products of the force
+     -
+     -
+     - 32, 33
+     - 34 to 37
+   * - ``out_valid``
+     - 25
+     - 31 (32)
+     - 39
+     - 43
+
+The unit bench (``tests/unit/compute``) measured these rates on its model
+terms (20% bonds, 35% angles, 45% dihedrals):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Columns
+     - Schedule limit, tags reused
+     - With eight tags
+   * - 6
+     - 0.309 terms per cycle
+     - 0.219 terms per cycle
+   * - 3
+     - 0.120 terms per cycle
+     - 0.120 terms per cycle
+
+With eight tags the mean latency sets the rate, so the lane gets the second
+figure at most. Each lane has 3 x ``MUL_COLUMNS`` 16x16 signed multipliers
+in the vector unit. The function unit has 17 shared 16x16 unsigned
+multipliers, two constant multipliers (k·π and k·π²), three reciprocal
+square root tables with 10x9 interpolation multipliers and one arctangent
+table with a 13x9 multiplier.
 
 Clamps
 ------

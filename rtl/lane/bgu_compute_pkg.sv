@@ -23,21 +23,6 @@ package bgu_compute_pkg;
   localparam logic [1:0] TYPE_ANGLE = 2'd1;
   localparam logic [1:0] TYPE_DIHEDRAL = 2'd2;
 
-  // Mantissa product, renormalized by at most one bit and truncated
-  function automatic scalar_t product_scalar(input logic [31:0] product, input logic sign,
-                                             input logic signed [EXPONENT_BITS-1:0] exponent_sum);
-    scalar_t result;
-    result.sign = sign;
-    if (product[31]) begin
-      result.mantissa = product[31:16];
-      result.exponent = exponent_sum + EXPONENT_BITS'(16);
-    end else begin
-      result.mantissa = product[30:15];
-      result.exponent = exponent_sum + EXPONENT_BITS'(15);
-    end
-    return result;
-  endfunction
-
   // Scalar from a function unit multiplier's normalized output
   function automatic scalar_t scalar_of(input logic [15:0] mantissa, input logic high, input logic sign,
                                         input logic signed [EXPONENT_BITS-1:0] exponent_sum);

@@ -48,14 +48,22 @@ module bgu_context_store
       .gated_clk(normal_clk)
     );
 
+    vector_t operand_q [3];
+    logic [47:0] param_q;
+    vector_t normal_q [2];
+
     always_ff @(posedge operand_clk) begin
-      operand_entry[entry] <= operand;
-      param_entry[entry] <= param;
+      operand_q <= operand;
+      param_q <= param;
     end
 
     always_ff @(posedge normal_clk) begin
-      normal_entry[entry] <= normal;
+      normal_q <= normal;
     end
+
+    assign operand_entry[entry] = operand_q;
+    assign param_entry[entry] = param_q;
+    assign normal_entry[entry] = normal_q;
   end
 
   always_comb begin

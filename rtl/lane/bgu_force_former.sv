@@ -23,8 +23,6 @@ module bgu_force_former
   output logic [511:0] out_update
 );
 
-  localparam logic signed [33:0] LIMIT = 34'sh0_7FFF_FFFF;
-
   // floor(value * 2^exponent), saturated to +-(2^31 - 1). The overflow test uses the significant length
   // of the value beside the shift, instead of a compare after it.
   function automatic logic signed [31:0] scaled_force(input logic signed [33:0] value,

@@ -5,6 +5,7 @@ module bgu_function_unit
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Entry, one term at most every other cycle
   input  logic in_valid,
@@ -171,21 +172,19 @@ module bgu_function_unit
   end
 
   // Constant multipliers for k*pi and k*pi^2
-  logic [31:0] kpi_product;
   logic [15:0] kpi_mantissa;
   logic kpi_high;
-  logic [31:0] kpi2_product;
   logic [15:0] kpi2_mantissa;
   logic kpi2_high;
 
   bgu_fu_multiplier u_kpi (
     .clk(clk), .a(nk_r[1].mantissa), .b(PI_MANTISSA),
-    .product(kpi_product), .mantissa(kpi_mantissa), .high(kpi_high)
+    .product(), .mantissa(kpi_mantissa), .high(kpi_high)
   );
 
   bgu_fu_multiplier u_kpi2 (
     .clk(clk), .a(nk_r[1].mantissa), .b(PI_SQUARED_MANTISSA),
-    .product(kpi2_product), .mantissa(kpi2_mantissa), .high(kpi2_high)
+    .product(), .mantissa(kpi2_mantissa), .high(kpi2_high)
   );
 
   // ---------------------------------------------------------------------------------------------
@@ -489,11 +488,9 @@ module bgu_function_unit
     k2c = (param_r[10][31] ^ cosine_r[10].sign) ? -33'(mul_product[6]) : 33'(mul_product[6]);
   end
 
-  logic [15:0] c2_r;
   logic signed [32:0] k2c_r;
 
   always_ff @(posedge clk) begin
-    c2_r <= c2;
     k2c_r <= k2c;
   end
 
@@ -553,7 +550,6 @@ module bgu_function_unit
   scalar_t dihedral_inverse_y;
   logic signed [39:0] slope_partial;
   logic signed [15:0] k1;
-  logic signed [15:0] k2;
   logic signed [15:0] k3;
 
   always_comb begin
@@ -562,7 +558,6 @@ module bgu_function_unit
     dihedral_inverse_x = scalar_of(mul_mantissa[7], mul_high[7], 1'b0, ny_r[11].exponent + r_squared_r[11].exponent);
     dihedral_inverse_y = scalar_of(mul_mantissa[8], mul_high[8], 1'b0, nx_r[11].exponent + r_squared_r[11].exponent);
     k1 = $signed(param_r[11][15:0]);
-    k2 = $signed(param_r[11][31:16]);
     k3 = $signed(param_r[11][47:32]);
     slope_partial = ((40'(k1) - 40'(k3) - 40'(k3) - 40'(k3)) <<< 16) + (40'(k2c_r) <<< 2);
   end
@@ -654,7 +649,6 @@ module bgu_function_unit
     slope_magnitude = slope[39] ? 40'(-slope) : 40'(slope);
   end
 
-  logic [15:0] c3_r;
   scalar_t cix_r [13:14];
   scalar_t ciy_r [13:14];
   logic signed [32:0] k2c2_r;
@@ -663,7 +657,6 @@ module bgu_function_unit
   scalar_t bond_kd_r [13:14];
 
   always_ff @(posedge clk) begin
-    c3_r <= c3;
     cix_r[13] <= cix;
     cix_r[14] <= cix_r[13];
     ciy_r[13] <= ciy;
@@ -678,11 +671,16 @@ module bgu_function_unit
     bond_kd_r[14] <= bond_kd_r[13];
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[13] && is_type(stage_type[13], TYPE_BOND)) begin
-      bond_scale <= bond_g.sign ? -16'(bond_g.mantissa >> 1) : 16'(bond_g.mantissa >> 1);
-      bond_exponent <= (bond_g.mantissa != 16'd0) ? bond_g.exponent + EXPONENT_BITS'(1) : EXPONENT_BITS'(1);
-    end
+  logic bond_scale_clk;
+
+  bgu_clock_gate u_bond_scale_gate (
+    .clk(clk), .enable(stage_valid[13] && is_type(stage_type[13], TYPE_BOND)), .test_enable(scan_en),
+    .gated_clk(bond_scale_clk)
+  );
+
+  always_ff @(posedge bond_scale_clk) begin
+    bond_scale <= bond_g.sign ? -16'(bond_g.mantissa >> 1) : 16'(bond_g.mantissa >> 1);
+    bond_exponent <= (bond_g.mantissa != 16'd0) ? bond_g.exponent + EXPONENT_BITS'(1) : EXPONENT_BITS'(1);
   end
 
   // Arctangent
@@ -794,9 +792,17 @@ module bgu_function_unit
     for (int stage = 16; stage <= 18; stage++) begin
       angle_delta_negative_r[stage] <= angle_delta_negative_r[stage-1];
     end
-    if (stage_valid[15] && is_type(stage_type[15], TYPE_BOND)) begin
-      bond_energy <= fixed_saturated(bond_energy_scalar.mantissa, bond_energy_scalar.exponent - EXPONENT_BITS'(24));
-    end
+  end
+
+  logic bond_energy_clk;
+
+  bgu_clock_gate u_bond_energy_gate (
+    .clk(clk), .enable(stage_valid[15] && is_type(stage_type[15], TYPE_BOND)), .test_enable(scan_en),
+    .gated_clk(bond_energy_clk)
+  );
+
+  always_ff @(posedge bond_energy_clk) begin
+    bond_energy <= fixed_saturated(bond_energy_scalar.mantissa, bond_energy_scalar.exponent - EXPONENT_BITS'(24));
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -812,15 +818,20 @@ module bgu_function_unit
 
   assign energy_shifted = energy_sum_r >>> 14;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[16] && is_type(stage_type[16], TYPE_DIHEDRAL)) begin
-      if (energy_shifted > 40'sh7FFF_FFFF) begin
-        dihedral_energy <= 32'sh7FFF_FFFF;
-      end else if (energy_shifted < -40'sh7FFF_FFFF) begin
-        dihedral_energy <= -32'sh7FFF_FFFF;
-      end else begin
-        dihedral_energy <= 32'(energy_shifted);
-      end
+  logic dihedral_energy_clk;
+
+  bgu_clock_gate u_dihedral_energy_gate (
+    .clk(clk), .enable(stage_valid[16] && is_type(stage_type[16], TYPE_DIHEDRAL)), .test_enable(scan_en),
+    .gated_clk(dihedral_energy_clk)
+  );
+
+  always_ff @(posedge dihedral_energy_clk) begin
+    if (energy_shifted > 40'sh7FFF_FFFF) begin
+      dihedral_energy <= 32'sh7FFF_FFFF;
+    end else if (energy_shifted < -40'sh7FFF_FFFF) begin
+      dihedral_energy <= -32'sh7FFF_FFFF;
+    end else begin
+      dihedral_energy <= 32'(energy_shifted);
     end
   end
 
@@ -910,13 +921,18 @@ module bgu_function_unit
     dihedral_top = top_exponent(dihedral_terms, 4);
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[18] && is_type(stage_type[18], TYPE_DIHEDRAL)) begin
-      for (int index = 0; index < 4; index++) begin
-        dihedral_coefficient[index] <= aligned(dihedral_terms[index], dihedral_top);
-      end
-      dihedral_exponent <= dihedral_top + EXPONENT_BITS'(1);
+  logic dihedral_out_clk;
+
+  bgu_clock_gate u_dihedral_out_gate (
+    .clk(clk), .enable(stage_valid[18] && is_type(stage_type[18], TYPE_DIHEDRAL)), .test_enable(scan_en),
+    .gated_clk(dihedral_out_clk)
+  );
+
+  always_ff @(posedge dihedral_out_clk) begin
+    for (int index = 0; index < 4; index++) begin
+      dihedral_coefficient[index] <= aligned(dihedral_terms[index], dihedral_top);
     end
+    dihedral_exponent <= dihedral_top + EXPONENT_BITS'(1);
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -938,13 +954,18 @@ module bgu_function_unit
     angle_top = top_exponent(angle_terms, 3);
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[19] && is_type(stage_type[19], TYPE_ANGLE)) begin
-      for (int index = 0; index < 3; index++) begin
-        angle_coefficient[index] <= aligned(angle_terms[index], angle_top);
-      end
-      angle_exponent <= angle_top + EXPONENT_BITS'(1);
+  logic angle_out_clk;
+
+  bgu_clock_gate u_angle_out_gate (
+    .clk(clk), .enable(stage_valid[19] && is_type(stage_type[19], TYPE_ANGLE)), .test_enable(scan_en),
+    .gated_clk(angle_out_clk)
+  );
+
+  always_ff @(posedge angle_out_clk) begin
+    for (int index = 0; index < 3; index++) begin
+      angle_coefficient[index] <= aligned(angle_terms[index], angle_top);
     end
+    angle_exponent <= angle_top + EXPONENT_BITS'(1);
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -968,11 +989,15 @@ module bgu_function_unit
 
   assign angle_energy_scalar = scalar_of(mul_mantissa[17], mul_high[17], 1'b0, energy_exponent_r[21]);
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[22] && is_type(stage_type[22], TYPE_ANGLE)) begin
-      angle_energy <= fixed_saturated(angle_energy_scalar.mantissa,
-                                      angle_energy_scalar.exponent - EXPONENT_BITS'(36));
-    end
+  logic angle_energy_clk;
+
+  bgu_clock_gate u_angle_energy_gate (
+    .clk(clk), .enable(stage_valid[22] && is_type(stage_type[22], TYPE_ANGLE)), .test_enable(scan_en),
+    .gated_clk(angle_energy_clk)
+  );
+
+  always_ff @(posedge angle_energy_clk) begin
+    angle_energy <= fixed_saturated(angle_energy_scalar.mantissa, angle_energy_scalar.exponent - EXPONENT_BITS'(36));
   end
 
 endmodule

@@ -32,7 +32,6 @@ module bgu_lane_compute
   localparam int DIHEDRAL_CROSS = dihedral_cross_cycle(M);
   localparam int DIHEDRAL_DONE = dihedral_done(M);
   localparam int HORIZON = horizon(M);
-  localparam int ANGLE_SCALE_LAST = ANGLE_SCALE_CYCLE + pair_cycles(2, M) - 1;
   localparam int DIHEDRAL_SCALE_LAST = DIHEDRAL_SCALE + pair_cycles(2, M) - 1;
   localparam int DIHEDRAL_NARROW = DIHEDRAL_SCALE_LAST + 3;
   localparam int DIHEDRAL_N_DELAY = dihedral_n_delay(M);
@@ -457,12 +456,10 @@ module bgu_lane_compute
   pair_op_t dihedral_first_pairs [2];
   pair_op_t dihedral_scale_pairs [2];
   pair_op_t dihedral_cross_pairs [4];
-  pair_op_t bond_pair;
   vector_t dihedral_second_u;
   vector_t dihedral_second_v;
 
   always_comb begin
-    bond_pair = scale_pair(bond_scale, bond_r, 16'sd0, bond_r);
     angle_pairs[0] = scale_pair(angle_coefficient[0], angle_b, angle_coefficient[1], angle_a);
     angle_pairs[1] = scale_pair(angle_coefficient[0], angle_a, angle_coefficient[2], angle_b);
     dihedral_second_u = (DIHEDRAL_N_DELAY != 0) ? late_operand[1] : operand[1];
@@ -510,8 +507,8 @@ module bgu_lane_compute
     end
 
     if (active[BOND_SCALE_CYCLE][TYPE_BOND]) begin
-      column_a[BOND_SCALE_COLUMN] = bond_pair.even_a;
-      column_b[BOND_SCALE_COLUMN] = bond_pair.even_b;
+      column_a[BOND_SCALE_COLUMN] = splat(bond_scale);
+      column_b[BOND_SCALE_COLUMN] = bond_r;
       pair_single[BOND_SCALE_COLUMN / 2] = 1'b1;
     end
 
@@ -670,6 +667,7 @@ module bgu_lane_compute
   bgu_function_unit u_function_unit (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(fu_valid),
     .in_type(fu_type),
     .in_x(fu_x),

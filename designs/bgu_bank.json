@@ -4,10 +4,7 @@
     "rtl/lane/bgu_compute_pkg.sv",
     "rtl/common/bgu_clock_gate.sv",
     "rtl/common/bgu_regfile_128x64.sv",
-    "rtl/common/bgu_reset_sync.sv",
     "rtl/common/bgu_sram_256x128.sv",
-    "rtl/common/bgu_sram_256x64.sv",
-    "rtl/common/bgu_sync.sv",
     "rtl/lane/bgu_arctangent.sv",
     "rtl/lane/bgu_atan_table.sv",
     "rtl/lane/bgu_context_store.sv",
@@ -53,6 +50,9 @@
   "bench": {
     "top": "bgu_tb",
     "files": [
+      "rtl/common/bgu_reset_sync.sv",
+      "rtl/common/bgu_sram_256x64.sv",
+      "rtl/common/bgu_sync.sv",
       "rtl/spine/bgu.sv",
       "rtl/spine/bgu_atom_input.sv",
       "rtl/spine/bgu_cfg_port.sv",

@@ -481,8 +481,8 @@ acknowledged. The two low address bits are ignored.
      - ``positions_loaded``
      - The last-atom record has been accepted
    * - 3
-     - ``sweep``
-     - The clearing sweep after a core reset is running
+     -
+     - Reserved, reads 0
    * - 5:4
      - ``buffer_full``
      - Term buffer 0 or 1 holds records
@@ -534,8 +534,8 @@ Core reset (``rst_n`` low) alone:
   lost.
 * After the reset is released, a clearing sweep writes zero into every
   accumulator row. It takes 128 cycles and a few cycles of pipeline, and
-  ``term_ready`` and ``atom_ready`` stay 0 until it ends (``STATUS.sweep``
-  is 1 meanwhile).
+  ``term_ready`` and ``atom_ready`` stay 0 until it ends. Register
+  accesses wait for the sweep too.
 * The position cache, the parameter table and the staging register keep
   their contents.
 * A register access that is open when the reset arrives is completed once
@@ -571,9 +571,10 @@ Where requests meet
      - The accumulator accepts one update per cycle. The second update is
        added to the forwarded sum of the first, so both are counted.
    * - Two lanes gather from one bank
-     - The gather arbiter grants one lane per cycle in round-robin order.
-       The other request waits in its port register, and its latency grows
-       by the wait.
+     - The gather arbiter grants one lane per cycle. A request on its
+       lane's turn bank wins over one that is not, and round robin decides
+       among equals. The other request waits in its port register, and its
+       latency grows by the wait.
    * - A gather and an atom load on one position cache
      - Cannot meet: atom records are accepted only outside COMPUTE and
        gathers happen only in COMPUTE.
@@ -653,6 +654,10 @@ index ``index[9:2]``. All ports are synchronous to ``clk``. The parameter
      - out
      - 10
      - Atom index of the request; bits 1:0 select the bank
+   * - ``lane_req_turn``
+     - out
+     - 1
+     - The request is on the lane's turn bank in this cycle
    * - ``lane_req_grant``
      - in
      - 1
@@ -678,6 +683,10 @@ index ``index[9:2]``. All ports are synchronous to ``clk``. The parameter
      - out
      - 128
      - Update ``{energy, fz, fy, fx}``
+   * - ``lane_sct_turn``
+     - out
+     - 1
+     - The update is on the lane's turn bank in this cycle
    * - ``lane_sct_grant``
      - in
      - 1

@@ -19,7 +19,6 @@ module bgu_registers (
 
   input  logic [1:0] phase,
   input  logic positions_loaded,
-  input  logic sweep,
   input  logic [1:0] holds_records,
   input  logic drain_done,
   input  logic [31:0] terms_retired,
@@ -132,7 +131,7 @@ module bgu_registers (
     end else begin
       case (held_address)
         WORD_ID: read_value = 32'h4247_0001;
-        WORD_STATUS: read_value = {25'd0, drain_done, holds_records, sweep, positions_loaded, phase};
+        WORD_STATUS: read_value = {25'd0, drain_done, holds_records, 1'b0, positions_loaded, phase};
         WORD_ATOM_COUNT: read_value = {21'd0, atom_count};
         WORD_BOX_X: read_value = box_x;
         WORD_BOX_Y: read_value = box_y;

@@ -338,7 +338,6 @@ module bgu_spine (
     .param_rdata(param_rdata),
     .phase(phase),
     .positions_loaded(positions_loaded),
-    .sweep(~run),
     .holds_records(holds_records),
     .drain_done(drain_done),
     .terms_retired(terms_retired),

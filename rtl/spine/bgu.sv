@@ -1,7 +1,5 @@
 // Verdigris-BGU top
-module bgu #(
-  parameter int MUL_COLUMNS = 6
-) (
+module bgu (
   input  logic clk,
   input  logic rst_n,
   input  logic term_valid,
@@ -129,7 +127,7 @@ module bgu #(
   );
 
   // Partitions, whose scan chains the flow extends through the spine flops
-  bgu_bank #(.MUL_COLUMNS(MUL_COLUMNS)) u_bank0 (
+  bgu_bank u_bank0 (
     .clk(clk),
     .rst_n(bank_rst_n),
     .scan_en(scan_en),
@@ -175,7 +173,7 @@ module bgu #(
     .mon_ready(mon_ready[0])
   );
 
-  bgu_bank #(.MUL_COLUMNS(MUL_COLUMNS)) u_bank1 (
+  bgu_bank u_bank1 (
     .clk(clk),
     .rst_n(bank_rst_n),
     .scan_en(scan_en),
@@ -221,7 +219,7 @@ module bgu #(
     .mon_ready(mon_ready[1])
   );
 
-  bgu_bank #(.MUL_COLUMNS(MUL_COLUMNS)) u_bank2 (
+  bgu_bank u_bank2 (
     .clk(clk),
     .rst_n(bank_rst_n),
     .scan_en(scan_en),
@@ -267,7 +265,7 @@ module bgu #(
     .mon_ready(mon_ready[2])
   );
 
-  bgu_bank #(.MUL_COLUMNS(MUL_COLUMNS)) u_bank3 (
+  bgu_bank u_bank3 (
     .clk(clk),
     .rst_n(bank_rst_n),
     .scan_en(scan_en),

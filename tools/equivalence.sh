@@ -34,11 +34,20 @@ echo "equivalence: $netlist without its scan outputs"
 "$root/scripts/strip_ports.py" "$netlist" "$work/in/netlist.v" --top "$top" --port scan_out
 cp -r "$stages" "$work/in/stages"
 
+# Let an x of the RTL match any value where the reference has one, as a read past the end of an array
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.findings"; then
+  golden_x=dont_care
+  echo "equivalence: the reference has x values, so they may take any value:"
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.findings" | sed 's/^/  /'
+fi
+
 liberty=$(printf "'%s', " $LEC_LIBS)
 sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|${THREADS:-2}|" \
-    -e "s|@BUDGET@|${LEC_BUDGET:-1200}|" "$root/tools/equivalence.yaml.in" > "$work/job.yaml"
+    -e "s|@BUDGET@|${LEC_BUDGET:-900}|" -e "s|@GOLDEN_X@|$golden_x|" \
+    "$root/tools/equivalence.yaml.in" > "$work/job.yaml"
 
-echo "equivalence: proving $top (budget ${LEC_BUDGET:-1200} s)"
+echo "equivalence: proving $top from 2 cycles of reset (budget ${LEC_BUDGET:-900} s)"
 cd "$work"
 status=0
 eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?

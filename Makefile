@@ -75,13 +75,21 @@ $(BANK_NETLIST): $(BANK_SYNTH_DIR)/inputs.sha256
 	@scripts/cell_report.py $@ --top bgu_bank $(addprefix --lib ,$(SLOW_LIBS)) \
 	  $(addprefix --macro ,$(BANK_MACROS)) --out $(BANK_SYNTH_DIR)/summary.txt
 
-$(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha256
-	@echo "synthesis: bgu, bgu_bank as a black box"
+# The partition as a timing model of its port budgets, so that the spine is built for its own share of each hop.
+# Its test ports stay untimed, because the flow stitches the chains anew through the spine.
+BANK_BUDGET_LIB := $(BANK_SYNTH_DIR)/bgu_bank.budget.lib
+
+$(BANK_BUDGET_LIB): $(BANK_NETLIST) signoff/bgu_bank.toml signoff/bgu_bank.limits.toml scripts/budget_lib.py
+	@scripts/budget_lib.py $(BANK_NETLIST) --top bgu_bank --config signoff/bgu_bank.toml \
+	  --untimed 'scan_*' --untimed test_mode -o $@
+
+$(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha256 $(BANK_BUDGET_LIB)
+	@echo "synthesis: bgu, bgu_bank as its budget model"
 	@rm -rf $(TOP_SYNTH_DIR)/stages $(TOP_SYNTH_DIR)/summary.txt
 	@SYNTH_TOP=bgu SYNTH_OUT=$(TOP_SYNTH_DIR) SYNTH_SDC=$(TOP_SDC) \
-	SYNTH_LIBS="$(SLOW_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib)" \
+	SYNTH_LIBS="$(SLOW_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(BANK_BUDGET_LIB)" \
 	SYNTH_LEFS="$(KIT_LEFS) $(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)" \
-	SYNTH_RTL="$(TOP_RTL)" SYNTH_PARAMETERS="" SYNTH_BLACKBOXES="bgu_bank" THREADS=$(THREADS) \
+	SYNTH_RTL="$(TOP_RTL)" SYNTH_PARAMETERS="" SYNTH_BLACKBOXES="" THREADS=$(THREADS) \
 	  $(SYNTH) > $(TOP_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(TOP_SYNTH_DIR)/synth.log; exit 1; }
 	@scripts/cell_report.py $@ --top bgu $(addprefix --lib ,$(SLOW_LIBS)) \
 	  $(addprefix --macro ,$(TOP_MACROS) bgu_bank) --out $(TOP_SYNTH_DIR)/summary.txt
@@ -102,7 +110,7 @@ $(BANK_LEC_DIR)/inputs.sha256: FORCE
 
 $(BANK_LEC_DIR)/pass: $(BANK_DIR)/3_1_gplace.odb $(BANK_LEC_DIR)/inputs.sha256
 	@rm -f $@
-	@THREADS=$(THREADS) LEC_BUDGET=1200 LEC_PARAMETERS="MUL_COLUMNS=$(MUL_COLUMNS)" \
+	@THREADS=$(THREADS) LEC_BUDGET=600 LEC_PARAMETERS="MUL_COLUMNS=$(MUL_COLUMNS)" \
 	LEC_LIBS="$(SLOW_LIBS) $(BANK_MACROS:%=$(LIB_DIR)/%.lib)" \
 	  $(LEC) bgu_bank $(BANK_PLACED_NETLIST) $(BANK_SYNTH_DIR)/stages $(BANK_LEC_DIR) -- $(BANK_RTL)
 	@touch $@

@@ -88,11 +88,11 @@ Four columns keep the rate of six (0.700 against 0.702) with 5,000 fewer
 cells, and five and six gain nothing, because the rate is set elsewhere than
 in the multipliers.
 
-The make variable now defaults to 4. The RTL still defaults to 6 in
-``bgu``, ``bgu_bank`` and ``bgu_lane``, and ``bgu`` passes its own value to
-the partitions. Until the RTL default is 4 and the override is gone, the
-testbench and sign-off's RTL checks describe a six-column partition while the
-flow builds a four-column one.
+The make variable now defaults to 4. The RTL of ``bgu_bank`` and
+``bgu_lane`` still defaults to 6, and the top instantiates the partitions
+with their default. Until that default is 4, the testbench and sign-off's
+RTL checks describe a six-column partition while the flow builds a
+four-column one.
 
 Misses
 ------

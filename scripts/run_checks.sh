@@ -24,9 +24,14 @@ for target in "$@"; do
   echo "== $result $target ($(( $(date +%s) - start )) s, log $log_dir/$target.log)"
 done
 
+# Say which failures are open items of signoff/pending, where a project check is listed under its target
 echo
 for target in "${failed[@]}"; do
-  echo "failed: $target"
+  if grep -qE "^$target[[:space:]]" signoff/pending 2>/dev/null; then
+    echo "failed: $target (listed in signoff/pending)"
+  else
+    echo "failed: $target"
+  fi
 done
 echo "${#passed[@]} passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]

@@ -24,6 +24,11 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# The spine's memory, which the top's bench needs around the partition's instances
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
 # Port budgets of the partition, as shares of the clock period. They split the one-cycle hop between port
 # registers in two partitions: 15% inside each partition, 50% in the spine and 20% in reserve. They are
 # written once for the one abstract and take the worst of the four instance positions, so they hold in both

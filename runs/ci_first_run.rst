@@ -1,0 +1,80 @@
+First CI run and the equivalence job
+====================================
+
+This run was the first whole ``make test``, from a fresh export of commit
+82ec5d0 with an empty ``HOME`` and 2 threads, through ``.ci/run``. It took
+27.6 minutes and ended with 2 passed and 5 failed. The partition's flow
+through global placement (synthesis included) took 99 s and passed its
+checks, and the early sign-off of the placed partition passed in 324 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - ``bench-bgu_bank``
+     - fail
+     - The top passed ``MUL_COLUMNS`` to the partitions, and the bench
+       could not be built without a model of the spine's 256x64 memory
+   * - ``bench-bgu``
+     - fail
+     - The ``core_reset`` run, an open item of the register port
+   * - ``bank-gplace``
+     - pass
+     -
+   * - ``equivalence``
+     - fail
+     - No answer within its budget of 1,200 s
+   * - ``early-bgu_bank``
+     - pass
+     -
+   * - ``early-bgu``
+     - fail
+     - The top's netlist wrote the partition's instances with their
+       parameter, which the timer can't read
+   * - ``check-gplace-bgu_bank``
+     - fail
+     - The partition is 228.96 um wide against about 76 um
+
+Equivalence
+-----------
+
+The job compared the placed netlist (scan flops swapped in and stitched)
+with the RTL from any start state. The checker found paired registers that
+differed in its random runs, at the write data of the accumulator's register
+files, but no port that showed it, and it named two likely causes: a start
+state that the RTL cannot reach, and the reference's x values. The reference
+has two of them, from a read that can pass the end of a three-entry array in
+the compute core.
+
+The job now holds ``rst_n`` low for two cycles before the comparison and
+lets an x of the reference take any value whenever the reference reports
+one. On the same inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Before
+     - After
+   * - Synthesized
+     - not run
+     - equal, 57 s
+   * - Placed, with scan
+     - no answer in 1,200 s
+     - equal, 60 s
+   * - Placed, with one AND2 turned into an OR2
+     - not run
+     - not equal (exit 1)
+
+Fixes
+-----
+
+The top no longer overrides the partition's parameter (changed in the
+spine's RTL), and the top is synthesized against a timing model of the
+partition's port budgets in place of a black box, so its netlist names the
+partition without parameters. The partition's configuration lists the
+spine's memory with its model for the bench. The partition's width stays
+open in ``signoff/pending``. The register port's ``core_reset`` miss was
+already listed by the testbench.

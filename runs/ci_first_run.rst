@@ -78,3 +78,9 @@ partition without parameters. The partition's configuration lists the
 spine's memory with its model for the bench. The partition's width stays
 open in ``signoff/pending``. The register port's ``core_reset`` miss was
 already listed by the testbench.
+
+The next run, from commit d45b98c under the same conditions, took 12.6
+minutes and ended with 6 passed and 1 failed, the failure being the listed
+width of the partition. Equivalence of the placed partition took 64 s and
+the early sign-off of the top, on its netlist synthesized against the
+budget model, passed in 52 s.

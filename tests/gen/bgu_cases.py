@@ -365,7 +365,7 @@ def random_terms(atom_pool, count, rng, params, hub=None):
 
 def collide_case():
     rng = chains.rng_for(7)
-    case = Case("collide", "Many terms on few atoms: eight atoms, a hub atom, and sums that wrap.")
+    case = Case("collide", "Many terms on few atoms: eight atoms, a hub atom, sums that wrap, and terms at the ends of the arithmetic's ranges.")
     table = {
         1: bond_param(1.5, 300.0), 2: bond_param(1.2, 450.0),
         10: angle_param(109.5, 60.0), 11: angle_param(120.0, 40.0),
@@ -386,7 +386,37 @@ def collide_case():
     terms = [term_record(0, (0, 1 + n % 3), 30) for n in range(40)]
     terms += random_terms([0, 1, 2, 3], 40, rng, params)
     case.step(4, DEFAULT_BOX, atoms, terms)
+    case.step(12, DEFAULT_BOX, *extreme_terms(case))
     return case
+
+
+def extreme_terms(case):
+    """Terms at the ends of the arithmetic's ranges: saturated energies and forces, and forces that shift out to zero."""
+    table = {
+        40: bond_param(15.99, 4095.9),          # energy beyond 2^31 at a near-zero length
+        41: bond_param(1.5, 1.0 / 16),          # the smallest constant, just off its length
+        42: angle_param(179.0, 1023.9),         # the largest constant at a tiny leg
+        43: dihedral_param(0.0, 0.0, 0.0),      # no slope at all
+        44: dihedral_param(31.9, -31.9, 31.9),  # the largest constants
+        45: angle_param(110.0, 1.0 / 64),       # the smallest constant, just off its angle
+    }
+    case.set_params(table)
+    step = 1.0 / FRACTION
+    points = {
+        0: (20.0, 20.0, 20.0), 1: (20.0 + 16 * step, 20.0, 20.0),
+        2: (30.0, 30.0, 30.0), 3: (31.5 + 3 * step, 30.0, 30.0),
+        4: (40.0, 40.0, 40.0), 5: (40.0 + 32 * step, 40.0 + 16 * step, 40.0), 6: (38.5, 40.5, 40.0),
+        7: (10.0, 50.0, 10.0), 8: (11.5, 50.0, 10.0), 9: (12.0, 51.4, 10.0), 10: (12.0 + 48 * step, 51.4 + 48 * step, 10.0 + 32 * step),
+        11: (10.0 + 1.5 * math.cos(math.radians(110.0)) + 2 * step, 50.0 + 1.5 * math.sin(math.radians(110.0)), 10.0),
+    }
+    atoms = [(index, fixed(point, DEFAULT_BOX)) for index, point in sorted(points.items())]
+    terms = [
+        term_record(0, (0, 1), 40), term_record(0, (1, 0), 40), term_record(0, (2, 3), 41),
+        term_record(1, (5, 4, 6), 42), term_record(1, (6, 4, 5), 42), term_record(1, (4, 5, 6), 42),
+        term_record(2, (7, 8, 9, 10), 43), term_record(2, (7, 8, 9, 10), 44), term_record(2, (10, 9, 8, 7), 44),
+        term_record(2, (11, 7, 8, 9), 44), term_record(1, (11, 7, 8), 45), term_record(1, (8, 7, 11), 45),
+    ]
+    return atoms, terms
 
 
 def errors_case():

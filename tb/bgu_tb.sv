@@ -629,13 +629,16 @@ module bgu_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // After a core reset the unit is in LOAD with no positions, so atom_ready
+  // rises as soon as the sweep ends; term_ready may stay low if terms offered
+  // during the sweep's register writes have filled both buffers.
   task automatic wait_sweep();
     longint start;
     start = cycle;
-    while (!(core_out_of_reset() && term_ready === 1'b1 && atom_ready === 1'b1)) begin
+    while (!(core_out_of_reset() && atom_ready === 1'b1)) begin
       @(posedge clk);
       if (cycle - start > 2000) begin
-        error("term_ready and atom_ready did not rise after the reset");
+        error("atom_ready did not rise after the reset");
         finish_bench();
       end
     end
@@ -802,6 +805,8 @@ module bgu_tb;
         cfg_read(REG_STATUS, status);
         if (status[1:0] != 2'd1) begin
           error($sformatf("the register writes for step %0d did not land in the COMPUTE of the step before (STATUS %h)", step, status));
+        end else if ((status & 32'h4C) != 32'h44) begin
+          error($sformatf("STATUS %h in COMPUTE: the positions are loaded and the drain before is done", status));
         end
       end
       if (entry > 0 && (entry_field(entry - 1, STEP_FLAGS) & FLAG_SERIAL) != 0) begin

@@ -288,6 +288,8 @@
         cfg_read(REG_STATUS, status);
         if (status[1:0] != 2'd1) begin
           error($sformatf("the rewrites outlasted COMPUTE (STATUS %h), so the case tests too little", status));
+        end else if ((status & 32'h4C) != 32'h44) begin
+          error($sformatf("STATUS %h in COMPUTE: the positions are loaded and the drain before is done", status));
         end
       end
     join
@@ -474,12 +476,16 @@
         default: ;
       endcase
 
-      // Registers from reset
+      // Registers from reset, read only once the sweep is over
+      if (host_ack_cycle[first_slot] < release_cycle + SWEEP_EDGES) begin
+        error($sformatf("round %0d: an access was acknowledged %0d cycles after the reset, within the sweep",
+                        round, host_ack_cycle[first_slot] - release_cycle));
+      end
       value = host_rdata[first_slot];
       if (value !== COUNT_RESET && !(kind == 3 && host_ack_cycle[slot] > fall_cycle && value === 32'(step_field(0, STEP_COUNT)))) begin
         error($sformatf("round %0d: ATOM_COUNT read in the first cycle after the reset gave %h", round, value));
       end
-      if ((host_rdata[check_slots[0]] & 32'h47) !== 32'h40) begin
+      if ((host_rdata[check_slots[0]] & 32'h4F) !== 32'h40) begin
         error($sformatf("round %0d: STATUS after the reset is %h", round, host_rdata[check_slots[0]]));
       end
       if (host_rdata[check_slots[1]] !== 32'h0 || host_rdata[check_slots[2]] !== 32'h0 || host_rdata[check_slots[3]] !== 32'h0) begin

@@ -141,6 +141,13 @@ views:
 	  echo "views: $(VIEW_DIR)/$$level"; \
 	done
 
+# Feed points of the top, from its floorplan into its sign-off configuration
+
+.PHONY: power-sources
+power-sources: $(TOP_DIR)/power_sources.toml
+	@cp $< signoff/bgu.power.toml
+	@echo "power: signoff/bgu.power.toml from $<"
+
 # Sign-off of every level, from the RTL to GDS
 
 PROJECT_CHECKS += check-floorplan-bgu_bank check-floorplan-bgu xcheck
@@ -157,7 +164,7 @@ signoff-bgu:
 	signoff run signoff/bgu.toml
 
 signoff:
-	@$(MAKE) --no-print-directory BANK_ABSTRACT_STAGE=6_final synth bank-final top-final
+	@$(MAKE) --no-print-directory BANK_ABSTRACT_STAGE=6_final synth bank-final top-final $(TOP_DIR)/power_sources.toml
 	@CHECK_LOG_DIR=$(BUILD)/checks/signoff scripts/run_checks.sh signoff-bgu_bank signoff-bgu $(PROJECT_CHECKS)
 
 # Continuous integration

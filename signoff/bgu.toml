@@ -1,5 +1,5 @@
 # bgu top level
-include = ["signoff/bgu.limits.toml", "signoff/bgu.function.toml"]
+include = ["signoff/bgu.limits.toml", "signoff/bgu.function.toml", "signoff/bgu.power.toml"]
 design = "designs/bgu.json"
 
 # About 110,000 cells flat, so every tool gets three times its usual time
@@ -61,6 +61,12 @@ scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test_mode selects the pins in place of the synchronizers, and the tester holds both resets still while it shifts"
+
+# The feed points stand for the chip's bumps, on the M9 straps of each rail. The partitions' power is that of
+# their own sign-off run. make power-sources copies the points of the current floorplan here.
+[[rebuilt]]
+committed = "signoff/bgu.power.toml"
+built = "build/bgu/power_sources.toml"
 
 # Scan flops, chains and their ports are put in by the layout flow
 [[inserted]]

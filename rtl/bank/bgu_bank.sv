@@ -1,7 +1,7 @@
 // Bank partition
 
 module bgu_bank #(
-  parameter int MUL_COLUMNS = 6
+  parameter int MUL_COLUMNS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,12 +25,14 @@ module bgu_bank #(
   output logic         lane_req_valid,
   output logic [9:0]   lane_req_atom,
   input  logic         lane_req_grant,
+  output logic         lane_req_turn,
   input  logic         lane_rsp_valid,
   input  logic [95:0]  lane_rsp_data,
   output logic         lane_sct_valid,
   output logic [9:0]   lane_sct_atom,
   output logic [127:0] lane_sct_data,
   input  logic         lane_sct_grant,
+  output logic         lane_sct_turn,
   input  logic         bank_req_valid,
   input  logic [7:0]   bank_req_index,
   output logic         bank_rsp_valid,
@@ -83,12 +85,14 @@ module bgu_bank #(
     .lane_req_valid  (lane_req_valid),
     .lane_req_atom   (lane_req_atom),
     .lane_req_grant  (lane_req_grant),
+    .lane_req_turn   (lane_req_turn),
     .lane_rsp_valid  (lane_rsp_valid),
     .lane_rsp_data   (lane_rsp_data),
     .lane_sct_valid  (lane_sct_valid),
     .lane_sct_atom   (lane_sct_atom),
     .lane_sct_data   (lane_sct_data),
     .lane_sct_grant  (lane_sct_grant),
+    .lane_sct_turn   (lane_sct_turn),
     .mon_latency     (mon_latency),
     .mon_idle        (mon_idle),
     .mon_retired     (mon_retired),

@@ -1,7 +1,7 @@
 // Geometry lane
 
 module bgu_lane #(
-  parameter int MUL_COLUMNS = 6
+  parameter int MUL_COLUMNS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,6 +19,7 @@ module bgu_lane #(
   output logic         lane_req_valid,
   output logic [9:0]   lane_req_atom,
   input  logic         lane_req_grant,
+  output logic         lane_req_turn,
   input  logic         lane_rsp_valid,
   input  logic [95:0]  lane_rsp_data,
 
@@ -26,6 +27,7 @@ module bgu_lane #(
   output logic [9:0]   lane_sct_atom,
   output logic [127:0] lane_sct_data,
   input  logic         lane_sct_grant,
+  output logic         lane_sct_turn,
 
   output logic [63:0]  mon_latency,
   output logic         mon_idle,
@@ -147,6 +149,7 @@ module bgu_lane #(
     .lane_req_valid (lane_req_valid),
     .lane_req_atom  (lane_req_atom),
     .lane_req_grant (lane_req_grant),
+    .lane_req_turn  (lane_req_turn),
     .lane_rsp_valid (lane_rsp_valid),
     .lane_rsp_data  (lane_rsp_data),
     .filed          (filed),
@@ -252,7 +255,8 @@ module bgu_lane #(
     .lane_sct_valid   (lane_sct_valid),
     .lane_sct_atom    (lane_sct_atom),
     .lane_sct_data    (lane_sct_data),
-    .lane_sct_grant   (lane_sct_grant)
+    .lane_sct_grant   (lane_sct_grant),
+    .lane_sct_turn    (lane_sct_turn)
   );
 
   // Status

@@ -17,6 +17,7 @@ module bgu_lane_gather #(
   output logic                        lane_req_valid,
   output logic [9:0]                  lane_req_atom,
   input  logic                        lane_req_grant,
+  output logic                        lane_req_turn,
   input  logic                        lane_rsp_valid,
   input  logic [95:0]                 lane_rsp_data,
 
@@ -136,14 +137,18 @@ module bgu_lane_gather #(
   logic granted;
 
   bgu_lane_port_register #(
-    .WIDTH (10)
+    .WIDTH    (10),
+    .BANK_BIT (0)
   ) u_port (
     .clk             (clk),
     .rst_n           (rst_n),
+    .next_turn_bank  (offer_bank),
     .candidate_valid (candidate_valid),
+    .candidate_turn  (use_turn),
     .candidate_data  (candidate_atom),
     .grant           (lane_req_grant),
     .port_valid      (lane_req_valid),
+    .port_turn       (lane_req_turn),
     .port_data       (lane_req_atom),
     .granted         (granted),
     .loaded          (loaded)

@@ -23,7 +23,8 @@ module bgu_lane_scatter #(
   output logic              lane_sct_valid,
   output logic [9:0]        lane_sct_atom,
   output logic [127:0]      lane_sct_data,
-  input  logic              lane_sct_grant
+  input  logic              lane_sct_grant,
+  output logic              lane_sct_turn
 );
 
   // The window has one column of ROWS[k] entries for each atom position k
@@ -178,6 +179,7 @@ module bgu_lane_scatter #(
   logic [ENTRIES-1:0] oldest_in_turn;
   logic [ENTRIES-1:0] oldest_open;
   logic [ENTRIES-1:0] candidate;
+  logic               use_turn;
   logic [137:0]       candidate_data;
 
   assign taken = loaded ? last_candidate : '0;
@@ -205,7 +207,8 @@ module bgu_lane_scatter #(
     .oldest  (oldest_open)
   );
 
-  assign candidate = (|in_turn) ? oldest_in_turn : oldest_open;
+  assign use_turn  = |in_turn;
+  assign candidate = use_turn ? oldest_in_turn : oldest_open;
 
   always_comb begin
     candidate_data = '0;
@@ -229,14 +232,18 @@ module bgu_lane_scatter #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   bgu_lane_port_register #(
-    .WIDTH (138)
+    .WIDTH    (138),
+    .BANK_BIT (128)
   ) u_port (
     .clk             (clk),
     .rst_n           (rst_n),
+    .next_turn_bank  (offer_bank),
     .candidate_valid (|open),
+    .candidate_turn  (use_turn),
     .candidate_data  (candidate_data),
     .grant           (lane_sct_grant),
     .port_valid      (lane_sct_valid),
+    .port_turn       (lane_sct_turn),
     .port_data       ({lane_sct_atom, lane_sct_data}),
     .granted         (granted),
     .loaded          (loaded)

@@ -49,12 +49,14 @@ module tb;
   logic         lane_req_valid;
   logic [9:0]   lane_req_atom;
   logic         lane_req_grant = 1'b0;
+  logic         lane_req_turn;
   logic         lane_rsp_valid = 1'b0;
   logic [95:0]  lane_rsp_data = '0;
   logic         lane_sct_valid;
   logic [9:0]   lane_sct_atom;
   logic [127:0] lane_sct_data;
   logic         lane_sct_grant = 1'b0;
+  logic         lane_sct_turn;
   logic [63:0]  mon_latency;
   logic         mon_idle;
   logic         mon_retired;
@@ -77,12 +79,14 @@ module tb;
     .lane_req_valid  (lane_req_valid),
     .lane_req_atom   (lane_req_atom),
     .lane_req_grant  (lane_req_grant),
+    .lane_req_turn   (lane_req_turn),
     .lane_rsp_valid  (lane_rsp_valid),
     .lane_rsp_data   (lane_rsp_data),
     .lane_sct_valid  (lane_sct_valid),
     .lane_sct_atom   (lane_sct_atom),
     .lane_sct_data   (lane_sct_data),
     .lane_sct_grant  (lane_sct_grant),
+    .lane_sct_turn   (lane_sct_turn),
     .mon_latency     (mon_latency),
     .mon_idle        (mon_idle),
     .mon_retired     (mon_retired),
@@ -357,6 +361,7 @@ module tb;
       accept_term();
       check_scatter_port();
       check_compute_boundary();
+      check_turn_bits();
       check_status();
     end
     now++;
@@ -602,6 +607,17 @@ module tb;
       if (index >= 0) begin
         expect_scatter = scatters[index];
       end
+    end
+  endtask
+
+  task automatic check_turn_bits();
+    if (lane_req_turn !== (lane_req_valid && int'(lane_req_atom[1:0]) == turn_of(now))) begin
+      fail($sformatf("request turn bit %b with valid %b bank %0d, turn bank %0d", lane_req_turn, lane_req_valid,
+                     lane_req_atom[1:0], turn_of(now)));
+    end
+    if (lane_sct_turn !== (lane_sct_valid && int'(lane_sct_atom[1:0]) == turn_of(now))) begin
+      fail($sformatf("scatter turn bit %b with valid %b bank %0d, turn bank %0d", lane_sct_turn, lane_sct_valid,
+                     lane_sct_atom[1:0], turn_of(now)));
     end
   endtask
 

@@ -159,9 +159,9 @@ check-floorplan-bgu:
 	@$(MAKE) --no-print-directory check-floorplan LEVEL=bgu STAGE=6_final BANK_ABSTRACT_STAGE=6_final
 
 signoff-bgu_bank:
-	signoff run signoff/bgu_bank.toml
+	signoff run -j $(THREADS) signoff/bgu_bank.toml
 signoff-bgu:
-	signoff run signoff/bgu.toml
+	signoff run -j $(THREADS) signoff/bgu.toml
 
 signoff:
 	@$(MAKE) --no-print-directory BANK_ABSTRACT_STAGE=6_final synth bank-final top-final $(TOP_DIR)/power_sources.toml
@@ -171,15 +171,15 @@ signoff:
 
 .PHONY: bench-bgu_bank bench-bgu early-bgu_bank early-bgu check-gplace-bgu_bank
 bench-bgu_bank:
-	signoff run signoff/bgu_bank.toml --only lock,design,bench
+	signoff run -j $(THREADS) signoff/bgu_bank.toml --only lock,design,bench
 bench-bgu:
-	signoff run signoff/bgu.toml --only lock,design,bench
+	signoff run -j $(THREADS) signoff/bgu.toml --only lock,design,bench
 check-gplace-bgu_bank:
 	@$(MAKE) --no-print-directory check-floorplan LEVEL=bgu_bank STAGE=3_1_gplace
 early-bgu_bank: $(BANK_DIR)/3_1_gplace.odb
-	signoff run signoff/bgu_bank.toml --early $(BANK_DIR)/3_1_gplace.def
+	signoff run -j $(THREADS) signoff/bgu_bank.toml --early $(BANK_DIR)/3_1_gplace.def
 early-bgu: $(TOP_NETLIST)
-	signoff run signoff/bgu.toml --early $(TOP_NETLIST)
+	signoff run -j $(THREADS) signoff/bgu.toml --early $(TOP_NETLIST)
 
 CI_CHECKS := bench-bgu_bank bench-bgu bank-gplace equivalence early-bgu_bank early-bgu check-gplace-bgu_bank
 

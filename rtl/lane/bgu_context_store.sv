@@ -8,42 +8,42 @@ module bgu_context_store
 
   // Displacements and parameters, written as the operands form
   input  logic operand_write,
-  input  logic [2:0] operand_tag,
+  input  logic [3:0] operand_tag,
   input  vector_t operand [3],
   input  logic [47:0] param,
 
   // Narrowed dihedral normals m and n
   input  logic normal_write,
-  input  logic [2:0] normal_tag,
+  input  logic [3:0] normal_tag,
   input  vector_t normal [2],
 
   // Reads
-  input  logic [2:0] param_tag [2],
+  input  logic [3:0] param_tag [2],
   output logic [47:0] param_read [2],
-  input  logic [2:0] operand_tag_read [3],
+  input  logic [3:0] operand_tag_read [3],
   output vector_t operand_read [3][3],
-  input  logic [2:0] normal_tag_read,
+  input  logic [3:0] normal_tag_read,
   output vector_t normal_read [2]
 );
 
-  vector_t operand_entry [8][3];
-  logic [47:0] param_entry [8];
-  vector_t normal_entry [8][2];
+  vector_t operand_entry [16][3];
+  logic [47:0] param_entry [16];
+  vector_t normal_entry [16][2];
 
-  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
     logic operand_clk;
     logic normal_clk;
 
     bgu_clock_gate u_operand_gate (
       .clk(clk),
-      .enable(operand_write && operand_tag == 3'(entry)),
+      .enable(operand_write && operand_tag == 4'(entry)),
       .test_enable(scan_en),
       .gated_clk(operand_clk)
     );
 
     bgu_clock_gate u_normal_gate (
       .clk(clk),
-      .enable(normal_write && normal_tag == 3'(entry)),
+      .enable(normal_write && normal_tag == 4'(entry)),
       .test_enable(scan_en),
       .gated_clk(normal_clk)
     );

@@ -13,12 +13,12 @@ module bgu_force_former
   // Combine stage
   input  logic combine_valid,
   input  logic [1:0] combine_type,
-  input  logic [2:0] combine_tag,
+  input  logic [3:0] combine_tag,
   input  logic combine_cancel,
   input  logic signed [31:0] combine_energy,
 
   output logic out_valid,
-  output logic [2:0] out_tag,
+  output logic [3:0] out_tag,
   output logic out_cancel,
   output logic [511:0] out_update
 );

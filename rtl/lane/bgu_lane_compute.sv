@@ -3,27 +3,33 @@
 module bgu_lane_compute
   import bgu_compute_pkg::*;
 #(
-  parameter int MUL_COLUMNS = 6
+  parameter int MUL_COLUMNS = 4
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic hold,
   input  logic [31:0] box_x,
   input  logic [31:0] box_y,
   input  logic [31:0] box_z,
   input  logic in_valid,
   output logic in_ready,
   input  logic [1:0] in_type,
-  input  logic [2:0] in_tag,
+  input  logic [3:0] in_tag,
   input  logic [63:0] in_param,
   input  logic [383:0] in_pos,
   output logic out_valid,
-  output logic [2:0] out_tag,
+  output logic [3:0] out_tag,
   output logic out_cancel,
   output logic [511:0] out_update
 );
 
   localparam int M = MUL_COLUMNS;
+
+  // Hold freezes every register of the core, reset excepted
+  logic core_clk;
+
+  bgu_clock_gate u_run_gate (.clk(clk), .enable(!hold || !rst_n), .test_enable(scan_en), .gated_clk(core_clk));
   localparam int SLOTS = pair_slots(M);
   localparam int ANGLE_DONE = angle_done(M);
   localparam int DIHEDRAL_DOT = dihedral_dot_cycle(M);
@@ -108,17 +114,17 @@ module bgu_lane_compute
   // Reservation table and admission, with one waiting term
 
   usage_t reserved;
-  logic hold_valid;
-  logic [1:0] hold_type;
-  logic [2:0] hold_tag;
-  logic [47:0] hold_param;
-  logic [383:0] hold_pos;
+  logic waiting_valid;
+  logic [1:0] waiting_type;
+  logic [3:0] waiting_tag;
+  logic [47:0] waiting_param;
+  logic [383:0] waiting_pos;
   logic fits [3];
-  logic hold_fits;
+  logic waiting_fits;
   logic input_fits;
-  logic start_hold;
+  logic start_waiting;
   logic start_input;
-  logic load_hold;
+  logic load_waiting;
   logic start_valid;
   logic [1:0] start_type;
 
@@ -129,16 +135,16 @@ module bgu_lane_compute
   assign fits[0] = pattern_fits(BOND_USAGE, reserved);
   assign fits[1] = pattern_fits(ANGLE_USAGE, reserved);
   assign fits[2] = pattern_fits(DIHEDRAL_USAGE, reserved);
-  assign hold_fits = fits[hold_type];
+  assign waiting_fits = fits[waiting_type];
   assign input_fits = (in_type <= TYPE_DIHEDRAL) ? fits[in_type] : 1'b0;
 
   // The waiting term starts first; a new term starts beside it only if the waiting one cannot
-  assign start_hold = hold_valid && hold_fits;
-  assign start_input = in_valid && !start_hold && input_fits;
-  assign load_hold = in_valid && !start_input && (!hold_valid || start_hold);
-  assign in_ready = !hold_valid || start_hold || input_fits;
-  assign start_valid = start_hold || start_input;
-  assign start_type = start_hold ? hold_type : in_type;
+  assign start_waiting = waiting_valid && waiting_fits;
+  assign start_input = in_valid && in_ready && !start_waiting && input_fits;
+  assign load_waiting = in_valid && in_ready && !start_input && (!waiting_valid || start_waiting);
+  assign in_ready = !hold && (!waiting_valid || start_waiting || input_fits);
+  assign start_valid = start_waiting || start_input;
+  assign start_type = start_waiting ? waiting_type : in_type;
 
   usage_t start_usage;
 
@@ -150,7 +156,7 @@ module bgu_lane_compute
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       reserved <= '0;
     end else begin
@@ -161,26 +167,26 @@ module bgu_lane_compute
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      hold_valid <= 1'b0;
-    end else if (load_hold) begin
-      hold_valid <= 1'b1;
-    end else if (start_hold) begin
-      hold_valid <= 1'b0;
+      waiting_valid <= 1'b0;
+    end else if (load_waiting) begin
+      waiting_valid <= 1'b1;
+    end else if (start_waiting) begin
+      waiting_valid <= 1'b0;
     end
   end
 
   // Waiting term storage
-  logic hold_clk;
+  logic waiting_clk;
 
-  bgu_clock_gate u_hold_gate (.clk(clk), .enable(load_hold), .test_enable(scan_en), .gated_clk(hold_clk));
+  bgu_clock_gate u_waiting_gate (.clk(core_clk), .enable(load_waiting), .test_enable(scan_en), .gated_clk(waiting_clk));
 
-  always_ff @(posedge hold_clk) begin
-    hold_type <= in_type;
-    hold_tag <= in_tag;
-    hold_param <= in_param[47:0];
-    hold_pos <= in_pos;
+  always_ff @(posedge waiting_clk) begin
+    waiting_type <= in_type;
+    waiting_tag <= in_tag;
+    waiting_param <= in_param[47:0];
+    waiting_pos <= in_pos;
   end
 
   // -----------------------------------------------------------------------------------------------
@@ -189,13 +195,13 @@ module bgu_lane_compute
   typedef struct packed {
     logic valid;
     logic [1:0] term_type;
-    logic [2:0] tag;
+    logic [3:0] tag;
     logic cancel;
   } control_t;
 
   logic started [1:HORIZON];
   logic [1:0] started_type [1:HORIZON];
-  logic [2:0] started_tag [1:HORIZON];
+  logic [3:0] started_tag [1:HORIZON];
   logic started_cancel [1:HORIZON];
   control_t control [1:HORIZON];
   logic [1:0] start_type_r;
@@ -203,7 +209,7 @@ module bgu_lane_compute
   logic [383:0] start_pos;
   logic range_error;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       for (int stage = 1; stage <= HORIZON; stage++) begin
         started[stage] <= 1'b0;
@@ -217,9 +223,9 @@ module bgu_lane_compute
   end
 
   // The cancel flag joins once the displacements are known
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     started_type[1] <= start_type;
-    started_tag[1] <= start_hold ? hold_tag : in_tag;
+    started_tag[1] <= start_waiting ? waiting_tag : in_tag;
     started_cancel[1] <= 1'b0;
     for (int stage = 2; stage <= HORIZON; stage++) begin
       started_type[stage] <= started_type[stage-1];
@@ -227,8 +233,8 @@ module bgu_lane_compute
       started_cancel[stage] <= (stage == OPERAND_CYCLE + 1) ? range_error : started_cancel[stage-1];
     end
     start_type_r <= start_type;
-    start_param <= start_hold ? hold_param : in_param[47:0];
-    start_pos <= start_hold ? hold_pos : in_pos;
+    start_param <= start_waiting ? waiting_param : in_param[47:0];
+    start_pos <= start_waiting ? waiting_pos : in_pos;
   end
 
   always_comb begin
@@ -243,7 +249,7 @@ module bgu_lane_compute
   // Decoded copy of the pipeline: a term of each type, k cycles after its start
   logic active [1:HORIZON][3];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       for (int stage = 1; stage <= HORIZON; stage++) begin
         for (int term_type = 0; term_type < 3; term_type++) begin
@@ -267,7 +273,7 @@ module bgu_lane_compute
   logic [47:0] param_delayed [2];
 
   bgu_displacement u_displacement (
-    .clk(clk),
+    .clk(core_clk),
     .term_type(start_type_r),
     .positions(start_pos),
     .box_x(box_x),
@@ -277,7 +283,7 @@ module bgu_lane_compute
     .out_of_range(range_error)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     param_delayed[0] <= start_param;
     param_delayed[1] <= param_delayed[0];
   end
@@ -290,9 +296,9 @@ module bgu_lane_compute
   vector_t normal [2];
   logic [5:0] shift_m;
   logic [5:0] shift_n;
-  logic [2:0] param_tag [2];
+  logic [3:0] param_tag [2];
   logic [47:0] param_read [2];
-  logic [2:0] operand_tag_read [3];
+  logic [3:0] operand_tag_read [3];
   vector_t operand_read [3][3];
   vector_t normal_read [2];
 
@@ -305,7 +311,7 @@ module bgu_lane_compute
   assign operand_tag_read[2] = control[DIHEDRAL_CROSS-1].tag;
 
   bgu_context_store u_store (
-    .clk(clk),
+    .clk(core_clk),
     .scan_en(scan_en),
     .operand_write(control[OPERAND_CYCLE].valid),
     .operand_tag(control[OPERAND_CYCLE].tag),
@@ -349,17 +355,17 @@ module bgu_lane_compute
   logic dihedral_cross_clk;
 
   bgu_clock_gate u_bond_group_gate (
-    .clk(clk), .enable(active[BOND_SCALE_CYCLE-1][TYPE_BOND]), .test_enable(scan_en), .gated_clk(bond_group_clk)
+    .clk(core_clk), .enable(active[BOND_SCALE_CYCLE-1][TYPE_BOND]), .test_enable(scan_en), .gated_clk(bond_group_clk)
   );
   bgu_clock_gate u_angle_group_gate (
-    .clk(clk), .enable(active[ANGLE_SCALE_CYCLE-1][TYPE_ANGLE]), .test_enable(scan_en), .gated_clk(angle_group_clk)
+    .clk(core_clk), .enable(active[ANGLE_SCALE_CYCLE-1][TYPE_ANGLE]), .test_enable(scan_en), .gated_clk(angle_group_clk)
   );
   bgu_clock_gate u_dihedral_scale_gate (
-    .clk(clk), .enable(active[DIHEDRAL_SCALE-1][TYPE_DIHEDRAL]), .test_enable(scan_en),
+    .clk(core_clk), .enable(active[DIHEDRAL_SCALE-1][TYPE_DIHEDRAL]), .test_enable(scan_en),
     .gated_clk(dihedral_scale_clk)
   );
   bgu_clock_gate u_dihedral_cross_gate (
-    .clk(clk), .enable(active[DIHEDRAL_CROSS-1][TYPE_DIHEDRAL]), .test_enable(scan_en),
+    .clk(core_clk), .enable(active[DIHEDRAL_CROSS-1][TYPE_DIHEDRAL]), .test_enable(scan_en),
     .gated_clk(dihedral_cross_clk)
   );
 
@@ -382,7 +388,7 @@ module bgu_lane_compute
   end
 
   // Operands of stage 3 one cycle later, for a dihedral's second cross pair with one pair slot
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     late_operand <= operand;
   end
 
@@ -571,7 +577,7 @@ module bgu_lane_compute
     .MUL_COLUMNS(M),
     .DOT_COLUMNS(dot_columns())
   ) u_vector_unit (
-    .clk(clk),
+    .clk(core_clk),
     .a(column_a),
     .b(column_b),
     .pair_subtract(pair_subtract),
@@ -601,11 +607,11 @@ module bgu_lane_compute
   end
 
   bgu_narrow #(.WIDTH(33), .VECTORS(1)) u_narrow_m (
-    .clk(clk), .scan_en(scan_en), .enable(active[OPERAND_CYCLE+3][TYPE_DIHEDRAL]),
+    .clk(core_clk), .scan_en(scan_en), .enable(active[OPERAND_CYCLE+3][TYPE_DIHEDRAL]),
     .value(cross_m), .narrowed(narrowed_m), .amount(amount_m)
   );
   bgu_narrow #(.WIDTH(33), .VECTORS(1)) u_narrow_n (
-    .clk(clk), .scan_en(scan_en), .enable(active[OPERAND_CYCLE+3+DIHEDRAL_N_DELAY][TYPE_DIHEDRAL]),
+    .clk(core_clk), .scan_en(scan_en), .enable(active[OPERAND_CYCLE+3+DIHEDRAL_N_DELAY][TYPE_DIHEDRAL]),
     .value(cross_n), .narrowed(narrowed_n), .amount(amount_n)
   );
 
@@ -614,7 +620,7 @@ module bgu_lane_compute
 
   // Shifts travel to the function unit entry
   bgu_delay #(.WIDTH(12), .DEPTH(DIHEDRAL_ENTRY - DIHEDRAL_DOT)) u_shift_delay (
-    .clk(clk), .in({amount_m, amount_n}), .out({shift_m, shift_n})
+    .clk(core_clk), .in({amount_m, amount_n}), .out({shift_m, shift_n})
   );
 
   // -----------------------------------------------------------------------------------------------
@@ -629,7 +635,7 @@ module bgu_lane_compute
   logic [47:0] param_bond_angle;
   logic [47:0] param_dihedral;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     param_bond_angle <= param_read[0];
     param_dihedral <= param_read[1];
   end
@@ -665,7 +671,7 @@ module bgu_lane_compute
   end
 
   bgu_function_unit u_function_unit (
-    .clk(clk),
+    .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_valid(fu_valid),
@@ -697,7 +703,7 @@ module bgu_lane_compute
 
   // With one pair slot the G'm pair comes a cycle before the G'n pair
   if (SLOTS == 1) begin : g_gradient_late
-    always_ff @(posedge clk) begin
+    always_ff @(posedge core_clk) begin
       gradient_first <= pair[0];
     end
   end else begin : g_gradient_same
@@ -712,7 +718,7 @@ module bgu_lane_compute
   end
 
   bgu_narrow #(.WIDTH(33), .VECTORS(2)) u_narrow_g (
-    .clk(clk), .scan_en(scan_en), .enable(active[DIHEDRAL_NARROW][TYPE_DIHEDRAL]),
+    .clk(core_clk), .scan_en(scan_en), .enable(active[DIHEDRAL_NARROW][TYPE_DIHEDRAL]),
     .value(gradient), .narrowed(dihedral_g), .amount(amount_g)
   );
 
@@ -728,25 +734,25 @@ module bgu_lane_compute
   logic signed [31:0] dihedral_energy_late;
 
   bgu_delay #(.WIDTH(EXPONENT_BITS), .DEPTH(BOND_SHIFT - BOND_SCALE_CYCLE)) u_bond_exponent (
-    .clk(clk), .in(bond_exponent), .out(bond_exponent_late)
+    .clk(core_clk), .in(bond_exponent), .out(bond_exponent_late)
   );
   bgu_delay #(.WIDTH(EXPONENT_BITS), .DEPTH(ANGLE_SHIFT - ANGLE_SCALE_CYCLE)) u_angle_exponent (
-    .clk(clk), .in(angle_exponent), .out(angle_exponent_late)
+    .clk(core_clk), .in(angle_exponent), .out(angle_exponent_late)
   );
   bgu_delay #(.WIDTH(EXPONENT_BITS), .DEPTH(DIHEDRAL_CROSS - DIHEDRAL_SCALE)) u_dihedral_exponent (
-    .clk(clk), .in(dihedral_exponent), .out(dihedral_exponent_at_narrow)
+    .clk(core_clk), .in(dihedral_exponent), .out(dihedral_exponent_at_narrow)
   );
   bgu_delay #(.WIDTH(EXPONENT_BITS), .DEPTH(DIHEDRAL_SHIFT - DIHEDRAL_CROSS)) u_dihedral_exponent_late (
-    .clk(clk), .in(dihedral_exponent_at_narrow + EXPONENT_BITS'(amount_g)), .out(dihedral_exponent_late)
+    .clk(core_clk), .in(dihedral_exponent_at_narrow + EXPONENT_BITS'(amount_g)), .out(dihedral_exponent_late)
   );
   bgu_delay #(.WIDTH(32), .DEPTH(BOND_DONE - 1 - (BOND_FU_ENTRY + 15))) u_bond_energy (
-    .clk(clk), .in(bond_energy), .out(bond_energy_late)
+    .clk(core_clk), .in(bond_energy), .out(bond_energy_late)
   );
   bgu_delay #(.WIDTH(32), .DEPTH(ANGLE_DONE - 1 - (ANGLE_FU_ENTRY + 22))) u_angle_energy (
-    .clk(clk), .in(angle_energy), .out(angle_energy_late)
+    .clk(core_clk), .in(angle_energy), .out(angle_energy_late)
   );
   bgu_delay #(.WIDTH(32), .DEPTH(DIHEDRAL_DONE - 1 - (DIHEDRAL_ENTRY + 16))) u_dihedral_energy (
-    .clk(clk), .in(dihedral_energy), .out(dihedral_energy_late)
+    .clk(core_clk), .in(dihedral_energy), .out(dihedral_energy_late)
   );
 
   // -----------------------------------------------------------------------------------------------
@@ -759,7 +765,7 @@ module bgu_lane_compute
 
   // The F0 pair of an angle comes a cycle before F2 with one pair slot
   if (SLOTS == 1) begin : g_angle_late
-    always_ff @(posedge clk) begin
+    always_ff @(posedge core_clk) begin
       for (int component = 0; component < 3; component++) begin
         angle_first[component] <= 34'(pair[0][component]);
       end
@@ -778,7 +784,7 @@ module bgu_lane_compute
     logic signed [33:0] u2_sum [3];
     logic signed [33:0] u1_held [3];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge core_clk) begin
       u2_first <= pair[0];
       for (int component = 0; component < 3; component++) begin
         u2_sum[component] <= 34'(u2_first[component]) + 34'(pair[0][component]);
@@ -789,7 +795,7 @@ module bgu_lane_compute
     // Pairs arrive as u2a, u2b, u1, u3: u2 is two cycles old and u1 one cycle old when u3 arrives
     logic signed [33:0] u2_late [3];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge core_clk) begin
       u2_late <= u2_sum;
     end
 
@@ -802,14 +808,10 @@ module bgu_lane_compute
     end
   end else begin : g_dihedral_parallel
     logic signed [33:0] u2_held [3];
-    logic signed [33:0] u1_held [3];
 
-    // u2 (quad) and u1 arrive one cycle before u3
-    always_ff @(posedge clk) begin
+    // u2 (quad) arrives one cycle before u3, and u1 too with three pair slots
+    always_ff @(posedge core_clk) begin
       u2_held <= quad;
-      for (int component = 0; component < 3; component++) begin
-        u1_held[component] <= 34'(pair[slot_of(0, 2)][component]);
-      end
     end
 
     assign dihedral_u2 = u2_held;
@@ -820,6 +822,14 @@ module bgu_lane_compute
         end
       end
     end else begin : g_u1_before_u3
+      logic signed [33:0] u1_held [3];
+
+      always_ff @(posedge core_clk) begin
+        for (int component = 0; component < 3; component++) begin
+          u1_held[component] <= 34'(pair[slot_of(0, 2)][component]);
+        end
+      end
+
       assign dihedral_u1 = u1_held;
     end
     always_comb begin
@@ -880,7 +890,7 @@ module bgu_lane_compute
   end
 
   bgu_force_former u_force_former (
-    .clk(clk),
+    .clk(core_clk),
     .rst_n(rst_n),
     .lane(lane),
     .exponent(shift_exponent),

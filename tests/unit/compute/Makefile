@@ -10,7 +10,7 @@ include $(ROOT)/tools/tools.mk
 
 BUILD_DIR ?= $(ROOT)/build/compute/unit
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-COLUMNS ?= 6 3
+COLUMNS ?= 4 3
 SEEDS ?= 1 2
 TERMS ?= 3000
 
@@ -43,14 +43,15 @@ $(BUILD_DIR)/verilator_%/Vtb: $(SOURCES)
 	verilator $(VERILATOR_FLAGS) -GMUL_COLUMNS=$* -Mdir $(dir $@) -j 2 $(SOURCES) -v $(KIT_CELLS) \
 	  > $(BUILD_DIR)/verilator_$*_build.log 2>&1 || { tail -n 30 $(BUILD_DIR)/verilator_$*_build.log; exit 1; }
 
-# Every run must pass; the gap argument leaves a share of cycles without an offered term
+# Every run must pass; the gap argument leaves a share of cycles without an offered term, and the hold
+# argument holds the core in a share of cycles
 verilator: vectors $(foreach columns,$(COLUMNS),$(BUILD_DIR)/verilator_$(columns)/Vtb)
 	@failed=0; \
 	for columns in $(COLUMNS); do \
 	  for seed in $(SEEDS); do \
 	    log=$(BUILD_DIR)/verilator_$${columns}_$$seed.log; \
 	    echo -n "compute bench, Verilator: MUL_COLUMNS=$$columns seed=$$seed ... "; \
-	    if $(BUILD_DIR)/verilator_$$columns/Vtb +verilator+seed+$$seed +gap=$$(( (seed - 1) * 20 )) \
+	    if $(BUILD_DIR)/verilator_$$columns/Vtb +verilator+seed+$$seed +gap=$$(( (seed - 1) * 20 )) +hold=$$(( (seed - 1) * 10 )) \
 	         +vectors=$(BUILD_DIR)/vectors_$$seed > $$log 2>&1 && grep -q "^PASS tb_lane_compute" $$log; then \
 	      echo "pass, $$(grep -m 1 '^FIGURE' $$log)"; \
 	    else \
@@ -68,7 +69,7 @@ fourstate: vectors
 	  log=$(BUILD_DIR)/fourstate_$$columns.log; \
 	  echo -n "compute bench, four-state: MUL_COLUMNS=$$columns seed=$$seed ... "; \
 	  if $(SIM) -nospecify -notimingchecks --timescale 1ns/1ps --top tb --seed $$seed -G MUL_COLUMNS=$$columns \
-	       $(SOURCES) $(KIT_CELLS) +vectors=$(BUILD_DIR)/vectors_$$seed > $$log 2>&1 && \
+	       $(SOURCES) $(KIT_CELLS) +vectors=$(BUILD_DIR)/vectors_$$seed +hold=10 > $$log 2>&1 && \
 	     grep -q "^PASS tb_lane_compute" $$log; then \
 	    echo "pass, $$(grep -m 1 '^FIGURE' $$log)"; \
 	  else \

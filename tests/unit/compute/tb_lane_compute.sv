@@ -4,22 +4,24 @@
 
 module tb;
 
-  parameter int MUL_COLUMNS = 6;
+  parameter int MUL_COLUMNS = 4;
 
   localparam int MAX_TERMS = 8192;
+  localparam int TAGS = 16;
   localparam real HALF_PERIOD = 0.46875;
   localparam int TIMEOUT = 400;
 
   logic clk = 1'b0;
   logic rst_n;
+  logic hold;
   logic in_valid;
   logic in_ready;
   logic [1:0] in_type;
-  logic [2:0] in_tag;
+  logic [3:0] in_tag;
   logic [63:0] in_param;
   logic [383:0] in_pos;
   logic out_valid;
-  logic [2:0] out_tag;
+  logic [3:0] out_tag;
   logic out_cancel;
   logic [511:0] out_update;
   logic [31:0] box [3];
@@ -30,6 +32,7 @@ module tb;
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
+    .hold(hold),
     .box_x(box[0]),
     .box_y(box[1]),
     .box_z(box[2]),
@@ -49,21 +52,28 @@ module tb;
   logic [515:0] expected [MAX_TERMS];
   int count;
   int gap_percent;
+  int hold_percent;
+  int tag_limit;
   bit rate_mode;
   int errors;
   int completed;
   int next_term;
-  int tag_term [8];
-  bit tag_busy [8];
-  longint tag_start [8];
+  int tag_term [TAGS];
+  bit tag_busy [TAGS];
+  longint tag_start [TAGS];
   longint cycle;
   longint first_start;
   longint last_done;
+  longint hold_cycles;
   int latency_min [3];
   int latency_max [3];
   int type_count [3];
   int cancelled;
   bit accepted;
+  bit consumed;
+  bit held;
+  bit previous_held;
+  logic [517:0] previous_outputs;
 
   task automatic fail(input string text);
     errors++;
@@ -81,8 +91,14 @@ module tb;
     if (!$value$plusargs("gap=%d", gap_percent)) begin
       gap_percent = 0;
     end
-    // Rate mode offers terms back to back with tags reused while in flight, so that only the
-    // reservation table limits the rate; updates are not checked then
+    if (!$value$plusargs("hold=%d", hold_percent)) begin
+      hold_percent = 0;
+    end
+    if (!$value$plusargs("tags=%d", tag_limit) || tag_limit > TAGS || tag_limit < 1) begin
+      tag_limit = TAGS;
+    end
+    // Rate mode offers terms back to back with tags reused while in flight, so that only the core's
+    // own scheduling limits the rate; updates are not checked then
     rate_mode = $test$plusargs("rate");
     handle = $fopen({dir, "/count.txt"}, "r");
     if (handle == 0 || $fscanf(handle, "%d", count) != 1) begin
@@ -96,7 +112,19 @@ module tb;
     $readmemh({dir, "/expected.hex"}, expected);
     $readmemh({dir, "/box.hex"}, box_words);
     box = box_words;
-    $display("compute bench: %0d terms from %s, MUL_COLUMNS %0d, gap %0d%%", count, dir, MUL_COLUMNS, gap_percent);
+    $display("compute bench: %0d terms from %s, MUL_COLUMNS %0d, %0d tags, gap %0d%%, hold %0d%%", count, dir,
+             MUL_COLUMNS, tag_limit, gap_percent, hold_percent);
+  end
+
+  // Hold comes from a register of the lane, so it changes just after the edge
+  initial begin
+    hold = 1'b0;
+    @(posedge rst_n);
+    forever begin
+      @(posedge clk);
+      #0.1;
+      hold = hold_percent > 0 && $urandom_range(99) < hold_percent;
+    end
   end
 
   // Drive terms with free tags and check every completion against the model
@@ -107,8 +135,11 @@ module tb;
     cycle = 0;
     first_start = -1;
     last_done = 0;
+    hold_cycles = 0;
     cancelled = 0;
-    for (int index = 0; index < 8; index++) begin
+    previous_held = 1'b0;
+    previous_outputs = '0;
+    for (int index = 0; index < TAGS; index++) begin
       tag_busy[index] = 1'b0;
     end
     for (int index = 0; index < 3; index++) begin
@@ -130,8 +161,24 @@ module tb;
       @(posedge clk);
       cycle++;
 
-      // Transfer, as the core saw it before the edge
+      // What the core saw in the cycle before this edge
+      held = hold;
       accepted = in_valid && in_ready;
+      consumed = out_valid && !held;
+      if (held) begin
+        hold_cycles++;
+        if (in_ready) begin
+          fail("in_ready is 1 in a hold cycle");
+        end
+      end
+
+      // Outputs must not move across an edge that ends a hold cycle
+      if (previous_held && {out_valid, out_tag, out_cancel, out_update} !== previous_outputs) begin
+        fail("outputs changed across a hold cycle");
+      end
+      previous_held = held;
+      previous_outputs = {out_valid, out_tag, out_cancel, out_update};
+
       if (accepted && rate_mode) begin
         if (first_start < 0) begin
           first_start = cycle;
@@ -148,10 +195,10 @@ module tb;
       end
 
       // Completion
-      if (out_valid && rate_mode) begin
+      if (consumed && rate_mode) begin
         completed++;
         last_done = cycle;
-      end else if (out_valid) begin
+      end else if (consumed) begin
         if (!tag_busy[out_tag]) begin
           fail($sformatf("completion for free tag %0d", out_tag));
         end else begin
@@ -198,18 +245,18 @@ module tb;
       if (accepted || !in_valid) begin
         int free_tag;
         free_tag = -1;
-        for (int index = 0; index < 8; index++) begin
+        for (int index = 0; index < tag_limit; index++) begin
           if (!tag_busy[index] && free_tag < 0) begin
             free_tag = index;
           end
         end
         if (rate_mode) begin
-          free_tag = next_term % 8;
+          free_tag = next_term % TAGS;
         end
         in_valid = 1'b0;
-        if (!in_valid && next_term < count && free_tag >= 0 && ($urandom_range(99) >= gap_percent)) begin
+        if (next_term < count && free_tag >= 0 && ($urandom_range(99) >= gap_percent)) begin
           in_valid = 1'b1;
-          in_tag = 3'(free_tag);
+          in_tag = 4'(free_tag);
           in_type = terms[next_term][449:448];
           in_param = terms[next_term][447:384];
           in_pos = terms[next_term][383:0];
@@ -224,9 +271,10 @@ module tb;
     if (rate_mode) begin
       $display("FIGURE schedule_terms_per_cycle %0.3f", real'(completed) / real'(last_done - first_start + 1));
     end else begin
-      $display("FIGURE terms_per_cycle %0.3f", real'(completed) / real'(last_done - first_start + 1));
+      $display("FIGURE terms_per_cycle %0.3f", real'(completed) / real'(last_done - first_start + 1 - hold_cycles));
     end
-    $display("compute bench: %0d terms checked, %0d cancelled, %0d errors", completed, cancelled, errors);
+    $display("compute bench: %0d terms checked, %0d cancelled, %0d hold cycles, %0d errors", completed, cancelled,
+             hold_cycles, errors);
     if (errors == 0 && completed == count) begin
       $display("PASS tb_lane_compute");
     end else begin

@@ -38,12 +38,14 @@ module bgu (
   logic [127:0] lane_term_data;
   logic [3:0] lane_req_valid;
   logic [3:0][9:0] lane_req_atom;
+  logic [3:0] lane_req_turn;
   logic [3:0] lane_req_grant;
   logic [3:0] lane_rsp_valid;
   logic [3:0][95:0] lane_rsp_data;
   logic [3:0] lane_sct_valid;
   logic [3:0][9:0] lane_sct_atom;
   logic [3:0][127:0] lane_sct_data;
+  logic [3:0] lane_sct_turn;
   logic [3:0] lane_sct_grant;
   logic [3:0] bank_req_valid;
   logic [3:0][7:0] bank_req_index;
@@ -99,12 +101,14 @@ module bgu (
     .lane_term_data(lane_term_data),
     .lane_req_valid(lane_req_valid),
     .lane_req_atom(lane_req_atom),
+    .lane_req_turn(lane_req_turn),
     .lane_req_grant(lane_req_grant),
     .lane_rsp_valid(lane_rsp_valid),
     .lane_rsp_data(lane_rsp_data),
     .lane_sct_valid(lane_sct_valid),
     .lane_sct_atom(lane_sct_atom),
     .lane_sct_data(lane_sct_data),
+    .lane_sct_turn(lane_sct_turn),
     .lane_sct_grant(lane_sct_grant),
     .bank_req_valid(bank_req_valid),
     .bank_req_index(bank_req_index),
@@ -146,12 +150,14 @@ module bgu (
     .lane_term_data(lane_term_data),
     .lane_req_valid(lane_req_valid[0]),
     .lane_req_atom(lane_req_atom[0]),
+    .lane_req_turn(lane_req_turn[0]),
     .lane_req_grant(lane_req_grant[0]),
     .lane_rsp_valid(lane_rsp_valid[0]),
     .lane_rsp_data(lane_rsp_data[0]),
     .lane_sct_valid(lane_sct_valid[0]),
     .lane_sct_atom(lane_sct_atom[0]),
     .lane_sct_data(lane_sct_data[0]),
+    .lane_sct_turn(lane_sct_turn[0]),
     .lane_sct_grant(lane_sct_grant[0]),
     .bank_req_valid(bank_req_valid[0]),
     .bank_req_index(bank_req_index[0]),
@@ -192,12 +198,14 @@ module bgu (
     .lane_term_data(lane_term_data),
     .lane_req_valid(lane_req_valid[1]),
     .lane_req_atom(lane_req_atom[1]),
+    .lane_req_turn(lane_req_turn[1]),
     .lane_req_grant(lane_req_grant[1]),
     .lane_rsp_valid(lane_rsp_valid[1]),
     .lane_rsp_data(lane_rsp_data[1]),
     .lane_sct_valid(lane_sct_valid[1]),
     .lane_sct_atom(lane_sct_atom[1]),
     .lane_sct_data(lane_sct_data[1]),
+    .lane_sct_turn(lane_sct_turn[1]),
     .lane_sct_grant(lane_sct_grant[1]),
     .bank_req_valid(bank_req_valid[1]),
     .bank_req_index(bank_req_index[1]),
@@ -238,12 +246,14 @@ module bgu (
     .lane_term_data(lane_term_data),
     .lane_req_valid(lane_req_valid[2]),
     .lane_req_atom(lane_req_atom[2]),
+    .lane_req_turn(lane_req_turn[2]),
     .lane_req_grant(lane_req_grant[2]),
     .lane_rsp_valid(lane_rsp_valid[2]),
     .lane_rsp_data(lane_rsp_data[2]),
     .lane_sct_valid(lane_sct_valid[2]),
     .lane_sct_atom(lane_sct_atom[2]),
     .lane_sct_data(lane_sct_data[2]),
+    .lane_sct_turn(lane_sct_turn[2]),
     .lane_sct_grant(lane_sct_grant[2]),
     .bank_req_valid(bank_req_valid[2]),
     .bank_req_index(bank_req_index[2]),
@@ -284,12 +294,14 @@ module bgu (
     .lane_term_data(lane_term_data),
     .lane_req_valid(lane_req_valid[3]),
     .lane_req_atom(lane_req_atom[3]),
+    .lane_req_turn(lane_req_turn[3]),
     .lane_req_grant(lane_req_grant[3]),
     .lane_rsp_valid(lane_rsp_valid[3]),
     .lane_rsp_data(lane_rsp_data[3]),
     .lane_sct_valid(lane_sct_valid[3]),
     .lane_sct_atom(lane_sct_atom[3]),
     .lane_sct_data(lane_sct_data[3]),
+    .lane_sct_turn(lane_sct_turn[3]),
     .lane_sct_grant(lane_sct_grant[3]),
     .bank_req_valid(bank_req_valid[3]),
     .bank_req_index(bank_req_index[3]),

@@ -5,12 +5,14 @@ module bgu_crossbar (
 
   input  logic [3:0] lane_req_valid,
   input  logic [3:0][9:0] lane_req_atom,
+  input  logic [3:0] lane_req_turn,
   output logic [3:0] lane_req_grant,
   output logic [3:0] lane_rsp_valid,
   output logic [3:0][95:0] lane_rsp_data,
   input  logic [3:0] lane_sct_valid,
   input  logic [3:0][9:0] lane_sct_atom,
   input  logic [3:0][127:0] lane_sct_data,
+  input  logic [3:0] lane_sct_turn,
   output logic [3:0] lane_sct_grant,
 
   output logic [3:0] bank_req_valid,
@@ -42,6 +44,7 @@ module bgu_crossbar (
       .clk(clk),
       .rst_n(rst_n),
       .request(gather_request[bank]),
+      .turn(lane_req_turn),
       .grant(gather_grant[bank])
     );
 
@@ -49,20 +52,21 @@ module bgu_crossbar (
       .clk(clk),
       .rst_n(rst_n),
       .request(scatter_request[bank]),
+      .turn(lane_sct_turn),
       .grant(scatter_grant[bank])
     );
 
+    // Every request gets a grant, so a bank is busy whenever a lane asks for it
+    assign bank_req_valid[bank] = gather_request[bank] != 4'b0000;
+    assign bank_sct_valid[bank] = scatter_request[bank] != 4'b0000;
+
     // Select the granted lane's request
     always_comb begin
-      bank_req_valid[bank] = 1'b0;
       bank_req_index[bank] = '0;
-      bank_sct_valid[bank] = 1'b0;
       bank_sct_index[bank] = '0;
       bank_sct_data[bank] = '0;
       for (int lane = 0; lane < 4; lane++) begin
-        bank_req_valid[bank] |= gather_grant[bank][lane];
         bank_req_index[bank] |= {8{gather_grant[bank][lane]}} & lane_req_atom[lane][9:2];
-        bank_sct_valid[bank] |= scatter_grant[bank][lane];
         bank_sct_index[bank] |= {8{scatter_grant[bank][lane]}} & lane_sct_atom[lane][9:2];
         bank_sct_data[bank] |= {128{scatter_grant[bank][lane]}} & lane_sct_data[lane];
       end

@@ -147,6 +147,7 @@ module bgu_term_streamer (
     .clk(clk),
     .rst_n(rst_n),
     .request(lane_term_ready & {4{queue_count != 3'd0}}),
+    .turn(4'b0000),
     .grant(lane_term_valid)
   );
 

@@ -19,12 +19,14 @@ module spine_partition_model
   input  logic [127:0] lane_term_data,
   output logic lane_req_valid,
   output logic [9:0] lane_req_atom,
+  output logic lane_req_turn,
   input  logic lane_req_grant,
   input  logic lane_rsp_valid,
   input  logic [95:0] lane_rsp_data,
   output logic lane_sct_valid,
   output logic [9:0] lane_sct_atom,
   output logic [127:0] lane_sct_data,
+  output logic lane_sct_turn,
   input  logic lane_sct_grant,
 
   input  logic bank_req_valid,
@@ -100,6 +102,17 @@ module spine_partition_model
   end
 
   assign mon_idle = (slots.size() == 0) & ~lane_req_valid & ~lane_sct_valid;
+
+  // Turn bank of the current cycle, lane number plus the cycles since reset
+  logic [1:0] turn_bank;
+
+  always @(posedge clk) begin
+    if (!rst_n || !reset_seen) turn_bank <= 2'(ID);
+    else turn_bank <= turn_bank + 2'd1;
+  end
+
+  assign lane_req_turn = lane_req_valid & (lane_req_atom[1:0] == turn_bank);
+  assign lane_sct_turn = lane_sct_valid & (lane_sct_atom[1:0] == turn_bank);
   assign mon_latency = latency_cleared ? 64'h00FF_00FF_00FF_00FF : latency_pattern();
 
   // Lane: take terms, gather every atom, wait, then scatter every atom

@@ -64,12 +64,14 @@ module tb_spine;
   logic [127:0] lane_term_data;
   logic [3:0] lane_req_valid;
   logic [3:0][9:0] lane_req_atom;
+  logic [3:0] lane_req_turn;
   logic [3:0] lane_req_grant;
   logic [3:0] lane_rsp_valid;
   logic [3:0][95:0] lane_rsp_data;
   logic [3:0] lane_sct_valid;
   logic [3:0][9:0] lane_sct_atom;
   logic [3:0][127:0] lane_sct_data;
+  logic [3:0] lane_sct_turn;
   logic [3:0] lane_sct_grant;
   logic [3:0] bank_req_valid;
   logic [3:0][7:0] bank_req_index;
@@ -119,12 +121,14 @@ module tb_spine;
       .lane_term_data(lane_term_data),
       .lane_req_valid(lane_req_valid[b]),
       .lane_req_atom(lane_req_atom[b]),
+      .lane_req_turn(lane_req_turn[b]),
       .lane_req_grant(lane_req_grant[b]),
       .lane_rsp_valid(lane_rsp_valid[b]),
       .lane_rsp_data(lane_rsp_data[b]),
       .lane_sct_valid(lane_sct_valid[b]),
       .lane_sct_atom(lane_sct_atom[b]),
       .lane_sct_data(lane_sct_data[b]),
+      .lane_sct_turn(lane_sct_turn[b]),
       .lane_sct_grant(lane_sct_grant[b]),
       .bank_req_valid(bank_req_valid[b]),
       .bank_req_index(bank_req_index[b]),
@@ -176,6 +180,7 @@ module tb_spine;
   logic [2:0] errors_expected;
   int deals_seen;
   int gathers_checked;
+  int turn_grants_seen;
 
   // Build one step: its terms, the deals they must give and the forces they must sum to
   task automatic make_step(int count, int terms, int frame, int holdoff);
@@ -447,6 +452,18 @@ module tb_spine;
         if (lane_req_valid[lane] && lane_req_grant[lane]) begin
           expected_response_due[lane].push_back(cycle + 3);
           expected_response[lane].push_back(positions[lane_req_atom[lane]]);
+        end
+      end
+
+      // Turn requests: no two lanes share a turn bank, so each one is granted in its cycle
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_req_valid[lane] && lane_req_turn[lane]) begin
+          if (lane_req_grant[lane] !== 1'b1) fail($sformatf("lane %0d gather on its turn bank not granted", lane));
+          turn_grants_seen++;
+        end
+        if (lane_sct_valid[lane] && lane_sct_turn[lane]) begin
+          if (lane_sct_grant[lane] !== 1'b1) fail($sformatf("lane %0d scatter on its turn bank not granted", lane));
+          turn_grants_seen++;
         end
       end
     end
@@ -987,7 +1004,7 @@ module tb_spine;
     if (deal_expected.size() != 0) fail($sformatf("%0d terms never dealt", deal_expected.size()));
     if (term_stream.size() != 0) fail($sformatf("%0d terms never accepted", term_stream.size()));
     for (int b = 0; b < 4; b++) errors += model_errors[b];
-    $display("%0d deals and %0d gathers checked, %0d steps drained", deals_seen, gathers_checked, steps_drained);
+    $display("%0d deals and %0d gathers checked, %0d turn requests granted, %0d steps drained", deals_seen, gathers_checked, turn_grants_seen, steps_drained);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;

@@ -565,8 +565,8 @@ Where requests meet
      - Outcome
    * - Two lanes scatter to one atom
      - Both updates are added. The scatter arbiter of the atom's bank takes
-       one lane per cycle in round-robin order; the order is free because
-       the sum does not depend on it.
+       one lane per cycle, a turn-bank update first and round robin among
+       equals. The order is free because the sum does not depend on it.
    * - Back-to-back updates to one atom
      - The accumulator accepts one update per cycle. The second update is
        added to the forwarded sum of the first, so both are counted.

@@ -150,7 +150,7 @@ power-sources: $(TOP_DIR)/power_sources.toml
 
 # Sign-off of every level, from the RTL to GDS
 
-PROJECT_CHECKS += check-floorplan-bgu_bank check-floorplan-bgu xcheck
+PROJECT_CHECKS += check-floorplan-bgu_bank check-floorplan-bgu measure measure-flat xcheck
 
 .PHONY: check-floorplan-bgu_bank check-floorplan-bgu signoff-bgu_bank signoff-bgu
 check-floorplan-bgu_bank:
@@ -165,7 +165,8 @@ signoff-bgu:
 
 signoff:
 	@$(MAKE) --no-print-directory BANK_ABSTRACT_STAGE=6_final synth bank-final top-final $(TOP_DIR)/power_sources.toml
-	@CHECK_LOG_DIR=$(BUILD)/checks/signoff scripts/run_checks.sh signoff-bgu_bank signoff-bgu $(PROJECT_CHECKS)
+	@BANK_ABSTRACT_STAGE=6_final CHECK_LOG_DIR=$(BUILD)/checks/signoff \
+	  scripts/run_checks.sh signoff-bgu_bank signoff-bgu $(PROJECT_CHECKS)
 
 # Continuous integration
 

@@ -48,9 +48,10 @@ state that the RTL cannot reach, and the reference's x values. The reference
 has two of them, from a read that can pass the end of a three-entry array in
 the compute core.
 
-The checker's verdicts are kept in ``tools/logs/ci_equivalence.txt``. The job now holds ``rst_n`` low for two cycles before the comparison and
-lets an x of the reference take any value whenever the reference reports
-one. On the same inputs:
+The checker's verdicts are kept in ``tools/logs/ci_equivalence.txt``. The
+job now holds ``rst_n`` low for two cycles before the comparison and lets an
+x of the reference take any value whenever the reference reports one. On the
+same inputs:
 
 .. list-table::
    :header-rows: 1

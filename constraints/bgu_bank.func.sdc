@@ -29,12 +29,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Crossbar hop, streamer and bank loads
-# The spine takes 50% of the period and 20% stays in reserve, so each partition side keeps 15%.
-set hop_inputs [get_ports {lane_term_valid lane_term_data lane_req_grant lane_rsp_valid lane_rsp_data lane_sct_grant
-                           bank_req_valid bank_req_index bank_sct_valid bank_sct_index bank_sct_data
-                           bank_load_valid bank_load_index bank_load_data bank_drain_ready}]
-set hop_outputs [get_ports {lane_term_ready lane_req_valid lane_req_atom lane_sct_valid lane_sct_atom lane_sct_data
-                            bank_rsp_valid bank_rsp_data bank_drain_valid bank_drain_data}]
+# The spine takes 50% of the period and 20% stays in reserve, so each partition side keeps 15%. Every lane_ and
+# bank_ port crosses the spine in one cycle.
+set hop_inputs [get_ports -filter "direction == input" {lane_* bank_*}]
+set hop_outputs [get_ports -filter "direction == output" {lane_* bank_*}]
 set_input_delay {*}$outside -max [expr {0.85 * $period}] $hop_inputs
 set_input_delay {*}$outside -min 0 $hop_inputs
 set_output_delay {*}$outside -max [expr {0.85 * $period}] $hop_outputs
@@ -43,8 +41,8 @@ set_output_delay {*}$outside -min 0 $hop_outputs
 # Step registers and status
 # The spine's step, reset and status registers can sit at the far end of the spine from any instance, so the
 # wire takes half the period and each side keeps the other half.
-set step_inputs [get_ports {rst_n ctl_lane_id ctl_box_x ctl_box_y ctl_box_z ctl_atom_count ctl_drain_start ctl_mon_clear}]
-set status_outputs [get_ports {mon_latency mon_idle mon_retired mon_range mon_ready}]
+set step_inputs [get_ports {rst_n ctl_*}]
+set status_outputs [get_ports mon_*]
 set_input_delay {*}$outside -max [expr {0.50 * $period}] $step_inputs
 set_input_delay {*}$outside -min 0 $step_inputs
 set_output_delay {*}$outside -max [expr {0.50 * $period}] $status_outputs

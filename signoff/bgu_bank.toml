@@ -34,15 +34,9 @@ model = ["sim/fakeram_256x64.sv"]
 # written once for the one abstract and take the worst of the four instance positions, so they hold in both
 # orientations (R0 and MY).
 [[timing.port]]
-name = ["lane_term_valid", "lane_term_data", "lane_req_grant", "lane_rsp_*", "lane_sct_grant",
-        "bank_req_*", "bank_sct_*", "bank_load_*", "bank_drain_ready"]
+name = ["lane_*", "bank_*"]
 modes = ["func"]
 input_pct = [0.0, 85.0]
-
-[[timing.port]]
-name = ["lane_term_ready", "lane_req_valid", "lane_req_atom", "lane_sct_valid", "lane_sct_atom",
-        "lane_sct_data", "bank_rsp_*", "bank_drain_valid", "bank_drain_data"]
-modes = ["func"]
 output_pct = [0.0, 85.0]
 
 # The step, reset and status registers of the spine can sit at its far end from any instance, so the wire

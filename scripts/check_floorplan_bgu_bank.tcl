@@ -16,8 +16,10 @@ if {[file exists $outline_file]} {
 } else {
   result 0 "outline derivation $outline_file is missing"
 }
-result [expr {abs($die_height - 150) <= 1.5}] [format "partition is %.2f um tall (150 um)" $die_height]
-result [expr {$die_width >= 70 && $die_width <= 82}] [format "partition is %.2f um wide (about 76 um)" $die_width]
+result [expr {$die_height >= 148.5}] [format "partition is %.2f um tall (at least 150 um, for the register file column)" $die_height]
+set top_ratio [expr {(2 * $die_height + $top_strip_and_channel) / (2 * $die_width + $top_spine_width)}]
+result [expr {$top_ratio >= 1.3 && $top_ratio <= 1.5}] \
+  [format "partition is %.2f um wide, so the top is %.2f times as tall as wide (about 1.4)" $die_width $top_ratio]
 puts [format "      placed cells and macros fill %.1f%% of the core" [expr {100 * $utilization}]]
 
 # Macros

@@ -18,6 +18,15 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+
+# Choose the height that keeps the top at its aspect ratio
+# The top is two partitions and the spine wide, and two partitions, the south strip and the channel tall, so
+# height = aspect * (2 * width + spine) - strip and channel, halved; with width = area / height this is a quadratic.
+set quadratic_a [expr {$top_aspect}]
+set quadratic_b [expr {($top_aspect * $top_spine_width - $top_strip_and_channel) / 2.0}]
+set aspect_width [expr {(-$quadratic_b + sqrt($quadratic_b * $quadratic_b + 4.0 * $quadratic_a * $core_area)) / (2.0 * $quadratic_a)}]
+set aspect_height [expr {$core_area / $aspect_width}]
+set core_rows [expr {max($min_core_rows, int(ceil($aspect_height / $row_height)))}]
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, at %.0f%% a core of %.1f um2" \

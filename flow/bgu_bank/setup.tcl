@@ -16,7 +16,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* D
 
 # Floorplan
 set target_utilization 0.54
-set core_rows 556
+set min_core_rows 556
+set top_aspect 1.4
+set top_spine_width 70.0
+set top_strip_and_channel 22.0
 set halo_pin_side 2.16
 set halo_other_side 1.08
 set accumulator_width 16.2

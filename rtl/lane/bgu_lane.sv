@@ -36,34 +36,27 @@ module bgu_lane #(
 );
 
   // Sizes
-  // A lane must carry 0.225 terms per cycle (0.9 over four lanes), or about
-  // 0.74 gathers and 0.74 scatters per cycle at 3.3 atoms per term. By
-  // Little's law each store must hold that rate times its residence time.
-  // The compute core takes 25, 31 and 39 cycles for a bond, an angle and a
-  // dihedral at six columns, 33.7 on the mix and about 35 with its waits.
-  //
-  // A slot holds a term from its arrival until the compute core takes it,
-  // at least 8 to 10 cycles (2 to 4 gathers of 5 cycles each, one issued
-  // per cycle) and about 16 under contention, so 3.6 slots are in use on
-  // average and eight leave room for bursts. The gather window is the open
-  // atom positions of the slots themselves (up to 32 entries), so it never
-  // fills and needs no storage of its own.
-  //
-  // A term inside the compute core keeps only its atom indices, under a
-  // tag of its own, so that its slot is free for the next term. The 3-bit
-  // tag of the core allows eight terms inside it, which caps the lane at
-  // 8 / 35 = 0.23 terms per cycle.
-  //
-  // The scatter window has a column for each atom position, and a term
-  // reserves one entry in each column it uses from admission until the
-  // entry leaves for the port register. Columns 0 and 1 serve every term
-  // (0.225 x (35 + 4) = 8.8 entries in use), column 2 angles and dihedrals
-  // (7.5) and column 3 dihedrals (4.9). Dihedrals come in runs along a
-  // chain, so column 3 gets the largest margin.
-  localparam int SLOTS        = 8;
-  localparam int TAGS         = 8;
-  localparam int TAG_BITS     = $clog2(TAGS);
-  localparam logic [3:0][4:0] SCATTER_ROWS = {5'd9, 5'd11, 5'd12, 5'd12};
+  // A lane must carry 0.225 terms per cycle (0.9 over four lanes) on a mix
+  // of 20% bonds, 35% angles and 45% dihedrals. With four multiplier
+  // columns the compute core's own schedule allows about 0.238, so the core
+  // sets the rate and every cycle of hold costs it a cycle. The sizes were
+  // chosen from the lane bench's sustained run in the four-state simulator
+  // on seeds 1 to 12, with the other sizes at their chosen values, on the
+  // first compute core widened to 16 tags and frozen by hold. Each is the
+  // smallest that kept at least 0.228 (0.003 of margin) on every seed:
+  //   SLOTS         4 gave 0.221 to 0.228, 5 gave 0.228 to 0.235
+  //   TAGS          10 gave 0.226 to 0.229, 11 gave 0.228 to 0.235
+  //   SCATTER_ROWS  for columns 0 to 3, 6, 6, 4 and 3 rows gave 0.225 to
+  //                 0.231, 6, 5, 5 and 3 gave 0.226 to 0.233, 5, 6, 5 and 3
+  //                 gave 0.226 to 0.231, 6, 6, 5 and 3 gave 0.228 to 0.235
+  // The lane still uses all 16 tags of the compute core (0.228 to 0.235
+  // with the sizes above), because the interface does not bound the core's
+  // latency and a tag costs a tenth of a slot. Column 3 takes dihedrals
+  // only and needs the fewest rows.
+  localparam int SLOTS    = 5;
+  localparam int TAGS     = 16;
+  localparam int TAG_BITS = 4;
+  localparam logic [3:0][3:0] SCATTER_ROWS = {4'd3, 4'd5, 4'd6, 4'd6};
 
   // Turn bank
   // All lanes leave reset on the same edge, so lane_id plus the cycle count
@@ -89,16 +82,16 @@ module bgu_lane #(
   logic [SLOTS-1:0][3:0]       filed;
   logic                        issue_valid;
   logic [1:0]                  issue_type;
-  logic [3:0]                  issue_used;
   logic [3:0][9:0]             issue_atoms;
   logic [63:0]                 issue_param;
   logic [SLOTS-1:0][3:0]       issue_select;
   logic                        admit;
+  logic                        refused;
   logic                        complete_valid;
   logic [TAG_BITS-1:0]         complete_tag;
   logic                        complete_cancel;
   logic [3:0][127:0]           complete_update;
-  logic [3:0]                  complete_used;
+  logic [1:0]                  complete_type;
   logic [3:0][9:0]             complete_atoms;
   logic                        slots_empty;
   logic                        tag_valid;
@@ -121,11 +114,11 @@ module bgu_lane #(
     .filed          (filed),
     .issue_valid    (issue_valid),
     .issue_type     (issue_type),
-    .issue_used     (issue_used),
     .issue_atoms    (issue_atoms),
     .issue_param    (issue_param),
     .issue_select   (issue_select),
     .admit          (admit),
+    .refused        (refused),
     .empty          (slots_empty)
   );
 
@@ -184,17 +177,24 @@ module bgu_lane #(
   );
 
   // Admission
-  // The compute core has no backpressure on its output, so a term enters
-  // only when every scatter column it uses has a credit.
-  logic [3:0] credit_available;
-  logic       compute_valid;
-  logic       compute_ready;
+  // The compute core has no backpressure on its output. The scatter window
+  // stops it instead with hold, and a completion counts only in a cycle
+  // without hold.
+  logic hold;
+  logic compute_valid;
+  logic compute_ready;
+  logic complete;
 
-  assign compute_valid = issue_valid & tag_valid & &(credit_available | ~issue_used);
-  assign admit         = compute_valid & compute_ready;
+  assign compute_valid = issue_valid & tag_valid;
+  assign admit         = compute_valid & compute_ready & ~hold;
+  assign refused       = compute_valid & ~compute_ready & ~hold;
+  assign complete      = complete_valid & ~hold;
+
+  logic [2:0] may_complete;
 
   bgu_lane_tags #(
-    .TAGS (TAGS)
+    .TAGS     (TAGS),
+    .TAG_BITS (TAG_BITS)
   ) u_tags (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -202,12 +202,13 @@ module bgu_lane #(
     .tag_valid      (tag_valid),
     .tag            (issue_tag),
     .admit          (admit),
-    .admit_used     (issue_used),
+    .admit_type     (issue_type),
     .admit_atoms    (issue_atoms),
-    .complete_valid (complete_valid),
+    .complete_valid (complete),
     .complete_tag   (complete_tag),
-    .complete_used  (complete_used),
+    .complete_type  (complete_type),
     .complete_atoms (complete_atoms),
+    .may_complete   (may_complete),
     .empty          (tags_empty)
   );
 
@@ -217,6 +218,7 @@ module bgu_lane #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .hold       (hold),
     .box_x      (box_x),
     .box_y      (box_y),
     .box_z      (box_z),
@@ -233,30 +235,36 @@ module bgu_lane #(
   );
 
   // Scatters
-  logic scatter_empty;
+  logic       scatter_empty;
+  logic [3:0] complete_used;
+
+  always_comb begin
+    case (complete_type)
+      2'd0:    complete_used = 4'b0011;
+      2'd1:    complete_used = 4'b0111;
+      default: complete_used = 4'b1111;
+    endcase
+  end
 
   bgu_lane_scatter #(
     .ROWS (SCATTER_ROWS)
   ) u_scatter (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .offer_bank       (offer_bank),
-    .insert_valid     (complete_valid & ~complete_cancel),
-    .insert_used      (complete_used),
-    .insert_atoms     (complete_atoms),
-    .insert_updates   (complete_update),
-    .reserve_valid    (admit),
-    .reserve_used     (issue_used),
-    .release_valid    (complete_valid & complete_cancel),
-    .release_used     (complete_used),
-    .credit_available (credit_available),
-    .empty            (scatter_empty),
-    .lane_sct_valid   (lane_sct_valid),
-    .lane_sct_atom    (lane_sct_atom),
-    .lane_sct_data    (lane_sct_data),
-    .lane_sct_grant   (lane_sct_grant),
-    .lane_sct_turn    (lane_sct_turn)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .offer_bank     (offer_bank),
+    .insert_valid   (complete & ~complete_cancel),
+    .insert_used    (complete_used),
+    .insert_atoms   (complete_atoms),
+    .insert_updates (complete_update),
+    .may_complete   (may_complete),
+    .hold           (hold),
+    .empty          (scatter_empty),
+    .lane_sct_valid (lane_sct_valid),
+    .lane_sct_atom  (lane_sct_atom),
+    .lane_sct_data  (lane_sct_data),
+    .lane_sct_grant (lane_sct_grant),
+    .lane_sct_turn  (lane_sct_turn)
   );
 
   // Status
@@ -267,8 +275,8 @@ module bgu_lane #(
       mon_range   <= 1'b0;
     end else begin
       mon_idle    <= slots_empty & tags_empty & ~lane_req_valid & ~lane_sct_valid & scatter_empty;
-      mon_retired <= complete_valid;
-      mon_range   <= complete_valid & complete_cancel;
+      mon_retired <= complete;
+      mon_range   <= complete & complete_cancel;
     end
   end
 

@@ -1,7 +1,7 @@
 // Lane scatter window and scatter port
 
 module bgu_lane_scatter #(
-  parameter logic [3:0][4:0] ROWS = {5'd4, 5'd4, 5'd4, 5'd4}
+  parameter logic [3:0][3:0] ROWS = {4'd2, 4'd2, 4'd2, 4'd2}
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -12,12 +12,8 @@ module bgu_lane_scatter #(
   input  logic [3:0]        insert_used,
   input  logic [3:0][9:0]   insert_atoms,
   input  logic [3:0][127:0] insert_updates,
-
-  input  logic              reserve_valid,
-  input  logic [3:0]        reserve_used,
-  input  logic              release_valid,
-  input  logic [3:0]        release_used,
-  output logic [3:0]        credit_available,
+  input  logic [2:0]        may_complete,
+  output logic              hold,
   output logic              empty,
 
   output logic              lane_sct_valid,
@@ -29,9 +25,7 @@ module bgu_lane_scatter #(
 
   // The window has one column of ROWS[k] entries for each atom position k
   // of a term, so an update is written straight from the compute core's
-  // output into its own column without a steering mux. The columns lie one
-  // after the other in entry order, so the updates of one term are inserted
-  // in index order as the age matrix expects.
+  // output into its own column without a steering mux.
   function automatic int base_of(input int column);
     int base;
     base = 0;
@@ -52,22 +46,10 @@ module bgu_lane_scatter #(
     return column;
   endfunction
 
-  function automatic int most_rows();
-    int most;
-    most = 0;
-    for (int k = 0; k < 4; k++) begin
-      if (int'(ROWS[k]) > most) begin
-        most = int'(ROWS[k]);
-      end
-    end
-    return most;
-  endfunction
-
-  localparam int ENTRIES    = base_of(4);
-  localparam int MOST_ROWS  = most_rows();
-  localparam int COUNT_BITS = $clog2(MOST_ROWS + 1);
+  localparam int ENTRIES = base_of(4);
 
   logic [ENTRIES-1:0]        valid;
+  logic [ENTRIES-1:0]        valid_next;
   logic [ENTRIES-1:0][9:0]   entry_atom;
   logic [ENTRIES-1:0][127:0] entry_update;
   logic [ENTRIES-1:0]        taken;
@@ -94,10 +76,15 @@ module bgu_lane_scatter #(
   end
 
   // Entry registers
+  // The fourth atom of a term never gets a share of the energy, so its
+  // column keeps no energy field.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic         entry_clk;
-    logic [9:0]   atom;
-    logic [127:0] update;
+    localparam int COLUMN = column_of(e);
+    localparam int WIDTH  = COLUMN == 3 ? 96 : 128;
+
+    logic             entry_clk;
+    logic [9:0]       atom;
+    logic [WIDTH-1:0] update;
 
     bgu_clock_gate u_gate (
       .clk         (clk),
@@ -107,108 +94,115 @@ module bgu_lane_scatter #(
     );
 
     always_ff @(posedge entry_clk) begin
-      atom   <= insert_atoms[column_of(e)];
-      update <= insert_updates[column_of(e)];
+      atom   <= insert_atoms[COLUMN];
+      update <= insert_updates[COLUMN][WIDTH-1:0];
     end
 
     assign entry_atom[e]   = atom;
-    assign entry_update[e] = update;
+    assign entry_update[e] = 128'(update);
+  end
+
+  // Hold the compute core
+  // A completion brings an update for each atom of its term, so hold is
+  // set for the next cycle whenever a column will have no free entry after
+  // this edge and a term that uses the column is inside the core. Bonds use
+  // columns 0 and 1, angles 0 to 2 and dihedrals all four.
+  logic [3:0] column_full;
+
+  assign valid_next = (valid & ~taken) | write;
+
+  always_comb begin
+    column_full = '1;
+    for (int e = 0; e < ENTRIES; e++) begin
+      column_full[column_of(e)] = column_full[column_of(e)] & valid_next[e];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
+      hold  <= 1'b0;
     end else begin
-      valid <= (valid & ~taken) | write;
+      valid <= valid_next;
+      hold  <= ((column_full[0] | column_full[1]) & |may_complete)
+               | (column_full[2] & (may_complete[1] | may_complete[2]))
+               | (column_full[3] & may_complete[2]);
     end
   end
 
   assign empty = ~|valid;
 
-  logic [ENTRIES-1:0][ENTRIES-1:0] older;
-
-  bgu_lane_age_matrix #(
-    .ENTRIES (ENTRIES)
-  ) u_age (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .insert  (write),
-    .older   (older)
-  );
-
-  // Credits
-  // A term is admitted to the compute core only when every column it uses
-  // has a credit. The credit comes back when its entry leaves for the port
-  // register, or at once when the term is cancelled and writes nothing.
-  logic [3:0][COUNT_BITS-1:0] credit;
-  logic [3:0]                 returned;
-
-  always_comb begin
-    returned = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      returned[column_of(e)] = returned[column_of(e)] | taken[e];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        credit[k] <= COUNT_BITS'(ROWS[k]);
-      end
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        credit[k] <= credit[k]
-                     - COUNT_BITS'(reserve_valid & reserve_used[k])
-                     + COUNT_BITS'(release_valid & release_used[k])
-                     + COUNT_BITS'(returned[k]);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      credit_available[k] = credit[k] != '0;
-    end
-  end
-
   // Candidate for the scatter port register
-  logic               loaded;
-  logic [ENTRIES-1:0] last_candidate;
-  logic [ENTRIES-1:0] open;
-  logic [ENTRIES-1:0] in_turn;
-  logic [ENTRIES-1:0] oldest_in_turn;
-  logic [ENTRIES-1:0] oldest_open;
-  logic [ENTRIES-1:0] candidate;
-  logic               use_turn;
-  logic [137:0]       candidate_data;
+  // Banks go in the order of their turns, starting with the turn bank of
+  // the next cycle, because a request that is not granted waits in the port
+  // register until its turn. Within a bank the first entry at or after a
+  // rotating pointer goes, and the pointer then moves past it, so that
+  // every entry leaves within one sweep of the window.
+  localparam int POINTER_BITS = $clog2(ENTRIES);
+
+  logic                    loaded;
+  logic [ENTRIES-1:0]      last_candidate;
+  logic [ENTRIES-1:0]      open;
+  logic [ENTRIES-1:0]      at_or_after;
+  logic [3:0][ENTRIES-1:0] first_on_bank;
+  logic [3:0]              bank_open;
+  logic [ENTRIES-1:0]      candidate;
+  logic                    use_turn;
+  logic [137:0]            candidate_data;
+  logic [POINTER_BITS-1:0] pointer;
 
   assign taken = loaded ? last_candidate : '0;
 
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] request);
+    logic [ENTRIES-1:0] result;
+    result = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (request[e]) begin
+        result    = '0;
+        result[e] = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      open[e]    = valid[e] & ~taken[e];
-      in_turn[e] = open[e] & (entry_atom[e][1:0] == offer_bank);
+      open[e]        = valid[e] & ~taken[e];
+      at_or_after[e] = POINTER_BITS'(e) >= pointer;
+    end
+    for (int b = 0; b < 4; b++) begin
+      logic [ENTRIES-1:0] on_bank;
+      for (int e = 0; e < ENTRIES; e++) begin
+        on_bank[e] = open[e] & (entry_atom[e][1:0] == 2'(b));
+      end
+      bank_open[b]     = |on_bank;
+      first_on_bank[b] = |(on_bank & at_or_after) ? lowest(on_bank & at_or_after) : lowest(on_bank);
     end
   end
 
-  bgu_lane_oldest #(
-    .ENTRIES (ENTRIES)
-  ) u_oldest_in_turn (
-    .request (in_turn),
-    .older   (older),
-    .oldest  (oldest_in_turn)
-  );
+  always_comb begin
+    candidate = '0;
+    for (int distance = 3; distance >= 0; distance--) begin
+      if (bank_open[offer_bank + 2'(distance)]) begin
+        candidate = first_on_bank[offer_bank + 2'(distance)];
+      end
+    end
+  end
 
-  bgu_lane_oldest #(
-    .ENTRIES (ENTRIES)
-  ) u_oldest_open (
-    .request (open),
-    .older   (older),
-    .oldest  (oldest_open)
-  );
+  assign use_turn = bank_open[offer_bank];
 
-  assign use_turn  = |in_turn;
-  assign candidate = use_turn ? oldest_in_turn : oldest_open;
+  // Move the pointer past the entry that left
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else if (|taken) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (taken[e]) begin
+          pointer <= e == ENTRIES - 1 ? '0 : POINTER_BITS'(e + 1);
+        end
+      end
+    end
+  end
 
   always_comb begin
     candidate_data = '0;
@@ -249,17 +243,17 @@ module bgu_lane_scatter #(
     .loaded          (loaded)
   );
 
-  // Credit rule
+  // Window rules
   for (genvar k = 0; k < 4; k++) begin : g_check
     insert_into_free_entry : assert property (
       @(posedge clk) disable iff (rst_n !== 1'b1)
       insert_valid && insert_used[k] |-> |free_entry[base_of(k) +: int'(ROWS[k])]
     );
-
-    reserve_with_credit : assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
-      reserve_valid && reserve_used[k] |-> credit[k] != '0
-    );
   end
+
+  no_energy_for_fourth_atom : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    insert_valid && insert_used[3] |-> insert_updates[3][127:96] == '0
+  );
 
 endmodule

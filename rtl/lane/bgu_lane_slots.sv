@@ -10,7 +10,8 @@ module bgu_lane_slots #(
   input  logic                        term_valid,
   output logic                        term_ready,
   /* verilator lint_off UNUSEDSIGNAL */
-  // Type bit 2, the parameter index and the reserved bits are not needed.
+  // Type bit 2, the parameter index, the reserved bits and parameter bits
+  // 63:48, which no term type uses, are not needed.
   input  logic [127:0]                term_data,
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -22,11 +23,11 @@ module bgu_lane_slots #(
 
   output logic                        issue_valid,
   output logic [1:0]                  issue_type,
-  output logic [3:0]                  issue_used,
   output logic [3:0][9:0]             issue_atoms,
   output logic [63:0]                 issue_param,
   output logic [SLOTS-1:0][3:0]       issue_select,
   input  logic                        admit,
+  input  logic                        refused,
 
   output logic                        empty
 );
@@ -42,7 +43,7 @@ module bgu_lane_slots #(
   logic [SLOTS-1:0]        busy;
   logic [SLOTS-1:0][3:0]   missing;
   logic [SLOTS-1:0][1:0]   types;
-  logic [SLOTS-1:0][63:0]  params;
+  logic [SLOTS-1:0][47:0]  params;
   logic [SLOTS-1:0]        issue_slot;
 
   // Lowest free slot
@@ -63,18 +64,17 @@ module bgu_lane_slots #(
 
   // Slot events of this cycle
   logic             accept;
-  logic [SLOTS-1:0] accepted;
   logic [SLOTS-1:0] admitted;
   logic [3:0]       term_positions;
 
   assign accept         = term_valid & term_ready;
-  assign accepted       = {SLOTS{accept}} & free_slot;
   assign admitted       = {SLOTS{admit}} & issue_slot;
   assign term_positions = positions_of(term_data[41:40]);
 
   // Ready for the next term
-  // Both outcomes of this cycle's transfer are prepared, so that the late
-  // term_valid only selects between them.
+  // A cycle with term_ready set is taken as a transfer, so that the late
+  // term_valid does not reach the ready flop. Without a term the lane is
+  // ready again one cycle later.
   logic [SLOTS-1:0] still_free;
   logic             ready_after_accept;
   logic             ready_after_idle;
@@ -85,9 +85,9 @@ module bgu_lane_slots #(
 
   // Slot state
   // term_valid arrives late from the streamer, so on the edge of the
-  // transfer it reaches only the record's clock gate, one flop and the
-  // ready mux. The slot and the gathers of the new term are set up one
-  // cycle later from that flop and a registered copy of the free slot.
+  // transfer it reaches only the arrival flop. The slot and the gathers of
+  // the new term are set up one cycle later from that flop and a registered
+  // copy of the free slot.
   logic             arrival;
   logic [SLOTS-1:0] arrival_slot;
   logic [3:0]       arrived_positions;
@@ -113,7 +113,7 @@ module bgu_lane_slots #(
           missing[s] <= missing[s] & ~filed[s];
         end
       end
-      term_ready <= accept ? ready_after_accept : ready_after_idle;
+      term_ready <= term_ready ? ready_after_accept : ready_after_idle;
     end
   end
 
@@ -123,15 +123,19 @@ module bgu_lane_slots #(
   end
 
   // Term and parameter records
+  // The free slot copies the term bus in every cycle in which the lane is
+  // ready, whether or not a term is offered, so that its clock gate is
+  // enabled from registered signals only. A copy without a transfer is
+  // overwritten before the slot is used.
   for (genvar s = 0; s < SLOTS; s++) begin : g_record
     logic            record_clk;
     logic [3:0][9:0] record_atoms;
     logic [1:0]      record_type;
-    logic [63:0]     record_param;
+    logic [47:0]     record_param;
 
     bgu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (accepted[s]),
+      .enable      (term_ready & free_slot[s]),
       .test_enable (scan_en),
       .gated_clk   (record_clk)
     );
@@ -139,7 +143,7 @@ module bgu_lane_slots #(
     always_ff @(posedge record_clk) begin
       record_atoms <= term_data[39:0];
       record_type  <= term_data[41:40];
-      record_param <= term_data[127:64];
+      record_param <= term_data[111:64];
     end
 
     assign atoms[s]  = record_atoms;
@@ -158,31 +162,53 @@ module bgu_lane_slots #(
 
   // Next term for the compute core
   // A slot whose last position is filed on this edge already counts, so the
-  // term is offered in the cycle after the filing.
+  // term is offered in the cycle after the filing. The oldest complete term
+  // is offered first. When the core refuses it, because its schedule does
+  // not fit beside the one the core holds, the oldest complete term of a
+  // type not yet refused is offered instead, until the core takes a term.
   logic [SLOTS-1:0] gathered;
+  logic [2:0]       refused_types;
+  logic [2:0]       excluded_types;
+  logic [SLOTS-1:0] other_type;
+  logic             switch_type;
   logic [SLOTS-1:0] next_issue;
 
   always_comb begin
+    excluded_types = refused_types;
+    if (refused) begin
+      excluded_types[issue_type] = 1'b1;
+    end
     for (int s = 0; s < SLOTS; s++) begin
-      gathered[s] = busy[s] & ~issue_slot[s] & ~|(missing[s] & ~filed[s]);
+      gathered[s]   = busy[s] & ~issue_slot[s] & ~|(missing[s] & ~filed[s]);
+      other_type[s] = gathered[s] & ~excluded_types[types[s]];
     end
   end
+
+  assign switch_type = refused & |other_type;
 
   bgu_lane_oldest #(
     .ENTRIES (SLOTS)
   ) u_next_issue (
-    .request (gathered),
+    .request (switch_type ? other_type : gathered),
     .older   (older),
     .oldest  (next_issue)
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || admit) begin
+      refused_types <= '0;
+    end else if (switch_type) begin
+      refused_types <= excluded_types;
+    end
+  end
+
   // Issue register
-  // It holds its slot until the compute core takes it, and is empty (all
-  // zero) when no slot is complete.
+  // It holds its slot until the compute core takes it or the offer moves to
+  // another type, and is empty (all zero) when no slot is complete.
   logic issue_load;
   logic issue_clk;
 
-  assign issue_load = ~issue_valid | admit;
+  assign issue_load = ~issue_valid | admit | switch_type;
 
   bgu_clock_gate u_issue_gate (
     .clk         (clk),
@@ -208,15 +234,15 @@ module bgu_lane_slots #(
     issue_type  = '0;
     issue_atoms = '0;
     issue_param = '0;
+    // Parameter bits 63:48 go to the core as zero
     for (int s = 0; s < SLOTS; s++) begin
       issue_type  = issue_type | ({2{issue_slot[s]}} & types[s]);
       issue_atoms = issue_atoms | ({40{issue_slot[s]}} & atoms[s]);
-      issue_param = issue_param | ({64{issue_slot[s]}} & params[s]);
+      issue_param[47:0] = issue_param[47:0] | ({48{issue_slot[s]}} & params[s]);
     end
   end
 
   assign issue_valid = |issue_slot;
-  assign issue_used  = positions_of(issue_type);
 
   assign empty = ~|busy & ~arrival;
 

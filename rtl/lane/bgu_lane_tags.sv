@@ -1,7 +1,7 @@
 // Compute tags
 
 module bgu_lane_tags #(
-  parameter int TAGS     = 8,
+  parameter int TAGS     = 16,
   parameter int TAG_BITS = $clog2(TAGS)
 ) (
   input  logic                clk,
@@ -11,19 +11,20 @@ module bgu_lane_tags #(
   output logic                tag_valid,
   output logic [TAG_BITS-1:0] tag,
   input  logic                admit,
-  input  logic [3:0]          admit_used,
+  input  logic [1:0]          admit_type,
   input  logic [3:0][9:0]     admit_atoms,
 
   input  logic                complete_valid,
   input  logic [TAG_BITS-1:0] complete_tag,
-  output logic [3:0]          complete_used,
+  output logic [1:0]          complete_type,
   output logic [3:0][9:0]     complete_atoms,
+  output logic [2:0]          may_complete,
 
   output logic                empty
 );
 
   logic [TAGS-1:0]           busy;
-  logic [TAGS-1:0][3:0]      used;
+  logic [TAGS-1:0][1:0]      types;
   logic [TAGS-1:0][3:0][9:0] atoms;
 
   // Tag events of this cycle
@@ -51,10 +52,10 @@ module bgu_lane_tags #(
 
   assign empty = ~|busy;
 
-  // Atoms of each term inside the compute core
+  // Atoms of each term in_core the compute core
   for (genvar t = 0; t < TAGS; t++) begin : g_entry
     logic            entry_clk;
-    logic [3:0]      entry_used;
+    logic [1:0]      entry_type;
     logic [3:0][9:0] entry_atoms;
 
     bgu_clock_gate u_gate (
@@ -65,16 +66,41 @@ module bgu_lane_tags #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_used  <= admit_used;
+      entry_type  <= admit_type;
       entry_atoms <= admit_atoms;
     end
 
-    assign used[t]  = entry_used;
+    assign types[t] = entry_type;
     assign atoms[t] = entry_atoms;
   end
 
-  assign complete_used  = used[complete_tag];
+  assign complete_type  = types[complete_tag];
   assign complete_atoms = atoms[complete_tag];
+
+  // Terms of each type in_core the compute core
+  // may_complete[type] tells whether such a term can complete in the next
+  // cycle, which is the case while any is inside.
+  logic [2:0]             entering;
+  logic [2:0]             completing;
+  logic [2:0][TAG_BITS:0] in_core;
+  logic [2:0][TAG_BITS:0] in_core_next;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      entering[k]     = admit && admit_type == 2'(k);
+      completing[k]   = complete_valid && complete_type == 2'(k);
+      in_core_next[k] = in_core[k] + (TAG_BITS + 1)'(entering[k]) - (TAG_BITS + 1)'(completing[k]);
+      may_complete[k] = in_core_next[k] != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_core <= '0;
+    end else begin
+      in_core <= in_core_next;
+    end
+  end
 
   // Tag offered with the next term
   // It is held until the term is taken, so that in_tag stays stable while

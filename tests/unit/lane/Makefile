@@ -12,7 +12,8 @@ BUILD_DIR ?= $(ROOT)/build/lane/unit
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SEEDS ?= 1 2 3
 
-# The lane's control and its compute core (package first), or a stand-in for the core given as COMPUTE_STANDIN=file
+# The lane's control and its compute core (package first), or a stand-in for the core given as
+# COMPUTE_STANDIN="files", package first
 COMPUTE_STANDIN ?=
 CONTROL_FILES := $(filter-out %/bgu_lane_compute.sv,$(sort $(wildcard $(ROOT)/rtl/lane/bgu_lane.sv $(ROOT)/rtl/lane/bgu_lane_*.sv)))
 CORE_FILES := $(wildcard $(ROOT)/rtl/lane/*_pkg.sv) \
@@ -20,15 +21,17 @@ CORE_FILES := $(wildcard $(ROOT)/rtl/lane/*_pkg.sv) \
 ifneq ($(COMPUTE_STANDIN),)
 CORE_FILES := $(abspath $(COMPUTE_STANDIN))
 else ifeq ($(wildcard $(ROOT)/rtl/lane/bgu_lane_compute.sv),)
-$(error rtl/lane/bgu_lane_compute.sv is missing; give COMPUTE_STANDIN=file to run against a stand-in)
+$(error rtl/lane/bgu_lane_compute.sv is missing; give COMPUTE_STANDIN="files" to run against a stand-in)
 endif
 LANE_FILES := $(CORE_FILES) $(CONTROL_FILES)
 
 SOURCES := $(ROOT)/rtl/common/bgu_clock_gate.sv $(LANE_FILES) $(ROOT)/tests/unit/lane/tb_bgu_lane.sv
 
-# The real core is checked against the reference model's updates, a stand-in with random terms only
+# The real core is checked against the reference model's updates, and a stand-in runs random terms
+# unless LANE_CASES=yes
+LANE_CASES ?= $(if $(COMPUTE_STANDIN),no,yes)
 CASE_DIR := $(BUILD_DIR)/cases
-ifeq ($(COMPUTE_STANDIN),)
+ifeq ($(LANE_CASES),yes)
 CASE_ARGS := +lane_cases=$(CASE_DIR)
 CASES := $(CASE_DIR)/terms.hex
 endif

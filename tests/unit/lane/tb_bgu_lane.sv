@@ -63,7 +63,7 @@ module tb;
   logic         mon_range;
 
   bgu_lane #(
-    .MUL_COLUMNS (6)
+    .MUL_COLUMNS (4)
   ) dut (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -94,14 +94,15 @@ module tb;
   );
 
   // Compute core boundary, observed to map tags to terms
+  wire         core_hold       = dut.u_compute.hold;
   wire         core_in_valid   = dut.u_compute.in_valid;
   wire         core_in_ready   = dut.u_compute.in_ready;
   wire [1:0]   core_in_type    = dut.u_compute.in_type;
-  wire [2:0]   core_in_tag     = dut.u_compute.in_tag;
+  wire [3:0]   core_in_tag     = dut.u_compute.in_tag;
   wire [63:0]  core_in_param   = dut.u_compute.in_param;
   wire [383:0] core_in_pos     = dut.u_compute.in_pos;
   wire         core_out_valid  = dut.u_compute.out_valid;
-  wire [2:0]   core_out_tag    = dut.u_compute.out_tag;
+  wire [3:0]   core_out_tag    = dut.u_compute.out_tag;
   wire         core_out_cancel = dut.u_compute.out_cancel;
   wire [511:0] core_out_update = dut.u_compute.out_update;
 
@@ -117,6 +118,9 @@ module tb;
   int           case_next;
   logic [127:0] case_term [CASE_LIMIT];
   logic [511:0] case_update [CASE_LIMIT];
+  int           case_of_kind [3][$];
+  int           kind_next [3];
+  bit           use_mix;
 
   int          errors;
   int unsigned now;
@@ -125,12 +129,26 @@ module tb;
 
   term_t       source [$];
   term_t       terms [int];
+  int          unadmitted [$];
   entry_t      gathers [$];
   entry_t      arriving [$];
   entry_t      scatters [$];
-  int          tag_serial [8];
-  int          reserved [4];
+  int          tag_serial [16];
+  int          tag_admitted [16];
+  bit          tag_busy [16];
+  int          core_time;
+  int          compute_min [3];
+  int          compute_max [3];
   int          windowed [4];
+  bit          expect_hold;
+  int          port_left_column;
+  int          hold_cycles;
+  int          blocked_cycles;
+  int          scatter_busy_cycles;
+  int          scatter_turn_cycles;
+  longint      window_sum;
+  int          starved_cycles;
+  int          phase_cycles;
   int          outstanding;
   int          outstanding_history [3];
   int          next_serial;
@@ -170,7 +188,10 @@ module tb;
   entry_t      expect_scatter;
   entry_t      port_scatter;
   bit          core_held_last;
-  logic [452:0] core_offer_last;
+  bit          core_refused_last;
+  logic [453:0] core_offer_last;
+  bit          core_frozen_last;
+  logic [517:0] core_out_last;
   int          req_delay;
   int          req_waited;
   int          sct_delay;
@@ -198,6 +219,18 @@ module tb;
     return list.size() == 0 ? -1 : 0;
   endfunction
 
+  // Oldest entry on the bank whose turn comes first
+  function automatic int choose_nearest(ref entry_t list [$], input int bank);
+    for (int distance = 0; distance < 4; distance++) begin
+      for (int i = 0; i < list.size(); i++) begin
+        if (int'(list[i].atom[1:0]) == (bank + distance) % 4) begin
+          return i;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic int draw_delay(input grant_mode_t mode);
     int roll;
     roll = $urandom_range(99);
@@ -213,21 +246,30 @@ module tb;
     endcase
   endfunction
 
-  // Contended model: a request in the lane's own turn bank meets another
-  // lane only when that lane falls back to its oldest entry, and round robin
-  // serves every requester within four cycles.
-  function automatic bit contended_grant(input int bank, input int waited);
-    int chance;
-    chance = (bank == turn_of(now)) ? 92 : 60;
-    return waited >= 3 || $urandom_range(99) < chance;
+  // Contended model: the spine's arbiters serve a request with its turn bit
+  // first, and no other lane has the same turn bank in that cycle, so such a
+  // request always wins. Any other request meets the turn lane of its bank
+  // and the other lanes' fallbacks, and wins half of the time. A held
+  // request reaches its turn within three cycles.
+  function automatic bit contended_grant(input bit turn);
+    return turn || $urandom_range(99) < 50;
   endfunction
 
   // Next term of the model's cases, with the bench serial in the ignored
-  // parameter bits 63:48
-  function automatic term_t case_term_next();
+  // parameter bits 63:48. With the mix, the next case of the drawn type is
+  // taken instead of the next in chain order.
+  function automatic term_t case_term_next(input int kind);
     term_t        term;
     logic [127:0] word;
-    word = case_term[case_next];
+    int           index;
+    index = case_next;
+    if (kind >= 0) begin
+      index = case_of_kind[kind][kind_next[kind]];
+      kind_next[kind] = (kind_next[kind] + 1) % case_of_kind[kind].size();
+    end else begin
+      case_next = (case_next + 1) % case_count;
+    end
+    word = case_term[index];
     term.serial = next_serial;
     next_serial++;
     term.kind = word[41:40];
@@ -238,22 +280,23 @@ module tb;
     term.param = {16'(term.serial), word[111:64]};
     term.cancelled = word[63];
     term.scatters_left = 0;
-    term.case_index = case_next;
-    case_next = (case_next + 1) % case_count;
+    term.case_index = index;
     return term;
   endfunction
 
-  // Terms of the protein-like mix
+  // Terms of the 20/35/45 mix of bonds, angles and dihedrals
   function automatic term_t make_term();
     term_t term;
     int    roll;
-    if (use_cases) begin
-      return case_term_next();
-    end
+    int    kind;
     roll = $urandom_range(99);
+    kind = roll < 20 ? 0 : roll < 55 ? 1 : 2;
+    if (use_cases) begin
+      return case_term_next(use_mix ? kind : -1);
+    end
     term.serial = next_serial;
     next_serial++;
-    term.kind = roll < 19 ? 2'd0 : roll < 52 ? 2'd1 : 2'd2;
+    term.kind = 2'(kind);
     term.used = int'(term.kind) + 2;
     for (int k = 0; k < 4; k++) begin
       bit repeated;
@@ -280,16 +323,34 @@ module tb;
   // atoms 20 A away so that their terms leave the 16-bit range.
   task automatic load_positions();
     if (use_cases) begin
+      // Rows past the end read as all ones, an unknown type, in both simulators
+      for (int i = 0; i < CASE_LIMIT; i++) begin
+        case_term[i] = '1;
+      end
       $readmemh({case_dir, "/positions.hex"}, position);
       $readmemh({case_dir, "/terms.hex"}, case_term);
       $readmemh({case_dir, "/updates.hex"}, case_update);
       case_count = 0;
-      while (case_count < CASE_LIMIT && !$isunknown(case_term[case_count])) begin
+      while (case_count < CASE_LIMIT && !$isunknown(case_term[case_count]) && case_term[case_count] != '1) begin
         case_count++;
       end
       $display("bench: %0d model terms from %s", case_count, case_dir);
       if (case_count == 0) begin
         $fatal(1, "no terms in %s/terms.hex", case_dir);
+      end
+      // Sort the cases by type. Verilator pushes into every queue of the
+      // array when the queue is picked by a variable, so each is named.
+      for (int i = 0; i < case_count; i++) begin
+        case (case_term[i][41:40])
+          2'd0:    case_of_kind[0].push_back(i);
+          2'd1:    case_of_kind[1].push_back(i);
+          default: case_of_kind[2].push_back(i);
+        endcase
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (case_of_kind[k].size() == 0) begin
+          $fatal(1, "no terms of type %0d in %s/terms.hex", k, case_dir);
+        end
       end
       return;
     end
@@ -328,7 +389,7 @@ module tb;
         req_waited = 0;
       end
       case (gather_mode)
-        GRANT_CONTENDED: lane_req_grant <= lane_req_valid && contended_grant(int'(lane_req_atom[1:0]), req_waited);
+        GRANT_CONTENDED: lane_req_grant <= lane_req_valid && contended_grant(lane_req_turn);
         default:         lane_req_grant <= lane_req_valid && req_waited >= req_delay;
       endcase
 
@@ -338,7 +399,7 @@ module tb;
         sct_waited = 0;
       end
       case (scatter_mode)
-        GRANT_CONTENDED: lane_sct_grant <= lane_sct_valid && contended_grant(int'(lane_sct_atom[1:0]), sct_waited);
+        GRANT_CONTENDED: lane_sct_grant <= lane_sct_valid && contended_grant(lane_sct_turn);
         default:         lane_sct_grant <= lane_sct_valid && sct_waited >= sct_delay;
       endcase
 
@@ -363,6 +424,7 @@ module tb;
       check_compute_boundary();
       check_turn_bits();
       check_status();
+      phase_cycles++;
     end
     now++;
   end
@@ -449,6 +511,7 @@ module tb;
       term_t term;
       term = source.pop_front();
       terms[term.serial] = term;
+      unadmitted.push_back(term.serial);
       for (int k = 0; k < term.used; k++) begin
         arriving.push_back('{serial: term.serial, position: k, atom: term.atom[k], data: '0});
       end
@@ -463,56 +526,97 @@ module tb;
   endtask
 
   task automatic check_compute_boundary();
-    // A term offered to the core stays until the core takes it
-    if (core_held_last && !(core_in_valid && {core_in_type, core_in_tag, core_in_param, core_in_pos} == core_offer_last)) begin
-      fail("term offered to the compute core changed before it was taken");
-    end
-    core_held_last  = core_in_valid && !core_in_ready;
-    core_offer_last = {core_in_type, core_in_tag, core_in_param, core_in_pos};
+    logic [517:0] core_out;
 
-    // Admission: positions and the credit rule
-    if (core_in_valid && core_in_ready) begin
-      int serial;
-      serial = int'(core_in_param[63:48]);
-      if (!terms.exists(serial)) begin
-        fail($sformatf("compute core took unknown term %0d", serial));
-      end else begin
+    // An offer that the core did not take stays, unless the core refused it
+    // and the lane moves on to a term of another type
+    if (core_held_last && !(core_in_valid && {core_in_type, core_in_tag, core_in_param, core_in_pos} == core_offer_last)) begin
+      if (!core_refused_last || !core_in_valid || core_in_type == core_offer_last[453:452]) begin
+        fail("term offered to the compute core changed before it was taken");
+      end
+    end
+    core_held_last    = core_in_valid && !(core_in_ready && !core_hold);
+    core_refused_last = core_in_valid && !core_in_ready && !core_hold;
+    core_offer_last   = {core_in_type, core_in_tag, core_in_param, core_in_pos};
+
+    // Hold: set exactly when a scatter column had no free entry after the
+    // last edge while a term that uses it was in the core, and the core then
+    // neither takes a term nor changes its outputs
+    core_out = {core_out_valid, core_out_tag, core_out_cancel, core_out_update};
+    if (core_hold !== expect_hold) begin
+      fail($sformatf("hold %b, expected %b (columns hold %0d %0d %0d %0d)", core_hold, expect_hold, windowed[0],
+                     windowed[1], windowed[2], windowed[3]));
+    end
+    if (core_hold && core_in_ready !== 1'b0) begin
+      fail("compute core ready under hold");
+    end
+    if (core_frozen_last && core_out !== core_out_last) begin
+      fail("compute core outputs changed under hold");
+    end
+    core_frozen_last = core_hold;
+    core_out_last    = core_out;
+    if (core_hold) begin
+      hold_cycles++;
+    end
+    if (core_in_valid && !core_in_ready) begin
+      blocked_cycles++;
+    end
+    if (!core_in_valid) begin
+      starved_cycles++;
+    end
+    if (lane_sct_valid) begin
+      scatter_busy_cycles++;
+    end
+    if (lane_sct_turn) begin
+      scatter_turn_cycles++;
+    end
+    window_sum += windowed[0] + windowed[1] + windowed[2] + windowed[3];
+
+    // Admission: the oldest waiting term with this type, parameter record
+    // and positions. Parameter bits 63:48 carry the bench serial on the
+    // term port and must reach the core as zero.
+    if (core_in_valid && core_in_ready && !core_hold) begin
+      int found;
+      found = -1;
+      for (int i = 0; i < unadmitted.size() && found < 0; i++) begin
         term_t term;
-        term = terms[serial];
-        tag_serial[core_in_tag] = serial;
-        if (core_in_type != term.kind || core_in_param != term.param) begin
-          fail($sformatf("term %0d entered with type %0d param %h", serial, core_in_type, core_in_param));
-        end
+        bit    same;
+        term = terms[unadmitted[i]];
+        same = core_in_type == term.kind && core_in_param[47:0] == term.param[47:0];
         for (int k = 0; k < 4; k++) begin
-          logic [95:0] expected;
-          expected = k < term.used ? position[term.atom[k]] : '0;
-          if (core_in_pos[96*k +: 96] !== expected) begin
-            fail($sformatf("term %0d atom %0d position %h, expected %h", serial, k, core_in_pos[96*k +: 96],
-                           expected));
-          end
+          same &= core_in_pos[96*k +: 96] === (k < term.used ? position[term.atom[k]] : 96'd0);
         end
-        for (int k = 0; k < term.used; k++) begin
-          if (reserved[k] + windowed[k] >= int'(dut.SCATTER_ROWS[k])) begin
-            fail($sformatf("term %0d admitted with scatter column %0d full (%0d reserved, %0d waiting)", serial,
-                           k, reserved[k], windowed[k]));
-          end
-          reserved[k]++;
+        if (same) begin
+          found = i;
         end
+      end
+      if (found < 0) begin
+        fail($sformatf("compute core took a term that no waiting term matches (type %0d param %h)", core_in_type,
+                       core_in_param));
+      end else begin
+        tag_serial[core_in_tag] = unadmitted[found];
+        tag_admitted[core_in_tag] = core_time;
+        tag_busy[core_in_tag] = 1'b1;
+        unadmitted.delete(found);
+      end
+      if (core_in_param[63:48] !== 16'd0) begin
+        fail($sformatf("parameter bits 63:48 reach the compute core as %h", core_in_param[63:48]));
       end
     end
 
-    // Completion: the updates expected on the scatter port
-    if (core_out_valid) begin
+    // Completion without hold: the updates expected on the scatter port.
+    // The entry that left for the port register at the last edge still
+    // holds its row in this cycle.
+    if (core_out_valid && !core_hold) begin
       int    serial;
       term_t term;
       serial = tag_serial[core_out_tag];
       term = terms[serial];
       completed_count++;
+      tag_busy[core_out_tag] = 1'b0;
+      note_compute_latency(int'(term.kind), core_time - tag_admitted[core_out_tag]);
       if (term.case_index >= 0) begin
         check_against_model(term);
-      end
-      for (int k = 0; k < term.used; k++) begin
-        reserved[k]--;
       end
       if (core_out_cancel) begin
         cancelled_count++;
@@ -520,6 +624,9 @@ module tb;
         outstanding--;
       end else begin
         for (int k = 0; k < term.used; k++) begin
+          if (windowed[k] + int'(port_left_column == k) >= int'(dut.SCATTER_ROWS[k])) begin
+            fail($sformatf("term %0d completed into full scatter column %0d", serial, k));
+          end
           scatters.push_back('{serial: serial, position: k, atom: term.atom[k],
                                data: core_out_update[128*k +: 128]});
           windowed[k]++;
@@ -527,6 +634,44 @@ module tb;
         term.scatters_left = term.used;
         terms[serial] = term;
       end
+    end
+
+    if (!core_hold) begin
+      core_time++;
+    end
+
+    // Hold for the next cycle: a full column and a term inside the core
+    // that uses it
+    expect_hold = 1'b0;
+    for (int t = 0; t < 16; t++) begin
+      if (tag_busy[t]) begin
+        term_t term;
+        term = terms[tag_serial[t]];
+        for (int k = 0; k < term.used; k++) begin
+          expect_hold |= windowed[k] == int'(dut.SCATTER_ROWS[k]);
+        end
+      end
+    end
+  endtask
+
+  // Core cycles from admission to completion, hold cycles not counted
+  function automatic void note_compute_latency(input int kind, input int latency);
+    if (latency < compute_min[kind]) begin
+      compute_min[kind] = latency;
+    end
+    if (latency > compute_max[kind]) begin
+      compute_max[kind] = latency;
+    end
+  endfunction
+
+  task automatic check_turn_bits();
+    if (lane_req_turn !== (lane_req_valid && int'(lane_req_atom[1:0]) == turn_of(now))) begin
+      fail($sformatf("request turn bit %b with valid %b bank %0d, turn bank %0d", lane_req_turn, lane_req_valid,
+                     lane_req_atom[1:0], turn_of(now)));
+    end
+    if (lane_sct_turn !== (lane_sct_valid && int'(lane_sct_atom[1:0]) == turn_of(now))) begin
+      fail($sformatf("scatter turn bit %b with valid %b bank %0d, turn bank %0d", lane_sct_turn, lane_sct_valid,
+                     lane_sct_atom[1:0], turn_of(now)));
     end
   endtask
 
@@ -554,6 +699,7 @@ module tb;
     end
 
     // New update against the window model
+    port_left_column = -1;
     if (sct_load_last) begin
       if (expect_scatter_valid != lane_sct_valid) begin
         fail($sformatf("scatter valid %0b, expected %0b", lane_sct_valid, expect_scatter_valid));
@@ -568,13 +714,13 @@ module tb;
         if (found < 0) begin
           fail($sformatf("scatter to atom %0d with data %h that no term produced", lane_sct_atom, lane_sct_data));
         end else begin
-          if (check_choice && (scatters[found].serial != expect_scatter.serial ||
-                               scatters[found].position != expect_scatter.position)) begin
-            fail($sformatf("scatter of term %0d atom %0d, expected term %0d atom %0d (turn bank %0d)",
-                           scatters[found].serial, lane_sct_atom, expect_scatter.serial, expect_scatter.atom,
-                           turn_of(now)));
+          // Any update of the bank whose turn comes first may go
+          if (check_choice && scatters[found].atom[1:0] != expect_scatter.atom[1:0]) begin
+            fail($sformatf("scatter to bank %0d, expected bank %0d (turn bank %0d)", lane_sct_atom[1:0],
+                           expect_scatter.atom[1:0], turn_of(now)));
           end
           windowed[scatters[found].position]--;
+          port_left_column = scatters[found].position;
           port_scatter = scatters[found];
           scatters.delete(found);
         end
@@ -602,22 +748,11 @@ module tb;
     sct_data_last = {lane_sct_atom, lane_sct_data};
     if (sct_load_last) begin
       int index;
-      index = choose(scatters, turn_of(now + 1));
+      index = choose_nearest(scatters, turn_of(now + 1));
       expect_scatter_valid = index >= 0;
       if (index >= 0) begin
         expect_scatter = scatters[index];
       end
-    end
-  endtask
-
-  task automatic check_turn_bits();
-    if (lane_req_turn !== (lane_req_valid && int'(lane_req_atom[1:0]) == turn_of(now))) begin
-      fail($sformatf("request turn bit %b with valid %b bank %0d, turn bank %0d", lane_req_turn, lane_req_valid,
-                     lane_req_atom[1:0], turn_of(now)));
-    end
-    if (lane_sct_turn !== (lane_sct_valid && int'(lane_sct_atom[1:0]) == turn_of(now))) begin
-      fail($sformatf("scatter turn bit %b with valid %b bank %0d, turn bank %0d", lane_sct_turn, lane_sct_valid,
-                     lane_sct_atom[1:0], turn_of(now)));
     end
   endtask
 
@@ -648,6 +783,7 @@ module tb;
     repeat (4) @(negedge clk);
     source.delete();
     terms.delete();
+    unadmitted.delete();
     gathers.delete();
     arriving.delete();
     scatters.delete();
@@ -656,7 +792,6 @@ module tb;
     recent_bank.delete();
     recent_cycle.delete();
     for (int k = 0; k < 4; k++) begin
-      reserved[k] = 0;
       windowed[k] = 0;
       min_seen[k] = 255;
       max_seen[k] = 0;
@@ -673,6 +808,21 @@ module tb;
     req_load_last = 1'b1;
     req_hold_last = 1'b0;
     core_held_last = 1'b0;
+    core_refused_last = 1'b0;
+    core_frozen_last = 1'b0;
+    core_time = 0;
+    tag_busy = '{default: 1'b0};
+    compute_min = '{1000, 1000, 1000};
+    compute_max = '{0, 0, 0};
+    expect_hold = 1'b0;
+    port_left_column = -1;
+    hold_cycles = 0;
+    blocked_cycles = 0;
+    scatter_busy_cycles = 0;
+    scatter_turn_cycles = 0;
+    window_sum = 0;
+    starved_cycles = 0;
+    phase_cycles = 0;
     sct_load_last = 1'b1;
     sct_hold_last = 1'b0;
     expect_request_valid = 1'b0;
@@ -758,6 +908,8 @@ module tb;
     drain(phase);
     $display("%s: %0d terms, %0d cancelled, %0d gathers, %0d scatters, %0d errors", phase, accepted_count,
              cancelled_count, gather_count, scatter_count, errors - errors_before);
+    $display("  %s: compute latency bond %0d to %0d, angle %0d to %0d, dihedral %0d to %0d cycles", phase,
+             compute_min[0], compute_max[0], compute_min[1], compute_max[1], compute_min[2], compute_max[2]);
   endtask
 
   initial begin
@@ -767,7 +919,9 @@ module tb;
     running = 1'b0;
     check_choice = 1'b1;
     use_cases = $value$plusargs("lane_cases=%s", case_dir);
+    use_mix = 1'b0;
     case_next = 0;
+    kind_next = '{0, 0, 0};
     load_positions();
 
     // Without contention every gather takes five cycles
@@ -821,7 +975,7 @@ module tb;
     drain("clear");
     check_monitors("clear");
 
-    // Scatter port held off: admissions must stop at the credits
+    // Scatter port held off: the window fills and holds the compute core
     $display("phase stall");
     reset_lane();
     gather_mode = GRANT_RANDOM;
@@ -829,31 +983,39 @@ module tb;
     source_percent = 100;
     add_terms(200);
     repeat (400) @(negedge clk);
-    // The lane must have stopped on a full column, not before
+    // The lane must have stopped on a full column, with the core on hold
     begin
       bit full;
       full = 1'b0;
       for (int k = 0; k < 4; k++) begin
-        full |= windowed[k] + reserved[k] == int'(dut.SCATTER_ROWS[k]);
+        full |= windowed[k] == int'(dut.SCATTER_ROWS[k]);
       end
-      if (!full || source.size() == 0) begin
-        fail($sformatf("stall: no scatter column full (%0d %0d %0d %0d waiting) with %0d terms left", windowed[0],
+      if (!full || core_hold !== 1'b1 || source.size() == 0) begin
+        fail($sformatf("stall: hold %b, columns hold %0d %0d %0d %0d, %0d terms left", core_hold, windowed[0],
                        windowed[1], windowed[2], windowed[3], source.size()));
       end
     end
-    $display("  stall: %0d terms in, %0d completed, %0d updates waiting", accepted_count, completed_count,
-             scatters.size());
+    $display("  stall: %0d terms in, %0d completed, %0d updates waiting, %0d cycles of hold", accepted_count,
+             completed_count, scatters.size(), hold_cycles);
     scatter_mode = GRANT_RANDOM;
     sct_delay = 0;
     drain("stall");
 
     // Sustained rate with a contended crossbar
     $display("phase sustained");
+    use_mix = 1'b1;
     run_phase("sustained", 3000, GRANT_CONTENDED, GRANT_CONTENDED, 100);
+    use_mix = 1'b0;
     begin
       real rate;
       rate = real'(accepted_count - 1) / real'(last_accept_cycle - first_accept_cycle);
       $display("FIGURE lane_terms_per_cycle %0.3f", rate);
+      $display("  sustained: %0d cycles, hold in %0.1f%%, a term waits for the core in %0.1f%%, none offered in %0.1f%%",
+               phase_cycles, 100.0 * real'(hold_cycles) / real'(phase_cycles),
+               100.0 * real'(blocked_cycles) / real'(phase_cycles), 100.0 * real'(starved_cycles) / real'(phase_cycles));
+      $display("  sustained: scatter port busy in %0.1f%%, on its turn in %0.1f%%, %0.2f updates waiting in the window",
+               100.0 * real'(scatter_busy_cycles) / real'(phase_cycles),
+               100.0 * real'(scatter_turn_cycles) / real'(phase_cycles), real'(window_sum) / real'(phase_cycles));
       if (rate < 0.225) begin
         fail($sformatf("sustained: %0.3f terms per cycle, below 0.225", rate));
       end

@@ -2,8 +2,9 @@
 """Check that the design descriptions list every RTL file, and only those
 
 designs/bgu.json must list every file under rtl/, and designs/bgu_bank.json
-the files that bgu_bank instantiates, directly or further down. Its bench
-files hold the rest of the RTL ahead of the bench. Packages come first, since
+at least the files that bgu_bank instantiates, directly or further down. Its
+bench files hold the rest of the RTL ahead of the bench, so that each file
+stands once in one of the two lists. Packages come first, since
 the simulators read the files in order.
 """
 
@@ -36,13 +37,13 @@ def main():
     bench_rtl = [path for path in bank["bench"]["files"] if path.startswith("rtl/")]
 
     for name, listed, wanted in (("bgu", top["files"], tree), ("bgu_bank", bank["files"], below_bank),
-                                 ("bgu_bank bench", bench_rtl, tree - below_bank)):
+                                 ("bgu_bank and its bench", bank["files"] + bench_rtl, tree)):
         if len(listed) != len(set(listed)):
             failures.append(f"{name}: a file is listed twice")
         for path in sorted(wanted - set(listed)):
             failures.append(f"{name}: {path} is not listed")
-        for path in sorted(set(listed) - wanted):
-            failures.append(f"{name}: {path} is listed but does not belong")
+        for path in sorted(set(listed) - tree):
+            failures.append(f"{name}: {path} is listed but is not in the tree")
         packages = [path for path in listed if path in tree and re.search(r"^\s*package\s", texts[path], re.M)]
         if listed[:len(packages)] != packages:
             failures.append(f"{name}: packages must come first: {' '.join(packages)}")

@@ -1,25 +1,28 @@
-// Force formation and completion
+// Force formation and the update of each atom
 
 module bgu_force_former
   import bgu_compute_pkg::*;
 (
   input  logic clk,
-  input  logic rst_n,
+  input  logic scan_en,
+  input  logic run,
 
-  // Exact results with their exponent, two cycles before the combine stage
-  input  logic signed [33:0] lane [3][3],
+  // Exact results of the two pair slots. One of them, or slot 1's result of the cycle before, is written as
+  // a stored vector of the term; the others may be cleared.
+  input  exact_t slot_result [2],
+  input  logic keep_second,
+  input  logic shift_valid,
+  input  logic [1:0] shift_source,
+  input  logic [1:0] shift_target,
+  input  logic shift_negate,
+  input  logic [2:0] clear,
   input  logic signed [EXPONENT_BITS-1:0] exponent,
 
-  // Combine stage
-  input  logic combine_valid,
-  input  logic [1:0] combine_type,
-  input  logic [3:0] combine_tag,
-  input  logic combine_cancel,
-  input  logic signed [31:0] combine_energy,
+  // Type and energy of the completing term, with its last forces
+  input  logic complete,
+  input  logic [1:0] complete_type,
+  input  logic signed [31:0] complete_energy,
 
-  output logic out_valid,
-  output logic [3:0] out_tag,
-  output logic out_cancel,
   output logic [511:0] out_update
 );
 
@@ -69,85 +72,86 @@ module bgu_force_former
     return result;
   endfunction
 
-  // Take the results, then shift and saturate
-  logic signed [33:0] lane_r [3][3];
-  logic signed [EXPONENT_BITS-1:0] exponent_r;
-  logic signed [31:0] force_lane [3][3];
+  // Slot 1's result waits a cycle when both slots give a vector in one cycle
+  exact_t second;
+  logic second_clk;
 
-  always_ff @(posedge clk) begin
-    lane_r <= lane;
-    exponent_r <= exponent;
+  bgu_clock_gate u_second_gate (.clk(clk), .enable(run && keep_second), .test_enable(scan_en), .gated_clk(second_clk));
+
+  always_ff @(posedge second_clk) begin
+    second <= slot_result[1];
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 3; index++) begin
-      for (int component = 0; component < 3; component++) begin
-        force_lane[index][component] <= scaled_force(lane_r[index][component], exponent_r);
-      end
-    end
-  end
-
-  // Combine into the updates of each atom
-  logic signed [31:0] atom_force [4][3];
-  logic signed [31:0] atom_energy [4];
-  logic signed [31:0] half_energy;
-
-  assign half_energy = combine_energy >>> 1;
+  // Shift and saturate one vector, and negate it where the term stores -F
+  exact_t source;
+  logic signed [31:0] shifted_force [3];
 
   always_comb begin
-    for (int atom = 0; atom < 4; atom++) begin
-      atom_energy[atom] = '0;
-      for (int component = 0; component < 3; component++) begin
-        atom_force[atom][component] = '0;
-      end
-    end
-    case (combine_type)
-      TYPE_BOND: begin
-        for (int component = 0; component < 3; component++) begin
-          atom_force[0][component] = -force_lane[0][component];
-          atom_force[1][component] = force_lane[0][component];
-        end
-        atom_energy[0] = combine_energy - half_energy;
-        atom_energy[1] = half_energy;
-      end
-      TYPE_ANGLE: begin
-        for (int component = 0; component < 3; component++) begin
-          atom_force[0][component] = force_lane[0][component];
-          atom_force[1][component] = saturated(-33'(force_lane[0][component]) - 33'(force_lane[1][component]));
-          atom_force[2][component] = force_lane[1][component];
-        end
-        atom_energy[1] = combine_energy;
-      end
-      default: begin
-        for (int component = 0; component < 3; component++) begin
-          atom_force[0][component] = -force_lane[0][component];
-          atom_force[1][component] = saturated(33'(force_lane[0][component]) - 33'(force_lane[1][component]));
-          atom_force[2][component] = saturated(33'(force_lane[1][component]) - 33'(force_lane[2][component]));
-          atom_force[3][component] = force_lane[2][component];
-        end
-        atom_energy[1] = combine_energy - half_energy;
-        atom_energy[2] = half_energy;
-      end
+    case (shift_source)
+      2'd0: source = slot_result[0];
+      2'd1: source = slot_result[1];
+      default: source = second;
     endcase
+    for (int component = 0; component < 3; component++) begin
+      shifted_force[component] = scaled_force(source[component], exponent);
+      if (shift_negate) begin
+        shifted_force[component] = -shifted_force[component];
+      end
+    end
   end
 
-  always_ff @(posedge clk) begin
-    for (int atom = 0; atom < 4; atom++) begin
-      out_update[128*atom +: 32] <= atom_force[atom][0];
-      out_update[128*atom + 32 +: 32] <= atom_force[atom][1];
-      out_update[128*atom + 64 +: 32] <= atom_force[atom][2];
-      out_update[128*atom + 96 +: 32] <= atom_energy[atom];
+  // Stored vectors s0, s1, s2: a bond keeps F1, 0, 0, an angle -F0, F2, 0 and a dihedral u1, u2, u3, so that
+  // every type takes the updates -s0, s0 - s1, s1 - s2, s2
+  logic signed [31:0] stored [3][3];
+  logic [1:0] term_type;
+  logic signed [31:0] term_energy;
+
+  for (genvar target = 0; target < 3; target++) begin : g_stored
+    logic write;
+    logic stored_clk;
+    logic signed [31:0] stored_r [3];
+
+    assign write = shift_valid && shift_target == 2'(target);
+
+    bgu_clock_gate u_gate (
+      .clk(clk), .enable(run && (write || clear[target])), .test_enable(scan_en), .gated_clk(stored_clk)
+    );
+
+    always_ff @(posedge stored_clk) begin
+      for (int component = 0; component < 3; component++) begin
+        stored_r[component] <= write ? shifted_force[component] : '0;
+      end
     end
-    out_tag <= combine_tag;
-    out_cancel <= combine_cancel;
+
+    assign stored[target] = stored_r;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= combine_valid;
+  logic term_clk;
+
+  bgu_clock_gate u_term_gate (.clk(clk), .enable(run && complete), .test_enable(scan_en), .gated_clk(term_clk));
+
+  always_ff @(posedge term_clk) begin
+    term_type <= complete_type;
+    term_energy <= complete_energy;
+  end
+
+  // Updates of each atom
+  logic signed [31:0] half_energy;
+
+  assign half_energy = term_energy >>> 1;
+
+  always_comb begin
+    for (int component = 0; component < 3; component++) begin
+      out_update[32*component +: 32] = -stored[0][component];
+      out_update[128 + 32*component +: 32] = saturated(33'(stored[0][component]) - 33'(stored[1][component]));
+      out_update[256 + 32*component +: 32] = saturated(33'(stored[1][component]) - 33'(stored[2][component]));
+      out_update[384 + 32*component +: 32] = stored[2][component];
     end
+    out_update[96 +: 32] = (term_type == TYPE_BOND) ? term_energy - half_energy : '0;
+    out_update[224 +: 32] = (term_type == TYPE_BOND) ? half_energy
+                          : (term_type == TYPE_ANGLE) ? term_energy : term_energy - half_energy;
+    out_update[352 +: 32] = (term_type == TYPE_DIHEDRAL) ? half_energy : '0;
+    out_update[480 +: 32] = '0;
   end
 
 endmodule

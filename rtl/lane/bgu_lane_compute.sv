@@ -24,885 +24,1579 @@ module bgu_lane_compute
   output logic [511:0] out_update
 );
 
-  localparam int M = MUL_COLUMNS;
+  // Five or six columns give the four-column core
+  localparam int COLUMNS = (MUL_COLUMNS >= 4) ? 4 : 3;
+  localparam bit WIDE = COLUMNS == 4;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+
+  // Reservation table: a row for this cycle and each later one, a bit for each resource
+  localparam int RES_NARROW = 4;
+  localparam int RES_NORMAL = 5;
+  localparam int RES_OUT = 6;
+  localparam int RES_LAST = 7;
+  localparam int RES_GRADIENT = 8;
+  localparam int RES_QUEUE = 9;
+  localparam int RES_FIRST = 10;
+  localparam int RES_AUX = 11;
+  localparam int RESOURCES = 12;
+  localparam int ROWS = DIHEDRAL_COEF + 14;
+
+  // Dihedral late pipeline stages: G' pass, narrowing, a gap of up to two cycles, crosses and forces
+  localparam int DIHEDRAL_STAGES = WIDE ? 11 : 13;
+
+  typedef logic [ROWS-1:0][RESOURCES-1:0] pattern_t;
 
   // Hold freezes every register of the core, reset excepted
-  logic core_clk;
+  logic run;
+  logic control_clk;
 
-  bgu_clock_gate u_run_gate (.clk(clk), .enable(!hold || !rst_n), .test_enable(scan_en), .gated_clk(core_clk));
-  localparam int SLOTS = pair_slots(M);
-  localparam int ANGLE_DONE = angle_done(M);
-  localparam int DIHEDRAL_DOT = dihedral_dot_cycle(M);
-  localparam int DIHEDRAL_ENTRY = dihedral_fu_entry(M);
-  localparam int DIHEDRAL_SCALE = dihedral_scale_cycle(M);
-  localparam int DIHEDRAL_CROSS = dihedral_cross_cycle(M);
-  localparam int DIHEDRAL_DONE = dihedral_done(M);
-  localparam int HORIZON = horizon(M);
-  localparam int DIHEDRAL_SCALE_LAST = DIHEDRAL_SCALE + pair_cycles(2, M) - 1;
-  localparam int DIHEDRAL_NARROW = DIHEDRAL_SCALE_LAST + 3;
-  localparam int DIHEDRAL_N_DELAY = dihedral_n_delay(M);
-  localparam int BOND_SHIFT = BOND_DONE - 3;
-  localparam int ANGLE_SHIFT = ANGLE_DONE - 3;
-  localparam int DIHEDRAL_SHIFT = DIHEDRAL_DONE - 3;
-  localparam int RESOURCES = M + 2;
-  localparam int FU_BIT = M;
-  localparam int OUT_BIT = M + 1;
+  assign run = !hold;
+
+  bgu_clock_gate u_control_gate (.clk(clk), .enable(run || !rst_n), .test_enable(scan_en), .gated_clk(control_clk));
 
   // -----------------------------------------------------------------------------------------------
-  // Placement of the vector-unit groups
+  // Patterns
 
-  function automatic int slot_of(input int base, input int pair);
-    return (base + pair) % SLOTS;
+  // Columns past the column count do not exist and are never marked
+  function automatic pattern_t mark(input pattern_t value, input int row, input int resource);
+    pattern_t result;
+    result = value;
+    if (row < ROWS && (resource >= 4 || resource < COLUMNS)) begin
+      result[row][resource] = 1'b1;
+    end
+    return result;
   endfunction
 
-  function automatic int cycle_of(input int first, input int pair);
-    return first + pair / SLOTS;
+  function automatic pattern_t mark_slot(input pattern_t value, input int row, input int slot);
+    pattern_t result;
+    result = mark(value, row, 2 * slot);
+    return mark(result, row, 2 * slot + 1);
   endfunction
 
-  typedef logic [HORIZON-1:0][RESOURCES-1:0] usage_t;
+  function automatic pattern_t mark_all(input pattern_t value, input int row);
+    return mark_slot(mark_slot(value, row, 0), row, 1);
+  endfunction
 
-  function automatic usage_t pattern(input int term_type);
-    usage_t usage;
-    usage = '0;
+  // Column of the dot z when x and y take the pair slot s
+  function automatic int z_column(input int slot, input int choice);
+    return WIDE ? 2 * (1 - slot) + choice : 2;
+  endfunction
+
+  // Early passes. The variant of a bond is its column, of an angle and a dihedral the pair slot of the dot
+  // products x, y and the column of z
+  function automatic pattern_t early_pattern(input int term_type, input int variant);
+    pattern_t p;
+    int slot;
+    int dot_row;
+    p = '0;
+    slot = variant / 2;
+    p = mark(p, 0, RES_AUX);
+    if (term_type < 3) begin
+      p = mark(p, 0, RES_FIRST);
+    end
     case (term_type)
       0: begin
-        usage[OPERAND_CYCLE][BOND_DOT_COLUMN] = 1'b1;
-        usage[BOND_SCALE_CYCLE][BOND_SCALE_COLUMN] = 1'b1;
-        usage[BOND_FU_ENTRY][FU_BIT] = 1'b1;
-        usage[BOND_FU_ENTRY+1][FU_BIT] = 1'b1;
-        usage[BOND_DONE][OUT_BIT] = 1'b1;
+        p = mark(p, 1, variant);
+        p = mark(p, 3, RES_QUEUE);
       end
       1: begin
-        for (int index = 0; index < 3; index++) begin
-          usage[OPERAND_CYCLE][(ANGLE_DOT_COLUMN + index) % M] = 1'b1;
+        p = mark_slot(p, 1, slot);
+        p = mark(p, 1, z_column(slot, variant % 2));
+        p = mark(p, 3, RES_QUEUE);
+      end
+      2: begin
+        if (WIDE) begin
+          p = mark_all(p, 1);
+          p = mark(p, 3, RES_NARROW);
+          p = mark(p, 3, RES_NORMAL);
+          dot_row = 4;
+        end else begin
+          p = mark(p, 1, RES_FIRST);
+          p = mark_slot(p, 1, 0);
+          p = mark_slot(p, 2, 0);
+          p = mark(p, 3, RES_NARROW);
+          p = mark(p, 4, RES_NARROW);
+          p = mark(p, 3, RES_NORMAL);
+          p = mark(p, 4, RES_NORMAL);
+          dot_row = 5;
         end
-        for (int pair = 0; pair < 2; pair++) begin
-          usage[cycle_of(ANGLE_SCALE_CYCLE, pair)][2*slot_of(ANGLE_SCALE_SLOT, pair)] = 1'b1;
-          usage[cycle_of(ANGLE_SCALE_CYCLE, pair)][2*slot_of(ANGLE_SCALE_SLOT, pair)+1] = 1'b1;
-        end
-        usage[ANGLE_FU_ENTRY][FU_BIT] = 1'b1;
-        usage[ANGLE_FU_ENTRY+1][FU_BIT] = 1'b1;
-        usage[ANGLE_DONE][OUT_BIT] = 1'b1;
+        p = mark_slot(p, dot_row, slot);
+        p = mark(p, dot_row, z_column(slot, variant % 2));
+        p = mark(p, dot_row + 2, RES_QUEUE);
       end
       default: begin
-        for (int pair = 0; pair < 2; pair++) begin
-          usage[cycle_of(OPERAND_CYCLE, pair)][2*slot_of(DIHEDRAL_CROSS_SLOT, pair)] = 1'b1;
-          usage[cycle_of(OPERAND_CYCLE, pair)][2*slot_of(DIHEDRAL_CROSS_SLOT, pair)+1] = 1'b1;
-          usage[cycle_of(DIHEDRAL_SCALE, pair)][2*slot_of(DIHEDRAL_SCALE_SLOT, pair)] = 1'b1;
-          usage[cycle_of(DIHEDRAL_SCALE, pair)][2*slot_of(DIHEDRAL_SCALE_SLOT, pair)+1] = 1'b1;
-        end
-        for (int index = 0; index < 3; index++) begin
-          usage[DIHEDRAL_DOT][(DIHEDRAL_DOT_COLUMN + index) % M] = 1'b1;
-        end
-        for (int pair = 0; pair < 4; pair++) begin
-          usage[cycle_of(DIHEDRAL_CROSS, pair)][2*slot_of(0, pair)] = 1'b1;
-          usage[cycle_of(DIHEDRAL_CROSS, pair)][2*slot_of(0, pair)+1] = 1'b1;
-        end
-        usage[DIHEDRAL_ENTRY][FU_BIT] = 1'b1;
-        usage[DIHEDRAL_ENTRY+1][FU_BIT] = 1'b1;
-        usage[DIHEDRAL_DONE][OUT_BIT] = 1'b1;
+        p = mark(p, 2, RES_OUT);
       end
     endcase
-    return usage;
+    return p;
   endfunction
 
-  localparam usage_t BOND_USAGE = pattern(0);
-  localparam usage_t ANGLE_USAGE = pattern(1);
-  localparam usage_t DIHEDRAL_USAGE = pattern(2);
-
-  // -----------------------------------------------------------------------------------------------
-  // Reservation table and admission, with one waiting term
-
-  usage_t reserved;
-  logic waiting_valid;
-  logic [1:0] waiting_type;
-  logic [3:0] waiting_tag;
-  logic [47:0] waiting_param;
-  logic [383:0] waiting_pos;
-  logic fits [3];
-  logic waiting_fits;
-  logic input_fits;
-  logic start_waiting;
-  logic start_input;
-  logic load_waiting;
-  logic start_valid;
-  logic [1:0] start_type;
-
-  function automatic logic pattern_fits(input usage_t usage, input usage_t table_now);
-    return (usage & table_now) == '0;
-  endfunction
-
-  assign fits[0] = pattern_fits(BOND_USAGE, reserved);
-  assign fits[1] = pattern_fits(ANGLE_USAGE, reserved);
-  assign fits[2] = pattern_fits(DIHEDRAL_USAGE, reserved);
-  assign waiting_fits = fits[waiting_type];
-  assign input_fits = (in_type <= TYPE_DIHEDRAL) ? fits[in_type] : 1'b0;
-
-  // The waiting term starts first; a new term starts beside it only if the waiting one cannot
-  assign start_waiting = waiting_valid && waiting_fits;
-  assign start_input = in_valid && in_ready && !start_waiting && input_fits;
-  assign load_waiting = in_valid && in_ready && !start_input && (!waiting_valid || start_waiting);
-  assign in_ready = !hold && (!waiting_valid || start_waiting || input_fits);
-  assign start_valid = start_waiting || start_input;
-  assign start_type = start_waiting ? waiting_type : in_type;
-
-  usage_t start_usage;
-
-  always_comb begin
-    case (start_type)
-      TYPE_BOND: start_usage = BOND_USAGE;
-      TYPE_ANGLE: start_usage = ANGLE_USAGE;
-      default: start_usage = DIHEDRAL_USAGE;
+  // Late passes, from the cycle before the function unit starts: the variant is the delay d and, for a bond
+  // the pair slot, for a dihedral the gap g before its crosses
+  function automatic int late_start(input int term_type, input int delay);
+    case (term_type)
+      0: return BOND_COEF + delay;
+      1: return ANGLE_COEF + delay;
+      default: return DIHEDRAL_COEF + delay;
     endcase
-  end
+  endfunction
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      reserved <= '0;
-    end else begin
-      for (int offset = 0; offset < HORIZON - 1; offset++) begin
-        reserved[offset] <= reserved[offset+1] | (start_valid ? start_usage[offset+1] : '0);
+  function automatic int cross_start(input int late, input int gap);
+    return late + (WIDE ? 4 : 5) + gap;
+  endfunction
+
+  function automatic pattern_t late_pattern(input int term_type, input int delay, input int choice);
+    pattern_t p;
+    int l;
+    int b;
+    p = '0;
+    l = late_start(term_type, delay);
+    case (term_type)
+      0: begin
+        p = mark(p, l, RES_LAST);
+        p = mark_slot(p, l + 1, choice);
+        p = mark(p, l + 3, RES_OUT);
       end
-      reserved[HORIZON-1] <= '0;
-    end
-  end
+      1: begin
+        p = mark(p, l, RES_LAST);
+        p = mark(p, l + 4, RES_OUT);
+        if (WIDE) begin
+          p = mark_all(p, l + 1);
+          p = mark(p, l + 3, RES_OUT);
+        end else begin
+          p = mark(p, l + 1, RES_LAST);
+          p = mark_slot(p, l + 1, 0);
+          p = mark_slot(p, l + 2, 0);
+          p = mark(p, l + 3, RES_OUT);
+        end
+      end
+      default: begin
+        b = cross_start(l, choice);
+        p = mark(p, l, RES_AUX);
+        p = mark(p, l, RES_NORMAL);
+        if (WIDE) begin
+          p = mark_all(p, l + 1);
+          p = mark(p, l + 3, RES_NARROW);
+          for (int row = l + 3; row <= b + 3; row++) begin
+            p = mark(p, row, RES_GRADIENT);
+          end
+          p = mark(p, b - 1, RES_LAST);
+          p = mark(p, b, RES_LAST);
+          p = mark_all(p, b);
+          p = mark_all(p, b + 1);
+          p = mark(p, b + 2, RES_OUT);
+          p = mark(p, b + 3, RES_OUT);
+          p = mark(p, b + 4, RES_OUT);
+        end else begin
+          p = mark(p, l + 1, RES_NORMAL);
+          p = mark_slot(p, l + 1, 0);
+          p = mark_slot(p, l + 2, 0);
+          p = mark(p, l + 3, RES_NARROW);
+          p = mark(p, l + 4, RES_NARROW);
+          for (int row = l + 3; row <= b + 4; row++) begin
+            p = mark(p, row, RES_GRADIENT);
+          end
+          for (int row = b - 1; row <= b + 2; row++) begin
+            p = mark(p, row, RES_LAST);
+          end
+          for (int row = b; row <= b + 3; row++) begin
+            p = mark_slot(p, row, 0);
+          end
+          p = mark(p, b + 3, RES_OUT);
+          p = mark(p, b + 4, RES_OUT);
+          p = mark(p, b + 5, RES_OUT);
+        end
+      end
+    endcase
+    return p;
+  endfunction
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      waiting_valid <= 1'b0;
-    end else if (load_waiting) begin
-      waiting_valid <= 1'b1;
-    end else if (start_waiting) begin
-      waiting_valid <= 1'b0;
-    end
-  end
-
-  // Waiting term storage
-  logic waiting_clk;
-
-  bgu_clock_gate u_waiting_gate (.clk(core_clk), .enable(load_waiting), .test_enable(scan_en), .gated_clk(waiting_clk));
-
-  always_ff @(posedge waiting_clk) begin
-    waiting_type <= in_type;
-    waiting_tag <= in_tag;
-    waiting_param <= in_param[47:0];
-    waiting_pos <= in_pos;
-  end
+  // Variant counts: the coefficients hold three cycles, and the sequential passes of three columns use two
+  localparam int BOND_VARIANTS = COLUMNS;
+  localparam int PAIR_VARIANTS = WIDE ? 4 : 1;
+  localparam int DELAYS = WIDE ? 3 : 2;
+  localparam int GAPS = 3;
+  localparam int ANGLE_LATE = WIDE ? 3 : 2;
+  localparam int DIHEDRAL_LATE = DELAYS * GAPS;
 
   // -----------------------------------------------------------------------------------------------
-  // Started terms: control pipeline, one term per cycle at most
+  // Reservation table
 
-  typedef struct packed {
-    logic valid;
-    logic [1:0] term_type;
-    logic [3:0] tag;
-    logic cancel;
-  } control_t;
+  pattern_t reserved;
+  pattern_t early_taken;
+  pattern_t late_taken;
 
-  logic started [1:HORIZON];
-  logic [1:0] started_type [1:HORIZON];
-  logic [3:0] started_tag [1:HORIZON];
-  logic started_cancel [1:HORIZON];
-  control_t control [1:HORIZON];
-  logic [1:0] start_type_r;
-  logic [47:0] start_param;
-  logic [383:0] start_pos;
-  logic range_error;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      for (int stage = 1; stage <= HORIZON; stage++) begin
-        started[stage] <= 1'b0;
+  // Only the bits that can hold a mark are built: a row's bit is needed when some pattern marks a later row
+  function automatic pattern_t used_bits();
+    pattern_t used;
+    pattern_t below;
+    used = early_pattern(3, 0);
+    for (int variant = 0; variant < 4; variant++) begin
+      used = used | early_pattern(0, variant) | early_pattern(1, variant) | early_pattern(2, variant);
+    end
+    for (int delay = 0; delay < 3; delay++) begin
+      for (int choice = 0; choice < 3; choice++) begin
+        used = used | late_pattern(0, delay, choice % 2) | late_pattern(1, delay, 0) | late_pattern(2, delay, choice);
       end
-    end else begin
-      started[1] <= start_valid;
-      for (int stage = 2; stage <= HORIZON; stage++) begin
-        started[stage] <= started[stage-1];
+    end
+    below = '0;
+    for (int row = ROWS - 2; row >= 0; row--) begin
+      below[row] = below[row+1] | used[row+1];
+    end
+    return below;
+  endfunction
+
+  localparam pattern_t USED = used_bits();
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    for (genvar resource = 0; resource < RESOURCES; resource++) begin : g_resource
+      if (row < ROWS - 1 && USED[row][resource]) begin : g_bit
+        logic busy;
+
+        always_ff @(posedge control_clk) begin
+          if (!rst_n) begin
+            busy <= 1'b0;
+          end else begin
+            busy <= reserved[row+1][resource] | early_taken[row+1][resource] | late_taken[row+1][resource];
+          end
+        end
+
+        assign reserved[row][resource] = busy;
+      end else begin : g_none
+        assign reserved[row][resource] = 1'b0;
       end
     end
   end
 
-  // The cancel flag joins once the displacements are known
-  always_ff @(posedge core_clk) begin
-    started_type[1] <= start_type;
-    started_tag[1] <= start_waiting ? waiting_tag : in_tag;
-    started_cancel[1] <= 1'b0;
-    for (int stage = 2; stage <= HORIZON; stage++) begin
-      started_type[stage] <= started_type[stage-1];
-      started_tag[stage] <= started_tag[stage-1];
-      started_cancel[stage] <= (stage == OPERAND_CYCLE + 1) ? range_error : started_cancel[stage-1];
-    end
-    start_type_r <= start_type;
-    start_param <= start_waiting ? waiting_param : in_param[47:0];
-    start_pos <= start_waiting ? waiting_pos : in_pos;
-  end
+  function automatic logic fits(input pattern_t pattern, input pattern_t table_now);
+    return (pattern & table_now) == '0;
+  endfunction
+
+  // -----------------------------------------------------------------------------------------------
+  // Term slots and intake
+
+  logic [SLOTS-1:0] slot_free;
+  logic [SLOTS-1:0] slot_taken;
+  logic [SLOTS-1:0] slot_released;
+  logic [SLOT_BITS-1:0] new_slot;
+  logic intake_ready;
+  logic accept;
 
   always_comb begin
-    for (int stage = 1; stage <= HORIZON; stage++) begin
-      control[stage].valid = started[stage];
-      control[stage].term_type = started_type[stage];
-      control[stage].tag = started_tag[stage];
-      control[stage].cancel = started_cancel[stage];
+    new_slot = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (slot_free[slot]) begin
+        new_slot = SLOT_BITS'(slot);
+      end
     end
   end
 
-  // Decoded copy of the pipeline: a term of each type, k cycles after its start
-  logic active [1:HORIZON][3];
+  assign in_ready = run && intake_ready && |slot_free && in_type != 2'd3;
+  assign accept = in_valid && in_ready;
 
-  always_ff @(posedge core_clk) begin
+  always_comb begin
+    slot_taken = '0;
+    if (accept) begin
+      slot_taken[new_slot] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= HORIZON; stage++) begin
-        for (int term_type = 0; term_type < 3; term_type++) begin
-          active[stage][term_type] <= 1'b0;
-        end
-      end
+      slot_free <= '1;
     end else begin
-      for (int term_type = 0; term_type < 3; term_type++) begin
-        active[1][term_type] <= start_valid && start_type == 2'(term_type);
-        for (int stage = 2; stage <= HORIZON; stage++) begin
-          active[stage][term_type] <= active[stage-1][term_type];
-        end
-      end
+      slot_free <= (slot_free & ~slot_taken) | slot_released;
     end
   end
 
-  // -----------------------------------------------------------------------------------------------
-  // Displacements, stages 1 and 2
-
-  vector_t operand [3];
-  logic [47:0] param_delayed [2];
+  // Displacements, one per cycle after the term is taken
+  logic formed_valid;
+  logic [1:0] formed_index;
+  logic formed_last;
+  logic [1:0] formed_type;
+  logic [SLOT_BITS-1:0] formed_slot;
+  vector_t formed_operand;
+  logic formed_range;
+  logic range_seen;
 
   bgu_displacement u_displacement (
-    .clk(core_clk),
-    .term_type(start_type_r),
-    .positions(start_pos),
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .run(run),
     .box_x(box_x),
     .box_y(box_y),
     .box_z(box_z),
-    .operand(operand),
-    .out_of_range(range_error)
+    .ready(intake_ready),
+    .load(accept),
+    .load_type(in_type),
+    .load_slot(new_slot),
+    .positions(in_pos),
+    .out_valid(formed_valid),
+    .out_index(formed_index),
+    .out_last(formed_last),
+    .out_type(formed_type),
+    .out_slot(formed_slot),
+    .out_operand(formed_operand),
+    .out_of_range(formed_range)
   );
 
-  always_ff @(posedge core_clk) begin
-    param_delayed[0] <= start_param;
-    param_delayed[1] <= param_delayed[0];
+  // A term is cancelled when any displacement is out of range
+  always_ff @(posedge control_clk) begin
+    if (formed_valid) begin
+      range_seen <= !formed_last && (formed_range || (formed_index != 2'd0 && range_seen));
+    end
   end
 
-  // -----------------------------------------------------------------------------------------------
   // Context store
-
-  vector_t normal_m;
-  vector_t normal_n;
-  vector_t normal [2];
-  logic [5:0] shift_m;
-  logic [5:0] shift_n;
-  logic [3:0] param_tag [2];
-  logic [47:0] param_read [2];
-  logic [3:0] operand_tag_read [3];
-  vector_t operand_read [3][3];
+  logic [SLOT_BITS-1:0] first_slot;
+  vector_t first_operand [3];
+  logic [95:0] first_aux;
+  logic [47:0] first_param;
+  logic [3:0] first_tag;
+  logic [SLOT_BITS-1:0] last_slot;
+  vector_t last_operand [3];
+  logic [3:0] last_tag;
+  logic normal_write;
+  logic [SLOT_BITS-1:0] normal_write_slot;
+  vector_t normal_value [2];
   vector_t normal_read [2];
-
-  assign normal[0] = normal_m;
-  assign normal[1] = normal_n;
-  assign param_tag[0] = control[BOND_FU_ENTRY-1].tag;
-  assign param_tag[1] = control[DIHEDRAL_ENTRY-1].tag;
-  assign operand_tag_read[0] = control[BOND_SCALE_CYCLE-1].tag;
-  assign operand_tag_read[1] = control[ANGLE_SCALE_CYCLE-1].tag;
-  assign operand_tag_read[2] = control[DIHEDRAL_CROSS-1].tag;
+  logic [3:0] normal_tag;
 
   bgu_context_store u_store (
-    .clk(core_clk),
+    .clk(clk),
     .scan_en(scan_en),
-    .operand_write(control[OPERAND_CYCLE].valid),
-    .operand_tag(control[OPERAND_CYCLE].tag),
-    .operand(operand),
-    .param(param_delayed[1]),
-    .normal_write(active[DIHEDRAL_DOT][TYPE_DIHEDRAL]),
-    .normal_tag(control[DIHEDRAL_DOT].tag),
-    .normal(normal),
-    .param_tag(param_tag),
-    .param_read(param_read),
-    .operand_tag_read(operand_tag_read),
-    .operand_read(operand_read),
-    .normal_tag_read(control[DIHEDRAL_SCALE-1].tag),
-    .normal_read(normal_read)
+    .run(run),
+    .term_write(accept),
+    .term_slot(new_slot),
+    .term_tag(in_tag),
+    .term_param(in_param[47:0]),
+    .operand_write(formed_valid),
+    .operand_slot(formed_slot),
+    .operand_index(formed_index),
+    .operand(formed_operand),
+    .normal_write(normal_write),
+    .normal_slot(normal_write_slot),
+    .normal(normal_value),
+    .first_slot(first_slot),
+    .first_operand(first_operand),
+    .first_aux(first_aux),
+    .first_tag(first_tag),
+    .last_slot(last_slot),
+    .last_operand(last_operand),
+    .last_tag(last_tag)
   );
+
+  // The first-pass port also reads the normals for a dihedral's G' pass; the table keeps the two apart
+  assign first_param = first_aux[47:0];
+  assign normal_read[0] = first_aux[47:0];
+  assign normal_read[1] = first_aux[95:48];
+  assign normal_tag = first_tag;
 
   // -----------------------------------------------------------------------------------------------
-  // Group operands held over the cycles of their group
+  // Formed terms in intake order, of which the two oldest may start
 
-  vector_t bond_r;
-  vector_t angle_a;
-  vector_t angle_b;
-  vector_t dihedral_m;
-  vector_t dihedral_n;
-  vector_t dihedral_b [3];
-  vector_t dihedral_g [2];
-  vector_t late_operand [3];
-  logic signed [15:0] bond_scale;
-  logic signed [EXPONENT_BITS-1:0] bond_exponent;
+  typedef struct packed {
+    logic [SLOT_BITS-1:0] slot;
+    logic [1:0] term_type;
+    logic cancel;
+  } ready_t;
+
+  ready_t ready_entry [SLOTS];
+  logic [SLOT_BITS:0] ready_count;
+  logic push;
+  ready_t pushed;
+  logic issue;
+  logic issue_index;
+
+  assign push = formed_valid && formed_last;
+  assign pushed = '{slot: formed_slot, term_type: formed_type,
+                    cancel: formed_range || (formed_index != 2'd0 && range_seen)};
+
+  logic ready_clk;
+
+  bgu_clock_gate u_ready_gate (.clk(clk), .enable(run && (push || issue)), .test_enable(scan_en), .gated_clk(ready_clk));
+
+  // The issued entry leaves and the younger ones move up; the pushed one joins at the end
+  always_ff @(posedge ready_clk) begin
+    for (int index = 0; index < SLOTS; index++) begin
+      if (issue && index >= int'(issue_index) && index < SLOTS - 1) begin
+        ready_entry[index] <= ready_entry[index+1];
+      end
+      if (push && index == int'(ready_count) - ((issue) ? 1 : 0)) begin
+        ready_entry[index] <= pushed;
+      end
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      ready_count <= '0;
+    end else begin
+      ready_count <= ready_count + (SLOT_BITS+1)'(push) - (SLOT_BITS+1)'(issue);
+    end
+  end
+
+  // -----------------------------------------------------------------------------------------------
+  // Early issue: the oldest of two formed terms whose first passes fit
+
+  logic [QUEUE_BITS:0] queue_count;
+  logic queue_space;
+  logic [BOND_VARIANTS-1:0] bond_early_fit;
+  logic [PAIR_VARIANTS-1:0] angle_early_fit;
+  logic [PAIR_VARIANTS-1:0] dihedral_early_fit;
+  logic cancel_fit;
+  logic candidate_fit [2];
+  logic [1:0] candidate_variant [2];
+
+  assign queue_space = queue_count < (QUEUE_BITS+1)'(QUEUE_DEPTH);
+  assign cancel_fit = fits(early_pattern(3, 0), reserved);
+
+  always_comb begin
+    for (int variant = 0; variant < BOND_VARIANTS; variant++) begin
+      bond_early_fit[variant] = fits(early_pattern(0, variant), reserved);
+    end
+    for (int variant = 0; variant < PAIR_VARIANTS; variant++) begin
+      angle_early_fit[variant] = fits(early_pattern(1, variant), reserved);
+      dihedral_early_fit[variant] = fits(early_pattern(2, variant), reserved);
+    end
+  end
+
+  function automatic logic [1:0] first_set(input logic [3:0] bits);
+    for (int index = 0; index < 4; index++) begin
+      if (bits[index]) begin
+        return 2'(index);
+      end
+    end
+    return 2'd0;
+  endfunction
+
+  always_comb begin
+    for (int candidate = 0; candidate < 2; candidate++) begin
+      candidate_variant[candidate] = '0;
+      if (int'(ready_count) <= candidate) begin
+        candidate_fit[candidate] = 1'b0;
+      end else if (ready_entry[candidate].cancel) begin
+        candidate_fit[candidate] = cancel_fit;
+      end else begin
+        case (ready_entry[candidate].term_type)
+          TYPE_BOND: begin
+            candidate_fit[candidate] = queue_space && |bond_early_fit;
+            candidate_variant[candidate] = first_set(4'(bond_early_fit));
+          end
+          TYPE_ANGLE: begin
+            candidate_fit[candidate] = queue_space && |angle_early_fit;
+            candidate_variant[candidate] = first_set(4'(angle_early_fit));
+          end
+          default: begin
+            candidate_fit[candidate] = queue_space && |dihedral_early_fit;
+            candidate_variant[candidate] = first_set(4'(dihedral_early_fit));
+          end
+        endcase
+      end
+    end
+  end
+
+  ready_t issued;
+  logic [1:0] issued_variant;
+
+  assign issue = run && (candidate_fit[0] || candidate_fit[1]);
+  assign issue_index = !candidate_fit[0];
+  assign issued = issue_index ? ready_entry[1] : ready_entry[0];
+  assign issued_variant = candidate_variant[issue_index];
+  assign first_slot = dihedral_launch ? dihedral_beat.slot : issued.slot;
+
+  always_comb begin
+    early_taken = '0;
+    if (issue) begin
+      early_taken = early_pattern(issued.cancel ? 3 : int'(issued.term_type), int'(issued_variant));
+    end
+  end
+
+  // Early control, one stage for each cycle after the issue
+  typedef struct packed {
+    logic valid;
+    logic cancel;
+    logic [1:0] term_type;
+    logic [1:0] variant;
+    logic [SLOT_BITS-1:0] slot;
+    logic [3:0] tag;
+    logic [QUEUE_BITS-1:0] entry;
+  } early_t;
+
+  localparam int EARLY_STAGES = WIDE ? 6 : 7;
+
+  early_t early [1:EARLY_STAGES];
+  logic [QUEUE_BITS-1:0] queue_tail;
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= EARLY_STAGES; stage++) begin
+        early[stage].valid <= 1'b0;
+      end
+    end else begin
+      early[1].valid <= issue;
+      for (int stage = 2; stage <= EARLY_STAGES; stage++) begin
+        early[stage].valid <= early[stage-1].valid;
+      end
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    early[1].cancel <= issued.cancel;
+    early[1].term_type <= issued.term_type;
+    early[1].variant <= issued_variant;
+    early[1].slot <= issued.slot;
+    early[1].tag <= first_tag;
+    early[1].entry <= queue_tail;
+    for (int stage = 2; stage <= EARLY_STAGES; stage++) begin
+      early[stage].cancel <= early[stage-1].cancel;
+      early[stage].term_type <= early[stage-1].term_type;
+      early[stage].variant <= early[stage-1].variant;
+      early[stage].slot <= early[stage-1].slot;
+      early[stage].tag <= early[stage-1].tag;
+      early[stage].entry <= early[stage-1].entry;
+    end
+  end
+
+  function automatic logic early_is(input early_t stage, input logic [1:0] term_type);
+    return stage.valid && !stage.cancel && stage.term_type == term_type;
+  endfunction
+
+  // First-pass operands
+  vector_t first [3];
+  logic first_clk;
+
+  bgu_clock_gate u_first_gate (
+    .clk(clk), .enable(run && issue && !issued.cancel), .test_enable(scan_en), .gated_clk(first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first <= first_operand;
+  end
+
+  // -----------------------------------------------------------------------------------------------
+  // Function unit queue
+
+  fu_input_t queue_entry [QUEUE_DEPTH];
+  scalar_t prepared_k;
+  logic [47:0] prepared_param;
+  logic [2:0] prepared_negative;
+  logic [QUEUE_DEPTH-1:0] queue_complete;
+  logic [QUEUE_BITS-1:0] queue_head;
+  logic queue_allocate;
+  logic queue_pop;
+  logic dots_write;
+  logic [QUEUE_BITS-1:0] dots_entry;
+  logic shifts_write;
+  logic [QUEUE_BITS-1:0] shifts_entry;
+  scalar_t dot_x;
+  scalar_t dot_y;
+  scalar_t dot_z;
+  logic [5:0] new_shift_m;
+  logic [5:0] new_shift_n;
+
+  assign queue_allocate = issue && !issued.cancel;
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_complete <= '0;
+    end else begin
+      queue_count <= queue_count + (QUEUE_BITS+1)'(queue_allocate) - (QUEUE_BITS+1)'(queue_pop);
+      if (queue_allocate) begin
+        queue_tail <= queue_tail + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 1'b1;
+      end
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (queue_pop && queue_head == QUEUE_BITS'(entry)) begin
+          queue_complete[entry] <= 1'b0;
+        end else if (dots_write && dots_entry == QUEUE_BITS'(entry)) begin
+          queue_complete[entry] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The parameter record in the function unit's form: k normalized, or the magnitudes and signs of k1 to k3
+  function automatic void prepare(input logic [1:0] term_type, input logic [47:0] param, output scalar_t k,
+                                  output logic [47:0] fields, output logic [2:0] negative);
+    k = normalized(40'(param[15:0]));
+    fields = param;
+    negative = '0;
+    if (term_type == TYPE_DIHEDRAL) begin
+      k = '0;
+      for (int index = 0; index < 3; index++) begin
+        fields[16*index +: 16] = magnitude16(param[16*index +: 16]);
+        negative[index] = param[16*index + 15];
+      end
+    end
+  endfunction
+
+  always_comb begin
+    prepare(issued.term_type, first_param, prepared_k, prepared_param, prepared_negative);
+  end
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic allocate_here;
+    logic dots_here;
+    logic shifts_here;
+    logic allocate_clk;
+    logic dots_clk;
+    logic shifts_clk;
+
+    logic [1:0] queue_type;
+    logic [SLOT_BITS-1:0] queue_slot;
+    scalar_t queue_k;
+    logic [47:0] queue_param;
+    logic [2:0] queue_negative;
+    scalar_t queue_x;
+    scalar_t queue_y;
+    scalar_t queue_z;
+    logic [5:0] queue_shift_m;
+    logic [5:0] queue_shift_n;
+
+    assign allocate_here = queue_allocate && queue_tail == QUEUE_BITS'(entry);
+    assign dots_here = dots_write && dots_entry == QUEUE_BITS'(entry);
+    assign shifts_here = shifts_write && shifts_entry == QUEUE_BITS'(entry);
+
+    bgu_clock_gate u_allocate_gate (.clk(clk), .enable(run && allocate_here), .test_enable(scan_en), .gated_clk(allocate_clk));
+    bgu_clock_gate u_dots_gate (.clk(clk), .enable(run && dots_here), .test_enable(scan_en), .gated_clk(dots_clk));
+    bgu_clock_gate u_shifts_gate (.clk(clk), .enable(run && (allocate_here || shifts_here)), .test_enable(scan_en),
+                                  .gated_clk(shifts_clk));
+
+    always_ff @(posedge allocate_clk) begin
+      queue_type <= issued.term_type;
+      queue_slot <= issued.slot;
+      queue_k <= prepared_k;
+      queue_param <= prepared_param;
+      queue_negative <= prepared_negative;
+    end
+
+    always_ff @(posedge dots_clk) begin
+      queue_x <= dot_x;
+      queue_y <= dot_y;
+      queue_z <= dot_z;
+    end
+
+    // Bonds and angles have no normals and take shifts of zero
+    always_ff @(posedge shifts_clk) begin
+      queue_shift_m <= shifts_here ? new_shift_m : '0;
+      queue_shift_n <= shifts_here ? new_shift_n : '0;
+    end
+
+    assign queue_entry[entry] = '{term_type: queue_type, slot: queue_slot, x: queue_x,
+                                  y: queue_y, z: queue_z, k: queue_k, param: queue_param,
+                                  k_negative: queue_negative, shift_m: queue_shift_m,
+                                  shift_n: queue_shift_n};
+  end
+
+  // -----------------------------------------------------------------------------------------------
+  // Function unit entry, decided in the last phase of the three-cycle count
+
+  logic [1:0] phase;
+  fu_input_t head;
+  logic head_ready;
+  logic [DELAYS*2-1:0] bond_late_fit;
+  logic [ANGLE_LATE-1:0] angle_late_fit;
+  logic [DIHEDRAL_LATE-1:0] dihedral_late_fit;
+  logic start;
+  logic [1:0] start_delay;
+  logic [1:0] start_choice;
+  logic [2:0] start_next;
+  fu_input_t fu_entry;
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+    end
+  end
+
+  assign head = queue_entry[queue_head];
+  assign head_ready = queue_count != '0 && queue_complete[queue_head] && phase == 2'd2;
+
+  always_comb begin
+    for (int delay = 0; delay < DELAYS; delay++) begin
+      for (int choice = 0; choice < 2; choice++) begin
+        bond_late_fit[2*delay+choice] = (choice < COLUMNS / 2 || !WIDE) && fits(late_pattern(0, delay, choice), reserved);
+      end
+      for (int gap = 0; gap < GAPS; gap++) begin
+        dihedral_late_fit[GAPS*delay+gap] = fits(late_pattern(2, delay, gap), reserved);
+      end
+    end
+    for (int delay = 0; delay < ANGLE_LATE; delay++) begin
+      angle_late_fit[delay] = fits(late_pattern(1, delay, 0), reserved);
+    end
+  end
+
+  always_comb begin
+    start = 1'b0;
+    start_delay = '0;
+    start_choice = '0;
+    if (head_ready) begin
+      case (head.term_type)
+        TYPE_BOND: begin
+          for (int index = DELAYS * 2 - 1; index >= 0; index--) begin
+            if (bond_late_fit[index]) begin
+              start = 1'b1;
+              start_delay = 2'(index / 2);
+              start_choice = 2'(index % 2);
+            end
+          end
+        end
+        TYPE_ANGLE: begin
+          for (int index = ANGLE_LATE - 1; index >= 0; index--) begin
+            if (angle_late_fit[index]) begin
+              start = 1'b1;
+              start_delay = 2'(index);
+            end
+          end
+        end
+        default: begin
+          for (int index = DIHEDRAL_LATE - 1; index >= 0; index--) begin
+            if (dihedral_late_fit[index]) begin
+              start = 1'b1;
+              start_delay = 2'(index / GAPS);
+              start_choice = 2'(index % GAPS);
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  assign queue_pop = run && start;
+  assign start_next = start ? 3'b001 << head.term_type : 3'b000;
+
+  always_comb begin
+    late_taken = '0;
+    if (start) begin
+      late_taken = late_pattern(int'(head.term_type), int'(start_delay), int'(start_choice));
+    end
+  end
+
+  logic fu_entry_clk;
+
+  bgu_clock_gate u_fu_entry_gate (.clk(clk), .enable(run && start), .test_enable(scan_en), .gated_clk(fu_entry_clk));
+
+  always_ff @(posedge fu_entry_clk) begin
+    fu_entry <= head;
+  end
+
+  bond_coef_t bond_coef;
   logic [31:0] bond_energy;
-  logic signed [15:0] angle_coefficient [3];
-  logic signed [EXPONENT_BITS-1:0] angle_exponent;
+  angle_coef_t angle_coef;
   logic [31:0] angle_energy;
-  logic signed [15:0] dihedral_coefficient [4];
-  logic signed [EXPONENT_BITS-1:0] dihedral_exponent;
+  dihedral_coef_t dihedral_coef;
   logic signed [31:0] dihedral_energy;
 
-  logic bond_group_clk;
-  logic angle_group_clk;
-  logic dihedral_scale_clk;
-  logic dihedral_cross_clk;
-
-  bgu_clock_gate u_bond_group_gate (
-    .clk(core_clk), .enable(active[BOND_SCALE_CYCLE-1][TYPE_BOND]), .test_enable(scan_en), .gated_clk(bond_group_clk)
-  );
-  bgu_clock_gate u_angle_group_gate (
-    .clk(core_clk), .enable(active[ANGLE_SCALE_CYCLE-1][TYPE_ANGLE]), .test_enable(scan_en), .gated_clk(angle_group_clk)
-  );
-  bgu_clock_gate u_dihedral_scale_gate (
-    .clk(core_clk), .enable(active[DIHEDRAL_SCALE-1][TYPE_DIHEDRAL]), .test_enable(scan_en),
-    .gated_clk(dihedral_scale_clk)
-  );
-  bgu_clock_gate u_dihedral_cross_gate (
-    .clk(core_clk), .enable(active[DIHEDRAL_CROSS-1][TYPE_DIHEDRAL]), .test_enable(scan_en),
-    .gated_clk(dihedral_cross_clk)
+  bgu_function_unit u_function_unit (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .run(run),
+    .start_next(start_next),
+    .entry(fu_entry),
+    .bond_coef(bond_coef),
+    .bond_energy(bond_energy),
+    .angle_coef(angle_coef),
+    .angle_energy(angle_energy),
+    .dihedral_coef(dihedral_coef),
+    .dihedral_energy(dihedral_energy)
   );
 
-  always_ff @(posedge bond_group_clk) begin
-    bond_r <= operand_read[0][0];
+  // Terms in the function unit, one for each three cycles, with the variant of their late passes
+  typedef struct packed {
+    logic valid;
+    logic [1:0] term_type;
+    logic [SLOT_BITS-1:0] slot;
+    logic [1:0] delay;
+    logic [1:0] choice;
+  } beat_t;
+
+  localparam int BEATS = (ANGLE_COEF + 2) / 3 + 1;
+
+  beat_t beat [BEATS];
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      for (int index = 0; index < BEATS; index++) begin
+        beat[index].valid <= 1'b0;
+      end
+    end else if (phase == 2'd2) begin
+      beat[0].valid <= start;
+      for (int index = 1; index < BEATS; index++) begin
+        beat[index].valid <= beat[index-1].valid;
+      end
+    end
   end
 
-  always_ff @(posedge angle_group_clk) begin
-    angle_a <= operand_read[1][0];
-    angle_b <= operand_read[1][1];
+  always_ff @(posedge control_clk) begin
+    if (phase == 2'd2) begin
+      beat[0].term_type <= head.term_type;
+      beat[0].slot <= head.slot;
+      beat[0].delay <= start_delay;
+      beat[0].choice <= start_choice;
+      for (int index = 1; index < BEATS; index++) begin
+        beat[index].term_type <= beat[index-1].term_type;
+        beat[index].slot <= beat[index-1].slot;
+        beat[index].delay <= beat[index-1].delay;
+        beat[index].choice <= beat[index-1].choice;
+      end
+    end
   end
 
-  always_ff @(posedge dihedral_scale_clk) begin
-    dihedral_m <= normal_read[0];
-    dihedral_n <= normal_read[1];
+  // A term decided j beats before the last decision starts its late passes 1 + phase + 3j cycles after it
+  function automatic logic launch_of(input beat_t beats [BEATS], input logic [1:0] now, input logic [1:0] term_type,
+                                     input int coef, output beat_t found);
+    logic hit;
+    hit = 1'b0;
+    found = '0;
+    for (int index = 0; index < BEATS; index++) begin
+      int delay;
+      delay = 1 + int'(now) + 3 * index - coef;
+      if (delay >= 0 && delay <= 2 && beats[index].valid && beats[index].term_type == term_type
+          && int'(beats[index].delay) == delay) begin
+        hit = 1'b1;
+        found = beats[index];
+      end
+    end
+    return hit;
+  endfunction
+
+  logic bond_launch;
+  logic angle_launch;
+  logic dihedral_launch;
+  beat_t bond_beat;
+  beat_t angle_beat;
+  beat_t dihedral_beat;
+
+  always_comb begin
+    bond_launch = launch_of(beat, phase, TYPE_BOND, BOND_COEF, bond_beat);
+    angle_launch = launch_of(beat, phase, TYPE_ANGLE, ANGLE_COEF, angle_beat);
+    dihedral_launch = launch_of(beat, phase, TYPE_DIHEDRAL, DIHEDRAL_COEF, dihedral_beat);
   end
 
-  always_ff @(posedge dihedral_cross_clk) begin
-    dihedral_b <= operand_read[2];
+  // -----------------------------------------------------------------------------------------------
+  // Late control: bonds and angles, and dihedrals
+
+  typedef struct packed {
+    logic valid;
+    logic angle;
+    logic slot_choice;
+    logic [3:0] tag;
+  } late_t;
+
+  localparam int LATE_STAGES = 5;
+
+  late_t late [1:LATE_STAGES-1];
+  late_t late_start_stage;
+  logic late_launch;
+  beat_t late_beat;
+
+  assign late_launch = bond_launch || angle_launch;
+  assign late_beat = bond_launch ? bond_beat : angle_beat;
+  assign late_start_stage = '{valid: late_launch, angle: angle_launch, slot_choice: late_beat.choice[0],
+                              tag: last_tag};
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage < LATE_STAGES; stage++) begin
+        late[stage].valid <= 1'b0;
+      end
+    end else begin
+      late[1].valid <= late_start_stage.valid;
+      for (int stage = 2; stage < LATE_STAGES; stage++) begin
+        late[stage].valid <= late[stage-1].valid;
+      end
+    end
   end
 
-  // Operands of stage 3 one cycle later, for a dihedral's second cross pair with one pair slot
-  always_ff @(posedge core_clk) begin
-    late_operand <= operand;
+  // The exponent is taken while the coefficients are valid, in the cycle of the first scale pass, and an
+  // angle's energy before the function unit overwrites it
+  logic signed [EXPONENT_BITS-1:0] late_exponent [3:LATE_STAGES-1];
+  logic signed [31:0] late_energy;
+
+  bgu_delay #(.WIDTH(EXPONENT_BITS), .DEPTH(2)) u_late_exponent (
+    .clk(control_clk), .in(late[1].angle ? angle_coef.exponent : bond_coef.exponent), .out(late_exponent[3])
+  );
+
+  always_ff @(posedge control_clk) begin
+    late[1].angle <= late_start_stage.angle;
+    late[1].slot_choice <= late_start_stage.slot_choice;
+    late[1].tag <= late_start_stage.tag;
+    for (int stage = 2; stage < LATE_STAGES; stage++) begin
+      late[stage].angle <= late[stage-1].angle;
+      late[stage].slot_choice <= late[stage-1].slot_choice;
+      late[stage].tag <= late[stage-1].tag;
+    end
+    late_exponent[4] <= late_exponent[3];
+    late_energy <= angle_energy;
   end
+
+  typedef struct packed {
+    logic valid;
+    logic [1:0] gap;
+  } dihedral_stage_t;
+
+  dihedral_stage_t dihedral [DIHEDRAL_STAGES];
+  dihedral_stage_t dihedral_stages [1:DIHEDRAL_STAGES-1];
+  logic [SLOT_BITS-1:0] dihedral_slot [1:4];
+  logic [3:0] dihedral_tag [1:4];
+  logic signed [EXPONENT_BITS-1:0] dihedral_exponent [2:4];
+
+  always_comb begin
+    dihedral[0] = '{valid: dihedral_launch, gap: dihedral_beat.choice};
+    for (int stage = 1; stage < DIHEDRAL_STAGES; stage++) begin
+      dihedral[stage] = dihedral_stages[stage];
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage < DIHEDRAL_STAGES; stage++) begin
+        dihedral_stages[stage].valid <= 1'b0;
+      end
+    end else begin
+      for (int stage = 1; stage < DIHEDRAL_STAGES; stage++) begin
+        dihedral_stages[stage].valid <= dihedral[stage-1].valid;
+      end
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    for (int stage = 1; stage < DIHEDRAL_STAGES; stage++) begin
+      dihedral_stages[stage].gap <= dihedral[stage-1].gap;
+    end
+    dihedral_slot[1] <= dihedral_beat.slot;
+    dihedral_tag[1] <= normal_tag;
+    for (int stage = 2; stage <= 4; stage++) begin
+      dihedral_slot[stage] <= dihedral_slot[stage-1];
+      dihedral_tag[stage] <= dihedral_tag[stage-1];
+    end
+    dihedral_exponent[2] <= dihedral_coef.exponent;
+    for (int stage = 3; stage <= 4; stage++) begin
+      dihedral_exponent[stage] <= dihedral_exponent[stage-1];
+    end
+  end
+
+  // Stage of a dihedral counted from the start of its crosses, b
+  function automatic logic cross_at(input dihedral_stage_t stages [DIHEDRAL_STAGES], input int offset);
+    logic hit;
+    hit = 1'b0;
+    for (int gap = 0; gap < GAPS; gap++) begin
+      int stage;
+      stage = (WIDE ? 4 : 5) + gap + offset;
+      if (stage >= 0 && stage < DIHEDRAL_STAGES && stages[stage].valid && int'(stages[stage].gap) == gap) begin
+        hit = 1'b1;
+      end
+    end
+    return hit;
+  endfunction
+
+  // -----------------------------------------------------------------------------------------------
+  // Last-pass operands, normals and gradients
+
+  logic last_read;
+  vector_t last [3];
+  logic last_clk;
+  logic [SLOT_BITS-1:0] gradient_slot;
+
+  // With no gap the read is in the cycle that loads the gradients, so the slot comes from the pipeline
+  logic dihedral_read;
+  logic [SLOT_BITS-1:0] dihedral_read_slot;
+
+  assign dihedral_read = cross_at(dihedral, -1);
+  assign dihedral_read_slot = dihedral[WIDE ? 3 : 4].valid && dihedral[WIDE ? 3 : 4].gap == 2'd0
+                            ? dihedral_slot[WIDE ? 3 : 4] : gradient_slot;
+  assign last_read = late_launch || dihedral_read;
+  assign last_slot = late_launch ? late_beat.slot : dihedral_read_slot;
+
+  bgu_clock_gate u_last_gate (.clk(clk), .enable(run && last_read), .test_enable(scan_en), .gated_clk(last_clk));
+
+  always_ff @(posedge last_clk) begin
+    last <= last_operand;
+  end
+
+  // Slots are free once the last pass has its operands, or at once when cancelled
+  always_comb begin
+    slot_released = '0;
+    if (last_read) begin
+      slot_released[last_slot] = 1'b1;
+    end
+    if (issue && issued.cancel) begin
+      slot_released[issued.slot] = 1'b1;
+    end
+  end
+
+  // Normals: m, n from the narrowing of the first pass, or from the store for the G' pass
+  vector_t normal_m;
+  vector_t normal_n;
+  logic early_normal;
+  logic early_normal_second;
+  vector_t narrowed [2];
+  logic [5:0] narrow_amount [2];
+  exact_t narrow_input [2];
+  logic narrow_joint;
+
+  assign early_normal = early_is(early[3], TYPE_DIHEDRAL);
+  assign early_normal_second = !WIDE && early_is(early[4], TYPE_DIHEDRAL);
+
+  logic normal_m_clk;
+  logic normal_n_clk;
+
+  bgu_clock_gate u_normal_m_gate (
+    .clk(clk), .enable(run && (early_normal || dihedral_launch)), .test_enable(scan_en), .gated_clk(normal_m_clk)
+  );
+  bgu_clock_gate u_normal_n_gate (
+    .clk(clk), .enable(run && ((WIDE && early_normal) || early_normal_second || dihedral_launch)),
+    .test_enable(scan_en), .gated_clk(normal_n_clk)
+  );
+
+  always_ff @(posedge normal_m_clk) begin
+    normal_m <= dihedral_launch ? normal_read[0] : narrowed[0];
+  end
+
+  always_ff @(posedge normal_n_clk) begin
+    normal_n <= dihedral_launch ? normal_read[1] : (WIDE ? narrowed[1] : narrowed[0]);
+  end
+
+  // The normals replace the parameter record in the store once both are narrowed
+  assign normal_write = WIDE ? early_normal : early_normal_second;
+  assign normal_write_slot = WIDE ? early[3].slot : early[4].slot;
+  assign normal_value[0] = WIDE ? narrowed[0] : normal_m;
+  assign normal_value[1] = WIDE ? narrowed[1] : narrowed[0];
+
+  // Gradients G'm, G'n, with their exponent, energy and tag until the forces are formed
+  logic gradient_load;
+  vector_t gradient_m;
+  vector_t gradient_n;
+  logic signed [EXPONENT_BITS-1:0] gradient_exponent;
+  logic signed [31:0] gradient_energy;
+  logic [3:0] gradient_tag;
+  logic gradient_clk;
+
+  assign gradient_load = dihedral[WIDE ? 3 : 4].valid;
+
+  bgu_clock_gate u_gradient_gate (.clk(clk), .enable(run && gradient_load), .test_enable(scan_en), .gated_clk(gradient_clk));
+
+  always_ff @(posedge gradient_clk) begin
+    gradient_m <= narrowed[0];
+    gradient_n <= narrowed[1];
+    gradient_exponent <= dihedral_exponent[WIDE ? 3 : 4] + EXPONENT_BITS'(narrow_amount[0]);
+    gradient_energy <= dihedral_energy;
+    gradient_tag <= dihedral_tag[WIDE ? 3 : 4];
+    gradient_slot <= dihedral_slot[WIDE ? 3 : 4];
+  end
+
+  // With three columns G'm waits a cycle for G'n, so that both take one shift
+  exact_t slot_result [2];
+  exact_t gradient_first;
+
+  if (!WIDE) begin : g_gradient_hold
+    logic hold_clk;
+
+    bgu_clock_gate u_gate (.clk(clk), .enable(run && dihedral[3].valid), .test_enable(scan_en), .gated_clk(hold_clk));
+
+    always_ff @(posedge hold_clk) begin
+      gradient_first <= slot_result[0];
+    end
+  end else begin : g_gradient_pair
+    assign gradient_first = slot_result[0];
+  end
+
+  always_comb begin
+    narrow_joint = gradient_load;
+    if (WIDE) begin
+      narrow_input[0] = slot_result[0];
+      narrow_input[1] = slot_result[1];
+    end else begin
+      narrow_input[0] = gradient_load ? gradient_first : slot_result[0];
+      narrow_input[1] = slot_result[0];
+    end
+  end
+
+  bgu_narrow u_narrow (
+    .value(narrow_input),
+    .joint(narrow_joint),
+    .narrowed(narrowed),
+    .amount(narrow_amount)
+  );
+
+  // Shifts of the normals go to the queue entry
+  assign shifts_write = early_normal || early_normal_second;
+  assign shifts_entry = early_normal_second ? early[4].entry : early[3].entry;
+
+  logic [5:0] held_shift_m;
+
+  always_ff @(posedge control_clk) begin
+    if (early_normal) begin
+      held_shift_m <= narrow_amount[0];
+    end
+  end
+
+  assign new_shift_m = WIDE ? narrow_amount[0] : (early_normal_second ? held_shift_m : narrow_amount[0]);
+  assign new_shift_n = WIDE ? narrow_amount[1] : narrow_amount[0];
+
+  // -----------------------------------------------------------------------------------------------
+  // Dot products into the queue entry, normalized, with the floors of each type
+
+  logic [1:0] dots_type;
+  logic [1:0] dots_variant;
+  logic [5:0] dots_shift_m;
+  logic [5:0] dots_shift_n;
+  early_t dots_stage;
+
+  assign dots_stage = early[WIDE ? 6 : 7];
+  assign dots_write = early_is(early[3], TYPE_BOND) || early_is(early[3], TYPE_ANGLE) || early_is(dots_stage, TYPE_DIHEDRAL);
+  assign dots_entry = early_is(dots_stage, TYPE_DIHEDRAL) ? dots_stage.entry : early[3].entry;
+  assign dots_type = early_is(dots_stage, TYPE_DIHEDRAL) ? TYPE_DIHEDRAL : early[3].term_type;
+  assign dots_variant = early_is(dots_stage, TYPE_DIHEDRAL) ? dots_stage.variant : early[3].variant;
+  assign dots_shift_m = queue_entry[dots_entry].shift_m;
+  assign dots_shift_n = queue_entry[dots_entry].shift_n;
+
+  function automatic logic signed [33:0] column_dot(input exact_t results [2], input int column);
+    return results[column / 2][column % 2];
+  endfunction
+
+  logic [31:0] floored_x;
+  logic [31:0] floored_y;
+  logic [31:0] z_magnitude;
+  logic z_negative;
+
+  always_comb begin
+    logic [31:0] x;
+    logic [31:0] y;
+    logic signed [33:0] z;
+    int slot;
+    slot = int'(dots_variant) / 2;
+    if (dots_type == TYPE_BOND) begin
+      x = 32'(column_dot(slot_result, int'(dots_variant)));
+      y = '0;
+      z = '0;
+    end else begin
+      x = 32'(column_dot(slot_result, 2 * slot));
+      y = 32'(column_dot(slot_result, 2 * slot + 1));
+      z = column_dot(slot_result, z_column(slot, int'(dots_variant) % 2));
+    end
+    if (dots_type == TYPE_DIHEDRAL) begin
+      if (dots_shift_m == '0 && x < 32'h1000_0000) x = 32'h1000_0000;
+      if (dots_shift_n == '0 && y < 32'h1000_0000) y = 32'h1000_0000;
+    end else begin
+      if (x == '0) x = 32'd1;
+      if (y == '0) y = 32'd1;
+    end
+    floored_x = x;
+    floored_y = y;
+    z_negative = z[33];
+    z_magnitude = 32'(z[33] ? -z : z);
+  end
+
+  bgu_normalize #(.WIDTH(32)) u_normalize_x (.value(floored_x), .mantissa(dot_x.mantissa), .exponent(dot_x.exponent));
+  bgu_normalize #(.WIDTH(32)) u_normalize_y (.value(floored_y), .mantissa(dot_y.mantissa), .exponent(dot_y.exponent));
+  bgu_normalize #(.WIDTH(32)) u_normalize_z (.value(z_magnitude), .mantissa(dot_z.mantissa), .exponent(dot_z.exponent));
+
+  assign dot_x.sign = 1'b0;
+  assign dot_y.sign = 1'b0;
+  assign dot_z.sign = z_negative;
 
   // -----------------------------------------------------------------------------------------------
   // Vector unit issue
 
-  vector_t column_a [M];
-  vector_t column_b [M];
-  logic [SLOTS-1:0] pair_subtract;
-  logic [SLOTS-1:0] pair_single;
+  vector_t column_a [COLUMNS];
+  vector_t column_b [COLUMNS];
+  logic [COLUMNS-1:0] column_valid;
+  logic [1:0] slot_valid;
+  slot_mode_t slot_mode [2];
 
   function automatic vector_t splat(input logic signed [15:0] value);
-    vector_t result;
-    result.x = value;
-    result.y = value;
-    result.z = value;
-    return result;
+    return '{z: value, y: value, x: value};
   endfunction
 
   // Cross product halves: even column u.y v.z, u.z v.x, u.x v.y; odd column u.z v.y, u.x v.z, u.y v.x
   function automatic vector_t rotate_up(input vector_t value);
-    vector_t result;
-    result.x = value.y;
-    result.y = value.z;
-    result.z = value.x;
-    return result;
+    return '{z: value.x, y: value.z, x: value.y};
   endfunction
 
   function automatic vector_t rotate_down(input vector_t value);
-    vector_t result;
-    result.x = value.z;
-    result.y = value.x;
-    result.z = value.y;
-    return result;
+    return '{z: value.y, y: value.x, x: value.z};
   endfunction
 
-  // Pair operands: {even a, even b, odd a, odd b}, and whether the odd product is subtracted
-  typedef struct packed {
-    vector_t even_a;
-    vector_t even_b;
-    vector_t odd_a;
-    vector_t odd_b;
-    logic subtract;
-    logic single;
-  } pair_op_t;
+  localparam slot_mode_t DOT = '{dot: 1'b1, subtract: 1'b0, quad: 1'b0, accumulate: 1'b0};
+  localparam slot_mode_t ADD = '{dot: 1'b0, subtract: 1'b0, quad: 1'b0, accumulate: 1'b0};
+  localparam slot_mode_t SUBTRACT = '{dot: 1'b0, subtract: 1'b1, quad: 1'b0, accumulate: 1'b0};
+  localparam slot_mode_t QUAD = '{dot: 1'b0, subtract: 1'b1, quad: 1'b1, accumulate: 1'b0};
+  localparam slot_mode_t ACCUMULATE = '{dot: 1'b0, subtract: 1'b1, quad: 1'b0, accumulate: 1'b1};
 
-  function automatic pair_op_t cross_pair(input vector_t u, input vector_t v);
-    pair_op_t op;
-    op.even_a = rotate_up(u);
-    op.even_b = rotate_down(v);
-    op.odd_a = rotate_down(u);
-    op.odd_b = rotate_up(v);
-    op.subtract = 1'b1;
-    op.single = 1'b0;
-    return op;
-  endfunction
+  logic [COLUMNS-1:0] claimed;
 
-  function automatic pair_op_t scale_pair(input logic signed [15:0] s, input vector_t u,
-                                          input logic signed [15:0] t, input vector_t v);
-    pair_op_t op;
-    op.even_a = splat(s);
-    op.even_b = u;
-    op.odd_a = splat(t);
-    op.odd_b = v;
-    op.subtract = 1'b0;
-    op.single = 1'b0;
-    return op;
-  endfunction
-
-  pair_op_t angle_pairs [2];
-  pair_op_t dihedral_first_pairs [2];
-  pair_op_t dihedral_scale_pairs [2];
-  pair_op_t dihedral_cross_pairs [4];
-  vector_t dihedral_second_u;
-  vector_t dihedral_second_v;
-
+  // The reservation table gives each column to one pass at a time, so the claims are OR-ed
   always_comb begin
-    angle_pairs[0] = scale_pair(angle_coefficient[0], angle_b, angle_coefficient[1], angle_a);
-    angle_pairs[1] = scale_pair(angle_coefficient[0], angle_a, angle_coefficient[2], angle_b);
-    dihedral_second_u = (DIHEDRAL_N_DELAY != 0) ? late_operand[1] : operand[1];
-    dihedral_second_v = (DIHEDRAL_N_DELAY != 0) ? late_operand[2] : operand[2];
-    dihedral_first_pairs[0] = cross_pair(operand[0], operand[1]);
-    dihedral_first_pairs[1] = cross_pair(dihedral_second_u, dihedral_second_v);
-    dihedral_scale_pairs[0] = scale_pair(dihedral_coefficient[0], dihedral_n, dihedral_coefficient[1], dihedral_m);
-    dihedral_scale_pairs[1] = scale_pair(dihedral_coefficient[2], dihedral_m, dihedral_coefficient[3], dihedral_n);
-    dihedral_cross_pairs[0] = cross_pair(dihedral_g[0], dihedral_b[0]);
-    dihedral_cross_pairs[1] = cross_pair(dihedral_b[2], dihedral_g[1]);
-    dihedral_cross_pairs[2] = cross_pair(dihedral_b[1], dihedral_g[0]);
-    dihedral_cross_pairs[3] = cross_pair(dihedral_g[1], dihedral_b[1]);
-  end
-
-  // Column operands: the reservation table leaves at most one group on a column in a cycle
-  always_comb begin
-    for (int column = 0; column < M; column++) begin
+    for (int column = 0; column < COLUMNS; column++) begin
       column_a[column] = '0;
       column_b[column] = '0;
     end
-    pair_subtract = '0;
-    pair_single = '0;
-
-    if (active[OPERAND_CYCLE][TYPE_BOND]) begin
-      column_a[BOND_DOT_COLUMN] = operand[0];
-      column_b[BOND_DOT_COLUMN] = operand[0];
+    claimed = '0;
+    slot_valid = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_mode[slot] = ADD;
     end
 
-    if (active[OPERAND_CYCLE][TYPE_ANGLE]) begin
-      column_a[ANGLE_DOT_COLUMN % M] = operand[0];
-      column_b[ANGLE_DOT_COLUMN % M] = operand[0];
-      column_a[(ANGLE_DOT_COLUMN + 1) % M] = operand[1];
-      column_b[(ANGLE_DOT_COLUMN + 1) % M] = operand[1];
-      column_a[(ANGLE_DOT_COLUMN + 2) % M] = operand[0];
-      column_b[(ANGLE_DOT_COLUMN + 2) % M] = operand[1];
+    // First passes
+    if (early_is(early[1], TYPE_BOND)) begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        if (int'(early[1].variant) == column) begin
+          column_a[column] = column_a[column] | first[0];
+          column_b[column] = column_b[column] | first[0];
+          claimed[column] = 1'b1;
+          slot_valid[column / 2] = 1'b1;
+          slot_mode[column / 2] = DOT;
+        end
+      end
+    end
+    if (early_is(early[1], TYPE_ANGLE)) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (int'(early[1].variant) / 2 == slot) begin
+          column_a[2*slot] = column_a[2*slot] | first[0];
+          column_b[2*slot] = column_b[2*slot] | first[0];
+          column_a[2*slot+1] = column_a[2*slot+1] | first[1];
+          column_b[2*slot+1] = column_b[2*slot+1] | first[1];
+          claimed[2*slot] = 1'b1;
+          claimed[2*slot+1] = 1'b1;
+          for (int column = 0; column < COLUMNS; column++) begin
+            if (z_column(slot, int'(early[1].variant) % 2) == column) begin
+              column_a[column] = column_a[column] | first[0];
+              column_b[column] = column_b[column] | first[1];
+              claimed[column] = 1'b1;
+            end
+          end
+        end
+      end
+      slot_valid = '1;
+      slot_mode[0] = DOT;
+      slot_mode[1] = DOT;
+    end
+    if (early_is(early[1], TYPE_DIHEDRAL)) begin
+      column_a[0] = column_a[0] | rotate_up(first[0]);
+      column_b[0] = column_b[0] | rotate_down(first[1]);
+      column_a[1] = column_a[1] | rotate_down(first[0]);
+      column_b[1] = column_b[1] | rotate_up(first[1]);
+      claimed[1:0] = '1;
+      slot_valid[0] = 1'b1;
+      slot_mode[0] = SUBTRACT;
+      if (WIDE) begin
+        column_a[2] = column_a[2] | rotate_up(first[1]);
+        column_b[2] = column_b[2] | rotate_down(first[2]);
+        column_a[COLUMNS-1] = column_a[COLUMNS-1] | rotate_down(first[1]);
+        column_b[COLUMNS-1] = column_b[COLUMNS-1] | rotate_up(first[2]);
+        claimed = '1;
+        slot_valid[1] = 1'b1;
+        slot_mode[1] = SUBTRACT;
+      end
+    end
+    if (!WIDE && early_is(early[2], TYPE_DIHEDRAL)) begin
+      column_a[0] = column_a[0] | rotate_up(first[1]);
+      column_b[0] = column_b[0] | rotate_down(first[2]);
+      column_a[1] = column_a[1] | rotate_down(first[1]);
+      column_b[1] = column_b[1] | rotate_up(first[2]);
+      claimed[1:0] = '1;
+      slot_valid[0] = 1'b1;
+      slot_mode[0] = SUBTRACT;
     end
 
-    if (active[DIHEDRAL_DOT][TYPE_DIHEDRAL]) begin
-      column_a[DIHEDRAL_DOT_COLUMN % M] = normal_m;
-      column_b[DIHEDRAL_DOT_COLUMN % M] = normal_m;
-      column_a[(DIHEDRAL_DOT_COLUMN + 1) % M] = normal_n;
-      column_b[(DIHEDRAL_DOT_COLUMN + 1) % M] = normal_n;
-      column_a[(DIHEDRAL_DOT_COLUMN + 2) % M] = normal_m;
-      column_b[(DIHEDRAL_DOT_COLUMN + 2) % M] = normal_n;
+    // Dot products of the normals
+    if (early_is(early[WIDE ? 4 : 5], TYPE_DIHEDRAL)) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (int'(early[WIDE ? 4 : 5].variant) / 2 == slot) begin
+          column_a[2*slot] = column_a[2*slot] | normal_m;
+          column_b[2*slot] = column_b[2*slot] | normal_m;
+          column_a[2*slot+1] = column_a[2*slot+1] | normal_n;
+          column_b[2*slot+1] = column_b[2*slot+1] | normal_n;
+          claimed[2*slot] = 1'b1;
+          claimed[2*slot+1] = 1'b1;
+          for (int column = 0; column < COLUMNS; column++) begin
+            if (z_column(slot, int'(early[WIDE ? 4 : 5].variant) % 2) == column) begin
+              column_a[column] = column_a[column] | normal_m;
+              column_b[column] = column_b[column] | normal_n;
+              claimed[column] = 1'b1;
+            end
+          end
+        end
+      end
+      slot_valid = '1;
+      slot_mode[0] = DOT;
+      slot_mode[1] = DOT;
     end
 
-    if (active[BOND_SCALE_CYCLE][TYPE_BOND]) begin
-      column_a[BOND_SCALE_COLUMN] = splat(bond_scale);
-      column_b[BOND_SCALE_COLUMN] = bond_r;
-      pair_single[BOND_SCALE_COLUMN / 2] = 1'b1;
-    end
-
-    for (int pair = 0; pair < 2; pair++) begin
-      if (active[cycle_of(ANGLE_SCALE_CYCLE, pair)][TYPE_ANGLE]) begin
-        column_a[2*slot_of(ANGLE_SCALE_SLOT, pair)] = angle_pairs[pair].even_a;
-        column_b[2*slot_of(ANGLE_SCALE_SLOT, pair)] = angle_pairs[pair].even_b;
-        column_a[2*slot_of(ANGLE_SCALE_SLOT, pair)+1] = angle_pairs[pair].odd_a;
-        column_b[2*slot_of(ANGLE_SCALE_SLOT, pair)+1] = angle_pairs[pair].odd_b;
+    // Bond scale: the other column of the slot stays zero
+    if (late[1].valid && !late[1].angle) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (int'(late[1].slot_choice) == slot) begin
+          column_a[2*slot] = column_a[2*slot] | splat(bond_coef.value);
+          column_b[2*slot] = column_b[2*slot] | last[0];
+          claimed[2*slot] = 1'b1;
+          if (2 * slot + 1 < COLUMNS) begin
+            claimed[2*slot+1] = 1'b1;
+          end
+          slot_valid[slot] = 1'b1;
+          slot_mode[slot] = ADD;
+        end
       end
     end
 
-    for (int pair = 0; pair < 2; pair++) begin
-      if (active[cycle_of(OPERAND_CYCLE, pair)][TYPE_DIHEDRAL]) begin
-        column_a[2*slot_of(DIHEDRAL_CROSS_SLOT, pair)] = dihedral_first_pairs[pair].even_a;
-        column_b[2*slot_of(DIHEDRAL_CROSS_SLOT, pair)] = dihedral_first_pairs[pair].even_b;
-        column_a[2*slot_of(DIHEDRAL_CROSS_SLOT, pair)+1] = dihedral_first_pairs[pair].odd_a;
-        column_b[2*slot_of(DIHEDRAL_CROSS_SLOT, pair)+1] = dihedral_first_pairs[pair].odd_b;
-        pair_subtract[slot_of(DIHEDRAL_CROSS_SLOT, pair)] = 1'b1;
+    // Angle scale: F0 = A b + B a, F2 = A a + C b
+    if (late[1].valid && late[1].angle) begin
+      column_a[0] = column_a[0] | splat(angle_coef.a);
+      column_b[0] = column_b[0] | last[1];
+      column_a[1] = column_a[1] | splat(angle_coef.b);
+      column_b[1] = column_b[1] | last[0];
+      claimed[1:0] = '1;
+      slot_valid[0] = 1'b1;
+      slot_mode[0] = ADD;
+      if (WIDE) begin
+        column_a[2] = column_a[2] | splat(angle_coef.a);
+        column_b[2] = column_b[2] | last[0];
+        column_a[COLUMNS-1] = column_a[COLUMNS-1] | splat(angle_coef.c);
+        column_b[COLUMNS-1] = column_b[COLUMNS-1] | last[1];
+        claimed = '1;
+        slot_valid[1] = 1'b1;
+        slot_mode[1] = ADD;
       end
-      if (active[cycle_of(DIHEDRAL_SCALE, pair)][TYPE_DIHEDRAL]) begin
-        column_a[2*slot_of(DIHEDRAL_SCALE_SLOT, pair)] = dihedral_scale_pairs[pair].even_a;
-        column_b[2*slot_of(DIHEDRAL_SCALE_SLOT, pair)] = dihedral_scale_pairs[pair].even_b;
-        column_a[2*slot_of(DIHEDRAL_SCALE_SLOT, pair)+1] = dihedral_scale_pairs[pair].odd_a;
-        column_b[2*slot_of(DIHEDRAL_SCALE_SLOT, pair)+1] = dihedral_scale_pairs[pair].odd_b;
-        pair_subtract[slot_of(DIHEDRAL_SCALE_SLOT, pair)] = 1'b0;
+    end
+    if (!WIDE && late[2].valid && late[2].angle) begin
+      column_a[0] = column_a[0] | splat(angle_coef.a);
+      column_b[0] = column_b[0] | last[0];
+      column_a[1] = column_a[1] | splat(angle_coef.c);
+      column_b[1] = column_b[1] | last[1];
+      claimed[1:0] = '1;
+      slot_valid[0] = 1'b1;
+      slot_mode[0] = ADD;
+    end
+
+    // Dihedral scale: G'm = Am n + Bm m, G'n = An m + Cn n
+    if (dihedral[1].valid) begin
+      column_a[0] = column_a[0] | splat(dihedral_coef.am);
+      column_b[0] = column_b[0] | normal_n;
+      column_a[1] = column_a[1] | splat(dihedral_coef.bm);
+      column_b[1] = column_b[1] | normal_m;
+      claimed[1:0] = '1;
+      slot_valid[0] = 1'b1;
+      slot_mode[0] = ADD;
+      if (WIDE) begin
+        column_a[2] = column_a[2] | splat(dihedral_coef.an);
+        column_b[2] = column_b[2] | normal_m;
+        column_a[COLUMNS-1] = column_a[COLUMNS-1] | splat(dihedral_coef.cn);
+        column_b[COLUMNS-1] = column_b[COLUMNS-1] | normal_n;
+        claimed = '1;
+        slot_valid[1] = 1'b1;
+        slot_mode[1] = ADD;
+      end
+    end
+    if (!WIDE && dihedral[2].valid) begin
+      column_a[0] = column_a[0] | splat(dihedral_coef.an);
+      column_b[0] = column_b[0] | normal_m;
+      column_a[1] = column_a[1] | splat(dihedral_coef.cn);
+      column_b[1] = column_b[1] | normal_n;
+      claimed[1:0] = '1;
+      slot_valid[0] = 1'b1;
+      slot_mode[0] = ADD;
+    end
+
+    // Dihedral crosses: u2 = G'm x b1 + b3 x G'n, u1 = b2 x G'm, u3 = G'n x b2
+    if (WIDE) begin
+      if (cross_at(dihedral, 0)) begin
+        column_a[0] = column_a[0] | rotate_up(gradient_m);
+        column_b[0] = column_b[0] | rotate_down(last[0]);
+        column_a[1] = column_a[1] | rotate_down(gradient_m);
+        column_b[1] = column_b[1] | rotate_up(last[0]);
+        column_a[2] = column_a[2] | rotate_up(last[2]);
+        column_b[2] = column_b[2] | rotate_down(gradient_n);
+        column_a[COLUMNS-1] = column_a[COLUMNS-1] | rotate_down(last[2]);
+        column_b[COLUMNS-1] = column_b[COLUMNS-1] | rotate_up(gradient_n);
+        claimed = '1;
+        slot_valid = '1;
+        slot_mode[0] = QUAD;
+        slot_mode[1] = SUBTRACT;
+      end
+      if (cross_at(dihedral, 1)) begin
+        column_a[0] = column_a[0] | rotate_up(last[1]);
+        column_b[0] = column_b[0] | rotate_down(gradient_m);
+        column_a[1] = column_a[1] | rotate_down(last[1]);
+        column_b[1] = column_b[1] | rotate_up(gradient_m);
+        column_a[2] = column_a[2] | rotate_up(gradient_n);
+        column_b[2] = column_b[2] | rotate_down(last[1]);
+        column_a[COLUMNS-1] = column_a[COLUMNS-1] | rotate_down(gradient_n);
+        column_b[COLUMNS-1] = column_b[COLUMNS-1] | rotate_up(last[1]);
+        claimed = '1;
+        slot_valid = '1;
+        slot_mode[0] = SUBTRACT;
+        slot_mode[1] = SUBTRACT;
+      end
+    end else begin
+      for (int step = 0; step < 4; step++) begin
+        if (cross_at(dihedral, step)) begin
+          vector_t u;
+          vector_t v;
+          case (step)
+            0: begin u = gradient_m; v = last[0]; end
+            1: begin u = last[2]; v = gradient_n; end
+            2: begin u = last[1]; v = gradient_m; end
+            default: begin u = gradient_n; v = last[1]; end
+          endcase
+          column_a[0] = column_a[0] | rotate_up(u);
+          column_b[0] = column_b[0] | rotate_down(v);
+          column_a[1] = column_a[1] | rotate_down(u);
+          column_b[1] = column_b[1] | rotate_up(v);
+          claimed[1:0] = '1;
+          slot_valid[0] = 1'b1;
+          slot_mode[0] = (step == 1) ? ACCUMULATE : SUBTRACT;
+        end
       end
     end
 
-    for (int pair = 0; pair < 4; pair++) begin
-      if (active[cycle_of(DIHEDRAL_CROSS, pair)][TYPE_DIHEDRAL]) begin
-        column_a[2*slot_of(0, pair)] = dihedral_cross_pairs[pair].even_a;
-        column_b[2*slot_of(0, pair)] = dihedral_cross_pairs[pair].even_b;
-        column_a[2*slot_of(0, pair)+1] = dihedral_cross_pairs[pair].odd_a;
-        column_b[2*slot_of(0, pair)+1] = dihedral_cross_pairs[pair].odd_b;
-        pair_subtract[slot_of(0, pair)] = 1'b1;
-      end
-    end
+    column_valid = claimed;
   end
-
-  // Columns whose dot sums are read
-  function automatic logic [M-1:0] dot_columns();
-    logic [M-1:0] used;
-    used = '0;
-    used[BOND_DOT_COLUMN] = 1'b1;
-    for (int index = 0; index < 3; index++) begin
-      used[(ANGLE_DOT_COLUMN + index) % M] = 1'b1;
-      used[(DIHEDRAL_DOT_COLUMN + index) % M] = 1'b1;
-    end
-    return used;
-  endfunction
-
-  logic signed [33:0] dot [M];
-  logic [31:0] dot_magnitude [M];
-  logic dot_negative [M];
-  logic signed [32:0] pair [SLOTS][3];
-  logic signed [33:0] quad [3];
 
   bgu_vector_unit #(
-    .MUL_COLUMNS(M),
-    .DOT_COLUMNS(dot_columns())
+    .COLUMNS(COLUMNS)
   ) u_vector_unit (
-    .clk(core_clk),
+    .clk(clk),
+    .scan_en(scan_en),
+    .run(run),
+    .column_valid(column_valid),
     .a(column_a),
     .b(column_b),
-    .pair_subtract(pair_subtract),
-    .pair_single(pair_single),
-    .dot(dot),
-    .dot_magnitude(dot_magnitude),
-    .dot_negative(dot_negative),
-    .pair(pair),
-    .quad(quad)
+    .slot_valid(slot_valid),
+    .slot_mode(slot_mode),
+    .slot_result(slot_result)
   );
 
   // -----------------------------------------------------------------------------------------------
-  // Dihedral narrowing of m and n, after the first cross pairs
+  // Forces and completion
 
-  logic signed [32:0] cross_m [1][3];
-  logic signed [32:0] cross_n [1][3];
-  vector_t narrowed_m [1];
-  vector_t narrowed_n [1];
-  logic [5:0] amount_m;
-  logic [5:0] amount_n;
-
-  always_comb begin
-    for (int component = 0; component < 3; component++) begin
-      cross_m[0][component] = pair[slot_of(DIHEDRAL_CROSS_SLOT, 0)][component];
-      cross_n[0][component] = pair[slot_of(DIHEDRAL_CROSS_SLOT, 1)][component];
-    end
-  end
-
-  bgu_narrow #(.WIDTH(33), .VECTORS(1)) u_narrow_m (
-    .clk(core_clk), .scan_en(scan_en), .enable(active[OPERAND_CYCLE+3][TYPE_DIHEDRAL]),
-    .value(cross_m), .narrowed(narrowed_m), .amount(amount_m)
-  );
-  bgu_narrow #(.WIDTH(33), .VECTORS(1)) u_narrow_n (
-    .clk(core_clk), .scan_en(scan_en), .enable(active[OPERAND_CYCLE+3+DIHEDRAL_N_DELAY][TYPE_DIHEDRAL]),
-    .value(cross_n), .narrowed(narrowed_n), .amount(amount_n)
-  );
-
-  assign normal_m = narrowed_m[0];
-  assign normal_n = narrowed_n[0];
-
-  // Shifts travel to the function unit entry
-  bgu_delay #(.WIDTH(12), .DEPTH(DIHEDRAL_ENTRY - DIHEDRAL_DOT)) u_shift_delay (
-    .clk(core_clk), .in({amount_m, amount_n}), .out({shift_m, shift_n})
-  );
-
-  // -----------------------------------------------------------------------------------------------
-  // Function unit
-
-  logic fu_valid;
-  logic [1:0] fu_type;
-  logic [31:0] fu_x;
-  logic [31:0] fu_y;
-  logic [31:0] fu_z_magnitude;
-  logic fu_z_negative;
-  logic [47:0] param_bond_angle;
-  logic [47:0] param_dihedral;
-
-  always_ff @(posedge core_clk) begin
-    param_bond_angle <= param_read[0];
-    param_dihedral <= param_read[1];
-  end
+  // One vector is shifted in each cycle. Angles and dihedrals give two in one cycle on four columns: slot 1's
+  // waits a cycle, and the term takes one more cycle of the former.
+  logic keep_second;
+  logic shift_valid;
+  logic [1:0] shift_source;
+  logic [1:0] shift_target;
+  logic shift_negate;
+  logic [2:0] clear;
+  logic signed [EXPONENT_BITS-1:0] force_exponent;
+  logic complete;
+  logic [1:0] complete_type;
+  logic signed [31:0] complete_energy;
+  logic [3:0] complete_tag;
+  logic complete_cancel;
 
   always_comb begin
-    fu_valid = 1'b0;
-    fu_type = TYPE_BOND;
-    fu_x = '0;
-    fu_y = '0;
-    fu_z_magnitude = '0;
-    fu_z_negative = 1'b0;
-    if (active[BOND_FU_ENTRY][TYPE_BOND]) begin
-      fu_valid = 1'b1;
-      fu_type = TYPE_BOND;
-      fu_x = dot[BOND_DOT_COLUMN][31:0];
-    end
-    if (active[ANGLE_FU_ENTRY][TYPE_ANGLE]) begin
-      fu_valid = 1'b1;
-      fu_type = TYPE_ANGLE;
-      fu_x = dot[ANGLE_DOT_COLUMN % M][31:0];
-      fu_y = dot[(ANGLE_DOT_COLUMN + 1) % M][31:0];
-      fu_z_magnitude = dot_magnitude[(ANGLE_DOT_COLUMN + 2) % M];
-      fu_z_negative = dot_negative[(ANGLE_DOT_COLUMN + 2) % M];
-    end
-    if (active[DIHEDRAL_ENTRY][TYPE_DIHEDRAL]) begin
-      fu_valid = 1'b1;
-      fu_type = TYPE_DIHEDRAL;
-      fu_x = dot[DIHEDRAL_DOT_COLUMN % M][31:0];
-      fu_y = dot[(DIHEDRAL_DOT_COLUMN + 1) % M][31:0];
-      fu_z_magnitude = dot_magnitude[(DIHEDRAL_DOT_COLUMN + 2) % M];
-      fu_z_negative = dot_negative[(DIHEDRAL_DOT_COLUMN + 2) % M];
-    end
-  end
+    keep_second = 1'b0;
+    shift_valid = 1'b0;
+    shift_source = 2'd0;
+    shift_target = 2'd0;
+    shift_negate = 1'b0;
+    clear = '0;
+    force_exponent = late_exponent[3];
+    complete = 1'b0;
+    complete_type = TYPE_BOND;
+    complete_energy = '0;
+    complete_tag = late[3].tag;
+    complete_cancel = 1'b0;
 
-  bgu_function_unit u_function_unit (
-    .clk(core_clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .in_valid(fu_valid),
-    .in_type(fu_type),
-    .in_x(fu_x),
-    .in_y(fu_y),
-    .in_z_magnitude(fu_z_magnitude),
-    .in_z_negative(fu_z_negative),
-    .in_param(fu_type == TYPE_DIHEDRAL ? param_dihedral : param_bond_angle),
-    .in_shift_m(shift_m),
-    .in_shift_n(shift_n),
-    .bond_scale(bond_scale),
-    .bond_exponent(bond_exponent),
-    .bond_energy(bond_energy),
-    .angle_coefficient(angle_coefficient),
-    .angle_exponent(angle_exponent),
-    .angle_energy(angle_energy),
-    .dihedral_coefficient(dihedral_coefficient),
-    .dihedral_exponent(dihedral_exponent),
-    .dihedral_energy(dihedral_energy)
-  );
-
-  // -----------------------------------------------------------------------------------------------
-  // Dihedral narrowing of the scaled gradients G'm and G'n, with one shift for both
-
-  logic signed [32:0] gradient [2][3];
-  logic [5:0] amount_g;
-  logic signed [32:0] gradient_first [3];
-
-  // With one pair slot the G'm pair comes a cycle before the G'n pair
-  if (SLOTS == 1) begin : g_gradient_late
-    always_ff @(posedge core_clk) begin
-      gradient_first <= pair[0];
-    end
-  end else begin : g_gradient_same
-    assign gradient_first = pair[slot_of(DIHEDRAL_SCALE_SLOT, 0)];
-  end
-
-  always_comb begin
-    for (int component = 0; component < 3; component++) begin
-      gradient[0][component] = gradient_first[component];
-      gradient[1][component] = pair[slot_of(DIHEDRAL_SCALE_SLOT, 1)][component];
-    end
-  end
-
-  bgu_narrow #(.WIDTH(33), .VECTORS(2)) u_narrow_g (
-    .clk(core_clk), .scan_en(scan_en), .enable(active[DIHEDRAL_NARROW][TYPE_DIHEDRAL]),
-    .value(gradient), .narrowed(dihedral_g), .amount(amount_g)
-  );
-
-  // -----------------------------------------------------------------------------------------------
-  // Exponents and energies carried to the shift and combine stages
-
-  logic signed [EXPONENT_BITS-1:0] bond_exponent_late;
-  logic signed [EXPONENT_BITS-1:0] angle_exponent_late;
-  logic signed [EXPONENT_BITS-1:0] dihedral_exponent_late;
-  logic signed [EXPONENT_BITS-1:0] dihedral_exponent_at_narrow;
-  logic [31:0] bond_energy_late;
-  logic [31:0] angle_energy_late;
-  logic signed [31:0] dihedral_energy_late;
-
-  bgu_delay #(.WIDTH(EXPONENT_BITS), .DEPTH(BOND_SHIFT - BOND_SCALE_CYCLE)) u_bond_exponent (
-    .clk(core_clk), .in(bond_exponent), .out(bond_exponent_late)
-  );
-  bgu_delay #(.WIDTH(EXPONENT_BITS), .DEPTH(ANGLE_SHIFT - ANGLE_SCALE_CYCLE)) u_angle_exponent (
-    .clk(core_clk), .in(angle_exponent), .out(angle_exponent_late)
-  );
-  bgu_delay #(.WIDTH(EXPONENT_BITS), .DEPTH(DIHEDRAL_CROSS - DIHEDRAL_SCALE)) u_dihedral_exponent (
-    .clk(core_clk), .in(dihedral_exponent), .out(dihedral_exponent_at_narrow)
-  );
-  bgu_delay #(.WIDTH(EXPONENT_BITS), .DEPTH(DIHEDRAL_SHIFT - DIHEDRAL_CROSS)) u_dihedral_exponent_late (
-    .clk(core_clk), .in(dihedral_exponent_at_narrow + EXPONENT_BITS'(amount_g)), .out(dihedral_exponent_late)
-  );
-  bgu_delay #(.WIDTH(32), .DEPTH(BOND_DONE - 1 - (BOND_FU_ENTRY + 15))) u_bond_energy (
-    .clk(core_clk), .in(bond_energy), .out(bond_energy_late)
-  );
-  bgu_delay #(.WIDTH(32), .DEPTH(ANGLE_DONE - 1 - (ANGLE_FU_ENTRY + 22))) u_angle_energy (
-    .clk(core_clk), .in(angle_energy), .out(angle_energy_late)
-  );
-  bgu_delay #(.WIDTH(32), .DEPTH(DIHEDRAL_DONE - 1 - (DIHEDRAL_ENTRY + 16))) u_dihedral_energy (
-    .clk(core_clk), .in(dihedral_energy), .out(dihedral_energy_late)
-  );
-
-  // -----------------------------------------------------------------------------------------------
-  // Results into the force former
-
-  logic signed [33:0] angle_first [3];
-  logic signed [33:0] dihedral_u1 [3];
-  logic signed [33:0] dihedral_u2 [3];
-  logic signed [33:0] dihedral_u3 [3];
-
-  // The F0 pair of an angle comes a cycle before F2 with one pair slot
-  if (SLOTS == 1) begin : g_angle_late
-    always_ff @(posedge core_clk) begin
-      for (int component = 0; component < 3; component++) begin
-        angle_first[component] <= 34'(pair[0][component]);
-      end
-    end
-  end else begin : g_angle_same
-    always_comb begin
-      for (int component = 0; component < 3; component++) begin
-        angle_first[component] = 34'(pair[slot_of(ANGLE_SCALE_SLOT, 0)][component]);
-      end
-    end
-  end
-
-  // Dihedral: u2 from the quad sum of slots 0 and 1, or summed over two cycles with one slot
-  if (SLOTS == 1) begin : g_dihedral_serial
-    logic signed [32:0] u2_first [3];
-    logic signed [33:0] u2_sum [3];
-    logic signed [33:0] u1_held [3];
-
-    always_ff @(posedge core_clk) begin
-      u2_first <= pair[0];
-      for (int component = 0; component < 3; component++) begin
-        u2_sum[component] <= 34'(u2_first[component]) + 34'(pair[0][component]);
-        u1_held[component] <= 34'(pair[0][component]);
-      end
+    // Bond F1, 0, 0
+    if (late[3].valid && !late[3].angle) begin
+      shift_valid = 1'b1;
+      shift_source = 2'(late[3].slot_choice);
+      clear[2:1] = '1;
+      complete = 1'b1;
+      complete_energy = bond_energy;
     end
 
-    // Pairs arrive as u2a, u2b, u1, u3: u2 is two cycles old and u1 one cycle old when u3 arrives
-    logic signed [33:0] u2_late [3];
-
-    always_ff @(posedge core_clk) begin
-      u2_late <= u2_sum;
+    // Angle -F0, F2, 0
+    if (late[3].valid && late[3].angle) begin
+      shift_valid = 1'b1;
+      shift_negate = 1'b1;
+      clear[2] = 1'b1;
+      keep_second = WIDE;
+    end
+    if (late[4].valid && late[4].angle) begin
+      shift_valid = 1'b1;
+      shift_source = WIDE ? 2'd2 : 2'd0;
+      shift_target = 2'd1;
+      force_exponent = late_exponent[4];
+      complete = 1'b1;
+      complete_type = TYPE_ANGLE;
+      complete_energy = late_energy;
+      complete_tag = late[4].tag;
     end
 
-    assign dihedral_u2 = u2_late;
-    assign dihedral_u1 = u1_held;
-    always_comb begin
-      for (int component = 0; component < 3; component++) begin
-        dihedral_u3[component] = 34'(pair[0][component]);
-      end
+    // Dihedral u2, then u1 and u3
+    if (cross_at(dihedral, WIDE ? 2 : 3)) begin
+      shift_valid = 1'b1;
+      shift_target = 2'd1;
+      force_exponent = gradient_exponent;
     end
-  end else begin : g_dihedral_parallel
-    logic signed [33:0] u2_held [3];
+    if (cross_at(dihedral, WIDE ? 3 : 4)) begin
+      shift_valid = 1'b1;
+      force_exponent = gradient_exponent;
+      keep_second = WIDE;
+    end
+    if (cross_at(dihedral, WIDE ? 4 : 5)) begin
+      shift_valid = 1'b1;
+      shift_source = WIDE ? 2'd2 : 2'd0;
+      shift_target = 2'd2;
+      force_exponent = gradient_exponent;
+      complete = 1'b1;
+      complete_type = TYPE_DIHEDRAL;
+      complete_energy = gradient_energy;
+      complete_tag = gradient_tag;
+    end
 
-    // u2 (quad) arrives one cycle before u3, and u1 too with three pair slots
-    always_ff @(posedge core_clk) begin
-      u2_held <= quad;
-    end
-
-    assign dihedral_u2 = u2_held;
-    if (cycle_of(0, 2) == cycle_of(0, 3)) begin : g_u1_with_u3
-      always_comb begin
-        for (int component = 0; component < 3; component++) begin
-          dihedral_u1[component] = 34'(pair[slot_of(0, 2)][component]);
-        end
-      end
-    end else begin : g_u1_before_u3
-      logic signed [33:0] u1_held [3];
-
-      always_ff @(posedge core_clk) begin
-        for (int component = 0; component < 3; component++) begin
-          u1_held[component] <= 34'(pair[slot_of(0, 2)][component]);
-        end
-      end
-
-      assign dihedral_u1 = u1_held;
-    end
-    always_comb begin
-      for (int component = 0; component < 3; component++) begin
-        dihedral_u3[component] = 34'(pair[slot_of(0, 3)][component]);
-      end
-    end
-  end
-
-  logic signed [33:0] lane [3][3];
-  logic signed [EXPONENT_BITS-1:0] shift_exponent;
-  logic signed [31:0] combine_energy;
-  control_t combine_control;
-
-  always_comb begin
-    shift_exponent = bond_exponent_late;
-    for (int index = 0; index < 3; index++) begin
-      for (int component = 0; component < 3; component++) begin
-        lane[index][component] = '0;
-      end
-    end
-    if (active[BOND_SHIFT][TYPE_BOND]) begin
-      shift_exponent = bond_exponent_late;
-      for (int component = 0; component < 3; component++) begin
-        lane[0][component] = 34'(pair[BOND_SCALE_COLUMN / 2][component]);
-      end
-    end
-    if (active[ANGLE_SHIFT][TYPE_ANGLE]) begin
-      shift_exponent = angle_exponent_late;
-      for (int component = 0; component < 3; component++) begin
-        lane[0][component] = angle_first[component];
-        lane[1][component] = 34'(pair[slot_of(ANGLE_SCALE_SLOT, 1)][component]);
-      end
-    end
-    if (active[DIHEDRAL_SHIFT][TYPE_DIHEDRAL]) begin
-      shift_exponent = dihedral_exponent_late;
-      lane[0] = dihedral_u1;
-      lane[1] = dihedral_u2;
-      lane[2] = dihedral_u3;
-    end
-  end
-
-  always_comb begin
-    combine_control = '0;
-    combine_energy = '0;
-    if (active[BOND_DONE-1][TYPE_BOND]) begin
-      combine_control = control[BOND_DONE-1];
-      combine_energy = bond_energy_late;
-    end
-    if (active[ANGLE_DONE-1][TYPE_ANGLE]) begin
-      combine_control = control[ANGLE_DONE-1];
-      combine_energy = angle_energy_late;
-    end
-    if (active[DIHEDRAL_DONE-1][TYPE_DIHEDRAL]) begin
-      combine_control = control[DIHEDRAL_DONE-1];
-      combine_energy = dihedral_energy_late;
+    // Cancelled terms complete without forces
+    if (early[2].valid && early[2].cancel) begin
+      complete = 1'b1;
+      complete_cancel = 1'b1;
+      complete_tag = early[2].tag;
     end
   end
 
   bgu_force_former u_force_former (
-    .clk(core_clk),
-    .rst_n(rst_n),
-    .lane(lane),
-    .exponent(shift_exponent),
-    .combine_valid(combine_control.valid),
-    .combine_type(combine_control.term_type),
-    .combine_tag(combine_control.tag),
-    .combine_cancel(combine_control.cancel),
-    .combine_energy(combine_energy),
-    .out_valid(out_valid),
-    .out_tag(out_tag),
-    .out_cancel(out_cancel),
+    .clk(clk),
+    .scan_en(scan_en),
+    .run(run),
+    .slot_result(slot_result),
+    .keep_second(keep_second),
+    .shift_valid(shift_valid),
+    .shift_source(shift_source),
+    .shift_target(shift_target),
+    .shift_negate(shift_negate),
+    .clear(clear),
+    .exponent(force_exponent),
+    .complete(complete && !complete_cancel),
+    .complete_type(complete_type),
+    .complete_energy(complete_energy),
     .out_update(out_update)
   );
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= complete;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (complete) begin
+      out_tag <= complete_tag;
+      out_cancel <= complete_cancel;
+    end
+  end
 
 endmodule

@@ -2,52 +2,46 @@
 
 module bgu_narrow
   import bgu_compute_pkg::*;
-#(
-  parameter int WIDTH = 33,
-  parameter int VECTORS = 1
-) (
-  input  logic clk,
-  input  logic scan_en,
-  input  logic enable,
-  input  logic signed [WIDTH-1:0] value [VECTORS][3],
-  output vector_t narrowed [VECTORS],
-  output logic [5:0] amount
+(
+  input  exact_t value [2],
+  input  logic joint,
+  output vector_t narrowed [2],
+  output logic [5:0] amount [2]
 );
 
-  logic [WIDTH-1:0] magnitude_bits;
-  logic [5:0] length;
-  logic [5:0] shift;
+  logic [5:0] length [2];
+  logic [5:0] shift [2];
+  logic [5:0] joint_shift;
 
   // Significant length of the widest component, sign bits excluded
-  always_comb begin
-    magnitude_bits = '0;
-    for (int vector = 0; vector < VECTORS; vector++) begin
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [33:0] magnitude_bits;
+
+    always_comb begin
+      magnitude_bits = '0;
       for (int component = 0; component < 3; component++) begin
-        magnitude_bits = magnitude_bits | (value[vector][component] ^ {WIDTH{value[vector][component][WIDTH-1]}});
+        magnitude_bits = magnitude_bits | (value[lane][component] ^ {34{value[lane][component][33]}});
       end
-    end
-    length = '0;
-    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
-      if (magnitude_bits[bit_index]) begin
-        length = 6'(bit_index + 1);
+      length[lane] = '0;
+      for (int bit_index = 0; bit_index < 34; bit_index++) begin
+        if (magnitude_bits[bit_index]) begin
+          length[lane] = 6'(bit_index + 1);
+        end
       end
+      shift[lane] = (length[lane] > 6'd15) ? length[lane] - 6'd15 : 6'd0;
     end
   end
 
-  assign shift = (length > 6'd15) ? length - 6'd15 : 6'd0;
+  // One shift for both vectors when they feed one scale of the forces
+  assign joint_shift = (shift[0] > shift[1]) ? shift[0] : shift[1];
 
-  // Results are held until the next vector is narrowed
-  logic narrow_clk;
-
-  bgu_clock_gate u_gate (.clk(clk), .enable(enable), .test_enable(scan_en), .gated_clk(narrow_clk));
-
-  always_ff @(posedge narrow_clk) begin
-    for (int vector = 0; vector < VECTORS; vector++) begin
-      narrowed[vector].x <= 16'(value[vector][0] >>> shift);
-      narrowed[vector].y <= 16'(value[vector][1] >>> shift);
-      narrowed[vector].z <= 16'(value[vector][2] >>> shift);
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      amount[lane] = joint ? joint_shift : shift[lane];
+      narrowed[lane].x = 16'(value[lane][0] >>> amount[lane]);
+      narrowed[lane].y = 16'(value[lane][1] >>> amount[lane]);
+      narrowed[lane].z = 16'(value[lane][2] >>> amount[lane]);
     end
-    amount <= shift;
   end
 
 endmodule

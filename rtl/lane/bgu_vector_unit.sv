@@ -3,124 +3,130 @@
 module bgu_vector_unit
   import bgu_compute_pkg::*;
 #(
-  parameter int MUL_COLUMNS = 6,
-  parameter logic [MUL_COLUMNS-1:0] DOT_COLUMNS = '1
+  parameter int COLUMNS = 4
 ) (
   input  logic clk,
+  input  logic scan_en,
+  input  logic run,
 
-  // Operands of each column, three products a[k] * b[k]
-  input  vector_t a [MUL_COLUMNS],
-  input  vector_t b [MUL_COLUMNS],
+  // Operands of each column, three products a[k] * b[k], and what each pair slot makes of them
+  input  logic [COLUMNS-1:0] column_valid,
+  input  vector_t a [COLUMNS],
+  input  vector_t b [COLUMNS],
+  input  logic [1:0] slot_valid,
+  input  slot_mode_t slot_mode [2],
 
-  // Pair slot controls: subtract the odd column (cross product), or leave it out
-  input  logic [MUL_COLUMNS/2-1:0] pair_subtract,
-  input  logic [MUL_COLUMNS/2-1:0] pair_single,
-
-  output logic signed [33:0] dot [MUL_COLUMNS],
-  output logic [31:0] dot_magnitude [MUL_COLUMNS],
-  output logic dot_negative [MUL_COLUMNS],
-  output logic signed [32:0] pair [MUL_COLUMNS/2][3],
-  output logic signed [33:0] quad [3]
+  // Two cycles later: dot products (even column in 33:0, odd in 67:34) or three pair components
+  output exact_t slot_result [2]
 );
 
-  localparam int SLOTS = MUL_COLUMNS / 2;
+  localparam int PAIRS = 2;
 
-  logic signed [22:0] low [MUL_COLUMNS][3];
-  logic signed [22:0] middle [MUL_COLUMNS][3];
-  logic signed [19:0] high [MUL_COLUMNS][3];
-  logic signed [31:0] product [MUL_COLUMNS][3];
-  logic [SLOTS-1:0] subtract_pipe [2];
-  logic [SLOTS-1:0] single_pipe [2];
+  // Partial products of two byte slices of b, so that the operand mux fits before them
+  logic signed [23:0] low [COLUMNS][3];
+  logic signed [23:0] high [COLUMNS][3];
+  slot_mode_t mode_r [PAIRS];
+  logic [PAIRS-1:0] sum_valid;
 
-  // Partial products of three short slices of b, so that the operand mux fits before them
-  always_ff @(posedge clk) begin
-    for (int column = 0; column < MUL_COLUMNS; column++) begin
-      low[column][0] <= a[column].x * $signed({1'b0, b[column].x[5:0]});
-      low[column][1] <= a[column].y * $signed({1'b0, b[column].y[5:0]});
-      low[column][2] <= a[column].z * $signed({1'b0, b[column].z[5:0]});
-      middle[column][0] <= a[column].x * $signed({1'b0, b[column].x[11:6]});
-      middle[column][1] <= a[column].y * $signed({1'b0, b[column].y[11:6]});
-      middle[column][2] <= a[column].z * $signed({1'b0, b[column].z[11:6]});
-      high[column][0] <= a[column].x * $signed(b[column].x[15:12]);
-      high[column][1] <= a[column].y * $signed(b[column].y[15:12]);
-      high[column][2] <= a[column].z * $signed(b[column].z[15:12]);
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    logic column_clk;
+    logic signed [23:0] low_r [3];
+    logic signed [23:0] high_r [3];
+
+    bgu_clock_gate u_gate (
+      .clk(clk), .enable(run && column_valid[column]), .test_enable(scan_en), .gated_clk(column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      low_r[0] <= a[column].x * $signed({1'b0, b[column].x[7:0]});
+      low_r[1] <= a[column].y * $signed({1'b0, b[column].y[7:0]});
+      low_r[2] <= a[column].z * $signed({1'b0, b[column].z[7:0]});
+      high_r[0] <= a[column].x * $signed(b[column].x[15:8]);
+      high_r[1] <= a[column].y * $signed(b[column].y[15:8]);
+      high_r[2] <= a[column].z * $signed(b[column].z[15:8]);
     end
-    subtract_pipe[0] <= pair_subtract;
-    single_pipe[0] <= pair_single;
+
+    assign low[column] = low_r;
+    assign high[column] = high_r;
   end
 
-  // Products
-  always_ff @(posedge clk) begin
-    for (int column = 0; column < MUL_COLUMNS; column++) begin
-      for (int component = 0; component < 3; component++) begin
-        product[column][component] <= 32'(low[column][component]) + (32'(middle[column][component]) <<< 6)
-                                       + (32'(high[column][component]) <<< 12);
-      end
-    end
-    subtract_pipe[1] <= subtract_pipe[0];
-    single_pipe[1] <= single_pipe[0];
+  logic mode_clk;
+
+  bgu_clock_gate u_mode_gate (.clk(clk), .enable(run), .test_enable(scan_en), .gated_clk(mode_clk));
+
+  always_ff @(posedge mode_clk) begin
+    sum_valid <= slot_valid;
+    mode_r <= slot_mode;
   end
 
-  // Dot sums, with the magnitude formed beside the sum
-  for (genvar column = 0; column < MUL_COLUMNS; column++) begin : g_dot
-    if (DOT_COLUMNS[column]) begin : g_used
-      logic signed [33:0] sum;
-      logic signed [33:0] negated;
-
-      assign sum = 34'(product[column][0]) + 34'(product[column][1]) + 34'(product[column][2]);
-      assign negated = -34'(product[column][0]) - 34'(product[column][1]) - 34'(product[column][2]);
-
-      always_ff @(posedge clk) begin
-        dot[column] <= sum;
-        dot_negative[column] <= sum[33];
-        dot_magnitude[column] <= sum[33] ? negated[31:0] : sum[31:0];
-      end
-    end else begin : g_unused
-      assign dot[column] = '0;
-      assign dot_negative[column] = 1'b0;
-      assign dot_magnitude[column] = '0;
-    end
-  end
-
-  // Pair sums and the quad sum of slots 0 and 1: a subtracted product enters inverted, with a carry in
-  logic signed [32:0] odd_term [SLOTS][3];
-  logic odd_carry [SLOTS];
+  // Slices of each product; a column beyond the count contributes nothing
+  logic signed [33:0] low_slice [4][3];
+  logic signed [33:0] high_slice [4][3];
 
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      odd_carry[slot] = subtract_pipe[1][slot] && !single_pipe[1][slot];
+    for (int column = 0; column < 4; column++) begin
       for (int component = 0; component < 3; component++) begin
-        if (single_pipe[1][slot]) begin
-          odd_term[slot][component] = '0;
-        end else if (subtract_pipe[1][slot]) begin
-          odd_term[slot][component] = ~33'(product[2*slot+1][component]);
-        end else begin
-          odd_term[slot][component] = 33'(product[2*slot+1][component]);
-        end
+        low_slice[column][component] = (column < COLUMNS) ? 34'(low[column][component]) : '0;
+        high_slice[column][component] = (column < COLUMNS) ? 34'(high[column][component]) <<< 8 : '0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
+  // Sums straight from the slices, so that each result is one adder tree; the odd column of a pair is
+  // added or subtracted, slot 0 may add slot 1's pair (quad, four columns) or its own last result
+  // (accumulate, three columns)
+  logic signed [33:0] pair [PAIRS][3];
+  logic signed [33:0] dot [4];
+  exact_t result [PAIRS];
+
+  always_comb begin
+    for (int slot = 0; slot < PAIRS; slot++) begin
       for (int component = 0; component < 3; component++) begin
-        pair[slot][component] <= 33'(product[2*slot][component]) + odd_term[slot][component] + 33'(odd_carry[slot]);
+        logic signed [33:0] even;
+        logic signed [33:0] odd;
+        even = low_slice[2*slot][component] + high_slice[2*slot][component];
+        odd = low_slice[2*slot+1][component] + high_slice[2*slot+1][component];
+        pair[slot][component] = mode_r[slot].subtract ? even - odd : even + odd;
+      end
+    end
+    for (int column = 0; column < 4; column++) begin
+      dot[column] = low_slice[column][0] + high_slice[column][0] + low_slice[column][1] + high_slice[column][1]
+                  + low_slice[column][2] + high_slice[column][2];
+    end
+    for (int slot = 0; slot < PAIRS; slot++) begin
+      for (int component = 0; component < 3; component++) begin
+        result[slot][component] = pair[slot][component];
+      end
+    end
+    for (int component = 0; component < 3; component++) begin
+      if (COLUMNS == 4 && mode_r[0].quad) begin
+        result[0][component] = pair[0][component] + pair[1][component];
+      end else if (COLUMNS == 3 && mode_r[0].accumulate) begin
+        result[0][component] = pair[0][component] + slot_result[0][component];
+      end
+    end
+    for (int slot = 0; slot < PAIRS; slot++) begin
+      if (mode_r[slot].dot) begin
+        result[slot][0] = dot[2*slot];
+        result[slot][1] = dot[2*slot+1];
+        result[slot][2] = '0;
       end
     end
   end
 
-  if (SLOTS >= 2) begin : g_quad
-    always_ff @(posedge clk) begin
-      for (int component = 0; component < 3; component++) begin
-        quad[component] <= 34'(product[0][component]) + 34'(odd_term[0][component])
-                         + 34'(product[2][component]) + 34'(odd_term[1][component])
-                         + 34'(odd_carry[0]) + 34'(odd_carry[1]);
-      end
+  for (genvar slot = 0; slot < PAIRS; slot++) begin : g_slot
+    logic result_clk;
+    exact_t result_r;
+
+    bgu_clock_gate u_gate (
+      .clk(clk), .enable(run && sum_valid[slot]), .test_enable(scan_en), .gated_clk(result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      result_r <= result[slot];
     end
-  end else begin : g_no_quad
-    assign quad[0] = '0;
-    assign quad[1] = '0;
-    assign quad[2] = '0;
+
+    assign slot_result[slot] = result_r;
   end
 
 endmodule

@@ -85,3 +85,13 @@ minutes and ended with 6 passed and 1 failed, the failure being the listed
 width of the partition. Equivalence of the placed partition took 64 s and
 the early sign-off of the top, on its netlist synthesized against the
 budget model, passed in 52 s.
+
+A third run, from commit fbef32c, first stopped at the partition's
+floorplan: the lane had gained two crossbar outputs (``lane_req_turn`` and
+``lane_sct_turn``) that no constraint named, and the flow's check on
+unconstrained endpoints caught them. The partition's budgets now go by
+interface group (every ``lane_`` and ``bank_`` port takes the hop's 85%), in
+the constraints and in the sign-off configuration alike. Rerun, it ended
+with 6 passed and the listed width failing, in 21.6 minutes at 2 threads, of
+which the early sign-off of the placed partition took 880 s with its cores
+held to 2.

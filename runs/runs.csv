@@ -13,3 +13,4 @@ first-synthesis,2026-12-21,03099fc,bgu_bank,synth,-280.0,,,,,16160.1,102488,MUL_
 first-synthesis,2026-12-21,03099fc,bgu,synth,0.0,0.0,,,,1041.8,7186,partitions as black boxes; met by 3 ps on the synthesis estimate
 ci-first-run,2026-12-21,82ec5d0,bgu_bank,3_1_gplace,-447.5,-678876.2,-6.9,,,16017.6,99991,"CI export; equivalence no answer in 1,200 s, then equal in 60 s from two cycles of reset"
 ci-second-run,2026-12-21,d45b98c,bgu_bank,3_1_gplace,-466.5,-646518.6,-8.5,,,15862.4,98482,"CI export, 12.6 min, 6 passed and 1 listed failure; equivalence equal in 64 s"
+ci-third-run,2026-12-21,fbef32c,bgu_bank,3_1_gplace,-479.9,-457540.6,-8.7,,,17008.3,105203,"CI export at 2 threads, 6 passed and 1 listed failure; turn ports budgeted by interface group; early sign-off 880 s"

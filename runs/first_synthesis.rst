@@ -106,12 +106,50 @@ Misses
   by 221 to 332 ps, on paths inside the function unit and the vector unit.
 * Rate. No column count reaches the 0.9 terms per cycle of the locked goal.
 
+Rerun with the rebuilt compute core
+-----------------------------------
+
+Commit 844449a rebuilt the compute core around one shared function unit and
+set the RTL default to four columns in ``bgu_bank``, ``bgu_lane`` and the
+core. The core now builds three columns for a value of 3 and four for any
+value from 4 up, so five and six give the netlist of four. The same
+synthesis and workload runs gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MUL_COLUMNS``
+     - Logic cells
+     - Registers
+     - Cell area (um2)
+     - Worst setup slack, synthesis estimate (ps)
+     - Terms per cycle
+   * - 3
+     - 60,344
+     - 16,090
+     - 9,652
+     - -222
+     - 0.500
+   * - 4
+     - 64,694
+     - 16,217
+     - 10,166
+     - -203
+     - 0.785
+
+Four columns stay the choice, and the RTL and the make variable now agree.
+At 64,694 cells the partition passes sign-off's size check (at most
+72,000), so that open item was removed, though it is still 2.7 times the
+24,000-cell estimate. The clock is still missed on the synthesis estimate,
+now on the accumulator's path from a register file's read data to its write
+data, and the rate is still short of 0.9.
+
 What was not run
 ----------------
 
 The term rates come from one seed of the workload in the four-state
 simulator at each column count, on a copy of the RTL with the default
-changed. That simulator also stopped with assertion failures at time 0 in
+changed, in both runs. That simulator also stopped with assertion failures at time 0 in
 the lane and the bank, before reset, so its exit code was a failure although
 the workload printed its pass line and 0 errors. The two-state bench of
 sign-off was not run at these counts. No layout was made from these

@@ -14,3 +14,5 @@ first-synthesis,2026-12-21,03099fc,bgu,synth,0.0,0.0,,,,1041.8,7186,partitions a
 ci-first-run,2026-12-21,82ec5d0,bgu_bank,3_1_gplace,-447.5,-678876.2,-6.9,,,16017.6,99991,"CI export; equivalence no answer in 1,200 s, then equal in 60 s from two cycles of reset"
 ci-second-run,2026-12-21,d45b98c,bgu_bank,3_1_gplace,-466.5,-646518.6,-8.5,,,15862.4,98482,"CI export, 12.6 min, 6 passed and 1 listed failure; equivalence equal in 64 s"
 ci-third-run,2026-12-21,fbef32c,bgu_bank,3_1_gplace,-479.9,-457540.6,-8.7,,,17008.3,105203,"CI export at 2 threads, 6 passed and 1 listed failure; turn ports budgeted by interface group; early sign-off 880 s"
+first-synthesis-rerun,2026-12-21,844449a,bgu_bank,synth,-222.0,,,,,9651.7,60344,MUL_COLUMNS=3 after the compute core was rebuilt; 0.500 terms per cycle; slack by synthesis estimate
+first-synthesis-rerun,2026-12-21,844449a,bgu_bank,synth,-203.0,,,,,10166.2,64694,"MUL_COLUMNS=4, RTL default now 4; 0.785 terms per cycle; passes the size check"

@@ -109,11 +109,11 @@ Misses
 Rerun with the rebuilt compute core
 -----------------------------------
 
-Commit 844449a rebuilt the compute core around one shared function unit and
-set the RTL default to four columns in ``bgu_bank``, ``bgu_lane`` and the
-core. The core now builds three columns for a value of 3 and four for any
-value from 4 up, so five and six give the netlist of four. The same
-synthesis and workload runs gave:
+Commit 0a6be4c rebuilt the compute core around one shared function unit,
+and 16eca7c set the RTL default to four columns in ``bgu_bank`` and
+``bgu_lane``. The core now builds three columns for a value of 3 and four
+for any value from 4 up, so five and six give the netlist of four. The same
+synthesis and workload runs at commit 844449a gave:
 
 .. list-table::
    :header-rows: 1

@@ -23,21 +23,24 @@ module bgu_core_port (
   logic start;
   logic finish;
 
+  // Keep the request synchronizer and the acknowledge level out of the core
+  // reset, so that an acknowledge raised before the reset stays up until the
+  // register port drops the request. Cleared early, it let the port take the
+  // same access again. Both settle from the register port reset at power-up.
   bgu_sync #(.WIDTH(1)) u_request_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .async_in(request_level),
     .sync_out(request_sync)
   );
 
-  // Start once per request level. A core reset clears the acknowledge, so an
-  // access cut short by the reset runs again after the sweep.
+  // Start once per request level. An access cut short by a core reset before
+  // its acknowledge runs again after the sweep.
   assign start = (state == STATE_IDLE) & request_sync & ~acknowledge_level & run;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
-      acknowledge_level <= 1'b0;
     end else begin
       case (state)
         STATE_IDLE: if (start) state <= STATE_NOTICE;
@@ -45,14 +48,17 @@ module bgu_core_port (
         STATE_ACCESS: state <= STATE_FINISH;
         default: state <= STATE_IDLE;
       endcase
-      if (state == STATE_FINISH) acknowledge_level <= 1'b1;
-      else if (!request_sync) acknowledge_level <= 1'b0;
     end
   end
 
   assign notice = state == STATE_NOTICE;
   assign access = state == STATE_ACCESS;
   assign finish = state == STATE_FINISH;
+
+  always_ff @(posedge clk) begin
+    if (finish) acknowledge_level <= 1'b1;
+    else if (!request_sync) acknowledge_level <= 1'b0;
+  end
 
   // Hold the read data while the acknowledge level is up. It has no reset, so
   // that a read acknowledged across a core reset still returns its data.

@@ -758,15 +758,23 @@ module tb_spine;
     realtime ack_time;
     logic [31:0] value;
     int pulses;
+    int acks;
     int step;
 
+    // Sweep every offset once with the shortest pulse, which the register port
+    // may not see at all, and once with a longer one
     $display("core reset: in the middle of register accesses");
     load_params();
-    for (int offset = 0; offset < 64; offset += 3) begin
+    for (int round = 0; round < 128; round++) begin
       logic [31:0] written;
+      int offset;
+      int width;
+      offset = round % 64;
+      width = round < 64 ? 3 : $urandom_range(4, 10);
       written = 32'h2222_0000 + 32'(offset);
       cfg_write(ADDR_BOX_X, 32'h1111_0000 + 32'(offset));
       pulses = mon_clear_pulses;
+      acks = cfg_acks;
       fork
         begin
           logic [31:0] ignored;
@@ -785,12 +793,15 @@ module tb_spine;
           repeat (4 + (offset % 4 == 3 ? 48 : 0)) @(negedge clk);
           repeat (offset) @(negedge clk);
           reset_time = $realtime;
-          core_reset_pulse($urandom_range(3, 10));
+          core_reset_pulse(width);
           wait_run(1000);
           run_time = $realtime;
         end
       join
-      repeat (10) @(negedge clk);
+
+      // Wait with the port idle, so that a second acknowledge shows as one too many
+      repeat (30) @(negedge cfg_clk);
+      if (cfg_acks - acks != (offset % 4 == 3 ? 2 : 1)) fail($sformatf("offset %0d: %0d acknowledges for %0d accesses across a core reset", offset, cfg_acks - acks, offset % 4 == 3 ? 2 : 1));
       case (offset % 4)
         0: begin
           cfg_access(1'b0, ADDR_BOX_X, '0, value);
@@ -805,7 +816,7 @@ module tb_spine;
           cfg_expect(ADDR_PARAM + 16'd800, written, "PARAM_LO written across a core reset");
         end
       endcase
-      $display("core reset: offset %2d, acknowledge %s", offset, ack_time < reset_time ? "before the reset" : (ack_time < run_time ? "in reset or sweep" : "after the sweep"));
+      $display("core reset: %0d-cycle pulse at offset %2d, acknowledge %s", width, offset, ack_time < reset_time ? "before the reset" : (ack_time < run_time ? "in reset or sweep" : "after the sweep"));
     end
     check_reset_state();
 

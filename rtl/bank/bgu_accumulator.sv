@@ -243,7 +243,7 @@ module bgu_accumulator (
   // Check that scatters, the drain and the sweep never overlap. A drain starts
   // at least two cycles after the last scatter, so its first read follows the
   // last write.
-  scatter_alone: assert property (@(posedge clk) disable iff (!rst_n) !(sct_valid_q && (drain_reading || sweep_active_q)));
-  drain_start_idle: assert property (@(posedge clk) disable iff (!rst_n) !(drain_start && (sct_valid_q || drain_reading || sweep_active_q)));
+  scatter_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sct_valid_q && (drain_reading || sweep_active_q)));
+  drain_start_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(drain_start && (sct_valid_q || drain_reading || sweep_active_q)));
 
 endmodule

@@ -73,6 +73,6 @@ module bgu_drain_buffer (
   end
 
   // Check that every record finds a slot
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(capture_valid && !out_free && skid_valid_q));
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(capture_valid && !out_free && skid_valid_q));
 
 endmodule

@@ -87,6 +87,6 @@ module bgu_position_cache (
   // Check that loads and gathers never meet. Loads come only outside COMPUTE
   // and gathers only in it. If both ever arrive together, the load wins and
   // the gather gets no response.
-  gather_load_apart: assert property (@(posedge clk) disable iff (!rst_n) !(req_valid_q && load_valid_q));
+  gather_load_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(req_valid_q && load_valid_q));
 
 endmodule

@@ -31,7 +31,7 @@ set outside [at_mean_arrival clk]
 # Crossbar hop, streamer and bank loads
 # The spine takes 50% of the period and 20% stays in reserve, so each partition side keeps 15%. Every lane_ and
 # bank_ port crosses the spine in one cycle.
-set hop_inputs [get_ports -filter "direction == input" {lane_* bank_*}]
+set hop_inputs [get_ports -filter "direction == input" {lane_* bank_req_* bank_sct_*}]
 set hop_outputs [get_ports -filter "direction == output" {lane_* bank_*}]
 set_input_delay {*}$outside -max [expr {0.85 * $period}] $hop_inputs
 set_input_delay {*}$outside -min 0 $hop_inputs
@@ -41,7 +41,9 @@ set_output_delay {*}$outside -min 0 $hop_outputs
 # Step registers and status
 # The spine's step, reset and status registers can sit at the far end of the spine from any instance, so the
 # wire takes half the period and each side keeps the other half.
-set step_inputs [get_ports {rst_n ctl_*}]
+# The atom loads and the drain's ready leave spine registers and pass no logic on the way, so they are budgeted
+# with the step registers.
+set step_inputs [get_ports {rst_n ctl_* bank_load_* bank_drain_ready}]
 set status_outputs [get_ports mon_*]
 set_input_delay {*}$outside -max [expr {0.50 * $period}] $step_inputs
 set_input_delay {*}$outside -min 0 $step_inputs

@@ -29,6 +29,15 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# Port budgets of the partition, as shares of the clock period.
+# The step, reset and status registers of the spine can sit at its far end from any instance, so the wire
+# takes half the period. The atom loads and the drain's ready leave spine registers and pass no logic on the
+# way, so they take the same budget. This entry comes first, since the first entry that names a port binds.
+[[timing.port]]
+name = ["rst_n", "ctl_*", "bank_load_*", "bank_drain_ready"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+
 # Port budgets of the partition, as shares of the clock period. They split the one-cycle hop between port
 # registers in two partitions: 15% inside each partition, 50% in the spine and 20% in reserve. They are
 # written once for the one abstract and take the worst of the four instance positions, so they hold in both
@@ -38,13 +47,6 @@ name = ["lane_*", "bank_*"]
 modes = ["func"]
 input_pct = [0.0, 85.0]
 output_pct = [0.0, 85.0]
-
-# The step, reset and status registers of the spine can sit at its far end from any instance, so the wire
-# takes half the period.
-[[timing.port]]
-name = ["rst_n", "ctl_*"]
-modes = ["func"]
-input_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = ["mon_*"]

@@ -56,6 +56,9 @@ module bgu_bank #(
   logic reset_q;
   logic bank_rst_n;
   logic sweep_done;
+  logic [31:0] box_x_q;
+  logic [31:0] box_y_q;
+  logic [31:0] box_z_q;
 
   // Register the reset once more ahead of the partition's own tree. Test
   // mode takes the pin, as the spine's synchronizers do.
@@ -67,6 +70,16 @@ module bgu_bank #(
 
   assign scan_out = 2'b00;
 
+  // Register the box lengths at the pins. They come from the far end of the
+  // spine and are copied there when COMPUTE starts, at least eight cycles
+  // before the first term can reach the nearest-image correction, so one
+  // more cycle of delay changes no result.
+  always_ff @(posedge clk) begin
+    box_x_q <= ctl_box_x;
+    box_y_q <= ctl_box_y;
+    box_z_q <= ctl_box_z;
+  end
+
   // Compute the terms
   bgu_lane #(
     .MUL_COLUMNS (MUL_COLUMNS)
@@ -75,9 +88,9 @@ module bgu_bank #(
     .rst_n           (bank_rst_n),
     .scan_en         (scan_en),
     .lane_id         (ctl_lane_id),
-    .box_x           (ctl_box_x),
-    .box_y           (ctl_box_y),
-    .box_z           (ctl_box_z),
+    .box_x           (box_x_q),
+    .box_y           (box_y_q),
+    .box_z           (box_z_q),
     .mon_clear       (ctl_mon_clear),
     .lane_term_valid (lane_term_valid),
     .lane_term_ready (lane_term_ready),

@@ -21,8 +21,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Leave 5% of late margin over the layout's derate
-set_layout_estimate -figures {derate 0.05}
+# Leave 12% of late margin over the layout's derate. With 5%, the accumulator's adder and the compute core's
+# function unit came out built for area and missed by 81 ps after placement; with 12% they missed by 41 ps.
+set_layout_estimate -figures {derate 0.12}
 
 # Read the RTL
 set options [list -top $top]

@@ -16,3 +16,7 @@ ci-second-run,2026-12-21,d45b98c,bgu_bank,3_1_gplace,-466.5,-646518.6,-8.5,,,158
 ci-third-run,2026-12-21,fbef32c,bgu_bank,3_1_gplace,-479.9,-457540.6,-8.7,,,17008.3,105203,"CI export at 2 threads, 6 passed and 1 listed failure; turn ports budgeted by interface group; early sign-off 880 s"
 first-synthesis-rerun,2026-12-21,844449a,bgu_bank,synth,-222.0,,,,,9651.7,60344,MUL_COLUMNS=3 after the compute core was rebuilt; 0.500 terms per cycle; slack by synthesis estimate
 first-synthesis-rerun,2026-12-21,844449a,bgu_bank,synth,-203.0,,,,,10166.2,64694,"MUL_COLUMNS=4, RTL default now 4; 0.785 terms per cycle; passes the size check"
+second-placement,2026-12-21,d062703,bgu_bank,3_2_place,-88.8,-64970.6,-8.8,,,,64694,"second RTL round; 1,805 failing endpoints, 484 from ctl_box_z"
+second-placement,2026-12-21,d922270,bgu_bank,3_2_place,-81.3,-36917.9,-8.9,,,,64694,"box lengths registered at the pins; loads and drain ready budgeted at 50%"
+second-placement,2026-12-21,eb8eb13,bgu_bank,3_2_place,-41.3,-10279.3,-8.7,,,23794.6,66049,"synthesis late margin 12%; outline 117.5 x 202.5 um at 53.9%"
+second-placement,2026-12-21,eb8eb13,bgu,3_2_place,101.9,0.0,-10.1,,,130456.9,7215,"die 305.4 x 427.1 um, 1.40:1; partition abstract of its placement"

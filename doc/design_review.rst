@@ -7,6 +7,7 @@ plan was then fixed. The tables give each finding, its severity, the fix or
 the reason for none, and the testbench run or the layout and sign-off run
 that covers it. Testbench runs are named by their ``+test`` name. A run
 marked "not run yet" does not exist yet or has not been run on this design.
+A figure in the last column names the run record or commit that gave it.
 
 First review
 ------------
@@ -31,7 +32,10 @@ First review
        budgets).
      - Placed timing of the partition and flat timing across both levels
        (``scripts/measure_flat.tcl``), on the far-diagonal and grant paths.
-       Not run yet.
+       Placed with ideal clocks, the partition misses by 41.3 ps, partly on
+       the scatter grant into its port register, and the top meets by
+       101.9 ps (``runs/second-placement.rst``, eb8eb13). Flat timing is not
+       run yet, because the partition does not route.
    * - 2
      - With the atom input ready in DRAIN and COMPUTE starting at the last
        atom, a force output held off let step N+1 scatter into the undrained
@@ -49,7 +53,11 @@ First review
      - Each lane offers, from a window of pending gathers and scatters, the
        oldest one whose bank is its turn bank, (lane + cycle) mod 4. A
        queueing model of the crossbar gave 0.88 requests per lane per cycle.
-     - ``workload``, its ``terms_per_cycle`` figure.
+       Since a659fba the spine's arbiters also rank a turn-bank request
+       above the others.
+     - ``workload``, its ``terms_per_cycle`` figure: 0.785 at four columns
+       (``runs/first_synthesis.rst``, 844449a), a miss that stays open
+       (specification, Throughput).
    * - 4
      - Vector multiplies per term (about 6 for a bond, 21 for an angle and
        39 for a dihedral) average 27 on the protein-like mix. Six
@@ -59,8 +67,10 @@ First review
      - A multiplier column is three 16x16 multipliers, so 6 columns give 18
        multipliers per lane. The arithmetic as built needs 19 columns for a
        dihedral (specification, Throughput).
-     - First synthesis (partition cell count against 24,000), not run yet.
-       ``workload`` at the chosen ``MUL_COLUMNS``.
+     - First synthesis (``runs/first_synthesis.rst``): 97,479 cells at four
+       columns against 24,000 (03099fc), 64,694 on the rebuilt compute core
+       (844449a). ``MUL_COLUMNS`` is 4. ``workload`` at four columns gives
+       0.785, as in row 3.
    * - 5
      - With coordinates as fractions of the box, one 1.09 Å bond in a
        64 x 64 x 96 Å box gave fractional lengths that differ by a factor of
@@ -88,7 +98,7 @@ First review
        sweep and acknowledges it then. A register-port reset lets it
        complete once and discards its acknowledge.
      - ``core_reset`` and ``cfg_reset``, each reset alone in mid-traffic,
-       with an access in the first cycle after it ends.
+       with an access in the first cycle after it ends. See also row 21.
    * - 8
      - The ``cfg_clk`` flops had to join a ``clk`` scan chain. With the
        ``clk`` tree near 595 ps and the ``cfg_clk`` tree near 100 ps, shift
@@ -98,7 +108,8 @@ First review
      - A lockup latch at each change of clock domain in a chain, and both
        clocks timed together in ``shift``.
      - Sign-off timing in ``shift`` at both corners, and the scan shift
-       simulation. Not run yet.
+       simulation. Not run yet, and the scan shift simulation is not
+       written yet.
    * - 9
      - Bank 0 filled the die corner to both edges, and the top has only M7,
        which runs vertically, for signals over a partition. The southwest
@@ -107,15 +118,24 @@ First review
      - A top-level strip 12 um tall along the south edge holds the port
        buffers, the clock entry and the corner ports.
      - Top-level routing and the top's floorplan check of port sides and
-       the south strip (``scripts/check_floorplan_bgu.tcl``). Not run yet.
+       the south strip (``scripts/check_floorplan_bgu.tcl``). The top
+       routed at its first placement, on an earlier 359.9 x 322.4 um die,
+       with one spacing fault between the term store memories
+       (``runs/top-first-placement.rst``, 0169feb), which now stand 0.2 um
+       apart (a0a59a3). Not run on the current die.
    * - 10
      - About 1,700 wires cross the spine between the south crossbar pins and
        the arbiters. A 45 um spine beside a 16.72 um macro column kept about
        1,700 usable vertical tracks.
      - Serious
-     - The spine is 70 um wide, the partitions about 76 x 150 um, and the
-       three spine macros stand at the south end, away from the crossbar.
-     - The top's global-route congestion report. Not run yet.
+     - The spine is 70 um wide and the three spine macros stand at the
+       south end, away from the crossbar. The partitions were planned at
+       about 76 x 150 um and now follow their synthesized area, 117.5 x
+       202.5 um at eb8eb13 (specification, Sizes).
+     - The top's global-route congestion report. At the first placement
+       41 gcell edges were 43 tracks over the derated capacity, all with
+       free tracks (``runs/top-first-placement.rst``, 0169feb). Not run on
+       the current die.
    * - 11
      - Ready outputs were cleared on the same edge as the core state, so a
        transfer offered on the first edge of a reset was taken and lost.
@@ -207,5 +227,45 @@ Second review
        again after a core reset (interface, Resets).
      - ``core_reset``, which sweeps the reset across that window.
 
+Found in testing
+----------------
+
+This fault was found by the testbench, not by a review. It is kept here
+because it broke the rule that rows 7 and 20 set for a register access
+across a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 21
+     - A register access open across a core reset was completed twice when
+       the reset landed while the acknowledge crossed back, 8 to 10 cycles
+       after the request. The core port cleared its acknowledge level, the
+       register port took the same request again, and the second
+       acknowledge answered the next access with stale data.
+     - Serious
+     - The request synchronizer and the acknowledge level stay out of the
+       core reset, and only the access state machine is reset (a7a30e7).
+       An acknowledge raised before the reset is held until the request
+       falls, and an access cut short before its acknowledge still runs
+       once after the sweep.
+     - ``core_reset`` at both levels, which failed in the CI run at 82ec5d0
+       (``runs/ci_first_run.rst``) and passes since a7a30e7 (eb8eb13). The
+       spine bench's core reset test sweeps every request-to-reset offset
+       from 0 to 63 cycles and fails at offset 8 without the fix.
+
+Later changes
+-------------
+
 A later change to the architecture is reviewed in the same way and adds its
-rows here.
+rows here. The second round of RTL changes has not been reviewed yet: the
+shared function unit of the compute core (0a6be4c), the hold from the
+scatter window in place of reserved entries (19578a8), the arbiters' turn
+priority (a659fba) and the partition outline that follows the synthesized
+area (156b3ba).

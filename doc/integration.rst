@@ -3,12 +3,18 @@ Verdigris-BGU integration notes
 
 You place one Verdigris-BGU in each compute tile, beside the tile router and
 the non-bonded pipelines. The block is a hardened top level (``bgu``) of
-about 221 x 322 um, with the spine running north-south and four placements
-of the hardened bank partition (``bgu_bank``) on either side. Its term, atom
+305.4 x 427.1 um at its latest placement (``runs/second-placement.rst``,
+commit eb8eb13), with the spine running north-south and four placements of
+the hardened bank partition (``bgu_bank``) on either side. Its term, atom
 and force ports are on the south edge below the spine, and the register
 port, both clocks, both resets and the test ports are at the southwest
 corner. The block uses every metal layer up to M9, so the chip routes no
 signal over it.
+
+The plan's outline of 221 x 322 um no longer holds, because the partition
+synthesizes to 2.75 times its estimated cell count. Until RTL freeze the
+outline follows the partition's synthesized area at a fixed 1.4:1 shape, so
+you should expect it to change.
 
 The ports, records, registers and reset behaviour are specified in
 Verdigris-BGU interface (``doc/interface.rst``). The sizes, budgets and
@@ -32,9 +38,11 @@ Clocks
      - 100 MHz from the same tester clock as ``clk``
 
 Both clocks enter at the southwest corner. Inside the block the ``clk`` tree
-has an insertion delay of at most 595 ps to every flop and macro. The stream
-ports are timed from the mean clock arrival at the block's port registers,
-so the tile's registers on those ports must be clocked at that same arrival.
+is limited to an insertion delay of 595 ps to every flop and macro. The
+top's tree has not been built on the current outline, so the delay is not
+yet measured. The stream ports are timed from the mean clock arrival at the
+block's port registers, so the tile's registers on those ports must be
+clocked at that same arrival.
 Balance the tile's ``clk`` tree to the insertion delay that the block's
 Liberty view reports at its clock pin.
 
@@ -54,12 +62,14 @@ bypassed and the pins reset the logic directly.
 You may assert either reset alone, in the middle of traffic. No port accepts
 a transfer on the edge at which its reset begins or while it lasts. After
 ``rst_n`` is released the block runs a clearing sweep of about 130 cycles,
-during which ``term_ready`` and ``atom_ready`` stay 0 and ``STATUS.sweep``
-reads 1. Software must then write ``ATOM_COUNT`` and the box lengths again,
-because a write that was acknowledged around the reset can be lost to it.
-After ``cfg_rst_n`` is released the port takes a new request once the core
-half of the handshake is idle, and a host that holds ``cfg_req`` until it
-sees ``cfg_ack`` needs no other wait. The full rules are in Verdigris-BGU
+during which ``term_ready`` and ``atom_ready`` stay 0 and register accesses
+wait. No status bit shows the sweep. Software must then write
+``ATOM_COUNT`` and the box lengths again, because a write that was
+acknowledged around the reset can be lost to it. A register access that is
+open across a core reset is acknowledged once. After ``cfg_rst_n`` is
+released the port takes a new request once the core half of the handshake
+is idle, and a host that holds ``cfg_req`` until it sees ``cfg_ack`` needs
+no other wait. The full rules are in Verdigris-BGU
 interface, section Resets.
 
 Stream ports and the tile router
@@ -79,6 +89,11 @@ record and stays low until the COMPUTE phase that uses those positions has
 ended. The force sink may hold ``force_ready`` low for as long as it needs.
 The next step's COMPUTE then waits, while terms and the next frame's
 positions are still accepted.
+
+Plan the tile's step time on the rate that the block reaches now, not on
+its target. On the sustained workload it retires 0.785 terms per cycle
+against the 0.9 of its specification (5,561 terms in 7,083 cycles at commit
+9575c1d), and the miss is open (specification, Throughput).
 
 Register port
 -------------
@@ -127,10 +142,22 @@ Port budgets
 The top's ports are budgeted from the mean clock arrival at the port
 registers, so the clock tree's insertion delay does not reduce them. The
 figures are in the specification, section Timing budgets. If you reuse the
-partition abstract, its pins follow the split of the one-cycle hop across
-the spine (15% of the period from port register to output pin, 15% from
-input pin to port register with setup), which holds in both of its placed
-orientations.
+partition abstract, its pins are budgeted by interface group, and the
+budgets hold in both of its placed orientations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Left to the partition
+   * - Crossbar, term and drain (``lane_``, ``bank_req_``, ``bank_rsp_``,
+       ``bank_sct_``, ``bank_drain_valid`` and ``bank_drain_data``)
+     - 15% of the period, the partition's side of the one-cycle hop
+   * - Step registers, reset, atom loads, drain ready and status (``ctl_``,
+       ``rst_n``, ``bank_load_``, ``bank_drain_ready``, ``mon_``)
+     - 50%
+   * - Test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
+     - 60%
 
 Scan
 ----
@@ -180,6 +207,8 @@ Estimates
 The kit gives the SRAM macros a typical Liberty view only, which the flow
 derates by 10% at every corner. Every figure that rests on those views is an
 estimate: the access and setup times of the macros, the slack of paths
-through them, the macro power and the IR drop that follows from it. The
-sizes and budgets in the specification are first estimates until RTL
-freeze, when the outline is fixed from the synthesized area.
+through them, the macro power and the IR drop that follows from it.
+
+The block is not signed off. The partition does not route yet at its
+current outline, so no routed or extracted figure exists for the block as
+it now stands.

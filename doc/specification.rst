@@ -7,7 +7,10 @@ Each unit evaluates the bond, angle and dihedral terms of the atoms that its
 tile holds, while the tile's non-bonded pipelines run beside it. It is built
 in ASAP7 for a 1,066.7 MHz core clock, as a top level (``bgu``) that holds a
 crossbar spine and four placements of one hardened bank partition
-(``bgu_bank``), in about 110,000 placed cells and 23 SRAM macros.
+(``bgu_bank``), with 23 SRAM macros. The plan counted about 110,000 placed
+cells. The synthesized design holds 271,411 logic cells, four partitions
+of 66,049 and a spine of 7,215 (``runs/second-placement.rst``, commit
+eb8eb13), and the sizes below are derived from those figures.
 
 What you see at the ports and registers, cycle by cycle, is specified in
 Verdigris-BGU interface (``doc/interface.rst``), and the lane arithmetic in
@@ -28,12 +31,14 @@ from the banks that hold them. It forms the displacements with the
 nearest-image correction, narrows them to 16-bit fixed point and runs them
 through its vector unit (dot and cross products) and its function unit
 (reciprocal square root, arctangent and the dihedral's cosine series). A
-bond takes one pass, an angle two and a dihedral three. The lane then
-scatters one force and energy update for each atom back through the crossbar
-to the atom's bank, where the force accumulator adds it by read-modify-write
-in 32-bit fixed point. Because integer addition is exact, the sums do not
-depend on the order in which updates arrive. At the end of the step the
-force output drains one record per atom.
+bond takes one pass, an angle two and a dihedral three. Each term in the
+lane's compute core carries one of 16 tags, and the core shares one function
+unit among the three term types. The lane then scatters one force and energy
+update for each atom back through the crossbar to the atom's bank, where the
+force accumulator adds it by read-modify-write in 32-bit fixed point.
+Because integer addition is exact, the sums do not depend on the order in
+which updates arrive. At the end of the step the force output drains one
+record per atom.
 
 Units and memories
 ------------------
@@ -55,8 +60,9 @@ Units and memories
      - Reads records, drops bad terms and deals the rest to the lanes
    * - Crossbar
      - Spine
-     - A gather arbiter and a scatter arbiter for each bank, and response
-       steering by a delayed copy of the grant
+     - A gather arbiter and a scatter arbiter for each bank, each serving
+       turn-bank requests first, and response steering by a delayed copy of
+       the grant
    * - Atom loader and drain sequencer
      - Spine
      - Steer atom records to their bank, and merge the four banks' drains
@@ -67,8 +73,9 @@ Units and memories
        registers, reset synchronizers
    * - Geometry lane (``bgu_lane``)
      - Partition
-     - Eight term slots, the gather and scatter window, the compute core
-       (``bgu_lane_compute``) and the latency monitors
+     - Five term slots, 16 compute tags, the gather window, a scatter
+       window of 20 entries, the compute core (``bgu_lane_compute``) and
+       the latency monitors
    * - Position cache
      - Partition
      - Positions of the bank's 256 atoms, 96 bits each
@@ -202,19 +209,19 @@ those positions has ended.
 
 A gather takes a fixed 5 cycles from request to operand without contention,
 the same for every bank including the lane's own, against a limit of 6. The
-edge-by-edge table is in Verdigris-BGU interface, section Partition ports.
-The path has two one-cycle hops across the spine, lane to bank for the
-request and bank to lane for the response, and a scatter uses the same hop
-from the lane's scatter port register to the bank's. Each hop is budgeted
-below.
+testbench's ``latency`` run measured 5 cycles from every lane to every bank
+at commit 9575c1d. The edge-by-edge table is in Verdigris-BGU interface,
+section Partition ports. The path has two one-cycle hops across the spine,
+lane to bank for the request and bank to lane for the response, and a
+scatter uses the same hop from the lane's scatter port register to the
+bank's. Each hop is budgeted below.
 
 Throughput
 ----------
 
-The target is 0.9 terms per cycle sustained on the workload below, with
-``MUL_COLUMNS`` = 6, and 0.75 with 3 columns. With 6 columns the rate is set
-by the crossbar and by the accumulator forwarding, not by the lanes'
-arithmetic.
+The target is 0.9 terms per cycle sustained on the workload below. The
+requirements set it for 6 multiplier columns and allow 0.75 with 3. The
+design is built with 4 columns and is held to 0.9.
 
 .. list-table::
    :header-rows: 1
@@ -222,33 +229,29 @@ arithmetic.
    * - Term
      - Atoms
      - Vector-unit columns
-     - Cycles at 6 columns
-     - Cycles at 3 columns
      - Terms in the workload
    * - Bond
-     - 2
-     - 2
      - 2
      - 2
      - 1,023
    * - Angle
      - 3
      - 7
-     - 2
-     - 3
      - 1,872
    * - Dihedral
      - 4
      - 19
-     - 5
-     - 8
      - 2,666
    * - Mean per term
      - 3.30
      - 11.8
-     - 3.44
-     - 5.21
      - 5,561 in all
+
+The column counts are the passes of Verdigris-BGU arithmetic, section
+Passes.
+
+Crossbar
+~~~~~~~~
 
 Every atom of a term costs one gather and one scatter. At 0.9 terms per
 cycle the four lanes need 0.9 x 3.30 = 2.97 gathers and as many scatters per
@@ -262,13 +265,25 @@ crossbar saturates near 0.66 requests per cycle, because a request that
 loses arbitration blocks the requests behind it. The design review found
 that this holds a synthetic 70-residue chain near 0.80 terms per cycle.
 Each lane therefore offers, from its window of pending gathers (the open
-atoms of its eight term slots) and from its window of pending scatters, the
+atoms of its term slots) and from its window of pending scatters, the
 oldest one whose bank is its turn bank, (lane + cycle) mod 4, and the oldest
 one of any bank only when none is in turn. The four lanes' turn banks differ
-in every cycle, so requests offered in turn do not contend. The design
-review's queueing model of this crossbar gave about 0.88 requests per lane
-per cycle, 19% above the 0.74 needed, which allows 0.88 x 4 / 3.30 = 1.07
-terms per cycle.
+in every cycle, so requests offered in turn do not contend with each other.
+
+A request offered in turn can still lose to another lane's request that is
+not, if the arbiters keep plain round robin. Each lane therefore drives a
+turn bit with each port register (``lane_req_turn``, ``lane_sct_turn``,
+from commit 16eca7c), and the spine's gather and scatter arbiters rank a
+turn request above every other request and keep round robin among requests
+of the same kind (commit a659fba). With this change the workload went from
+0.693 to 0.773 terms per cycle, and the share of turn-bank gathers granted
+in their first cycle from about 67% to 100% (commit a659fba, on the compute
+core of that commit). The design review's queueing model gave about 0.88
+requests per lane per cycle, which allows 0.88 x 4 / 3.30 = 1.07 terms per
+cycle.
+
+Accumulator
+~~~~~~~~~~~
 
 Terms of a chain share atoms. Each atom receives 3.30 x 5.43 = 17.9 updates
 a step. Neighbouring terms in the input often share atoms and are dealt to
@@ -280,27 +295,109 @@ when the next update hits the same row. This loop (two-port read, 32-bit
 add, forwarding compare) has no spare cycle, and any stall on a collision
 would come straight off the term rate.
 
-A multiplier column is a slice of three 16x16 multipliers, so a lane has
-3 x ``MUL_COLUMNS`` multipliers. The column operations of each term are
-given in Verdigris-BGU arithmetic, section Passes, and a step of a pass that
-needs more columns than the lane has takes more cycles. Counting each step
-in whole cycles of the vector unit gives the cycles in the table, an average
-of 3.44 per term at 6 columns and 5.21 at 3. Four lanes then allow 1.16
-terms per cycle at 6 columns, above the crossbar's 1.07, and 0.77 at 3
-columns, which is why the target falls to 0.75 there. By the same count 4
-and 5 columns take as many cycles as 6, because no step uses 5 or 6 columns
-and the 8-column force step of a dihedral takes two cycles in each case.
+Compute core
+~~~~~~~~~~~~
 
-The requirements accept 3 to 6 columns, planned at 6. The columns move the
-partition's size more than anything else, so the value is chosen at the
-first synthesis from the partition's cell count against the 24,000-cell
-estimate and from the sustained run's rate.
+A multiplier column is a slice of three 16x16 multipliers in the vector
+unit, so a lane has 3 x ``MUL_COLUMNS`` of them. The compute core was
+rebuilt around one function unit that the three term types share (commit
+0a6be4c). The function unit takes a term every third cycle. A term starts
+its first passes, its entry into the function unit and its last passes as
+each fits a reservation table of the columns and the function unit. The
+core builds three columns for a value of 3 and four for any value from 4
+up. Its unit bench measured 0.270 terms per cycle per lane at four columns
+with 16 tags and 0.146 at three, on a mix of 20% bonds, 35% angles and 45%
+dihedrals (commit 0a6be4c). Four lanes then allow 1.08 terms per cycle at
+four columns and 0.58 at three.
+
+The core has no backpressure on its output. The lane's scatter window
+stops it instead, through the core's ``hold`` input, for the next cycle
+when a column of the window is full and a term inside the core will write
+to it. Before commit 19578a8 the window reserved an entry for every update
+that the core could still deliver, which took 44 entries. The lane sizes
+are now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Size
+     - Reason
+   * - Term slots
+     - 5
+     - 4 slots gave 0.221 to 0.228 terms per cycle per lane
+   * - Compute tags
+     - 16
+     - 10 tags gave 0.226 on the worst seed and 11 were enough. All 16 are
+       kept because the interface does not bound the core's latency and a
+       tag costs about a tenth of a slot
+   * - Scatter window, columns 0 to 3 (atom position in the term)
+     - 6, 6, 5 and 3 rows, 20 entries
+     - One row fewer in column 0, 1 or 2 gave 0.225 or 0.226 on the worst
+       seed. Column 3 takes dihedrals only
+
+Each size is the smallest that kept at least 0.228 terms per cycle per lane,
+against 0.225 needed, on seeds 1 to 12 of the lane bench's sustained run in
+the four-state simulator (commit 19578a8). That run used the first compute
+core widened to 16 tags and drew the term mix per type, not in chain order.
+
+Measured rate
+~~~~~~~~~~~~~
+
+The testbench's ``workload`` run gives the sustained rate of the whole
+block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Design
+     - Terms per cycle
+     - Record
+   * - 03099fc
+     - First compute core, 4 columns, round-robin arbiters
+     - 0.700
+     - ``runs/first_synthesis.rst``
+   * - a659fba
+     - First compute core, turn priority in the arbiters
+     - 0.773
+     - Commit a659fba
+   * - 844449a
+     - Rebuilt compute core, 3 columns
+     - 0.500
+     - ``runs/first_synthesis.rst``
+   * - 844449a
+     - Rebuilt compute core, 4 columns
+     - 0.785
+     - ``runs/first_synthesis.rst``
+   * - 9575c1d
+     - As built, 4 columns
+     - 0.785 (5,561 terms in 7,083 cycles, seed 1)
+     - ``workload`` run at that commit
+
+The block misses the 0.9 target by 0.115 terms per cycle, and the miss is an
+open item of sign-off. The records make three causes unlikely. The
+multiplier columns are not the limit, because the first core ran as fast
+with 4 columns as with 6 and the rebuilt core gains nothing above 4. The
+crossbar's turn order is not the limit, because every turn-bank gather was
+granted in its first cycle at commit a659fba. The compute core alone is not
+the limit, because its schedule allows 1.08 terms per cycle on four lanes.
+The records do not locate the remaining loss. The lane sizes were chosen
+with the first compute core, and on terms drawn per type, while the workload
+streams its terms in chain order, where dihedrals come in runs that fill
+scatter column 3 (commit 8246249). Neither has been measured on the rebuilt
+core.
 
 .. note::
 
-   ``MUL_COLUMNS`` has not been chosen yet. The choice, with the cell count
-   and the term rate that decided it, will be recorded in
-   ``runs/first_synthesis.rst``, and this note will then give the value.
+   ``MUL_COLUMNS`` is 4, chosen at the first synthesis
+   (``runs/first_synthesis.rst``, commits 03099fc and 82ec5d0). Four
+   columns kept the rate of six (0.700 against 0.702 terms per cycle) with
+   5,009 fewer cells, and three cut the rate to 0.450. On the rebuilt core
+   four columns give 64,694 cells and 0.785 terms per cycle against 60,344
+   cells and 0.500 for three (commit 844449a). The RTL of ``bgu_bank`` and
+   ``bgu_lane`` defaults to 4 (commit 16eca7c), and the top instantiates
+   the partitions without an override (commit 5cbc2cc).
 
 Workload
 --------
@@ -310,19 +407,18 @@ built from residue templates with hydrogens, whose bonded terms are taken
 from its bond graph as a force field would take them. It has 1,023 bonds,
 1,872 angles and 2,666 dihedrals, about 1.0, 1.8 and 2.6 per atom, which is
 typical of the bonded terms of protein force fields. The 5,561 terms are
-streamed in chain order and take about 6,180 cycles of COMPUTE at 0.9 terms
-per cycle. The chain is written by the project's own generator
-(``tests/gen/chain.py``, through ``tests/gen/bgu_cases.py``), and no outside
-structure or data set is used. The testbench's ``workload`` run prints the
-rate as ``FIGURE terms_per_cycle`` and gives the activity for power
-analysis.
+streamed in chain order. At 0.9 terms per cycle they would take about 6,180
+cycles of COMPUTE, and at commit 9575c1d ``STEP_CYCLES`` reads 7,077. The
+chain is written by the project's own generator (``tests/gen/chain.py``,
+through ``tests/gen/bgu_cases.py``), and no outside structure or data set
+is used. The testbench's ``workload`` run prints the rate as ``FIGURE
+terms_per_cycle`` and gives the activity for power analysis.
 
 Floorplan
 ---------
 
-The die is about 1.46 times as tall as it is wide. The spine runs
-north-south through the middle and the partitions sit in pairs on either
-side.
+The die is 1.40 times as tall as it is wide. The spine runs north-south
+through the middle and the partitions sit in pairs on either side.
 
 .. list-table::
    :header-rows: 1
@@ -349,48 +445,104 @@ side.
      - West
 
 Every partition's pins face the spine. The channel between the north and the
-south partition of a pair is 10 um wide, within the 12 um limit. A top-level
-strip 12 um tall runs along the south edge under the south pair. It holds
-the port buffers, the clock entry and the southwest-corner ports, because
-the top has no horizontal signal layer over a partition.
+south partition of a pair is 10.0 um wide, within the 12 um limit. A
+top-level strip 12.1 um tall runs along the south edge under the south pair.
+It holds the port buffers, the clock entry and the southwest-corner ports,
+because the top has no horizontal signal layer over a partition.
 
 Inside a partition the four register files stand in one column along the far
 edge (4 x 33.6 = 134.4 um of macro, about 144 um with the halos between
-them, of the 150 um height), and the position cache
-stands in a column between the lane logic and the accumulator logic, each
-with its pins toward the spine side. The crossbar pins sit at the middle of
-the spine-facing edge, with the load, drain and term pins beside them. In
-the spine the two term store buffers stand back to back at the south end,
-with their pins toward the logic on either side, and the parameter table
-stands above the western one. No macro stands in the crossbar's region.
+them), centred on the 202.5 um height. The position cache stands in a
+column between the lane logic and the accumulator logic, each with its pins
+toward the spine side. The crossbar pins sit at the middle of the
+spine-facing edge, with the load, drain and term pins beside them. In the
+spine the two term store buffers stand back to back at the south end, with
+their pins toward the logic on either side, and the parameter table stands
+above the western one. No macro stands in the crossbar's region.
 
 Sizes
 ~~~~~
 
-The partition outline comes from the estimates at 54% utilization:
+The plan sized the partition from an estimate of 24,000 cells, which gave an
+outline of 75.7 x 150 um and a die of 221 x 322 um. That estimate no longer
+holds. The partition synthesizes to 66,049 logic cells, 2.75 times the
+estimate (``runs/second-placement.rst``, commit eb8eb13), while its cells
+average about 0.156 um\ :sup:`2`, close to the plan's 0.15. The outline
+therefore follows the synthesized area at 54% utilization, and its height is
+chosen so that the die keeps its 1.4:1 shape (commit 156b3ba). The figures
+below are those of the placement at commit eb8eb13.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Derivation
-     - Area (um\ :sup:`2`)
-   * - Standard cells
-     - 24,000 cells x 0.15 um\ :sup:`2`
-     - 3,600
+     - Value
+   * - Cells and macros
+     - 53.9% of the placed outline of 23,794.6 um\ :sup:`2`
+     - 12,825 um\ :sup:`2`
    * - Macros
      - 1,404.5 + 4 x 280.9
-     - 2,528
-   * - Outline
-     - 6,128 / 0.54
-     - 11,348, or 75.7 x 150 um
+     - 2,528 um\ :sup:`2`
+   * - Standard cells
+     - 66,049 cells of about 0.156 um\ :sup:`2`
+     - 10,297 um\ :sup:`2`
+   * - Outline area
+     - 12,825 / 0.54
+     - 23,750 um\ :sup:`2`
+   * - Partition height h
+     - Solves 2h + 22 = 1.4 (2 x 23,750 / h + 70), rounded up to whole
+       0.27 um rows, at least 150 um for the register-file column
+     - 202.5 um (750 rows)
+   * - Partition width
+     - 23,750 / 202.5, rounded up to the 0.432 um grid
+     - 117.5 um
 
-The spine needs 14,000 x 0.15 + 2,106.7 = 4,207 um\ :sup:`2`, which fills
-only 19% of a 70 x 310 um strip. Its width comes from its routing. The
-timed buses that cross the spine north-south, between the south partitions'
-crossbar pins and the arbiters at mid-height, are counted below, with the
-static buses of the north pair added on the assumption that the register
-block sits at the south end beside the register port.
+In the height's equation, 22 um is the south strip and the channel, and
+70 um the spine. The die then follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - Plan (um)
+     - Now (um)
+   * - Partition
+     - From the outline above
+     - 75.7 x 150
+     - 117.5 x 202.5
+   * - Spine width
+     - From its routing, rounded up to the 0.432 um grid
+     - 70
+     - 70.4
+   * - Die width
+     - Two partitions and the spine
+     - 221
+     - 305.4
+   * - Die height
+     - Strip (12.1), two partitions and the channel (10.0), rounded up
+       to whole rows
+     - 322
+     - 427.1
+   * - Aspect
+     - Height over width
+     - 1.46
+     - 1.40
+
+The partition does not route yet at this outline. Global routing leaves
+about 60% of the die over capacity on the horizontal layers (M2, M4 and M6),
+as recorded in ``runs/partition-routing.rst``. Until RTL freeze the outline
+follows each synthesis, and the die follows the outline by the equation
+above.
+
+The spine needs 1,042 + 2,106.7 = 3,149 um\ :sup:`2`, its cells at the
+first synthesis (``runs/first_synthesis.rst``) and its macros, which fills
+about 10% of a 70.4 x 427.1 um strip. Its width comes from its routing.
+The timed buses that cross the spine north-south, between the south
+partitions' crossbar pins and the arbiters at mid-height, are counted
+below, with the static buses of the north pair added on the assumption that
+the register block sits at the south end beside the register port.
 
 .. list-table::
    :header-rows: 1
@@ -399,47 +551,29 @@ block sits at the south end beside the register port.
      - Wires
    * - Crossbar buses of ``u_bank0`` and ``u_bank1`` (``lane_req_``,
        ``lane_rsp_``, ``lane_sct_``, ``bank_req_``, ``bank_rsp_``,
-       ``bank_sct_``), 2 x 492
-     - 984
+       ``bank_sct_``), 2 x 494
+     - 988
    * - Term, load and drain buses of ``u_bank2`` and ``u_bank3``
        (``lane_term_``, ``bank_load_``, ``bank_drain_``), 2 x 365
      - 730
    * - ``ctl_`` and ``mon_`` of ``u_bank2`` and ``u_bank3``, 2 x 179
      - 358
    * - In all
-     - 2,072
+     - 2,076
 
-A 70 um spine holds 1,944 M3 tracks (36 nm pitch), 1,458 M5 tracks (48 nm)
-and 1,094 M7 tracks (64 nm), 4,496 in all. With about 14% of each layer
-given to power straps and the router's global-routing derating of 25%,
-about 2,900 remain, so the spine's vertical routing is about 71% full.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Dimension
-     - Derivation
-     - Size (um)
-   * - Partition
-     - From the outline above
-     - 75.7 x 150
-   * - Spine width
-     - From its routing
-     - 70
-   * - Die width
-     - 75.7 + 70 + 75.7
-     - 221
-   * - Die height
-     - 12 (south strip) + 150 + 10 (channel) + 150
-     - 322
-
-The outline is fixed at RTL freeze from the synthesized area, and the
-figures here are the first estimates.
+A 70.4 um spine holds 1,956 M3 tracks (36 nm pitch), 1,467 M5 tracks
+(48 nm) and 1,100 M7 tracks (64 nm), 4,523 in all. With about 14% of each
+layer given to power straps and the router's global-routing derating of
+25%, about 2,900 remain, so the spine's vertical routing is about 71% full.
+At the first placement (``runs/top-first-placement.rst``, commit 0169feb)
+the global route of the top left 41 gcell edges 43 tracks over the derated
+capacity, all with free tracks. The top has not been routed on the current
+die.
 
 Partition pins
 ~~~~~~~~~~~~~~
 
-Every partition pin sits on the 150 um spine-facing edge. Counted from the
+Every partition pin sits on the 202.5 um spine-facing edge. Counted from the
 partition port table in Verdigris-BGU interface:
 
 .. list-table::
@@ -448,7 +582,7 @@ partition port table in Verdigris-BGU interface:
    * - Group
      - Pins
    * - ``lane_req_``, ``lane_rsp_``, ``lane_sct_``
-     - 12 + 97 + 140 = 249
+     - 13 + 97 + 141 = 251
    * - ``bank_req_``, ``bank_rsp_``, ``bank_sct_``
      - 9 + 97 + 137 = 243
    * - ``lane_term_``, ``bank_load_``, ``bank_drain_``
@@ -460,12 +594,16 @@ partition port table in Verdigris-BGU interface:
    * - Clock, reset and test
      - 8
    * - In all
-     - 1,044
+     - 1,046
 
-The edge offers 3,125 M4 tracks (48 nm pitch) and 2,343 M6 tracks (64 nm),
-5,468 in all, so the pins take one track in five. The flow places the pins
-of a group 80 nm apart, which puts the 1,044 pins on about 84 um of the
-edge, with the 492 crossbar pins on about 39 um at its middle.
+The turn outputs ``lane_req_turn`` and ``lane_sct_turn`` added two pins to
+the 1,044 of the plan. The edge offers 4,218 M4 tracks (48 nm pitch) and
+3,164 M6 tracks (64 nm), 7,382 in all, so the pins take about one track in
+seven. The flow places pins on every second M4 and M6 track, clear of the
+M6 power straps, in groups from the middle of the edge outward, with the
+494 crossbar pins innermost. Of the edge's 3,080 such slots, that puts the
+1,046 pins on about 70 um of the edge and the crossbar pins on about 33 um
+at its middle.
 
 Timing budgets
 --------------
@@ -509,11 +647,58 @@ the port registers:
 
 The longest hops are the far-diagonal request (lane 0 to bank 3), the
 response on the way back, and the grant's round trip from a lane to an
-arbiter at mid-height and back. Each is about 230 um of spine wiring, so the
-spine's 468.8 ps must cover that wire and the four-way arbiter. The
-partition budgets are written once for the one abstract and take the worst
-of the four instance positions, so they hold in both orientations. The flow
-refines them after the first placement.
+arbiter at mid-height and back. On the current die each is about 280 um of
+spine wiring (230 um on the plan's die), so the spine's 468.8 ps must cover
+that wire and the four-way arbiter. The partition budgets are written once
+for the one abstract and take the worst of the four instance positions, so
+they hold in both orientations. The flow refines them after the first
+placement.
+
+The partition's ports are budgeted by interface group (commits fbef32c and
+d922270). The external delay is counted from the mean clock arrival at the
+port registers, and the setup uncertainty of 30 ps comes out of the share
+left to the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Interface
+     - External delay
+     - Left to the partition
+   * - Every ``lane_`` port, the ``bank_req_`` and ``bank_sct_`` inputs
+       and every ``bank_`` output
+     - Crossbar, term and drain
+     - 85% (796.9 ps)
+     - 15% (140.6 ps)
+   * - ``rst_n``, ``ctl_``, ``bank_load_`` and ``bank_drain_ready``
+       inputs, ``mon_`` outputs
+     - Step registers, atom loads, status
+     - 50% (468.8 ps)
+     - 50% (468.8 ps)
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - Test
+     - 40% (375 ps)
+     - 60% (562.5 ps)
+
+The step registers, the atom loads and the drain's ready leave spine
+registers and pass no logic in the spine, so their wire may take half the
+period. The box lengths are registered at the partition's pins (commit
+d922270). They are copied when COMPUTE starts, at least eight cycles before
+the first term reaches the nearest-image correction, so the extra cycle
+changes no result, and the correction no longer shares a cycle with a
+50% input. At commit d062703 that path held 484 of the partition's 1,805
+failing endpoints (``runs/second-placement.rst``).
+
+Synthesis leaves a late margin of 12% over the layout's derate (commit
+dc3a5bf). It was raised from 5% because the accumulator's loop and the
+function unit met the synthesis estimate by a few picoseconds and then
+missed by 81 ps after placement. The higher margin costs 1,355 cells in the
+partition. After placement at commit eb8eb13, with ideal clocks, the
+partition missed the clock by 41.3 ps and the top met it by 101.9 ps
+against the partition's placed abstract (``runs/second-placement.rst``).
+The partition's remaining misses are the scatter grant into the scatter
+port register and paths inside the function unit.
 
 The stream, register and test ports take their external delays from the
 specification's limits. The share left inside the block is the period less
@@ -557,11 +742,12 @@ Clock tree
 
 The clock enters at the southwest corner, runs along the south strip to the
 spine and up it, and reaches each partition's clock pin at the middle of its
-spine-facing edge. The path to ``u_bank3`` is the longest, about 385 um of
-top-level tree, so the northeast partition sets the insertion delay. All
-four partitions carry the same tree from their clock pin, and the top tree
-delays the branches to the nearer partitions to match the northeast one.
-Macros hang on the register tree, not on a separate macro tree.
+spine-facing edge. The path to ``u_bank3`` is the longest, about 510 um of
+top-level tree on the current die (385 um on the plan's), so the northeast
+partition sets the insertion delay. All four partitions carry the same tree
+from their clock pin, and the top tree delays the branches to the nearer
+partitions to match the northeast one. Macros hang on the register tree,
+not on a separate macro tree.
 
 .. list-table::
    :header-rows: 1
@@ -574,6 +760,12 @@ Macros hang on the register tree, not on a separate macro tree.
      - 100 ps
    * - Skew between the port registers of any two partitions
      - 50 ps
+
+At the first placement, on a 359.9 x 322.4 um die, the partition's own tree
+took 249 to 276 ps and the top brought the partition's registers to about
+545 ps (``runs/top-first-placement.rst``, commit 0169feb). The top's tree
+has not been built on the current die, so the 595 ps limit is not yet
+checked with the longer trunk.
 
 Power and IR drop
 -----------------
@@ -655,6 +847,6 @@ This is a pattern constraint for test integration.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The freeze will be declared here with its commit
-and the partition outline from the synthesized area, and the outline then
-joins the limits.
+The RTL is not frozen yet, and the partition's outline follows each
+synthesis by the rule in Sizes. The freeze will be declared here with its
+commit, and the outline of that commit's synthesis then joins the limits.

@@ -20,3 +20,7 @@ second-placement,2026-12-21,d062703,bgu_bank,3_2_place,-88.8,-64970.6,-8.8,,,,64
 second-placement,2026-12-21,d922270,bgu_bank,3_2_place,-81.3,-36917.9,-8.9,,,,64694,"box lengths registered at the pins; loads and drain ready budgeted at 50%"
 second-placement,2026-12-21,eb8eb13,bgu_bank,3_2_place,-41.3,-10279.3,-8.7,,,23794.6,66049,"synthesis late margin 12%; outline 117.5 x 202.5 um at 53.9%"
 second-placement,2026-12-21,eb8eb13,bgu,3_2_place,101.9,0.0,-10.1,,,130456.9,7215,"die 305.4 x 427.1 um, 1.40:1; partition abstract of its placement"
+partition-routing-1,2026-12-21,d062703,bgu_bank,4_1_cts,-109.9,-108858.5,1.0,65% of die over capacity,,,64694,"tree 226 to 250 ps, skew 24.6 ps; global route stops at GRT-0116"
+partition-routing-2,2026-12-21,eb8eb13,bgu_bank,5_route,,,,64% of die over capacity,,,66049,"routability-driven placement; global route stops"
+partition-routing-3,2026-12-21,eb8eb13,bgu_bank,5_route,,,,57% of die over capacity,,,66049,"position cache 20 um from the pin edge; worst spot 410%"
+partition-routing-4,2026-12-21,eb8eb13,bgu_bank,5_route,,,,65% of die over capacity,267403,,66049,"adjustment 0.10, congestion allowed; detailed route stopped at iteration 5, not converging"

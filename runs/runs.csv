@@ -24,3 +24,5 @@ partition-routing-1,2026-12-21,d062703,bgu_bank,4_1_cts,-109.9,-108858.5,1.0,65%
 partition-routing-2,2026-12-21,eb8eb13,bgu_bank,5_route,,,,64% of die over capacity,,,66049,"routability-driven placement; global route stops"
 partition-routing-3,2026-12-21,eb8eb13,bgu_bank,5_route,,,,57% of die over capacity,,,66049,"position cache 20 um from the pin edge; worst spot 410%"
 partition-routing-4,2026-12-21,eb8eb13,bgu_bank,5_route,,,,65% of die over capacity,267403,,66049,"adjustment 0.10, congestion allowed; detailed route stopped at iteration 5, not converging"
+top-second-route,2026-12-21,c8f5968,bgu,4_1_cts,10.2,0.0,10.0,,,,7215,"clk tree 571 to 624 ps at spine registers, u_bank1/clk at 656 ps, leaf slews up to 884 ps: no trunk yet"
+top-second-route,2026-12-21,c8f5968,bgu,5_route,6.3,0.0,10.2,0,0,,7215,"partition as its placed abstract; routes clean on M1 to M7"

@@ -26,3 +26,7 @@ partition-routing-3,2026-12-21,eb8eb13,bgu_bank,5_route,,,,57% of die over capac
 partition-routing-4,2026-12-21,eb8eb13,bgu_bank,5_route,,,,65% of die over capacity,267403,,66049,"adjustment 0.10, congestion allowed; detailed route stopped at iteration 5, not converging"
 top-second-route,2026-12-21,c8f5968,bgu,4_1_cts,10.2,0.0,10.0,,,,7215,"clk tree 571 to 624 ps at spine registers, u_bank1/clk at 656 ps, leaf slews up to 884 ps: no trunk yet"
 top-second-route,2026-12-21,c8f5968,bgu,5_route,6.3,0.0,10.2,0,0,,7215,"partition as its placed abstract; routes clean on M1 to M7"
+top-clock-trunk,2026-12-21,cce9e02,bgu,4_1_cts,40.0,0.0,10.0,,,,7215,"stock tree on the partition's tree views: pins 316 to 335 ps, spine registers 589 to 616 ps, clock slew up to 78 ps"
+top-clock-trunk,2026-12-21,8685806,bgu,4_1_cts,20.6,0.0,10.1,,,,7215,"trunk on the partition's tree views: pins 325.5 to 326.0 ps, spine registers 500 to 575 ps, clock slew up to 43 ps"
+top-clock-trunk,2026-12-21,8685806,bgu,5_route,40.9,0.0,11.5,,0,,7215,"trunk on the partition's tree views; routes clean on M1 to M7"
+top-clock-trunk,2026-12-21,8685806,bgu,5_route,-318.0,-23268.2,-271.0,,0,,7215,"trunk forced on placed views, before the fallback to the stock tree was added: pin slews up to 2356 ps"

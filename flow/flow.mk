@@ -10,8 +10,9 @@ KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 BANK_DIR := $(BUILD)/bgu_bank
 TOP_DIR := $(BUILD)/bgu
 
-# The top starts from the partition's placed abstract; set BANK_ABSTRACT_STAGE=6_final once it is routed
-BANK_ABSTRACT_STAGE ?= 3_2_place
+# The top starts from the partition's abstract after its clock tree, since the top's trunk is balanced against
+# the partition's own tree delay; set BANK_ABSTRACT_STAGE=6_final once the partition is routed
+BANK_ABSTRACT_STAGE ?= 4_1_cts
 
 bgu_bank_env = DESIGN=bgu_bank BUILD_DIR=$(BANK_DIR) NETLIST=$(BANK_NETLIST) SDC=$(BANK_SDC) \
   SHIFT_SDC=constraints/bgu_bank.shift.sdc FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS)
@@ -67,10 +68,14 @@ $(BANK_DIR)/views/bgu_bank.lef: $(BANK_DIR)/views.sha256
 	    { tail -n 30 $(BANK_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
 
+# The timing views are written with the LEF
+$(BANK_DIR)/views/bgu_bank.slow.lib $(BANK_DIR)/views/bgu_bank.fast.lib: $(BANK_DIR)/views/bgu_bank.lef ;
+
 # Top
 TOP_SETUP := flow/bgu/setup.tcl
 $(eval $(call layout_stage,bgu,2_1_floorplan,floorplan,\
   $(TOP_NETLIST) $(TOP_SDC) $(FLOW_COMMON) flow/scripts/floorplan.tcl $(BANK_DIR)/views/bgu_bank.lef \
+  $(BANK_DIR)/views/bgu_bank.slow.lib $(BANK_DIR)/views/bgu_bank.fast.lib \
   $(TOP_SETUP) flow/bgu/floorplan.tcl flow/bgu/pdn.tcl flow/bgu/pins.tcl))
 $(eval $(call layout_stage,bgu,2_2_scan,scan_swap,\
   $(TOP_DIR)/2_1_floorplan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/scan_swap.tcl $(TOP_SETUP)))

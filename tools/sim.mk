@@ -43,3 +43,48 @@ xcheck:
 # The same check on a copy of the RTL with one reset taken out, which must fail
 xcheck-fault:
 	tests/check/xcheck_fault.sh $(BENCH_DIR)/xfault
+
+# Scan shift through every chain of a placed level, in four states from X
+
+SCAN_STAGE ?= 3_2_place
+SCAN_DIR ?= build/scan
+SCAN_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_MACROS_bgu_bank := sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv
+SCAN_MACROS_bgu := $(SCAN_MACROS_bgu_bank) sim/fakeram_256x64.sv
+SCAN_LEVEL ?= bgu_bank
+SCAN_NETLIST ?= $(SCAN_DIR)/$(SCAN_LEVEL)/netlist.v
+SCAN_PARTITION_NETLIST ?= $(SCAN_DIR)/bgu_bank/netlist.v
+SCAN_OUT ?= $(SCAN_DIR)/$(SCAN_LEVEL)
+scan_partition_args = $(if $(filter bgu,$(SCAN_LEVEL)),--partition-netlist $(SCAN_PARTITION_NETLIST) \
+  --partition-report build/bgu_bank/logs/3_1_gplace.log)
+
+.PHONY: scan-shift scan-shift-bgu_bank scan-shift-bgu scan-shift-fault
+
+$(SCAN_DIR)/%/netlist.v: build/%/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	@$($*_env) DB=$< OUT=$@ $(PNR) tests/scan/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || \
+	  { tail -n 20 $(@D)/write_netlist.log; exit 1; }
+
+# One level, from the netlist given
+scan-shift:
+	@mkdir -p $(SCAN_OUT)
+	@echo "simulator: scan shift of $(SCAN_LEVEL) from $(SCAN_NETLIST), log $(SCAN_OUT)/sim.log"
+	@status=0; \
+	tests/scan/scan_shift.py --level $(SCAN_LEVEL) --netlist $(SCAN_NETLIST) $(scan_partition_args) \
+	  --report build/$(SCAN_LEVEL)/logs/3_1_gplace.log $(addprefix --macro ,$(SCAN_MACROS_$(SCAN_LEVEL))) \
+	  --testbench tests/scan/scan_shift_tb.sv --kit $(SCAN_KIT_CELLS) --out $(SCAN_OUT) || status=1; \
+	$(SIM) -nospecify -notimingchecks --timescale 1ns/1ps -I $(SCAN_OUT) --threads 2 --seed 1 --top scan_shift_tb \
+	  -f $(SCAN_OUT)/files.f > $(SCAN_OUT)/sim.log 2>&1 || status=1; \
+	grep -E '^(scan: chain [0-9]+ (PASS|FAIL)|[0-9]+ passed, [0-9]+ failed)' $(SCAN_OUT)/sim.log || \
+	  tail -n 20 $(SCAN_OUT)/sim.log; \
+	exit $$status
+
+scan-shift-bgu_bank: $(SCAN_DIR)/bgu_bank/netlist.v
+	@$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=bgu_bank
+
+scan-shift-bgu: $(SCAN_DIR)/bgu/netlist.v $(SCAN_DIR)/bgu_bank/netlist.v
+	@$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=bgu
+
+# The same run on a partition copy with two chain connections swapped, which must fail
+scan-shift-fault: $(SCAN_DIR)/bgu_bank/netlist.v
+	tests/scan/scan_fault.sh $< $(SCAN_DIR)/fault

@@ -151,6 +151,7 @@ power-sources: $(TOP_DIR)/power_sources.toml
 # Sign-off of every level, from the RTL to GDS
 
 PROJECT_CHECKS += check-floorplan-bgu_bank check-floorplan-bgu measure measure-flat xcheck
+PROJECT_CHECKS += scan-shift-bgu_bank scan-shift-bgu scan-shift-fault
 
 .PHONY: check-floorplan-bgu_bank check-floorplan-bgu signoff-bgu_bank signoff-bgu
 check-floorplan-bgu_bank:

@@ -126,8 +126,11 @@ the scan shift fails on the copy.
 What was not run
 ----------------
 
-The routed and final netlists (``5_route``, ``6_final``) were not
-simulated, and neither was any netlist with a clock tree. Set
-``SCAN_STAGE`` to run another stage. The shift ran without timing, so shift
+The routed top (``5_route``, with its clock tree) was run once by hand,
+with the placed partition netlist inside, and gave ``8 passed, 0 failed``
+at the same lengths and polarities. The partition was not routed in this
+build, so no partition netlist with a clock tree was simulated, and no
+``6_final`` netlist of either level was. Set ``SCAN_STAGE`` to run another
+stage of both levels. The shift ran without timing, so shift
 hold across the lockup latch is left to the timing of the ``shift`` mode.
 Capture cycles (``scan_en`` at 0) were not simulated.

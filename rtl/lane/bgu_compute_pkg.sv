@@ -36,7 +36,7 @@ package bgu_compute_pkg;
   localparam logic [1:0] TYPE_DIHEDRAL = 2'd2;
 
   // Term slots and function unit queue
-  localparam int SLOTS = 10;
+  localparam int SLOTS = 11;
   localparam int SLOT_BITS = 4;
   localparam int QUEUE_DEPTH = 4;
 
@@ -75,6 +75,28 @@ package bgu_compute_pkg;
     result.mantissa = value.product[31] ? value.product[31:16] : value.product[30:15];
     result.exponent = value.exponent;
     return result;
+  endfunction
+
+  // a + b + carry_in with a Sklansky carry network, for sums that must not be built as ripple chains
+  function automatic logic [33:0] prefix_sum(input logic [33:0] a, input logic [33:0] b, input logic carry_in);
+    logic [33:0] generate_bits;
+    logic [33:0] propagate_bits;
+    logic [33:0] half_sum;
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int level = 0; level < 6; level++) begin
+      for (int index = 0; index < 34; index++) begin
+        int last;
+        last = ((index >> level) << level) - 1;
+        if ((index >> level) % 2 == 1) begin
+          generate_bits[index] = generate_bits[index] | (propagate_bits[index] & generate_bits[last]);
+          propagate_bits[index] = propagate_bits[index] & propagate_bits[last];
+        end
+      end
+    end
+    return half_sum ^ {generate_bits[32:0], carry_in};
   endfunction
 
   // Leading-zero normalization of up to 40 bits, keeping the top 16 (truncation)

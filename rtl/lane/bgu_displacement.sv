@@ -18,7 +18,7 @@ module bgu_displacement
   input  logic [SLOT_BITS-1:0] load_slot,
   input  logic [383:0] positions,
 
-  // One displacement of the term in each cycle after the load
+  // One displacement of the term in each cycle from the second cycle after the load
   output logic out_valid,
   output logic [1:0] out_index,
   output logic out_last,
@@ -34,27 +34,48 @@ module bgu_displacement
   logic [1:0] term_type;
   logic [SLOT_BITS-1:0] slot;
   logic [1:0] index;
-  logic [1:0] last_index;
+  logic last;
   logic control_clk;
   logic held_clk;
-
-  assign box[0] = box_x;
-  assign box[1] = box_y;
-  assign box[2] = box_z;
+  logic term_clk;
 
   bgu_clock_gate u_control_gate (.clk(clk), .enable(run || !rst_n), .test_enable(scan_en), .gated_clk(control_clk));
-  bgu_clock_gate u_held_gate (.clk(clk), .enable(run && load), .test_enable(scan_en), .gated_clk(held_clk));
 
-  always_ff @(posedge held_clk) begin
-    held <= positions;
+  // Copy the box lengths, which are static while terms flow, so that they need not cross the partition in the
+  // same cycle as the correction
+  logic box_clk;
+
+  bgu_clock_gate u_box_gate (.clk(clk), .enable(run), .test_enable(scan_en), .gated_clk(box_clk));
+
+  always_ff @(posedge box_clk) begin
+    box[0] <= box_x;
+    box[1] <= box_y;
+    box[2] <= box_z;
+  end
+
+  bgu_clock_gate u_held_gate (.clk(clk), .enable(run && (load || busy)), .test_enable(scan_en), .gated_clk(held_clk));
+  bgu_clock_gate u_term_gate (.clk(clk), .enable(run && load), .test_enable(scan_en), .gated_clk(term_clk));
+
+  always_ff @(posedge term_clk) begin
     term_type <= load_type;
     slot <= load_slot;
   end
 
+  // Each displacement is held[191:96] - held[95:0]. An angle is loaded as {p2, p1, p0, p1} and moves on by
+  // two atoms, the others move on by one.
+  always_ff @(posedge held_clk) begin
+    if (load) begin
+      held <= (load_type == TYPE_ANGLE) ? {positions[287:96], positions[95:0], positions[191:96]} : positions;
+    end else if (term_type == TYPE_ANGLE) begin
+      held[191:0] <= held[383:192];
+    end else begin
+      held[287:0] <= held[383:96];
+    end
+  end
+
   // A bond has one displacement, an angle two and a dihedral three
-  assign last_index = (term_type == TYPE_BOND) ? 2'd0 : (term_type == TYPE_ANGLE) ? 2'd1 : 2'd2;
-  assign out_last = index == last_index;
-  assign ready = !busy || out_last;
+  assign last = index == ((term_type == TYPE_BOND) ? 2'd0 : (term_type == TYPE_ANGLE) ? 2'd1 : 2'd2);
+  assign ready = !busy || last;
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
@@ -64,30 +85,33 @@ module bgu_displacement
       busy <= 1'b1;
       index <= '0;
     end else if (busy) begin
-      busy <= !out_last;
+      busy <= !last;
       index <= index + 2'd1;
     end
   end
 
-  // Atoms of this displacement: p1 - p0 (p0 - p1 for an angle), p2 - p1, p3 - p2
-  logic [95:0] to_atom;
-  logic [95:0] from_atom;
+  // Difference of the raw positions
+  logic difference_clk;
+  logic signed [32:0] difference [3];
 
-  always_comb begin
-    case (index)
-      2'd0: begin
-        to_atom = (term_type == TYPE_ANGLE) ? held[95:0] : held[191:96];
-        from_atom = (term_type == TYPE_ANGLE) ? held[191:96] : held[95:0];
-      end
-      2'd1: begin
-        to_atom = held[287:192];
-        from_atom = held[191:96];
-      end
-      default: begin
-        to_atom = held[383:288];
-        from_atom = held[287:192];
-      end
-    endcase
+  bgu_clock_gate u_difference_gate (.clk(clk), .enable(run && busy), .test_enable(scan_en), .gated_clk(difference_clk));
+
+  always_ff @(posedge difference_clk) begin
+    for (int axis = 0; axis < 3; axis++) begin
+      difference[axis] <= 33'(prefix_sum(34'(held[96 + 32*axis +: 32]), ~34'(held[32*axis +: 32]), 1'b1));
+    end
+    out_index <= index;
+    out_last <= last;
+    out_type <= term_type;
+    out_slot <= slot;
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= busy;
+    end
   end
 
   // Correct to the nearest image, narrow and check the range
@@ -96,33 +120,23 @@ module bgu_displacement
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      logic signed [33:0] difference;
       logic signed [33:0] length;
       logic signed [33:0] half;
-      logic signed [33:0] above;
-      logic signed [33:0] below;
       logic signed [33:0] corrected;
-      difference = 34'(to_atom[32*axis +: 32]) - 34'(from_atom[32*axis +: 32]);
       length = 34'(box[axis]);
       half = 34'(box[axis] >> 1);
-      above = difference - half;
-      below = difference + half;
-      if (!above[33]) begin
-        corrected = difference - length;
-      end else if (below[33]) begin
-        corrected = difference + length;
+      if (34'(difference[axis]) >= half) begin
+        corrected = 34'(difference[axis]) - length;
+      end else if (34'(difference[axis]) < -half) begin
+        corrected = 34'(difference[axis]) + length;
       end else begin
-        corrected = difference;
+        corrected = 34'(difference[axis]);
       end
       narrowed[axis] = corrected[19:4];
       axis_range[axis] = (corrected[33:19] != {15{1'b0}}) && (corrected[33:19] != {15{1'b1}});
     end
   end
 
-  assign out_valid = busy;
-  assign out_index = index;
-  assign out_type = term_type;
-  assign out_slot = slot;
   assign out_operand.x = narrowed[0];
   assign out_operand.y = narrowed[1];
   assign out_operand.z = narrowed[2];

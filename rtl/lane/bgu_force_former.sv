@@ -60,14 +60,17 @@ module bgu_force_former
     return result;
   endfunction
 
-  function automatic logic signed [31:0] saturated(input logic signed [32:0] value);
+  // a - b saturated to +-(2^31 - 1), read from the top bits of the difference
+  function automatic logic signed [31:0] saturated_difference(input logic signed [31:0] a, input logic signed [31:0] b);
+    logic [32:0] difference;
     logic signed [31:0] result;
-    if (value > 33'sh0_7FFF_FFFF) begin
+    difference = 33'(a) - 33'(b);
+    if (!difference[32] && difference[31]) begin
       result = 32'sh7FFF_FFFF;
-    end else if (value < -33'sh0_7FFF_FFFF) begin
+    end else if (difference[32] && (!difference[31] || difference[30:0] == '0)) begin
       result = -32'sh7FFF_FFFF;
     end else begin
-      result = 32'(value);
+      result = difference[31:0];
     end
     return result;
   endfunction
@@ -143,8 +146,8 @@ module bgu_force_former
   always_comb begin
     for (int component = 0; component < 3; component++) begin
       out_update[32*component +: 32] = -stored[0][component];
-      out_update[128 + 32*component +: 32] = saturated(33'(stored[0][component]) - 33'(stored[1][component]));
-      out_update[256 + 32*component +: 32] = saturated(33'(stored[1][component]) - 33'(stored[2][component]));
+      out_update[128 + 32*component +: 32] = saturated_difference(stored[0][component], stored[1][component]);
+      out_update[256 + 32*component +: 32] = saturated_difference(stored[1][component], stored[2][component]);
       out_update[384 + 32*component +: 32] = stored[2][component];
     end
     out_update[96 +: 32] = (term_type == TYPE_BOND) ? term_energy - half_energy : '0;

@@ -39,10 +39,14 @@ module bgu_lane_compute
   localparam int RES_FIRST = 10;
   localparam int RES_AUX = 11;
   localparam int RESOURCES = 12;
-  localparam int ROWS = DIHEDRAL_COEF + 14;
+
+  // A pass that takes its columns in row r has its result in row r + VECTOR_LATENCY
+  localparam int VECTOR_LATENCY = 3;
+  localparam int ROWS = DIHEDRAL_COEF + 13 + VECTOR_LATENCY;
 
   // Dihedral late pipeline stages: G' pass, narrowing, a gap of up to two cycles, crosses and forces
-  localparam int DIHEDRAL_STAGES = WIDE ? 11 : 13;
+  localparam int CROSS_STAGE = (WIDE ? 2 : 3) + VECTOR_LATENCY;
+  localparam int DIHEDRAL_STAGES = 2 * VECTOR_LATENCY + (WIDE ? 7 : 9);
 
   typedef logic [ROWS-1:0][RESOURCES-1:0] pattern_t;
 
@@ -97,32 +101,32 @@ module bgu_lane_compute
     case (term_type)
       0: begin
         p = mark(p, 1, variant);
-        p = mark(p, 3, RES_QUEUE);
+        p = mark(p, 1 + VECTOR_LATENCY, RES_QUEUE);
       end
       1: begin
         p = mark_slot(p, 1, slot);
         p = mark(p, 1, z_column(slot, variant % 2));
-        p = mark(p, 3, RES_QUEUE);
+        p = mark(p, 1 + VECTOR_LATENCY, RES_QUEUE);
       end
       2: begin
         if (WIDE) begin
           p = mark_all(p, 1);
-          p = mark(p, 3, RES_NARROW);
-          p = mark(p, 3, RES_NORMAL);
-          dot_row = 4;
+          p = mark(p, 1 + VECTOR_LATENCY, RES_NARROW);
+          p = mark(p, 1 + VECTOR_LATENCY, RES_NORMAL);
+          dot_row = 2 + VECTOR_LATENCY;
         end else begin
           p = mark(p, 1, RES_FIRST);
           p = mark_slot(p, 1, 0);
           p = mark_slot(p, 2, 0);
-          p = mark(p, 3, RES_NARROW);
-          p = mark(p, 4, RES_NARROW);
-          p = mark(p, 3, RES_NORMAL);
-          p = mark(p, 4, RES_NORMAL);
-          dot_row = 5;
+          p = mark(p, 1 + VECTOR_LATENCY, RES_NARROW);
+          p = mark(p, 2 + VECTOR_LATENCY, RES_NARROW);
+          p = mark(p, 1 + VECTOR_LATENCY, RES_NORMAL);
+          p = mark(p, 2 + VECTOR_LATENCY, RES_NORMAL);
+          dot_row = 3 + VECTOR_LATENCY;
         end
         p = mark_slot(p, dot_row, slot);
         p = mark(p, dot_row, z_column(slot, variant % 2));
-        p = mark(p, dot_row + 2, RES_QUEUE);
+        p = mark(p, dot_row + VECTOR_LATENCY, RES_QUEUE);
       end
       default: begin
         p = mark(p, 2, RES_OUT);
@@ -142,7 +146,7 @@ module bgu_lane_compute
   endfunction
 
   function automatic int cross_start(input int late, input int gap);
-    return late + (WIDE ? 4 : 5) + gap;
+    return late + CROSS_STAGE + gap;
   endfunction
 
   function automatic pattern_t late_pattern(input int term_type, input int delay, input int choice);
@@ -155,45 +159,45 @@ module bgu_lane_compute
       0: begin
         p = mark(p, l, RES_LAST);
         p = mark_slot(p, l + 1, choice);
-        p = mark(p, l + 3, RES_OUT);
+        p = mark(p, l + 1 + VECTOR_LATENCY, RES_OUT);
       end
       1: begin
         p = mark(p, l, RES_LAST);
-        p = mark(p, l + 4, RES_OUT);
+        p = mark(p, l + 1 + VECTOR_LATENCY, RES_OUT);
+        p = mark(p, l + 2 + VECTOR_LATENCY, RES_OUT);
         if (WIDE) begin
           p = mark_all(p, l + 1);
-          p = mark(p, l + 3, RES_OUT);
         end else begin
           p = mark(p, l + 1, RES_LAST);
           p = mark_slot(p, l + 1, 0);
           p = mark_slot(p, l + 2, 0);
-          p = mark(p, l + 3, RES_OUT);
         end
       end
       default: begin
         b = cross_start(l, choice);
         p = mark(p, l, RES_AUX);
         p = mark(p, l, RES_NORMAL);
+        // The energy is taken in row l + 3, the gradients when the G' pass ends
         if (WIDE) begin
           p = mark_all(p, l + 1);
-          p = mark(p, l + 3, RES_NARROW);
-          for (int row = l + 3; row <= b + 3; row++) begin
+          p = mark(p, l + 1 + VECTOR_LATENCY, RES_NARROW);
+          for (int row = l + 3; row <= b + 1 + VECTOR_LATENCY; row++) begin
             p = mark(p, row, RES_GRADIENT);
           end
           p = mark(p, b - 1, RES_LAST);
           p = mark(p, b, RES_LAST);
           p = mark_all(p, b);
           p = mark_all(p, b + 1);
-          p = mark(p, b + 2, RES_OUT);
-          p = mark(p, b + 3, RES_OUT);
-          p = mark(p, b + 4, RES_OUT);
+          for (int row = b + VECTOR_LATENCY; row <= b + 2 + VECTOR_LATENCY; row++) begin
+            p = mark(p, row, RES_OUT);
+          end
         end else begin
           p = mark(p, l + 1, RES_NORMAL);
           p = mark_slot(p, l + 1, 0);
           p = mark_slot(p, l + 2, 0);
-          p = mark(p, l + 3, RES_NARROW);
-          p = mark(p, l + 4, RES_NARROW);
-          for (int row = l + 3; row <= b + 4; row++) begin
+          p = mark(p, l + 1 + VECTOR_LATENCY, RES_NARROW);
+          p = mark(p, l + 2 + VECTOR_LATENCY, RES_NARROW);
+          for (int row = l + 3; row <= b + 2 + VECTOR_LATENCY; row++) begin
             p = mark(p, row, RES_GRADIENT);
           end
           for (int row = b - 1; row <= b + 2; row++) begin
@@ -202,9 +206,9 @@ module bgu_lane_compute
           for (int row = b; row <= b + 3; row++) begin
             p = mark_slot(p, row, 0);
           end
-          p = mark(p, b + 3, RES_OUT);
-          p = mark(p, b + 4, RES_OUT);
-          p = mark(p, b + 5, RES_OUT);
+          for (int row = b + 1 + VECTOR_LATENCY; row <= b + 3 + VECTOR_LATENCY; row++) begin
+            p = mark(p, row, RES_OUT);
+          end
         end
       end
     endcase
@@ -280,6 +284,7 @@ module bgu_lane_compute
   logic [SLOTS-1:0] slot_released;
   logic [SLOT_BITS-1:0] new_slot;
   logic intake_ready;
+  logic intake_open;
   logic accept;
 
   always_comb begin
@@ -291,8 +296,10 @@ module bgu_lane_compute
     end
   end
 
-  assign in_ready = run && intake_ready && |slot_free && in_type != 2'd3;
-  assign accept = in_valid && in_ready;
+  // Everything that accept drives is behind a gate that hold closes
+  assign intake_open = intake_ready && |slot_free && in_type != 2'd3;
+  assign in_ready = run && intake_open;
+  assign accept = in_valid && intake_open;
 
   always_comb begin
     slot_taken = '0;
@@ -500,7 +507,7 @@ module bgu_lane_compute
   ready_t issued;
   logic [1:0] issued_variant;
 
-  assign issue = run && (candidate_fit[0] || candidate_fit[1]);
+  assign issue = candidate_fit[0] || candidate_fit[1];
   assign issue_index = !candidate_fit[0];
   assign issued = issue_index ? ready_entry[1] : ready_entry[0];
   assign issued_variant = candidate_variant[issue_index];
@@ -524,7 +531,7 @@ module bgu_lane_compute
     logic [QUEUE_BITS-1:0] entry;
   } early_t;
 
-  localparam int EARLY_STAGES = WIDE ? 6 : 7;
+  localparam int EARLY_STAGES = 2 * VECTOR_LATENCY + (WIDE ? 2 : 3);
 
   early_t early [1:EARLY_STAGES];
   logic [QUEUE_BITS-1:0] queue_tail;
@@ -771,7 +778,7 @@ module bgu_lane_compute
     end
   end
 
-  assign queue_pop = run && start;
+  assign queue_pop = start;
   assign start_next = start ? 3'b001 << head.term_type : 3'b000;
 
   always_comb begin
@@ -893,7 +900,7 @@ module bgu_lane_compute
     logic [3:0] tag;
   } late_t;
 
-  localparam int LATE_STAGES = 5;
+  localparam int LATE_STAGES = 3 + VECTOR_LATENCY;
 
   late_t late [1:LATE_STAGES-1];
   late_t late_start_stage;
@@ -918,13 +925,15 @@ module bgu_lane_compute
     end
   end
 
-  // The exponent is taken while the coefficients are valid, in the cycle of the first scale pass, and an
-  // angle's energy before the function unit overwrites it
-  logic signed [EXPONENT_BITS-1:0] late_exponent [3:LATE_STAGES-1];
+  // The exponent is taken while the coefficients are valid, in the cycle of the first scale pass, and the
+  // energy in stage 3, before the function unit overwrites it
+  logic signed [EXPONENT_BITS-1:0] late_exponent [1+VECTOR_LATENCY:LATE_STAGES-1];
   logic signed [31:0] late_energy;
+  logic signed [31:0] late_bond_energy;
 
-  bgu_delay #(.WIDTH(EXPONENT_BITS), .DEPTH(2)) u_late_exponent (
-    .clk(control_clk), .in(late[1].angle ? angle_coef.exponent : bond_coef.exponent), .out(late_exponent[3])
+  bgu_delay #(.WIDTH(EXPONENT_BITS), .DEPTH(VECTOR_LATENCY)) u_late_exponent (
+    .clk(control_clk), .in(late[1].angle ? angle_coef.exponent : bond_coef.exponent),
+    .out(late_exponent[1+VECTOR_LATENCY])
   );
 
   always_ff @(posedge control_clk) begin
@@ -936,8 +945,16 @@ module bgu_lane_compute
       late[stage].slot_choice <= late[stage-1].slot_choice;
       late[stage].tag <= late[stage-1].tag;
     end
-    late_exponent[4] <= late_exponent[3];
-    late_energy <= angle_energy;
+    late_exponent[2+VECTOR_LATENCY] <= late_exponent[1+VECTOR_LATENCY];
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (late[3].valid && late[3].angle) begin
+      late_energy <= angle_energy;
+    end
+    if (late[3].valid && !late[3].angle) begin
+      late_bond_energy <= bond_energy;
+    end
   end
 
   typedef struct packed {
@@ -947,9 +964,11 @@ module bgu_lane_compute
 
   dihedral_stage_t dihedral [DIHEDRAL_STAGES];
   dihedral_stage_t dihedral_stages [1:DIHEDRAL_STAGES-1];
-  logic [SLOT_BITS-1:0] dihedral_slot [1:4];
-  logic [3:0] dihedral_tag [1:4];
-  logic signed [EXPONENT_BITS-1:0] dihedral_exponent [2:4];
+  localparam int GRADIENT_STAGE = (WIDE ? 1 : 2) + VECTOR_LATENCY;
+
+  logic [SLOT_BITS-1:0] dihedral_slot [1:GRADIENT_STAGE];
+  logic [3:0] dihedral_tag [1:GRADIENT_STAGE];
+  logic signed [EXPONENT_BITS-1:0] dihedral_exponent [2:GRADIENT_STAGE];
 
   always_comb begin
     dihedral[0] = '{valid: dihedral_launch, gap: dihedral_beat.choice};
@@ -976,12 +995,12 @@ module bgu_lane_compute
     end
     dihedral_slot[1] <= dihedral_beat.slot;
     dihedral_tag[1] <= normal_tag;
-    for (int stage = 2; stage <= 4; stage++) begin
+    for (int stage = 2; stage <= GRADIENT_STAGE; stage++) begin
       dihedral_slot[stage] <= dihedral_slot[stage-1];
       dihedral_tag[stage] <= dihedral_tag[stage-1];
     end
     dihedral_exponent[2] <= dihedral_coef.exponent;
-    for (int stage = 3; stage <= 4; stage++) begin
+    for (int stage = 3; stage <= GRADIENT_STAGE; stage++) begin
       dihedral_exponent[stage] <= dihedral_exponent[stage-1];
     end
   end
@@ -992,7 +1011,7 @@ module bgu_lane_compute
     hit = 1'b0;
     for (int gap = 0; gap < GAPS; gap++) begin
       int stage;
-      stage = (WIDE ? 4 : 5) + gap + offset;
+      stage = CROSS_STAGE + gap + offset;
       if (stage >= 0 && stage < DIHEDRAL_STAGES && stages[stage].valid && int'(stages[stage].gap) == gap) begin
         hit = 1'b1;
       end
@@ -1013,8 +1032,8 @@ module bgu_lane_compute
   logic [SLOT_BITS-1:0] dihedral_read_slot;
 
   assign dihedral_read = cross_at(dihedral, -1);
-  assign dihedral_read_slot = dihedral[WIDE ? 3 : 4].valid && dihedral[WIDE ? 3 : 4].gap == 2'd0
-                            ? dihedral_slot[WIDE ? 3 : 4] : gradient_slot;
+  assign dihedral_read_slot = dihedral[GRADIENT_STAGE].valid && dihedral[GRADIENT_STAGE].gap == 2'd0
+                            ? dihedral_slot[GRADIENT_STAGE] : gradient_slot;
   assign last_read = late_launch || dihedral_read;
   assign last_slot = late_launch ? late_beat.slot : dihedral_read_slot;
 
@@ -1045,8 +1064,8 @@ module bgu_lane_compute
   exact_t narrow_input [2];
   logic narrow_joint;
 
-  assign early_normal = early_is(early[3], TYPE_DIHEDRAL);
-  assign early_normal_second = !WIDE && early_is(early[4], TYPE_DIHEDRAL);
+  assign early_normal = early_is(early[1+VECTOR_LATENCY], TYPE_DIHEDRAL);
+  assign early_normal_second = !WIDE && early_is(early[2+VECTOR_LATENCY], TYPE_DIHEDRAL);
 
   logic normal_m_clk;
   logic normal_n_clk;
@@ -1069,7 +1088,7 @@ module bgu_lane_compute
 
   // The normals replace the parameter record in the store once both are narrowed
   assign normal_write = WIDE ? early_normal : early_normal_second;
-  assign normal_write_slot = WIDE ? early[3].slot : early[4].slot;
+  assign normal_write_slot = WIDE ? early[1+VECTOR_LATENCY].slot : early[2+VECTOR_LATENCY].slot;
   assign normal_value[0] = WIDE ? narrowed[0] : normal_m;
   assign normal_value[1] = WIDE ? narrowed[1] : narrowed[0];
 
@@ -1082,17 +1101,22 @@ module bgu_lane_compute
   logic [3:0] gradient_tag;
   logic gradient_clk;
 
-  assign gradient_load = dihedral[WIDE ? 3 : 4].valid;
+  assign gradient_load = dihedral[GRADIENT_STAGE].valid;
 
   bgu_clock_gate u_gradient_gate (.clk(clk), .enable(run && gradient_load), .test_enable(scan_en), .gated_clk(gradient_clk));
 
   always_ff @(posedge gradient_clk) begin
     gradient_m <= narrowed[0];
     gradient_n <= narrowed[1];
-    gradient_exponent <= dihedral_exponent[WIDE ? 3 : 4] + EXPONENT_BITS'(narrow_amount[0]);
-    gradient_energy <= dihedral_energy;
-    gradient_tag <= dihedral_tag[WIDE ? 3 : 4];
-    gradient_slot <= dihedral_slot[WIDE ? 3 : 4];
+    gradient_exponent <= dihedral_exponent[GRADIENT_STAGE] + EXPONENT_BITS'(narrow_amount[0]);
+    gradient_tag <= dihedral_tag[GRADIENT_STAGE];
+    gradient_slot <= dihedral_slot[GRADIENT_STAGE];
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (dihedral[3].valid) begin
+      gradient_energy <= dihedral_energy;
+    end
   end
 
   // With three columns G'm waits a cycle for G'n, so that both take one shift
@@ -1102,7 +1126,9 @@ module bgu_lane_compute
   if (!WIDE) begin : g_gradient_hold
     logic hold_clk;
 
-    bgu_clock_gate u_gate (.clk(clk), .enable(run && dihedral[3].valid), .test_enable(scan_en), .gated_clk(hold_clk));
+    bgu_clock_gate u_gate (
+      .clk(clk), .enable(run && dihedral[1+VECTOR_LATENCY].valid), .test_enable(scan_en), .gated_clk(hold_clk)
+    );
 
     always_ff @(posedge hold_clk) begin
       gradient_first <= slot_result[0];
@@ -1131,7 +1157,7 @@ module bgu_lane_compute
 
   // Shifts of the normals go to the queue entry
   assign shifts_write = early_normal || early_normal_second;
-  assign shifts_entry = early_normal_second ? early[4].entry : early[3].entry;
+  assign shifts_entry = early_normal_second ? early[2+VECTOR_LATENCY].entry : early[1+VECTOR_LATENCY].entry;
 
   logic [5:0] held_shift_m;
 
@@ -1151,13 +1177,16 @@ module bgu_lane_compute
   logic [1:0] dots_variant;
   logic [5:0] dots_shift_m;
   logic [5:0] dots_shift_n;
+  early_t pair_stage;
   early_t dots_stage;
 
-  assign dots_stage = early[WIDE ? 6 : 7];
-  assign dots_write = early_is(early[3], TYPE_BOND) || early_is(early[3], TYPE_ANGLE) || early_is(dots_stage, TYPE_DIHEDRAL);
-  assign dots_entry = early_is(dots_stage, TYPE_DIHEDRAL) ? dots_stage.entry : early[3].entry;
-  assign dots_type = early_is(dots_stage, TYPE_DIHEDRAL) ? TYPE_DIHEDRAL : early[3].term_type;
-  assign dots_variant = early_is(dots_stage, TYPE_DIHEDRAL) ? dots_stage.variant : early[3].variant;
+  assign pair_stage = early[1+VECTOR_LATENCY];
+  assign dots_stage = early[EARLY_STAGES];
+  assign dots_write = early_is(pair_stage, TYPE_BOND) || early_is(pair_stage, TYPE_ANGLE)
+                   || early_is(dots_stage, TYPE_DIHEDRAL);
+  assign dots_entry = early_is(dots_stage, TYPE_DIHEDRAL) ? dots_stage.entry : pair_stage.entry;
+  assign dots_type = early_is(dots_stage, TYPE_DIHEDRAL) ? TYPE_DIHEDRAL : pair_stage.term_type;
+  assign dots_variant = early_is(dots_stage, TYPE_DIHEDRAL) ? dots_stage.variant : pair_stage.variant;
   assign dots_shift_m = queue_entry[dots_entry].shift_m;
   assign dots_shift_n = queue_entry[dots_entry].shift_n;
 
@@ -1207,13 +1236,231 @@ module bgu_lane_compute
   assign dot_z.sign = z_negative;
 
   // -----------------------------------------------------------------------------------------------
-  // Vector unit issue
+  // Vector unit issue: the operand pair of each column is planned a cycle ahead and held as one-hot
+  // selects, so that the operand registers load through a plain AND-OR
 
-  vector_t column_a [COLUMNS];
-  vector_t column_b [COLUMNS];
-  logic [COLUMNS-1:0] column_valid;
-  logic [1:0] slot_valid;
-  slot_mode_t slot_mode [2];
+  localparam int SOURCE_XX = 0;
+  localparam int SOURCE_YY = 1;
+  localparam int SOURCE_XY = 2;
+  localparam int SOURCE_CROSS_M = 3;
+  localparam int SOURCE_CROSS_N = 4;
+  localparam int SOURCE_MM = 5;
+  localparam int SOURCE_NN = 6;
+  localparam int SOURCE_MN = 7;
+  localparam int SOURCE_BOND = 8;
+  localparam int SOURCE_A_B = 9;
+  localparam int SOURCE_B_A = 10;
+  localparam int SOURCE_A_A = 11;
+  localparam int SOURCE_C_B = 12;
+  localparam int SOURCE_AM = 13;
+  localparam int SOURCE_BM = 14;
+  localparam int SOURCE_AN = 15;
+  localparam int SOURCE_CN = 16;
+  localparam int SOURCE_U2A = 17;
+  localparam int SOURCE_U2B = 18;
+  localparam int SOURCE_U1 = 19;
+  localparam int SOURCE_U3 = 20;
+  localparam int SOURCES = 21;
+
+  typedef struct packed {
+    logic [COLUMNS-1:0][SOURCES-1:0] select;
+    logic [COLUMNS-1:0] claimed;
+    logic [1:0] slot_valid;
+    slot_mode_t [1:0] slot_mode;
+  } plan_t;
+
+  localparam slot_mode_t DOT = '{dot: 1'b1, subtract: 1'b0, quad: 1'b0, accumulate: 1'b0};
+  localparam slot_mode_t ADD = '{dot: 1'b0, subtract: 1'b0, quad: 1'b0, accumulate: 1'b0};
+  localparam slot_mode_t SUBTRACT = '{dot: 1'b0, subtract: 1'b1, quad: 1'b0, accumulate: 1'b0};
+  localparam slot_mode_t QUAD = '{dot: 1'b0, subtract: 1'b1, quad: 1'b1, accumulate: 1'b0};
+  localparam slot_mode_t ACCUMULATE = '{dot: 1'b0, subtract: 1'b1, quad: 1'b0, accumulate: 1'b1};
+
+  function automatic plan_t take(input plan_t value, input int column, input int source);
+    plan_t result;
+    result = value;
+    if (column < COLUMNS) begin
+      result.select[column][source] = 1'b1;
+      result.claimed[column] = 1'b1;
+    end
+    return result;
+  endfunction
+
+  function automatic plan_t take_slot(input plan_t value, input int slot, input int even, input int odd,
+                                      input slot_mode_t mode);
+    plan_t result;
+    result = take(take(value, 2 * slot, even), 2 * slot + 1, odd);
+    result.slot_valid[slot] = 1'b1;
+    result.slot_mode[slot] = mode;
+    return result;
+  endfunction
+
+  // Dot products x, y on the pair slot of the variant and z on its column
+  function automatic plan_t take_dots(input plan_t value, input logic [1:0] variant, input int xx, input int yy,
+                                      input int xy);
+    plan_t result;
+    int slot;
+    slot = int'(variant) / 2;
+    result = take_slot(value, slot, xx, yy, DOT);
+    result = take(result, z_column(slot, int'(variant) % 2), xy);
+    result.slot_valid[1 - slot] = 1'b1;
+    result.slot_mode[1 - slot] = DOT;
+    return result;
+  endfunction
+
+  // Passes in a cycle: first passes, dots of the normals, scale passes and the dihedral's crosses
+  function automatic plan_t plan(input early_t first_pass, input early_t second_cross, input early_t normal_dots,
+                                 input late_t scale, input late_t second_scale, input logic gradient_scale,
+                                 input logic second_gradient, input logic [3:0] crossing);
+    plan_t p;
+    p = '0;
+    if (first_pass.valid && !first_pass.cancel) begin
+      case (first_pass.term_type)
+        TYPE_BOND: begin
+          p = take(p, int'(first_pass.variant), SOURCE_XX);
+          p.slot_valid[int'(first_pass.variant) / 2] = 1'b1;
+          p.slot_mode[int'(first_pass.variant) / 2] = DOT;
+        end
+        TYPE_ANGLE: p = take_dots(p, first_pass.variant, SOURCE_XX, SOURCE_YY, SOURCE_XY);
+        default: begin
+          p = take_slot(p, 0, SOURCE_CROSS_M, SOURCE_CROSS_M, SUBTRACT);
+          if (WIDE) begin
+            p = take_slot(p, 1, SOURCE_CROSS_N, SOURCE_CROSS_N, SUBTRACT);
+          end
+        end
+      endcase
+    end
+    if (!WIDE && second_cross.valid && !second_cross.cancel && second_cross.term_type == TYPE_DIHEDRAL) begin
+      p = take_slot(p, 0, SOURCE_CROSS_N, SOURCE_CROSS_N, SUBTRACT);
+    end
+    if (normal_dots.valid && !normal_dots.cancel && normal_dots.term_type == TYPE_DIHEDRAL) begin
+      p = take_dots(p, normal_dots.variant, SOURCE_MM, SOURCE_NN, SOURCE_MN);
+    end
+
+    // Bond scale: the odd column of the slot is claimed with zero operands
+    if (scale.valid && !scale.angle) begin
+      p = take(p, 2 * int'(scale.slot_choice), SOURCE_BOND);
+      if (2 * int'(scale.slot_choice) + 1 < COLUMNS) begin
+        p.claimed[2 * int'(scale.slot_choice) + 1] = 1'b1;
+      end
+      p.slot_valid[scale.slot_choice] = 1'b1;
+      p.slot_mode[scale.slot_choice] = ADD;
+    end
+    // Angle scale: F0 = A b + B a, F2 = A a + C b
+    if (scale.valid && scale.angle) begin
+      p = take_slot(p, 0, SOURCE_A_B, SOURCE_B_A, ADD);
+      if (WIDE) begin
+        p = take_slot(p, 1, SOURCE_A_A, SOURCE_C_B, ADD);
+      end
+    end
+    if (!WIDE && second_scale.valid && second_scale.angle) begin
+      p = take_slot(p, 0, SOURCE_A_A, SOURCE_C_B, ADD);
+    end
+    // Dihedral scale: G'm = Am n + Bm m, G'n = An m + Cn n
+    if (gradient_scale) begin
+      p = take_slot(p, 0, SOURCE_AM, SOURCE_BM, ADD);
+      if (WIDE) begin
+        p = take_slot(p, 1, SOURCE_AN, SOURCE_CN, ADD);
+      end
+    end
+    if (!WIDE && second_gradient) begin
+      p = take_slot(p, 0, SOURCE_AN, SOURCE_CN, ADD);
+    end
+    // Crosses: u2 = G'm x b1 + b3 x G'n, u1 = b2 x G'm, u3 = G'n x b2
+    if (WIDE) begin
+      if (crossing[0]) begin
+        p = take_slot(p, 0, SOURCE_U2A, SOURCE_U2A, QUAD);
+        p = take_slot(p, 1, SOURCE_U2B, SOURCE_U2B, SUBTRACT);
+      end
+      if (crossing[1]) begin
+        p = take_slot(p, 0, SOURCE_U1, SOURCE_U1, SUBTRACT);
+        p = take_slot(p, 1, SOURCE_U3, SOURCE_U3, SUBTRACT);
+      end
+    end else begin
+      if (crossing[0]) p = take_slot(p, 0, SOURCE_U2A, SOURCE_U2A, SUBTRACT);
+      if (crossing[1]) p = take_slot(p, 0, SOURCE_U2B, SOURCE_U2B, ACCUMULATE);
+      if (crossing[2]) p = take_slot(p, 0, SOURCE_U1, SOURCE_U1, SUBTRACT);
+      if (crossing[3]) p = take_slot(p, 0, SOURCE_U3, SOURCE_U3, SUBTRACT);
+    end
+    return p;
+  endfunction
+
+  // The plan of the next cycle, from the passes that start now and the stages that move up
+  plan_t plan_next;
+  early_t issuing;
+  logic [3:0] cross_next;
+
+  assign issuing = '{valid: issue, cancel: issued.cancel, term_type: issued.term_type, variant: issued_variant,
+                     slot: issued.slot, tag: first_tag, entry: queue_tail};
+
+  always_comb begin
+    for (int step = 0; step < 4; step++) begin
+      cross_next[step] = cross_at(dihedral, step - 1);
+    end
+    plan_next = plan(issuing, early[1], early[(WIDE ? 1 : 2) + VECTOR_LATENCY], late_start_stage, late[1],
+                     dihedral[0].valid, dihedral[1].valid, cross_next);
+  end
+
+  // Only the selects that some pass uses are built
+  function automatic plan_t used_selects();
+    plan_t used;
+    early_t e;
+    late_t l;
+    used = '0;
+    for (int term_type = 0; term_type < 3; term_type++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        e = '{valid: 1'b1, cancel: 1'b0, term_type: 2'(term_type), variant: 2'(variant), slot: '0, tag: '0, entry: '0};
+        used = used | plan(e, e, e, '0, '0, 1'b0, 1'b0, '0);
+      end
+    end
+    for (int choice = 0; choice < 2; choice++) begin
+      for (int angle = 0; angle < 2; angle++) begin
+        l = '{valid: 1'b1, angle: 1'(angle), slot_choice: 1'(choice), tag: '0};
+        used = used | plan('0, '0, '0, l, l, 1'b1, 1'b1, '1);
+      end
+    end
+    return used;
+  endfunction
+
+  localparam plan_t USED_SELECTS = used_selects();
+
+  logic [COLUMNS-1:0][SOURCES-1:0] planned_select;
+  logic [COLUMNS-1:0] planned_claimed;
+  logic [1:0] planned_slot_valid;
+  slot_mode_t [1:0] planned_slot_mode;
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_select
+    for (genvar source = 0; source < SOURCES; source++) begin : g_source
+      if (USED_SELECTS.select[column][source]) begin : g_used
+        logic selected;
+
+        always_ff @(posedge control_clk) begin
+          if (!rst_n) begin
+            selected <= 1'b0;
+          end else begin
+            selected <= plan_next.select[column][source];
+          end
+        end
+
+        assign planned_select[column][source] = selected;
+      end else begin : g_unused
+        assign planned_select[column][source] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      planned_claimed <= '0;
+      planned_slot_valid <= '0;
+    end else begin
+      planned_claimed <= plan_next.claimed;
+      planned_slot_valid <= plan_next.slot_valid;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    planned_slot_mode <= plan_next.slot_mode;
+  end
 
   function automatic vector_t splat(input logic signed [15:0] value);
     return '{z: value, y: value, x: value};
@@ -1228,239 +1475,74 @@ module bgu_lane_compute
     return '{z: value.y, y: value.x, x: value.z};
   endfunction
 
-  localparam slot_mode_t DOT = '{dot: 1'b1, subtract: 1'b0, quad: 1'b0, accumulate: 1'b0};
-  localparam slot_mode_t ADD = '{dot: 1'b0, subtract: 1'b0, quad: 1'b0, accumulate: 1'b0};
-  localparam slot_mode_t SUBTRACT = '{dot: 1'b0, subtract: 1'b1, quad: 1'b0, accumulate: 1'b0};
-  localparam slot_mode_t QUAD = '{dot: 1'b0, subtract: 1'b1, quad: 1'b1, accumulate: 1'b0};
-  localparam slot_mode_t ACCUMULATE = '{dot: 1'b0, subtract: 1'b1, quad: 1'b0, accumulate: 1'b1};
+  function automatic void cross_half(input vector_t u, input vector_t v, input bit odd, output vector_t a,
+                                     output vector_t b);
+    a = odd ? rotate_down(u) : rotate_up(u);
+    b = odd ? rotate_up(v) : rotate_down(v);
+  endfunction
 
-  logic [COLUMNS-1:0] claimed;
+  vector_t column_a [COLUMNS];
+  vector_t column_b [COLUMNS];
+  logic [COLUMNS-1:0] column_valid;
+  logic [1:0] slot_valid;
+  slot_mode_t slot_mode [2];
 
-  // The reservation table gives each column to one pass at a time, so the claims are OR-ed
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
+      vector_t a [SOURCES];
+      vector_t b [SOURCES];
+      bit odd;
+      odd = column % 2 == 1;
+      a = '{default: '0};
+      b = '{default: '0};
+      a[SOURCE_XX] = first[0];
+      b[SOURCE_XX] = first[0];
+      a[SOURCE_YY] = first[1];
+      b[SOURCE_YY] = first[1];
+      a[SOURCE_XY] = first[0];
+      b[SOURCE_XY] = first[1];
+      cross_half(first[0], first[1], odd, a[SOURCE_CROSS_M],
+                 b[SOURCE_CROSS_M]);
+      cross_half(first[1], first[2], odd, a[SOURCE_CROSS_N], b[SOURCE_CROSS_N]);
+      a[SOURCE_MM] = normal_m;
+      b[SOURCE_MM] = normal_m;
+      a[SOURCE_NN] = normal_n;
+      b[SOURCE_NN] = normal_n;
+      a[SOURCE_MN] = normal_m;
+      b[SOURCE_MN] = normal_n;
+      a[SOURCE_BOND] = splat(bond_coef.value);
+      b[SOURCE_BOND] = last[0];
+      a[SOURCE_A_B] = splat(angle_coef.a);
+      b[SOURCE_A_B] = last[1];
+      a[SOURCE_B_A] = splat(angle_coef.b);
+      b[SOURCE_B_A] = last[0];
+      a[SOURCE_A_A] = splat(angle_coef.a);
+      b[SOURCE_A_A] = last[0];
+      a[SOURCE_C_B] = splat(angle_coef.c);
+      b[SOURCE_C_B] = last[1];
+      a[SOURCE_AM] = splat(dihedral_coef.am);
+      b[SOURCE_AM] = normal_n;
+      a[SOURCE_BM] = splat(dihedral_coef.bm);
+      b[SOURCE_BM] = normal_m;
+      a[SOURCE_AN] = splat(dihedral_coef.an);
+      b[SOURCE_AN] = normal_m;
+      a[SOURCE_CN] = splat(dihedral_coef.cn);
+      b[SOURCE_CN] = normal_n;
+      cross_half(gradient_m, last[0], odd, a[SOURCE_U2A], b[SOURCE_U2A]);
+      cross_half(last[2], gradient_n, odd, a[SOURCE_U2B], b[SOURCE_U2B]);
+      cross_half(last[1], gradient_m, odd, a[SOURCE_U1], b[SOURCE_U1]);
+      cross_half(gradient_n, last[1], odd, a[SOURCE_U3], b[SOURCE_U3]);
       column_a[column] = '0;
       column_b[column] = '0;
-    end
-    claimed = '0;
-    slot_valid = '0;
-    for (int slot = 0; slot < 2; slot++) begin
-      slot_mode[slot] = ADD;
-    end
-
-    // First passes
-    if (early_is(early[1], TYPE_BOND)) begin
-      for (int column = 0; column < COLUMNS; column++) begin
-        if (int'(early[1].variant) == column) begin
-          column_a[column] = column_a[column] | first[0];
-          column_b[column] = column_b[column] | first[0];
-          claimed[column] = 1'b1;
-          slot_valid[column / 2] = 1'b1;
-          slot_mode[column / 2] = DOT;
-        end
+      for (int source = 0; source < SOURCES; source++) begin
+        column_a[column] = column_a[column] | ({48{planned_select[column][source]}} & a[source]);
+        column_b[column] = column_b[column] | ({48{planned_select[column][source]}} & b[source]);
       end
     end
-    if (early_is(early[1], TYPE_ANGLE)) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (int'(early[1].variant) / 2 == slot) begin
-          column_a[2*slot] = column_a[2*slot] | first[0];
-          column_b[2*slot] = column_b[2*slot] | first[0];
-          column_a[2*slot+1] = column_a[2*slot+1] | first[1];
-          column_b[2*slot+1] = column_b[2*slot+1] | first[1];
-          claimed[2*slot] = 1'b1;
-          claimed[2*slot+1] = 1'b1;
-          for (int column = 0; column < COLUMNS; column++) begin
-            if (z_column(slot, int'(early[1].variant) % 2) == column) begin
-              column_a[column] = column_a[column] | first[0];
-              column_b[column] = column_b[column] | first[1];
-              claimed[column] = 1'b1;
-            end
-          end
-        end
-      end
-      slot_valid = '1;
-      slot_mode[0] = DOT;
-      slot_mode[1] = DOT;
-    end
-    if (early_is(early[1], TYPE_DIHEDRAL)) begin
-      column_a[0] = column_a[0] | rotate_up(first[0]);
-      column_b[0] = column_b[0] | rotate_down(first[1]);
-      column_a[1] = column_a[1] | rotate_down(first[0]);
-      column_b[1] = column_b[1] | rotate_up(first[1]);
-      claimed[1:0] = '1;
-      slot_valid[0] = 1'b1;
-      slot_mode[0] = SUBTRACT;
-      if (WIDE) begin
-        column_a[2] = column_a[2] | rotate_up(first[1]);
-        column_b[2] = column_b[2] | rotate_down(first[2]);
-        column_a[COLUMNS-1] = column_a[COLUMNS-1] | rotate_down(first[1]);
-        column_b[COLUMNS-1] = column_b[COLUMNS-1] | rotate_up(first[2]);
-        claimed = '1;
-        slot_valid[1] = 1'b1;
-        slot_mode[1] = SUBTRACT;
-      end
-    end
-    if (!WIDE && early_is(early[2], TYPE_DIHEDRAL)) begin
-      column_a[0] = column_a[0] | rotate_up(first[1]);
-      column_b[0] = column_b[0] | rotate_down(first[2]);
-      column_a[1] = column_a[1] | rotate_down(first[1]);
-      column_b[1] = column_b[1] | rotate_up(first[2]);
-      claimed[1:0] = '1;
-      slot_valid[0] = 1'b1;
-      slot_mode[0] = SUBTRACT;
-    end
-
-    // Dot products of the normals
-    if (early_is(early[WIDE ? 4 : 5], TYPE_DIHEDRAL)) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (int'(early[WIDE ? 4 : 5].variant) / 2 == slot) begin
-          column_a[2*slot] = column_a[2*slot] | normal_m;
-          column_b[2*slot] = column_b[2*slot] | normal_m;
-          column_a[2*slot+1] = column_a[2*slot+1] | normal_n;
-          column_b[2*slot+1] = column_b[2*slot+1] | normal_n;
-          claimed[2*slot] = 1'b1;
-          claimed[2*slot+1] = 1'b1;
-          for (int column = 0; column < COLUMNS; column++) begin
-            if (z_column(slot, int'(early[WIDE ? 4 : 5].variant) % 2) == column) begin
-              column_a[column] = column_a[column] | normal_m;
-              column_b[column] = column_b[column] | normal_n;
-              claimed[column] = 1'b1;
-            end
-          end
-        end
-      end
-      slot_valid = '1;
-      slot_mode[0] = DOT;
-      slot_mode[1] = DOT;
-    end
-
-    // Bond scale: the other column of the slot stays zero
-    if (late[1].valid && !late[1].angle) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (int'(late[1].slot_choice) == slot) begin
-          column_a[2*slot] = column_a[2*slot] | splat(bond_coef.value);
-          column_b[2*slot] = column_b[2*slot] | last[0];
-          claimed[2*slot] = 1'b1;
-          if (2 * slot + 1 < COLUMNS) begin
-            claimed[2*slot+1] = 1'b1;
-          end
-          slot_valid[slot] = 1'b1;
-          slot_mode[slot] = ADD;
-        end
-      end
-    end
-
-    // Angle scale: F0 = A b + B a, F2 = A a + C b
-    if (late[1].valid && late[1].angle) begin
-      column_a[0] = column_a[0] | splat(angle_coef.a);
-      column_b[0] = column_b[0] | last[1];
-      column_a[1] = column_a[1] | splat(angle_coef.b);
-      column_b[1] = column_b[1] | last[0];
-      claimed[1:0] = '1;
-      slot_valid[0] = 1'b1;
-      slot_mode[0] = ADD;
-      if (WIDE) begin
-        column_a[2] = column_a[2] | splat(angle_coef.a);
-        column_b[2] = column_b[2] | last[0];
-        column_a[COLUMNS-1] = column_a[COLUMNS-1] | splat(angle_coef.c);
-        column_b[COLUMNS-1] = column_b[COLUMNS-1] | last[1];
-        claimed = '1;
-        slot_valid[1] = 1'b1;
-        slot_mode[1] = ADD;
-      end
-    end
-    if (!WIDE && late[2].valid && late[2].angle) begin
-      column_a[0] = column_a[0] | splat(angle_coef.a);
-      column_b[0] = column_b[0] | last[0];
-      column_a[1] = column_a[1] | splat(angle_coef.c);
-      column_b[1] = column_b[1] | last[1];
-      claimed[1:0] = '1;
-      slot_valid[0] = 1'b1;
-      slot_mode[0] = ADD;
-    end
-
-    // Dihedral scale: G'm = Am n + Bm m, G'n = An m + Cn n
-    if (dihedral[1].valid) begin
-      column_a[0] = column_a[0] | splat(dihedral_coef.am);
-      column_b[0] = column_b[0] | normal_n;
-      column_a[1] = column_a[1] | splat(dihedral_coef.bm);
-      column_b[1] = column_b[1] | normal_m;
-      claimed[1:0] = '1;
-      slot_valid[0] = 1'b1;
-      slot_mode[0] = ADD;
-      if (WIDE) begin
-        column_a[2] = column_a[2] | splat(dihedral_coef.an);
-        column_b[2] = column_b[2] | normal_m;
-        column_a[COLUMNS-1] = column_a[COLUMNS-1] | splat(dihedral_coef.cn);
-        column_b[COLUMNS-1] = column_b[COLUMNS-1] | normal_n;
-        claimed = '1;
-        slot_valid[1] = 1'b1;
-        slot_mode[1] = ADD;
-      end
-    end
-    if (!WIDE && dihedral[2].valid) begin
-      column_a[0] = column_a[0] | splat(dihedral_coef.an);
-      column_b[0] = column_b[0] | normal_m;
-      column_a[1] = column_a[1] | splat(dihedral_coef.cn);
-      column_b[1] = column_b[1] | normal_n;
-      claimed[1:0] = '1;
-      slot_valid[0] = 1'b1;
-      slot_mode[0] = ADD;
-    end
-
-    // Dihedral crosses: u2 = G'm x b1 + b3 x G'n, u1 = b2 x G'm, u3 = G'n x b2
-    if (WIDE) begin
-      if (cross_at(dihedral, 0)) begin
-        column_a[0] = column_a[0] | rotate_up(gradient_m);
-        column_b[0] = column_b[0] | rotate_down(last[0]);
-        column_a[1] = column_a[1] | rotate_down(gradient_m);
-        column_b[1] = column_b[1] | rotate_up(last[0]);
-        column_a[2] = column_a[2] | rotate_up(last[2]);
-        column_b[2] = column_b[2] | rotate_down(gradient_n);
-        column_a[COLUMNS-1] = column_a[COLUMNS-1] | rotate_down(last[2]);
-        column_b[COLUMNS-1] = column_b[COLUMNS-1] | rotate_up(gradient_n);
-        claimed = '1;
-        slot_valid = '1;
-        slot_mode[0] = QUAD;
-        slot_mode[1] = SUBTRACT;
-      end
-      if (cross_at(dihedral, 1)) begin
-        column_a[0] = column_a[0] | rotate_up(last[1]);
-        column_b[0] = column_b[0] | rotate_down(gradient_m);
-        column_a[1] = column_a[1] | rotate_down(last[1]);
-        column_b[1] = column_b[1] | rotate_up(gradient_m);
-        column_a[2] = column_a[2] | rotate_up(gradient_n);
-        column_b[2] = column_b[2] | rotate_down(last[1]);
-        column_a[COLUMNS-1] = column_a[COLUMNS-1] | rotate_down(gradient_n);
-        column_b[COLUMNS-1] = column_b[COLUMNS-1] | rotate_up(last[1]);
-        claimed = '1;
-        slot_valid = '1;
-        slot_mode[0] = SUBTRACT;
-        slot_mode[1] = SUBTRACT;
-      end
-    end else begin
-      for (int step = 0; step < 4; step++) begin
-        if (cross_at(dihedral, step)) begin
-          vector_t u;
-          vector_t v;
-          case (step)
-            0: begin u = gradient_m; v = last[0]; end
-            1: begin u = last[2]; v = gradient_n; end
-            2: begin u = last[1]; v = gradient_m; end
-            default: begin u = gradient_n; v = last[1]; end
-          endcase
-          column_a[0] = column_a[0] | rotate_up(u);
-          column_b[0] = column_b[0] | rotate_down(v);
-          column_a[1] = column_a[1] | rotate_down(u);
-          column_b[1] = column_b[1] | rotate_up(v);
-          claimed[1:0] = '1;
-          slot_valid[0] = 1'b1;
-          slot_mode[0] = (step == 1) ? ACCUMULATE : SUBTRACT;
-        end
-      end
-    end
-
-    column_valid = claimed;
+    column_valid = planned_claimed;
+    slot_valid = planned_slot_valid;
+    slot_mode[0] = planned_slot_mode[0];
+    slot_mode[1] = planned_slot_mode[1];
   end
 
   bgu_vector_unit #(
@@ -1494,6 +1576,9 @@ module bgu_lane_compute
   logic signed [31:0] complete_energy;
   logic [3:0] complete_tag;
   logic complete_cancel;
+  late_t first_shift;
+
+  assign first_shift = late[1+VECTOR_LATENCY];
 
   always_comb begin
     keep_second = 1'b0;
@@ -1502,52 +1587,52 @@ module bgu_lane_compute
     shift_target = 2'd0;
     shift_negate = 1'b0;
     clear = '0;
-    force_exponent = late_exponent[3];
+    force_exponent = late_exponent[1+VECTOR_LATENCY];
     complete = 1'b0;
     complete_type = TYPE_BOND;
     complete_energy = '0;
-    complete_tag = late[3].tag;
+    complete_tag = first_shift.tag;
     complete_cancel = 1'b0;
 
     // Bond F1, 0, 0
-    if (late[3].valid && !late[3].angle) begin
+    if (first_shift.valid && !first_shift.angle) begin
       shift_valid = 1'b1;
-      shift_source = 2'(late[3].slot_choice);
+      shift_source = 2'(first_shift.slot_choice);
       clear[2:1] = '1;
       complete = 1'b1;
-      complete_energy = bond_energy;
+      complete_energy = late_bond_energy;
     end
 
     // Angle -F0, F2, 0
-    if (late[3].valid && late[3].angle) begin
+    if (first_shift.valid && first_shift.angle) begin
       shift_valid = 1'b1;
       shift_negate = 1'b1;
       clear[2] = 1'b1;
       keep_second = WIDE;
     end
-    if (late[4].valid && late[4].angle) begin
+    if (late[2+VECTOR_LATENCY].valid && late[2+VECTOR_LATENCY].angle) begin
       shift_valid = 1'b1;
       shift_source = WIDE ? 2'd2 : 2'd0;
       shift_target = 2'd1;
-      force_exponent = late_exponent[4];
+      force_exponent = late_exponent[2+VECTOR_LATENCY];
       complete = 1'b1;
       complete_type = TYPE_ANGLE;
       complete_energy = late_energy;
-      complete_tag = late[4].tag;
+      complete_tag = late[2+VECTOR_LATENCY].tag;
     end
 
     // Dihedral u2, then u1 and u3
-    if (cross_at(dihedral, WIDE ? 2 : 3)) begin
+    if (cross_at(dihedral, (WIDE ? 0 : 1) + VECTOR_LATENCY)) begin
       shift_valid = 1'b1;
       shift_target = 2'd1;
       force_exponent = gradient_exponent;
     end
-    if (cross_at(dihedral, WIDE ? 3 : 4)) begin
+    if (cross_at(dihedral, (WIDE ? 1 : 2) + VECTOR_LATENCY)) begin
       shift_valid = 1'b1;
       force_exponent = gradient_exponent;
       keep_second = WIDE;
     end
-    if (cross_at(dihedral, WIDE ? 4 : 5)) begin
+    if (cross_at(dihedral, (WIDE ? 2 : 3) + VECTOR_LATENCY)) begin
       shift_valid = 1'b1;
       shift_source = WIDE ? 2'd2 : 2'd0;
       shift_target = 2'd2;

@@ -220,8 +220,8 @@ module tb;
             cancelled++;
           end
           type_count[term_type]++;
-          if (latency < latency_min[term_type]) latency_min[term_type] = latency;
-          if (latency > latency_max[term_type]) latency_max[term_type] = latency;
+          if (!out_cancel && latency < latency_min[term_type]) latency_min[term_type] = latency;
+          if (!out_cancel && latency > latency_max[term_type]) latency_max[term_type] = latency;
           tag_busy[out_tag] = 1'b0;
           completed++;
           last_done = cycle;
@@ -265,8 +265,8 @@ module tb;
     end
 
     for (int index = 0; index < 3; index++) begin
-      $display("compute bench: type %0d, %0d terms, latency %0d to %0d cycles", index, type_count[index],
-               latency_min[index], latency_max[index]);
+      $display("compute bench: type %0d, %0d terms, latency %0d to %0d cycles when not cancelled", index,
+               type_count[index], latency_min[index], latency_max[index]);
     end
     if (rate_mode) begin
       $display("FIGURE schedule_terms_per_cycle %0.3f", real'(completed) / real'(last_done - first_start + 1));

@@ -266,19 +266,189 @@ vector unit, as the section Compute core shows.
 Compute core
 ------------
 
-``bgu_lane_compute`` runs the passes above as a fixed schedule for each term
-type. A term starts when its schedule fits a reservation table of the
-vector-unit columns, the function unit's entry and the completion cycle, so
-at most one term completes in a cycle and nothing stalls once a term has
-started. The function unit takes a new term at most every other cycle,
-because each of its multipliers serves two neighbouring stages. One term can
-wait in a holding register while the next one starts in front of it, so
-``in_ready`` is 1 when the holding register is free or the offered type fits.
-Displacements, narrowed normals and parameters are kept per tag, and
-``out_update`` is not defined when ``out_cancel`` is 1.
+``bgu_lane_compute`` runs the passes above on a vector unit of
+``MUL_COLUMNS`` columns (four; a value of 3 builds three columns, and values
+above 4 build four) and on one function unit that takes a term every third
+cycle. Each term keeps a slot until its last pass has read its operands,
+and every pass after the first one starts on a schedule that is fixed for
+its type, so a term never stalls once it has started. A reservation table
+with one row for the current cycle and each later one decides whether a
+pass may start: the pass marks the resources that it uses in each row, and
+it starts only where none of them is taken. At most one term completes in a
+cycle, and ``out_update`` is not defined when ``out_cancel`` is 1.
 
-The schedule gives each step's cycle counted from the start (cycle 0). A
-pass that needs more columns than the unit has takes the next cycle too.
+The core accepts a term in a cycle in which ``hold`` is 0, a slot is free,
+the displacement unit is idle or forms the last displacement of its term,
+and ``in_type`` is not 3. In a cycle with ``hold`` = 1 every clock gate of
+the core is closed, so no register changes, ``in_ready`` is 0 and the
+outputs keep their values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size
+     - What it does
+   * - Displacement unit
+     - One displacement per cycle
+     - Subtracts the raw positions in one cycle and corrects to the nearest
+       image, narrows and checks the range in the next
+   * - Context store
+     - 11 slots
+     - Holds the three displacements, the parameter record (replaced by the
+       narrowed normals of a dihedral) and the tag of each term
+   * - Ready list
+     - 11 entries
+     - Formed terms in intake order; of the two oldest, the first whose
+       first pass fits starts it
+   * - Function unit queue
+     - 4 entries
+     - Normalized dot products and parameters of the terms that wait for
+       the function unit
+   * - Vector unit
+     - Three multipliers per column
+     - Operand registers, then two 16x8 halves of each 16x16 signed product,
+       then the sums of a pair slot; a result comes three cycles after its
+       pass
+   * - Function unit
+     - 8 multipliers
+     - Each 16x16 unsigned product in two 16x8 halves over two cycles, with
+       one reciprocal square root unit (10x9 interpolation multiplier), one
+       arctangent unit (13x9) and shared one-cycle steps
+   * - Force former
+     - 3 stored vectors
+     - Shifts and saturates one vector per cycle into s0, s1 and s2 (F1, 0
+       and 0 for a bond, -F0, F2 and 0 for an angle, u1, u2 and u3 for a
+       dihedral) and sends -s0, s0 - s1, s1 - s2 and s2, the differences
+       saturated, as the updates of atoms 0 to 3
+
+The reservation table has these resources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Taken by
+   * - Columns 0 to 3
+     - A pass of the vector unit in the cycle in which it loads its operands
+   * - Narrowing
+     - The narrowing of a cross pass or of G'
+   * - Normals
+     - The registers that hold m and n from their load to their last read
+   * - Completion
+     - The cycle in which the term's last forces are formed, or the cycle of
+       a cancelled term's completion
+   * - Last operands
+     - The registers that the late passes read
+   * - Gradients
+     - G'm, G'n, their exponent and the dihedral's energy, from the cycle
+       that takes the energy to the last cross
+   * - Queue write
+     - The cycle in which the dot products enter the function unit queue
+   * - First operands
+     - The registers that the first pass reads
+   * - Store read
+     - The store's port that reads the parameter record or the normals
+
+A term enters the function unit in the last cycle of a three-cycle count,
+when it heads the queue, its dot products are in and its late passes fit.
+The late passes of a bond and an angle start 12 and 19 cycles after that
+decision, those of a dihedral 17 cycles after it, each with a delay of 0 to
+2 cycles (0 to 1 with three columns) that the table chooses. A dihedral's
+crosses may wait up to 2 more cycles behind its G' pass. The function unit's
+own schedule is fixed; ``python3 model/gen_function_unit.py --table``
+prints it, and the generator writes ``bgu_function_unit`` from it. Offsets
+count from the cycle in which the term is in the unit's entry register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Bond
+     - Angle
+     - Dihedral
+   * - 0
+     -
+     - P (multiplier 0), Q (multiplier 1)
+     - P (multiplier 0)
+   * - 2
+     - rs (reciprocal square root)
+     - r (reciprocal square root), D (one-cycle step)
+     - r (reciprocal square root)
+   * - 3
+     -
+     - Dn (one-cycle step)
+     -
+   * - 4
+     - len (multiplier 0)
+     - cos (multiplier 0), rd (reciprocal square root), larger (one-cycle step)
+     - cos (multiplier 0)
+   * - 5
+     - krs (multiplier 0)
+     - r2 (multiplier 0), kpi (multiplier 1), rootP (multiplier 2)
+     - r2 (multiplier 0)
+   * - 6
+     - delta (one-cycle step)
+     - rq (reciprocal square root), rootD (multiplier 2)
+     - c16 (one-cycle step)
+   * - 7
+     - nd (one-cycle step)
+     - iy (multiplier 1), rsin (multiplier 2)
+     - iy (multiplier 1), c2 (multiplier 2)
+   * - 8
+     - g (multiplier 3), kd (multiplier 4)
+     - ix (multiplier 3), tan (multiplier 4)
+     - ix (multiplier 3), k2c (multiplier 4)
+   * - 9
+     -
+     - krs (multiplier 3)
+     - k3c2 (multiplier 3)
+   * - 10
+     - e (multiplier 3)
+     - ciy (multiplier 3), t16 (one-cycle step)
+     - ciy (multiplier 3)
+   * - 11
+     - coef (one-cycle step)
+     - cix (multiplier 5), phi (arctangent), hr (multiplier 6)
+     - cix (multiplier 5), c3 (multiplier 6), slope (one-cycle step)
+   * - 12
+     -
+     -
+     - ns (one-cycle step)
+   * - 13
+     - energy (one-cycle step)
+     - delta (one-cycle step), hb (multiplier 4), hc (multiplier 5)
+     - sr (multiplier 6), bm (multiplier 4), cn (multiplier 5)
+   * - 14
+     -
+     - nd (one-cycle step), kpi2 (multiplier 7)
+     - k2c2 (multiplier 7)
+   * - 15
+     -
+     - ca (multiplier 4), cb (multiplier 5), cc (multiplier 6)
+     - k1c (multiplier 4), k3c (multiplier 5), k3c3 (multiplier 6), top (one-cycle step)
+   * - 16
+     -
+     - dd (multiplier 7)
+     - coef (one-cycle step)
+   * - 17
+     -
+     - top (one-cycle step)
+     - esum (one-cycle step)
+   * - 18
+     -
+     - E (multiplier 7), coef (one-cycle step)
+     - energy (one-cycle step)
+   * - 20
+     -
+     - energy (one-cycle step)
+     -
+
+The table below gives the cycle of each step of a term that waits nowhere,
+counted from the cycle in which the core takes it (cycle 0). A term waits
+in the ready list while its first pass does not fit, in the queue for the
+function unit's phase and its late passes, and for the delay and gap that
+the table chooses.
 
 .. list-table::
    :header-rows: 1
@@ -286,66 +456,73 @@ pass that needs more columns than the unit has takes the next cycle too.
    * - Step
      - Bond
      - Angle
-     - Dihedral, 6 columns
+     - Dihedral, 4 columns
      - Dihedral, 3 columns
-   * - Operands formed
-     - 3
-     - 3
-     - 3
-     - 3
-   * - First vector-unit pass
-     - 3
-     - 3
-     - 3
-     - 3, 4
+   * - Displacements stored
+     - 2
+     - 2, 3
+     - 2 to 4
+     - 2 to 4
+   * - First pass of the vector unit
+     - 4
+     - 5
+     - 6
+     - 6, 7
    * - Dot products of the normals
      -
      -
-     - 7
-     - 8
-   * - Function unit entry
-     - 6
-     - 6
      - 10
      - 11
-   * - Scale pass
-     - 19
-     - 25 (25, 26 with 3 columns)
-     - 28
-     - 29, 30
-   * - Cross products of the force
+   * - Dot products into the queue
+     - 7
+     - 8
+     - 13
+     - 14
+   * - Function unit entry decided
+     - 8
+     - 9
+     - 14
+     - 15
+   * - Scale pass (G' for a dihedral)
+     - 21
+     - 29 (29, 30 with 3 columns)
+     - 32
+     - 33, 34
+   * - Cross products of the forces
      -
      -
-     - 32, 33
-     - 34 to 37
+     - 36, 37
+     - 38 to 41
    * - ``out_valid``
      - 25
-     - 31 (32)
-     - 39
-     - 43
+     - 34
+     - 42
+     - 45
+
+A cancelled term takes no pass, and its ``out_valid`` comes in cycle 6, 7 or
+8 for the three types.
 
 The unit bench (``tests/unit/compute``) measured these rates on its model
-terms (20% bonds, 35% angles, 45% dihedrals):
+terms (20% bonds, 35% angles, 45% dihedrals, about 10% of them cancelled):
 
 .. list-table::
    :header-rows: 1
 
    * - Columns
      - Schedule limit, tags reused
-     - With eight tags
-   * - 6
-     - 0.309 terms per cycle
-     - 0.219 terms per cycle
+     - With 16 tags, every term checked
+     - Latency in that run, not cancelled
+   * - 4
+     - 0.254 terms per cycle
+     - 0.254 terms per cycle
+     - 26 to 81 cycles
    * - 3
-     - 0.120 terms per cycle
-     - 0.120 terms per cycle
+     - 0.138 terms per cycle
+     - 0.138 terms per cycle
+     - 25 to 160 cycles
 
-With eight tags the mean latency sets the rate, so the lane gets the second
-figure at most. Each lane has 3 x ``MUL_COLUMNS`` 16x16 signed multipliers
-in the vector unit. The function unit has 17 shared 16x16 unsigned
-multipliers, two constant multipliers (k·π and k·π²), three reciprocal
-square root tables with 10x9 interpolation multipliers and one arctangent
-table with a 13x9 multiplier.
+With 16 tags the mean latency sets the rate together with the 11 slots, so
+a lane gets the second figure at most.
 
 Clamps
 ------

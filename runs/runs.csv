@@ -30,3 +30,6 @@ top-clock-trunk,2026-12-21,cce9e02,bgu,4_1_cts,40.0,0.0,10.0,,,,7215,"stock tree
 top-clock-trunk,2026-12-21,8685806,bgu,4_1_cts,20.6,0.0,10.1,,,,7215,"trunk on the partition's tree views: pins 325.5 to 326.0 ps, spine registers 500 to 575 ps, clock slew up to 43 ps"
 top-clock-trunk,2026-12-21,8685806,bgu,5_route,40.9,0.0,11.5,,0,,7215,"trunk on the partition's tree views; routes clean on M1 to M7"
 top-clock-trunk,2026-12-21,8685806,bgu,5_route,-318.0,-23268.2,-271.0,,0,,7215,"trunk forced on placed views, before the fallback to the stock tree was added: pin slews up to 2356 ps"
+head-placement,2026-12-21,3285ba6,bgu_bank,3_2_place,-52.2,-8468.7,-8.7,,,24249.5,65835,"compute core timing step; 140 failing endpoints from lane_sct_grant"
+head-placement,2026-12-21,3285ba6,bgu_bank,4_1_cts,-70.1,-68626.1,-5.2,,,24249.5,65835,"partition tree 229 to 252 ps"
+head-placement,2026-12-21,3285ba6,bgu,5_route,27.0,0.0,12.6,,0,132648.3,7215,"trunk on the partition's tree views; pins at 291 ps; spine registers 305 to 591 ps"

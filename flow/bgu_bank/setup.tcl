@@ -50,4 +50,9 @@ set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set signal_layers M2-M6
 set clock_layers M4-M6
 set routing_adjustment 0.25
+
+# Let the partition's routing end with violations and a bounded number of passes, because its wires need about
+# a quarter more than M2 to M6 give at 54% utilization; the violations are listed as open items
+set route_allow_congestion 1
+set detailed_route_iterations 8
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

@@ -8,7 +8,11 @@ load_stage 4_2_shift 1
 step "global route"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_report_file [file join $report_dir 5_congestion.rpt] -verbose
+set congestion_options {}
+if {$route_allow_congestion} {
+  set congestion_options -allow_congestion
+}
+global_route -congestion_report_file [file join $report_dir 5_congestion.rpt] -verbose {*}$congestion_options
 
 step "repair on global routes"
 estimate_parasitics -global_routing
@@ -20,8 +24,16 @@ check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental
 
+step "antenna repair"
+repair_antennas -ratio_margin 10
+check_placement -verbose
+
 step "detailed route"
-detailed_route -output_drc [file join $report_dir 5_route_drc.rpt] \
+set iteration_options {}
+if {$detailed_route_iterations > 0} {
+  set iteration_options [list -droute_end_iter $detailed_route_iterations]
+}
+detailed_route {*}$iteration_options -output_drc [file join $report_dir 5_route_drc.rpt] \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -verbose 1

@@ -160,10 +160,11 @@ measure: $(BANK_DIR)/$(MEASURE_STAGE).odb $(TOP_DIR)/$(MEASURE_STAGE).odb
 
 measure-flat: $(BANK_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	@mkdir -p $(BUILD)/flat
-	@for corner in slow fast; do \
-	  echo "measure: flat timing, func mode, $$corner corner"; \
-	  status=0; FLOW_HOME=$(FLOW_HOME) CORNER=$$corner MODE=func SDC=$(TOP_SDC) BANK_FINAL=$(BANK_DIR)/final \
-	    TOP_FINAL=$(TOP_DIR)/final REPORT_PREFIX=$(BUILD)/flat/func_$$corner \
-	    $(PNR) scripts/measure_flat.tcl > $(BUILD)/flat/func_$$corner.log 2>&1 || status=$$?; \
-	  grep -E '^(FIGURE|MISS|      )' $(BUILD)/flat/func_$$corner.log; [ $$status = 0 ] || exit $$status; \
-	done
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  echo "measure: flat timing, $$mode mode, $$corner corner"; \
+	  FLOW_HOME=$(FLOW_HOME) CORNER=$$corner MODE=$$mode SDC=constraints/bgu.$$mode.sdc BANK_FINAL=$(BANK_DIR)/final \
+	    TOP_FINAL=$(TOP_DIR)/final REPORT_PREFIX=$(BUILD)/flat/$${mode}_$$corner \
+	    $(PNR) scripts/measure_flat.tcl > $(BUILD)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|MISS|      )' $(BUILD)/flat/$${mode}_$$corner.log || \
+	    { tail -n 20 $(BUILD)/flat/$${mode}_$$corner.log; status=1; }; \
+	done; done; exit $$status

@@ -49,6 +49,49 @@ puts [format "FIGURE flat_%s_%s_hold_wns_ps %.1f" $mode $corner $hold]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::env(REPORT_PREFIX).setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $::env(REPORT_PREFIX).hold.rpt
 
+# Name the crossbar hops between the far corners and the grant paths
+#
+# u_bank0 stands in the southwest corner and u_bank3 in the northeast, so their requests and scatters cross the
+# whole spine in one cycle.
+set named [open $::env(REPORT_PREFIX).paths.rpt w]
+close $named
+proc named_path {title args} {
+  set stream [open $::env(REPORT_PREFIX).paths.rpt a]
+  puts $stream "\n==== $title"
+  close $stream
+  report_checks -path_delay max -format full_clock_expanded {*}$args >> $::env(REPORT_PREFIX).paths.rpt
+  set paths [find_timing_paths -path_delay max {*}$args]
+  if {[llength $paths] == 0} {
+    puts "MISS  no path for $title"
+    return 0
+  }
+  set slack [expr {[get_property [lindex $paths 0] slack] / 1e-12}]
+  puts [format "FIGURE flat_%s_%s_%s_ps %.1f" $::mode $::corner $title $slack]
+  return 1
+}
+if {$mode eq "func"} {
+  set found 0
+  incr found [named_path request_bank0_to_bank3 -through [get_pins u_bank0/lane_req_valid] -through [get_pins u_bank3/bank_req_*]]
+  incr found [named_path request_bank3_to_bank0 -through [get_pins u_bank3/lane_req_valid] -through [get_pins u_bank0/bank_req_*]]
+  incr found [named_path scatter_bank0_to_bank3 -through [get_pins u_bank0/lane_sct_valid] -through [get_pins u_bank3/bank_sct_*]]
+  incr found [named_path response_bank3_to_bank0 -through [get_pins u_bank3/bank_rsp_*] -through [get_pins u_bank0/lane_rsp_*]]
+  incr found [named_path request_grant -through [get_pins u_bank*/lane_req_grant]]
+  incr found [named_path scatter_grant -through [get_pins u_bank*/lane_sct_grant]]
+  if {$found != 6} {
+    puts "MISS  [expr {6 - $found}] named paths not found"
+    set named_missing 1
+  }
+}
+
+# Clock figures belong to the functional mode
+if {$mode ne "func"} {
+  if {$setup < 0 || $hold < 0} {
+    puts "MISS  flat slack below zero"
+    exit 1
+  }
+  exit 0
+}
+
 # Clock arrival at every register and memory clock pin of clk
 proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
@@ -127,6 +170,9 @@ if {$port_skew > 50} {
 }
 if {$setup < 0 || $hold < 0} {
   puts "MISS  flat slack below zero"
+  set missed 1
+}
+if {[info exists named_missing]} {
   set missed 1
 }
 exit $missed

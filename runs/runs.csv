@@ -33,3 +33,4 @@ top-clock-trunk,2026-12-21,8685806,bgu,5_route,-318.0,-23268.2,-271.0,,0,,7215,"
 head-placement,2026-12-21,3285ba6,bgu_bank,3_2_place,-52.2,-8468.7,-8.7,,,24249.5,65835,"compute core timing step; 140 failing endpoints from lane_sct_grant"
 head-placement,2026-12-21,3285ba6,bgu_bank,4_1_cts,-70.1,-68626.1,-5.2,,,24249.5,65835,"partition tree 229 to 252 ps"
 head-placement,2026-12-21,3285ba6,bgu,5_route,27.0,0.0,12.6,,0,132648.3,7215,"trunk on the partition's tree views; pins at 291 ps; spine registers 305 to 591 ps"
+top-clock-balance,2026-12-21,a836a95,bgu,5_route,21.5,0.0,10.2,,0,,7215,"one spine tap behind 3 delay stages sized in the script; extracted slow corner: pins 284 ps, spine sinks 521 to 541 ps, span across both levels 35 ps (was 99 ps)"

@@ -3,8 +3,11 @@
 set block [ord::get_db_block]
 set slvt_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
-# Largest clock tree delay of a partition's clock pin in its timing model
-proc model_clock_tree_delay {lib_file} {
+# Clock tree delay of a partition's clock pin in its timing model
+#
+# Without a slew the largest entry of the table is returned, otherwise the
+# entry interpolated at that input slew.
+proc model_clock_tree_delay {lib_file {slew ""}} {
   set stream [open $lib_file]
   set text [read $stream]
   close $stream
@@ -13,9 +16,22 @@ proc model_clock_tree_delay {lib_file} {
   if {$pin < 0 || $arc < 0} {
     return 0.0
   }
+  regexp -start $arc {cell_rise\(([^)]+)\)} $text -> template
   set first [expr {[string first {values("} $text $arc] + 8}]
-  set values [string range $text $first [expr {[string first {")} $text $first] - 1}]]
-  return [tcl::mathfunc::max {*}[split $values ,]]
+  set values [split [string range $text $first [expr {[string first {")} $text $first] - 1}]] ,]
+  if {$slew eq ""} {
+    return [tcl::mathfunc::max {*}$values]
+  }
+  set table [string first "lu_table_template($template)" $text]
+  regexp -start $table {index_1\("([^"]+)"\)} $text -> index
+  set index [split $index ,]
+  set slew [expr {min(max($slew, [lindex $index 0]), [lindex $index end])}]
+  for {set point 1} {$point < [llength $index] - 1 && [lindex $index $point] < $slew} {incr point} {}
+  set x0 [lindex $index [expr {$point - 1}]]
+  set x1 [lindex $index $point]
+  set y0 [lindex $values [expr {$point - 1}]]
+  set y1 [lindex $values $point]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
 # Place a clock buffer that drives a new net
@@ -85,6 +101,22 @@ proc gated_nets {net} {
     }
   }
   return $found
+}
+
+# Mean of a list
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / max([llength $values], 1)}]
+}
+
+# Mean clock arrival of the sinks of clk outside the partitions
+proc spine_arrival {} {
+  set times {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "bgu_bank"} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  return [mean $times]
 }
 
 # Fall back to the stock tree for partition views without a clock tree
@@ -199,35 +231,21 @@ dict for {name iterm} $partition_pins {
   puts [format "clock: %s/%s driven from (%.1f, %.1f)" $name [[$iterm getMTerm] getName] $driver_x $pin_y]
 }
 
-# Delay the spine's taps behind the hub
+# Hang every spine sink on one tap behind the hub
 #
-# The spine's registers must see the partition pins' arrival plus the
-# partitions' own insertion delay. The clock gates get a tap of their own,
-# earlier than the registers' by about the gate and the tree behind it,
-# because the tree builder does not balance gated nets that are listed
-# for it against the rest.
-proc delay_chain {prefix master stages x y input} {
-  set net $input
-  for {set index 0} {$index < $stages} {incr index} {
-    set net [clock_buffer ${prefix}_$index $master [expr {$x + 1.0 * $index}] $y $net]
-  }
-  return $net
-}
-set spine_tap [delay_chain clkspine $spine_delay_buffer $spine_delay_stages $spine_centre [expr {$hub_y + 1.0}] $hub]
-set gate_tap [delay_chain clkgate $spine_delay_buffer $gate_delay_stages $spine_centre [expr {$hub_y - 1.0}] $hub]
+# The clock gates share the registers' tap and their own trees are built
+# first, because the tree builder counts the time behind a gate when it
+# balances a net but builds the nets that it is given in one call as
+# separate trees.
+set spine_tap [clock_buffer clkspine_root $spine_delay_buffer $spine_centre [expr {$hub_y + 1.0}] $hub]
 set gates 0
 foreach iterm $spine_sinks {
+  $iterm connect $spine_tap
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    $iterm connect $gate_tap
     incr gates
-  } else {
-    $iterm connect $spine_tap
   }
 }
-puts "clock: [expr {[llength $spine_sinks] - $gates}] spine sinks on [$spine_tap getName], $gates clock gates on [$gate_tap getName]"
-
-# Hang the held memories on the spine's register tree, not the port's net
-set held [lmap item $held {lreplace $item 2 2 [$spine_tap getName]}]
+puts "clock: [llength $spine_sinks] spine sinks on [$spine_tap getName], $gates of them clock gates"
 
 # Upsize the clock gates
 #
@@ -244,21 +262,129 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $resized clock gates resized to $clock_gate_cell"
 
-# Build the spine's tree and the register port's, with every gated net listed
+# Build the gated trees ahead of their taps
 #
 # The slew aim also covers the tree's inner nets, which otherwise reached
 # 72 ps on the first levels below each tap.
 set_max_transition -clock_path $clock_tree_slew [all_clocks]
-set tree_nets [list $spine_tap $gate_tap {*}[gated_nets $gate_tap]]
-foreach clock [get_clocks] {
-  if {[get_name $clock] eq "clk"} {
-    continue
+proc build_tree {nets} {
+  if {[llength $nets] == 0} {
+    return
   }
-  set net [[$block findBTerm [get_name [get_property $clock sources]]] getNet]
-  lappend tree_nets $net {*}[gated_nets $net]
+  puts "clock: tree on [llength $nets] nets: [join [lmap net $nets {$net getName}]]"
+  clock_tree_synthesis -clk_nets [lmap net $nets {$net getName}] \
+    -root_buf BUFx24_ASAP7_75t_SL -buf_list $::slvt_buffers \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+    {*}[tool_options cts]
 }
-puts "clock: tree on [llength $tree_nets] nets: [join [lmap net $tree_nets {$net getName}]]"
-clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
-  -root_buf BUFx24_ASAP7_75t_SL -buf_list $slvt_buffers \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
-  {*}[tool_options cts]
+build_tree [gated_nets $spine_tap]
+build_tree [list $spine_tap]
+foreach clock [get_clocks] {
+  if {[get_name $clock] ne "clk"} {
+    set net [[$block findBTerm [get_name [get_property $clock sources]]] getNet]
+    build_tree [gated_nets $net]
+    build_tree [list $net]
+  }
+}
+
+# Hang each held memory on a register leaf of the spine's tree
+#
+# A leaf that feeds clock gates is passed by, because it is earlier than
+# a register leaf by the gate and the gated tree behind it.
+set memory_master [[ord::get_db] findMaster $memory_clock_buffer]
+foreach item $held {
+  lassign $item inst pin
+  lassign [[$inst findITerm $pin] getAvgXY] ok x y
+  set feed NULL
+  set best -1
+  foreach leaf [clock_leaves $spine_tap] {
+    set driver [$leaf getFirstOutput]
+    set gated 0
+    foreach iterm [$leaf getITerms] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {$gated || $driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $memory_master clkbuf_$name]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x - [dbu 3.0]}] $y
+  $buffer setPlacementStatus PLACED
+  [$inst findITerm $pin] connect $net
+  puts "clock: [$inst getName] on its own leaf from [$feed getName]"
+}
+set held {}
+
+# Delay the spine's tap to the partitions' registers
+#
+# The spine's sinks must be clocked with the partitions' registers, that
+# is the pins' arrival plus the tree delay of the partition's model at the
+# pins' slew. Delay buffers go in ahead of the tap's root, one stage at a
+# time by the stage delay that the timer gives, until the spine's mean is
+# within half a stage of that.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set partition_clock_pins [get_pins [lmap iterm [dict values $partition_pins] {
+  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}]]
+set pin_arrival [mean [lmap pin $partition_clock_pins {get_property $pin arrival_max_rise}]]
+set pin_slew [tcl::mathfunc::max {*}[lmap pin $partition_clock_pins {get_property $pin slew_max_rise}]]
+set spine_aim [expr {$pin_arrival + [model_clock_tree_delay $partition_lib $pin_slew]}]
+puts [format "clock: partition pins at %.1f ps with %.1f ps slew, spine aimed at %.1f ps" $pin_arrival $pin_slew $spine_aim]
+set stages {}
+set stage_delay [expr {[get_property [get_pins clkspine_root/Y] arrival_max_rise] -
+                       [get_property [get_pins clkspine_root/A] arrival_max_rise]}]
+for {set round 0} {$round <= 4} {incr round} {
+  set spine [spine_arrival]
+  set short [expr {int(round(($spine_aim - $spine) / $stage_delay))}]
+  puts [format "clock: spine sinks at %.1f ps behind %d delay stages, %+d stages of %.1f ps to go" \
+          $spine [llength $stages] $short $stage_delay]
+  if {$short == 0 || ($short < 0 && [llength $stages] == 0) || $round == 4} {
+    break
+  }
+  for {set index 0} {$index < $short} {incr index} {
+    set first [expr {[llength $stages] ? [lindex $stages 0] : "clkspine_root"}]
+    set name clkspine_delay_[llength $stages]
+    set x [expr {$spine_centre + 1.0 * [llength $stages] + 1.0}]
+    set net [clock_buffer $name $spine_delay_buffer $x [expr {$hub_y + 1.0}] $hub]
+    set input [[$block findInst $first] findITerm A]
+    $input disconnect
+    $input connect $net
+    set stages [linsert $stages 0 $name]
+  }
+  for {set index 0} {$index > $short && [llength $stages] > 0} {incr index -1} {
+    set inst [$block findInst [lindex $stages 0]]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $hub
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set stages [lrange $stages 1 end]
+  }
+  estimate_parasitics -placement
+  if {[llength $stages] > 0} {
+    set last [lindex $stages end]
+    set stage_delay [expr {[get_property [get_pins $last/Y] arrival_max_rise] -
+                           [get_property [get_pins $last/A] arrival_max_rise]}]
+  }
+}
+if {$short < 0} {
+  puts [format "clock: spine sinks %.1f ps later than aimed with no delay stage" [expr {$spine - $spine_aim}]]
+}

@@ -48,8 +48,6 @@ set clock_pin_driver BUFx24_ASAP7_75t_SL
 set clock_repeater_pitch 85.0
 set clock_branch_share 0.55
 set spine_delay_buffer BUFx4_ASAP7_75t_SL
-set spine_delay_stages 5
-set gate_delay_stages 3
 set clock_gate_cell ICGx3_ASAP7_75t_R
 set clock_tree_slew 40
 

@@ -35,7 +35,7 @@ endef
 # Partition
 BANK_SETUP := flow/bgu_bank/setup.tcl
 $(eval $(call layout_stage,bgu_bank,2_1_floorplan,floorplan,\
-  $(BANK_NETLIST) $(BANK_SDC) $(FLOW_COMMON) flow/scripts/floorplan.tcl \
+  $(BANK_NETLIST) $(BANK_SDC) $(FLOW_COMMON) flow/scripts/floorplan.tcl flow/scripts/dft.tcl \
   $(BANK_SETUP) flow/bgu_bank/floorplan.tcl flow/bgu_bank/pdn.tcl flow/bgu_bank/pins.tcl))
 $(eval $(call layout_stage,bgu_bank,2_2_scan,scan_swap,\
   $(BANK_DIR)/2_1_floorplan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/scan_swap.tcl $(BANK_SETUP)))
@@ -74,7 +74,7 @@ $(BANK_DIR)/views/bgu_bank.slow.lib $(BANK_DIR)/views/bgu_bank.fast.lib: $(BANK_
 # Top
 TOP_SETUP := flow/bgu/setup.tcl
 $(eval $(call layout_stage,bgu,2_1_floorplan,floorplan,\
-  $(TOP_NETLIST) $(TOP_SDC) $(FLOW_COMMON) flow/scripts/floorplan.tcl $(BANK_DIR)/views/bgu_bank.lef \
+  $(TOP_NETLIST) $(TOP_SDC) $(FLOW_COMMON) flow/scripts/floorplan.tcl flow/scripts/dft.tcl $(BANK_DIR)/views/bgu_bank.lef \
   $(BANK_DIR)/views/bgu_bank.slow.lib $(BANK_DIR)/views/bgu_bank.fast.lib \
   $(TOP_SETUP) flow/bgu/floorplan.tcl flow/bgu/pdn.tcl flow/bgu/pins.tcl))
 $(eval $(call layout_stage,bgu,2_2_scan,scan_swap,\

@@ -5,11 +5,20 @@ set site_width 0.054
 set row_height 0.27
 set macro_grid_y 2.16
 
-# Size the outline from the netlist
+# Size the outline from the netlist, each flop that goes on a chain counted as its scan twin
+#
+# The scan flops replace the plain ones after the floorplan, and they are about 40% larger, so counting the
+# plain flops would leave the outline short of the netlist that is placed and signed off.
 set cell_area 0.0
 set macro_area 0.0
+set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive vt] &&
+      ![matches_any [$inst getName] $scan_exclude_patterns]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    incr scan_flops
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -29,6 +38,7 @@ set aspect_height [expr {$core_area / $aspect_width}]
 set core_rows [expr {max($min_core_rows, int(ceil($aspect_height / $row_height)))}]
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
+puts [format "outline: %d flops counted as scan flops" $scan_flops]
 puts [format "outline: cells %.1f um2, macros %.1f um2, at %.0f%% a core of %.1f um2" \
         $cell_area $macro_area [expr {100 * $target_utilization}] $core_area]
 puts [format "outline: %d rows make %.2f um, so the width is %.3f um (%.2f um2, %.1f%% utilization)" \

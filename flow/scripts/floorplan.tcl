@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir scripts checks.tcl]
+source [file join $flow_dir scripts dft.tcl]
 
 step "read the netlist and constraints"
 read_libraries

@@ -36,6 +36,9 @@ proc hold_memory_clocks {} {
 
 # Leaf nets of a clock net: nets below it, through buffers only, that
 # reach register clock pins
+#
+# A net whose only clocked sinks are clock gates is no register leaf, since
+# the gated trees hang below it and their registers are clocked later.
 proc clock_leaves {net} {
   set leaves {}
   set queue [list $net]
@@ -54,7 +57,7 @@ proc clock_leaves {net} {
         if {$output ne "NULL"} {
           lappend queue $output
         }
-      } elseif {[$iterm isClocked]} {
+      } elseif {[$iterm isClocked] && ![string match ICG* $master]} {
         incr sinks
       }
     }

@@ -165,8 +165,8 @@ signoff-bgu:
 	signoff run -j $(THREADS) signoff/bgu.toml
 
 signoff:
-	@$(MAKE) --no-print-directory BANK_ABSTRACT_STAGE=6_final synth bank-final top-final $(TOP_DIR)/power_sources.toml
-	@BANK_ABSTRACT_STAGE=6_final CHECK_LOG_DIR=$(BUILD)/checks/signoff \
+	@$(MAKE) --no-print-directory BANK_ABSTRACT_STAGE=6_final synth bank-final top-final power-sources
+	@BANK_ABSTRACT_STAGE=6_final SCAN_STAGE=6_final CHECK_LOG_DIR=$(BUILD)/checks/signoff \
 	  scripts/run_checks.sh signoff-bgu_bank signoff-bgu $(PROJECT_CHECKS)
 
 # Continuous integration

@@ -356,9 +356,9 @@ The late passes of a bond and an angle start 12 and 19 cycles after that
 decision, those of a dihedral 17 cycles after it, each with a delay of 0 to
 2 cycles (0 to 1 with three columns) that the table chooses. A dihedral's
 crosses may wait up to 2 more cycles behind its G' pass. The function unit's
-own schedule is fixed; ``python3 model/gen_function_unit.py --table``
-prints it, and the generator writes ``bgu_function_unit`` from it. Offsets
-count from the cycle in which the term is in the unit's entry register:
+own schedule is fixed, and ``bgu_function_unit`` implements the table
+below. Offsets count from the cycle in which the term is in the unit's
+entry register:
 
 .. list-table::
    :header-rows: 1

@@ -105,3 +105,115 @@ The runs on the cache position and the layer adjustment were made from
 scratch copies of the flow settings and are not committed. No partition GDS
 exists, so the top was not routed on a routed partition, and no flat timing,
 power, IR drop, DRC or LVS was run.
+
+Second round
+------------
+
+These runs started from the netlist of commit 0b494e1 (65,835 logic cells,
+the same as ``head-placement.rst``), each through placement and a global
+route of its own in 27 s at 8 threads, so that every idea was judged at
+global route. The two that helped are commits ab92227 and 9bb279a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Outline (um)
+     - M2 / M4 / M6 usage
+     - Die over capacity
+     - Worst spot
+   * - base
+     - Flow at 0b494e1
+     - 118.8 x 204.1
+     - 89 / 97 / 102%
+     - 65%
+     - 236%
+   * - E1
+     - M5 and M6 straps every 10.8 um instead of 5.4
+     - 118.8 x 204.1
+     - 87 / 94 / 100%
+     - 63%
+     - 221%
+   * - E2
+     - Global placement not timing-driven
+     - 118.8 x 204.1
+     - 86 / 94 / 100%
+     - 62%
+     - 270%
+   * - E4
+     - Outline sized with each chained flop as its scan twin
+     - 124.8 x 212.8
+     - 80 / 88 / 93%
+     - 60%
+     - 195%
+   * - E3
+     - E4 and E1
+     - 124.8 x 212.8
+     - 74 / 85 / 90%
+     - 54%
+     - 150%
+   * - E5
+     - E3, with the scatter window's flops held in a region beside the
+       position cache
+     - 124.8 x 212.8
+     - 77 / 87 / 92%
+     - 54%
+     - 188%
+
+E4 corrects the outline's sizing. The scan flops replace the plain ones
+after the floorplan and are about 40% larger, so the outline sized on the
+plain flops was 1,263 um\ :sup:`2` short of the netlist that is placed and
+signed off. E1's straps at 5.4 um had M2 to M5 via stacks every 2.7 um that
+took the lower layers' tracks. E2 cost 4.6 ps of slack for a gain that E3
+does not need, and E5 was dropped.
+
+The overflow of E3 lies in one band of the lane logic, from x = 40 to 70 um
+over the whole height, and is 96% horizontal. The east part, with the
+accumulator, the position cache and the register files, is clear. Counting
+the nets that span the band (x = 45 to 65 um) by the registers they join
+shows where the wires come from:
+
+.. code-block:: text
+
+   nets spanning x=45..65: 4609
+      783 u_lane.u_compute.u_function_unit+u_lane.u_scatter.g_entry
+      322 u_lane.u_compute.u_function_unit
+      294 u_lane.u_compute.u_vector_unit+u_lane.u_operands.g_slot
+      256 u_lane.u_compute.u_store+u_lane.u_compute.u_vector_unit
+      242 u_lane.u_scatter.g_entry
+      190 u_lane.u_compute.g_queue+u_lane.u_scatter.g_entry
+
+The operand slots and the scatter window are placed near the pins, and the
+vector and function units east of them, so the core's data goes east and
+comes back west across the band. Holding the scatter window beside the
+function unit (E5) moved the crossing to the window's read side and made it
+worse.
+
+E3 was then taken through detailed routing with at most 20 passes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 369823.
+   [INFO DRT-0199]   Number of violations = 146233.
+   [INFO DRT-0199]   Number of violations = 112939.
+   [INFO DRT-0199]   Number of violations = 105811.
+   [WARNING DRT-9910] 105811 violations are left after 7 rounds; this layout does not close.
+   5_route: worst slack -239.7 ps, total negative slack -183008.3 ps, worst hold slack 0.8 ps
+
+The violations are end-of-line keep-outs (38,700), shorts (33,241),
+end-of-line spacing (17,275), cut spacing (9,341) and metal spacing (5,321).
+Utilization rose from 54% at the floorplan (with the scan flops) to 62% at
+routing: 1,799 clock buffers, about 3,000 hold buffers and the repairs.
+
+Diagnosis and what follows
+--------------------------
+
+With the outline sized right and the straps spaced, the partition still
+asks for about 10 to 15% more horizontal wiring than M2, M4 and M6 give in
+the lane logic. No floorplan or placement change tried here closes that, so
+the partition's layout is taken to GDS with the router's violations left in
+it, as the layout flow's settings for ``bgu_bank`` now allow, and the item
+stays in ``signoff/pending``. Closing it needs less wire in the compute core
+or a different division of the lane logic, which are RTL changes and were
+not made in this round.

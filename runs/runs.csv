@@ -34,3 +34,5 @@ head-placement,2026-12-21,3285ba6,bgu_bank,3_2_place,-52.2,-8468.7,-8.7,,,24249.
 head-placement,2026-12-21,3285ba6,bgu_bank,4_1_cts,-70.1,-68626.1,-5.2,,,24249.5,65835,"partition tree 229 to 252 ps"
 head-placement,2026-12-21,3285ba6,bgu,5_route,27.0,0.0,12.6,,0,132648.3,7215,"trunk on the partition's tree views; pins at 291 ps; spine registers 305 to 591 ps"
 top-clock-balance,2026-12-21,a836a95,bgu,5_route,21.5,0.0,10.2,,0,,7215,"one spine tap behind 3 delay stages sized in the script; extracted slow corner: pins 284 ps, spine sinks 521 to 541 ps, span across both levels 35 ps (was 99 ps)"
+partition-routing-e3,2026-12-21,9bb279a,bgu_bank,5_route,-239.7,-183008.3,0.8,"54% of the die over capacity at global route (74/85/90% on M2/M4/M6)",105811,26562.7,65835,"outline with scan flops and straps at 10.8 um; router rests after 7 rounds"
+partition-routing-e3,2026-12-21,9bb279a,bgu_bank,6_final,-205.0,-179688.1,5.1,,105811,26562.7,65835,"extracted; top built on its views at +48.4 ps"

@@ -8,7 +8,13 @@ import klayout.db as db
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 def_file = globals()["def"]
-lefs = lefs.split()
+# The reader takes relative LEF paths from the DEF's folder, and a macro that it can't find becomes an unplaced
+# dummy, so give it absolute paths and stop on a missing file
+lefs = [os.path.abspath(path) for path in lefs.split()]
+for path in lefs:
+    if not os.path.isfile(path):
+        print(f"gds: no LEF {path}")
+        sys.exit(1)
 gds_files = gds.split()
 allowed_empty = empty.split()
 

@@ -122,6 +122,13 @@ $(BUILD)/%/picture.png: $(BUILD)/%/3_2_place.odb flow/scripts/picture.tcl
 	@convert $(BUILD)/$*/picture_full.png -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$@
 PICTURE_WIDTH ?= 480
 
+# Picture of a level's final GDS, routing layers only
+$(BUILD)/%/final/picture.png: $(BUILD)/%/final/%.gds scripts/gds_picture.py
+	@echo "layout: picture of the $* GDS"
+	@QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd layers="M2 M3 M4 M5 M6 M7" -rd out=$@ -rd width=$(PICTURE_WIDTH) -r scripts/gds_picture.py \
+	  > $(BUILD)/$*/logs/gds_picture.log 2>&1 || { tail -n 20 $(BUILD)/$*/logs/gds_picture.log; exit 1; }
+
 .PHONY: bank-gplace bank-place bank-route bank-final top-place top-route top-final check-floorplan
 bank-gplace: $(BANK_DIR)/3_1_gplace.odb
 bank-place: $(BANK_DIR)/3_2_place.odb

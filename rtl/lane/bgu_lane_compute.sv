@@ -181,15 +181,19 @@ module bgu_lane_compute
         if (WIDE) begin
           p = mark_all(p, l + 1);
           p = mark(p, l + 1 + VECTOR_LATENCY, RES_NARROW);
-          for (int row = l + 3; row <= b + 1 + VECTOR_LATENCY; row++) begin
-            p = mark(p, row, RES_GRADIENT);
+          for (int row = 0; row < ROWS; row++) begin
+            if (row >= l + 3 && row <= b + 1 + VECTOR_LATENCY) begin
+              p = mark(p, row, RES_GRADIENT);
+            end
           end
           p = mark(p, b - 1, RES_LAST);
           p = mark(p, b, RES_LAST);
           p = mark_all(p, b);
           p = mark_all(p, b + 1);
-          for (int row = b + VECTOR_LATENCY; row <= b + 2 + VECTOR_LATENCY; row++) begin
-            p = mark(p, row, RES_OUT);
+          for (int row = 0; row < ROWS; row++) begin
+            if (row >= b + VECTOR_LATENCY && row <= b + 2 + VECTOR_LATENCY) begin
+              p = mark(p, row, RES_OUT);
+            end
           end
         end else begin
           p = mark(p, l + 1, RES_NORMAL);
@@ -197,23 +201,56 @@ module bgu_lane_compute
           p = mark_slot(p, l + 2, 0);
           p = mark(p, l + 1 + VECTOR_LATENCY, RES_NARROW);
           p = mark(p, l + 2 + VECTOR_LATENCY, RES_NARROW);
-          for (int row = l + 3; row <= b + 2 + VECTOR_LATENCY; row++) begin
-            p = mark(p, row, RES_GRADIENT);
-          end
-          for (int row = b - 1; row <= b + 2; row++) begin
-            p = mark(p, row, RES_LAST);
-          end
-          for (int row = b; row <= b + 3; row++) begin
-            p = mark_slot(p, row, 0);
-          end
-          for (int row = b + 1 + VECTOR_LATENCY; row <= b + 3 + VECTOR_LATENCY; row++) begin
-            p = mark(p, row, RES_OUT);
+          for (int row = 0; row < ROWS; row++) begin
+            if (row >= l + 3 && row <= b + 2 + VECTOR_LATENCY) begin
+              p = mark(p, row, RES_GRADIENT);
+            end
+            if (row >= b - 1 && row <= b + 2) begin
+              p = mark(p, row, RES_LAST);
+            end
+            if (row >= b && row <= b + 3) begin
+              p = mark_slot(p, row, 0);
+            end
+            if (row >= b + 1 + VECTOR_LATENCY && row <= b + 3 + VECTOR_LATENCY) begin
+              p = mark(p, row, RES_OUT);
+            end
           end
         end
       end
     endcase
     return p;
   endfunction
+
+  // Pattern tables
+  // Every use takes its pattern from these constants. Called from processes, the functions were expanded into
+  // decision trees that took a synthesis frontend minutes and gigabytes to read.
+  typedef pattern_t [3:0][3:0] early_table_t;
+  typedef pattern_t [3:0][3:0][3:0] late_table_t;
+
+  function automatic early_table_t early_patterns();
+    early_table_t patterns;
+    for (int term_type = 0; term_type < 4; term_type++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        patterns[term_type][variant] = early_pattern(term_type, variant);
+      end
+    end
+    return patterns;
+  endfunction
+
+  function automatic late_table_t late_patterns();
+    late_table_t patterns;
+    for (int term_type = 0; term_type < 4; term_type++) begin
+      for (int delay = 0; delay < 4; delay++) begin
+        for (int choice = 0; choice < 4; choice++) begin
+          patterns[term_type][delay][choice] = late_pattern(term_type, delay, choice);
+        end
+      end
+    end
+    return patterns;
+  endfunction
+
+  localparam early_table_t EARLY_PATTERNS = early_patterns();
+  localparam late_table_t LATE_PATTERNS = late_patterns();
 
   // Variant counts: the coefficients hold three cycles, and the sequential passes of three columns use two
   localparam int BOND_VARIANTS = COLUMNS;
@@ -457,15 +494,15 @@ module bgu_lane_compute
   logic [1:0] candidate_variant [2];
 
   assign queue_space = queue_count < (QUEUE_BITS+1)'(QUEUE_DEPTH);
-  assign cancel_fit = fits(early_pattern(3, 0), reserved);
+  assign cancel_fit = fits(EARLY_PATTERNS[3][0], reserved);
 
   always_comb begin
     for (int variant = 0; variant < BOND_VARIANTS; variant++) begin
-      bond_early_fit[variant] = fits(early_pattern(0, variant), reserved);
+      bond_early_fit[variant] = fits(EARLY_PATTERNS[0][variant], reserved);
     end
     for (int variant = 0; variant < PAIR_VARIANTS; variant++) begin
-      angle_early_fit[variant] = fits(early_pattern(1, variant), reserved);
-      dihedral_early_fit[variant] = fits(early_pattern(2, variant), reserved);
+      angle_early_fit[variant] = fits(EARLY_PATTERNS[1][variant], reserved);
+      dihedral_early_fit[variant] = fits(EARLY_PATTERNS[2][variant], reserved);
     end
   end
 
@@ -516,7 +553,7 @@ module bgu_lane_compute
   always_comb begin
     early_taken = '0;
     if (issue) begin
-      early_taken = early_pattern(issued.cancel ? 3 : int'(issued.term_type), int'(issued_variant));
+      early_taken = EARLY_PATTERNS[issued.cancel ? 2'd3 : issued.term_type][issued_variant];
     end
   end
 
@@ -731,14 +768,14 @@ module bgu_lane_compute
   always_comb begin
     for (int delay = 0; delay < DELAYS; delay++) begin
       for (int choice = 0; choice < 2; choice++) begin
-        bond_late_fit[2*delay+choice] = (choice < COLUMNS / 2 || !WIDE) && fits(late_pattern(0, delay, choice), reserved);
+        bond_late_fit[2*delay+choice] = (choice < COLUMNS / 2 || !WIDE) && fits(LATE_PATTERNS[0][delay][choice], reserved);
       end
       for (int gap = 0; gap < GAPS; gap++) begin
-        dihedral_late_fit[GAPS*delay+gap] = fits(late_pattern(2, delay, gap), reserved);
+        dihedral_late_fit[GAPS*delay+gap] = fits(LATE_PATTERNS[2][delay][gap], reserved);
       end
     end
     for (int delay = 0; delay < ANGLE_LATE; delay++) begin
-      angle_late_fit[delay] = fits(late_pattern(1, delay, 0), reserved);
+      angle_late_fit[delay] = fits(LATE_PATTERNS[1][delay][0], reserved);
     end
   end
 
@@ -784,7 +821,7 @@ module bgu_lane_compute
   always_comb begin
     late_taken = '0;
     if (start) begin
-      late_taken = late_pattern(int'(head.term_type), int'(start_delay), int'(start_choice));
+      late_taken = LATE_PATTERNS[head.term_type][start_delay][start_choice];
     end
   end
 

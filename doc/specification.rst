@@ -464,13 +464,14 @@ Sizes
 ~~~~~
 
 The plan sized the partition from an estimate of 24,000 cells, which gave an
-outline of 75.7 x 150 um and a die of 221 x 322 um. That estimate no longer
-holds. The partition synthesizes to 66,049 logic cells, 2.75 times the
-estimate (``runs/second-placement.rst``, commit eb8eb13), while its cells
-average about 0.156 um\ :sup:`2`, close to the plan's 0.15. The outline
-therefore follows the synthesized area at 54% utilization, and its height is
-chosen so that the die keeps its 1.4:1 shape (commit 156b3ba). The figures
-below are those of the placement at commit eb8eb13.
+outline of 75.7 x 150 um and a die of 221 x 322 um. That estimate does not
+hold. At RTL freeze the partition synthesizes to 65,413 logic cells, 2.7
+times the estimate, while its cells average about 0.16 um\ :sup:`2`, close to
+the plan's 0.15. The outline therefore follows the synthesized area at 54%
+utilization, with every flop that goes on a scan chain counted at the area
+of its scan twin, since the layout flow swaps them in after the floorplan.
+The height is chosen so that the die keeps its 1.4:1 shape. The figures
+below are those of the synthesis at the RTL freeze commit, 6ffb769.
 
 .. list-table::
    :header-rows: 1
@@ -478,25 +479,23 @@ below are those of the placement at commit eb8eb13.
    * - Item
      - Derivation
      - Value
-   * - Cells and macros
-     - 53.9% of the placed outline of 23,794.6 um\ :sup:`2`
-     - 12,825 um\ :sup:`2`
+   * - Standard cells
+     - 65,413 cells, 10,482.3 um\ :sup:`2`, with 17,328 flops counted as
+       scan flops
+     - 11,745.5 um\ :sup:`2`
    * - Macros
      - 1,404.5 + 4 x 280.9
-     - 2,528 um\ :sup:`2`
-   * - Standard cells
-     - 66,049 cells of about 0.156 um\ :sup:`2`
-     - 10,297 um\ :sup:`2`
+     - 2,528.1 um\ :sup:`2`
    * - Outline area
-     - 12,825 / 0.54
-     - 23,750 um\ :sup:`2`
+     - (11,745.5 + 2,528.1) / 0.54
+     - 26,432.6 um\ :sup:`2`
    * - Partition height h
-     - Solves 2h + 22 = 1.4 (2 x 23,750 / h + 70), rounded up to whole
+     - Solves 2h + 22 = 1.4 (2 x 26,432.6 / h + 70), rounded up to whole
        0.27 um rows, at least 150 um for the register-file column
-     - 202.5 um (750 rows)
+     - 212.49 um (787 rows)
    * - Partition width
-     - 23,750 / 202.5, rounded up to the 0.432 um grid
-     - 117.5 um
+     - 26,432.6 / 212.49, rounded up to the 0.432 um grid
+     - 124.416 um
 
 In the height's equation, 22 um is the south strip and the channel, and
 70 um the spine. The die then follows:
@@ -507,34 +506,33 @@ In the height's equation, 22 um is the south strip and the channel, and
    * - Dimension
      - Derivation
      - Plan (um)
-     - Now (um)
+     - At RTL freeze (um)
    * - Partition
      - From the outline above
      - 75.7 x 150
-     - 117.5 x 202.5
+     - 124.416 x 212.49
    * - Spine width
      - From its routing, rounded up to the 0.432 um grid
      - 70
-     - 70.4
+     - 70.416
    * - Die width
      - Two partitions and the spine
      - 221
-     - 305.4
+     - 319.248
    * - Die height
-     - Strip (12.1), two partitions and the channel (10.0), rounded up
+     - Strip (12.096), two partitions and the channel (10.038), rounded up
        to whole rows
      - 322
-     - 427.1
+     - 447.12
    * - Aspect
      - Height over width
      - 1.46
      - 1.40
 
-The partition does not route yet at this outline. Global routing leaves
-about 60% of the die over capacity on the horizontal layers (M2, M4 and M6),
-as recorded in ``runs/partition-routing.rst``. Until RTL freeze the outline
-follows each synthesis, and the die follows the outline by the equation
-above.
+The partition does not route cleanly at this outline. Its wires need about
+10 to 15% more horizontal tracks than M2, M4 and M6 give in the lane logic,
+and the router leaves violations, as recorded in
+``runs/partition-routing.rst``.
 
 The spine needs 1,042 + 2,106.7 = 3,149 um\ :sup:`2`, its cells at the
 first synthesis (``runs/first_synthesis.rst``) and its macros, which fills
@@ -847,6 +845,7 @@ This is a pattern constraint for test integration.
 RTL freeze
 ----------
 
-The RTL is not frozen yet, and the partition's outline follows each
-synthesis by the rule in Sizes. The freeze will be declared here with its
-commit, and the outline of that commit's synthesis then joins the limits.
+The RTL is frozen at commit 6ffb769. The partition's outline is 124.416 x
+212.49 um and the die 319.248 x 447.12 um, derived in Sizes. Later RTL
+changes need a reason from a report, a review or a failing test, and each
+one is listed here with its reason.

@@ -140,6 +140,9 @@ views:
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(VIEW_DIR)/$$level/; \
 	  echo "views: $(VIEW_DIR)/$$level"; \
 	done
+	@cp $(BUILD)/bgu_bank/views/bgu_bank.pins.csv signoff/bgu_bank.toml $(VIEW_DIR)/bgu_bank/
+	@if [ -d $(BUILD)/flat ]; then mkdir -p $(VIEW_DIR)/flat && cp $(BUILD)/flat/*.rpt $(BUILD)/flat/*.log $(VIEW_DIR)/flat/; \
+	  echo "views: $(VIEW_DIR)/flat"; else echo "views: no flat timing reports, run make measure-flat"; fi
 
 # Feed points of the top, from its floorplan into its sign-off configuration
 

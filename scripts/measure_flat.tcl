@@ -65,7 +65,7 @@ proc named_path {title args} {
     puts "MISS  no path for $title"
     return 0
   }
-  set slack [expr {[get_property [lindex $paths 0] slack] / 1e-12}]
+  set slack [get_property [lindex $paths 0] slack]
   puts [format "FIGURE flat_%s_%s_%s_ps %.1f" $::mode $::corner $title $slack]
   return 1
 }

@@ -176,9 +176,9 @@ signoff:
 
 .PHONY: bench-bgu_bank bench-bgu early-bgu_bank early-bgu check-gplace-bgu_bank
 bench-bgu_bank:
-	signoff run -j $(THREADS) signoff/bgu_bank.toml --only lock,design,bench,coverage
+	signoff run -j $(THREADS) signoff/bgu_bank.toml --only lock,design,bench,coverage,mutants
 bench-bgu:
-	signoff run -j $(THREADS) signoff/bgu.toml --only lock,design,bench,coverage
+	signoff run -j $(THREADS) signoff/bgu.toml --only lock,design,bench,coverage,mutants
 check-gplace-bgu_bank:
 	@$(MAKE) --no-print-directory check-floorplan LEVEL=bgu_bank STAGE=3_1_gplace
 early-bgu_bank: $(BANK_DIR)/3_1_gplace.odb

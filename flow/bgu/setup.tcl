@@ -56,7 +56,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25
 set route_allow_congestion 0
-# Bound the router's passes, because at 124.4 um partitions ten spacing faults at the west partitions' pin
-# edge stayed through a hundred passes
+# Bound the router's time, because at 124.4 um partitions ten spacing faults at the west partitions' pin edge
+# stayed through a hundred passes, and each new start counts its passes anew
 set detailed_route_iterations 30
+set detailed_route_seconds 600
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

@@ -12,7 +12,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Start the spine's M5 straps half a pitch east of the west partitions' pin edge
+#
+# With the straps counted from the die's edge, one ran 0.2 um beside that pin edge, and the wires that leave
+# the partition pins there broke end-of-line rules that the router could not clear.
+set strap_pitch 5.4
+set spine_west 0.0
+foreach inst [macros_of bgu_bank] {
+  set east [um [[$inst getBBox] xMax]]
+  if {$east < [um [[[ord::get_db_block] getDieArea] xMax]] / 2 && $east > $spine_west} {
+    set spine_west $east
+  }
+}
+set strap_offset [expr {fmod($spine_west + $strap_pitch / 2, $strap_pitch)}]
+puts [format "grid: spine M5 straps from %.3f um, every %.1f um" [expr {$spine_west + $strap_pitch / 2}] $strap_pitch]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0

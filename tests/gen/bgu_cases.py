@@ -481,6 +481,24 @@ def errors_case():
     noisy_atoms = [atom_record(index, position, index == 9, reserved=rng.getrandbits(21)) for index, position in atoms[:10]]
     case.step(count, DEFAULT_BOX, noisy_atoms, mixed(everything + reserved), FLAG_SERIAL | FLAG_CHECK_REGISTERS,
               end=end_record(rng.getrandbits(64)))
+
+    # One bond out of range in z alone among four terms, moved one place on
+    # in each step. The streamer deals the four to the four lanes in turn,
+    # so every lane cancels it once, and it alone sets ERROR.range.
+    count = 124
+    corner = fixed((20.0, 40.0, 20.0), DEFAULT_BOX)
+    lone = [
+        (120, corner),
+        (121, (corner[0], corner[1], corner[2] + limit)),
+        (122, fixed((21.2, 40.3, 20.1), DEFAULT_BOX)),
+        (123, fixed((19.0, 40.8, 20.5), DEFAULT_BOX)),
+    ]
+    fitting = [term_record(0, (120, 122), 1), term_record(0, (122, 123), 2), term_record(0, (123, 120), 3)]
+    for place in range(4):
+        terms = list(fitting)
+        terms.insert(place, term_record(0, (120, 121), 1))
+        result = case.step(count, DEFAULT_BOX, lone, terms, FLAG_SERIAL | FLAG_CHECK_REGISTERS)
+        assert result.cancelled == 1 and result.error_bits == 4
     return case
 
 

@@ -243,7 +243,9 @@ module bgu_tb;
         core_high_edges++;
       end
     end
-    if (core_low_edges >= RESET_ACTS_EDGE || (core_reset_seen && rst_n && core_high_edges <= SWEEP_EDGES)) begin
+    // In test mode the pin is the synchronized reset, so it acts on the first edge
+    if (core_low_edges >= RESET_ACTS_EDGE || (test_mode && core_low_edges >= 1)
+        || (core_reset_seen && rst_n && core_high_edges <= SWEEP_EDGES)) begin
       if (term_ready !== 1'b0 || atom_ready !== 1'b0) begin
         error($sformatf("term_ready %b, atom_ready %b in reset or sweep (low edges %0d, high edges %0d)",
                         term_ready, atom_ready, core_low_edges, core_high_edges));

@@ -553,6 +553,20 @@
     write_step_registers(0);
     wait_sweep();
 
+    // Pulse the pin across one edge and then two, in mid-traffic. The
+    // partitions take the same pin, so no ready may rise before every
+    // bank has swept again.
+    for (int low_edges = 1; low_edges <= 2; low_edges++) begin
+      atom_last_hold = 1'b0;
+      wait_cycles(60);
+      $display("bench: test-mode reset of %0d edge(s) at cycle %0d, %0d atoms and %0d terms taken",
+               low_edges, cycle, atom_taken, term_taken);
+      core_reset_pulse(low_edges);
+      restart_sources_held();
+      forget_registers();
+      write_step_registers(0);
+      wait_sweep();
+    end
     test_mode = 1'b0;
 
     // A full step after the last reset

@@ -124,7 +124,7 @@ VIEW_DIR := $(BUILD)/views
 
 $(TOP_DIR)/views/bgu.lef: $(TOP_DIR)/6_final.odb
 	@echo "layout: bgu views from 6_final"
-	@for corner in slow fast; do \
+	@for corner in slow typical fast; do \
 	  $(bgu_env) ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$$corner \
 	    $(PNR) flow/scripts/abstract.tcl > $(TOP_DIR)/logs/views_$$corner.log 2>&1 || \
 	    { tail -n 30 $(TOP_DIR)/logs/views_$$corner.log; exit 1; }; \
@@ -135,7 +135,8 @@ views:
 	@for level in bgu_bank bgu; do \
 	  mkdir -p $(VIEW_DIR)/$$level; \
 	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
-	     $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.slow.lib $(BUILD)/$$level/views/$$level.fast.lib \
+	     $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.slow.lib \
+	     $(BUILD)/$$level/views/$$level.typical.lib $(BUILD)/$$level/views/$$level.fast.lib \
 	     $(VIEW_DIR)/$$level/; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(VIEW_DIR)/$$level/; \
 	  echo "views: $(VIEW_DIR)/$$level"; \

@@ -62,14 +62,15 @@ $(BANK_DIR)/views.sha256: $(BANK_DIR)/$(BANK_ABSTRACT_STAGE).odb FORCE
 $(BANK_DIR)/views/bgu_bank.lef: $(BANK_DIR)/views.sha256
 	@echo "layout: bgu_bank views from $(BANK_ABSTRACT_STAGE)"
 	@mkdir -p $(BANK_DIR)/logs
-	@for corner in slow fast; do \
+	@for corner in slow typical fast; do \
 	  $(bgu_bank_env) ABSTRACT_STAGE=$(BANK_ABSTRACT_STAGE) ABSTRACT_CORNER=$$corner \
 	    $(PNR) flow/scripts/abstract.tcl > $(BANK_DIR)/logs/views_$$corner.log 2>&1 || \
 	    { tail -n 30 $(BANK_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
 
 # The timing views are written with the LEF
-$(BANK_DIR)/views/bgu_bank.slow.lib $(BANK_DIR)/views/bgu_bank.fast.lib: $(BANK_DIR)/views/bgu_bank.lef ;
+$(BANK_DIR)/views/bgu_bank.slow.lib $(BANK_DIR)/views/bgu_bank.typical.lib $(BANK_DIR)/views/bgu_bank.fast.lib: \
+  $(BANK_DIR)/views/bgu_bank.lef ;
 
 # Top
 TOP_SETUP := flow/bgu/setup.tcl

@@ -23,7 +23,7 @@ sdc = ["constraints/bgu.shift.sdc"]
 name = "bgu_bank"
 lef = "build/bgu_bank/views/bgu_bank.lef"
 gds = "build/bgu_bank/final/bgu_bank.gds"
-lib = { slow = "build/bgu_bank/views/bgu_bank.slow.lib", fast = "build/bgu_bank/views/bgu_bank.fast.lib" }
+lib = { slow = "build/bgu_bank/views/bgu_bank.slow.lib", typical = "build/bgu_bank/views/bgu_bank.typical.lib", fast = "build/bgu_bank/views/bgu_bank.fast.lib" }
 
 # Kit memories at this level and inside the partition
 [[macro]]

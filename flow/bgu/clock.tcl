@@ -35,11 +35,13 @@ proc model_clock_tree_delay {lib_file {slew ""}} {
 }
 
 # Place a clock buffer that drives a new net
+#
+# The net is named apart from the buffer, because a netlist reader refuses a cell and a wire of one name.
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create $block $cell $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -218,7 +220,7 @@ dict for {name iterm} $partition_pins {
   set pin_y [um $y]
   set side [expr {$pin_y < $hub_y ? "south" : "north"}]
   set branch_y [expr {$hub_y + ($pin_y - $hub_y) * $clock_branch_share}]
-  if {[$block findNet clkbranch_$side] eq "NULL"} {
+  if {[$block findNet clkbranch_${side}_net] eq "NULL"} {
     clock_buffer clkbranch_$side $clock_trunk_buffer $spine_centre $branch_y $hub
   }
   if {[um $x] < $spine_centre} {
@@ -226,7 +228,7 @@ dict for {name iterm} $partition_pins {
   } else {
     set driver_x [expr {$spine_east - $partition_halo - $driver_inset}]
   }
-  set tap [clock_buffer clktap_$name $clock_pin_driver $driver_x $pin_y [$block findNet clkbranch_$side]]
+  set tap [clock_buffer clktap_$name $clock_pin_driver $driver_x $pin_y [$block findNet clkbranch_${side}_net]]
   $iterm connect $tap
   puts [format "clock: %s/%s driven from (%.1f, %.1f)" $name [[$iterm getMTerm] getName] $driver_x $pin_y]
 }

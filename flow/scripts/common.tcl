@@ -41,7 +41,7 @@ proc read_libraries {{corners {slow fast}}} {
 
   define_corners {*}$corners
   foreach corner $corners {
-    set process [dict get {slow SS fast FF} $corner]
+    set process [dict get {slow SS typical TT fast FF} $corner]
     foreach tag $::vt_tags {
       set vt [dict get {L LVT R RVT SL SLVT} $tag]
       foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
@@ -50,7 +50,12 @@ proc read_libraries {{corners {slow fast}}} {
         read_liberty -corner $corner [file join $lib_dir $name]
       }
     }
-    foreach lib [dict get $::block_libs $corner] {
+    # The kit's memories have one typical view, which serves any corner that the settings do not name
+    set libs [dict get $::block_libs slow]
+    if {[dict exists $::block_libs $corner]} {
+      set libs [dict get $::block_libs $corner]
+    }
+    foreach lib $libs {
       read_liberty -corner $corner $lib
     }
   }

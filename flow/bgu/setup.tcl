@@ -10,6 +10,7 @@ set bank_views [file join [file normalize $::env(BANK_DIR)] views]
 set block_lefs [list [file join $lef_dir fakeram_256x64.lef] [file join $bank_views bgu_bank.lef]]
 set block_libs [dict create \
   slow [list [file join $lib_dir fakeram_256x64.lib] [file join $bank_views bgu_bank.slow.lib]] \
+  typical [list [file join $lib_dir fakeram_256x64.lib] [file join $bank_views bgu_bank.typical.lib]] \
   fast [list [file join $lib_dir fakeram_256x64.lib] [file join $bank_views bgu_bank.fast.lib]]]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* DLL* DHL*}
 

@@ -33,7 +33,8 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival clk]
 set core_inputs [get_ports {rst_n term_valid term_data atom_valid atom_data force_ready scan_en test_mode scan_in}]
-set core_outputs [get_ports {term_ready atom_ready force_valid force_data force_last scan_out}]
+set core_outputs [get_ports {term_ready atom_ready force_valid force_data force_last scan_out[1] scan_out[2] scan_out[3]
+                              scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$tester -max [expr {0.40 * $period}] $core_inputs
 set_input_delay {*}$tester -min 0 $core_inputs
 set_output_delay {*}$tester -max [expr {0.40 * $period}] $core_outputs
@@ -42,8 +43,19 @@ set_output_delay {*}$tester -min 0 $core_outputs
 # Register port
 set register_port [at_mean_arrival cfg_clk]
 set cfg_inputs [get_ports {cfg_rst_n cfg_req cfg_we cfg_addr cfg_wdata}]
-set cfg_outputs [get_ports {cfg_ack cfg_rdata}]
+# Chain 0 ends on the register port's flops, so its scan output is timed with them
+set cfg_outputs [get_ports {cfg_ack cfg_rdata scan_out[0]}]
 set_input_delay {*}$register_port -max [expr {0.40 * $period}] $cfg_inputs
 set_input_delay {*}$register_port -min 0 $cfg_inputs
 set_output_delay {*}$register_port -max [expr {0.40 * $period}] $cfg_outputs
 set_output_delay {*}$register_port -min 0 $cfg_outputs
+
+# Functional ends between the clock domains
+# In shift scan_en holds every scan flop on its SI input, so a D input captures nothing, and the memories take
+# only writes whose contents no shift reads. Their hold checks between clk and cfg_clk are dropped in this mode;
+# setup stays timed, and every SI input and the lockup latch keep their hold checks.
+set flop_data [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "name == D"]
+set memory_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "direction == input"]
+set_false_path -hold -from [get_clocks cfg_clk] -through $flop_data -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -through $flop_data -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -through $memory_inputs -to [get_clocks clk]

@@ -71,6 +71,35 @@ built = "build/bgu/power_sources.toml"
 # Scan flops, chains and their ports are put in by the layout flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; the RTL ties scan_out low"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement, through the partitions' scan inputs; the RTL ties scan_out low"
+
+# Lockup latch of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch that the layout flow puts where chain 0 passes from the register port's cfg_clk flops to clk flops, open while its clock is low so that the next flop takes the value one edge later"
+
+# Inputs that the top does not read
+[[allow]]
+what = "unread_input"
+names = ["atom_data[106]", "atom_data[107]", "atom_data[108]", "atom_data[109]", "atom_data[110]", "atom_data[111]", "atom_data[112]", "atom_data[113]", "atom_data[114]", "atom_data[115]", "atom_data[116]", "atom_data[117]", "atom_data[118]", "atom_data[119]", "atom_data[120]", "atom_data[121]", "atom_data[122]", "atom_data[123]", "atom_data[124]", "atom_data[125]", "atom_data[126]"]
+reason = "reserved bits 126:106 of the atom record, which are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["term_data[51]", "term_data[52]", "term_data[53]", "term_data[54]", "term_data[55]", "term_data[56]", "term_data[57]", "term_data[58]", "term_data[59]", "term_data[60]", "term_data[61]", "term_data[62]", "term_data[63]"]
+reason = "reserved bits 63:51 of the term record, which are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "every register is 32 bits wide, so the two low bits of the byte address are ignored"
+
+# End of scan chain 0
+[[crossing]]
+scheme = "other"
+from = ["u_spine.u_cfg_port.u_held_access.q*"]
+to = ["scan_out[0]"]
+reason = "chain 0 ends on the register port's held access register, so scan_out[0] shows a cfg_clk register; in functional mode the port carries nothing that a receiver samples"

@@ -50,12 +50,9 @@ set_input_delay {*}$register_port -min 0 $cfg_inputs
 set_output_delay {*}$register_port -max [expr {0.40 * $period}] $cfg_outputs
 set_output_delay {*}$register_port -min 0 $cfg_outputs
 
-# Functional ends between the clock domains
-# In shift scan_en holds every scan flop on its SI input, so a D input captures nothing, and the memories take
-# only writes whose contents no shift reads. Their hold checks between clk and cfg_clk are dropped in this mode;
-# setup stays timed, and every SI input and the lockup latch keep their hold checks.
-set flop_data [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "name == D"]
-set memory_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "direction == input"]
-set_false_path -hold -from [get_clocks cfg_clk] -through $flop_data -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -through $flop_data -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -through $memory_inputs -to [get_clocks clk]
+# Functional paths from the register port into the core
+# The one place where a chain passes between the domains runs from clk to cfg_clk through the lockup latch, so
+# no shift path runs from cfg_clk to clk. What does run that way, into D inputs, clock gate enables and the
+# parameter table, captures nothing while scan_en holds the flops on SI and test_mode opens the gates, so hold
+# is dropped on it in this mode. Setup stays timed.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -44,6 +44,13 @@ scheme = "synchroniser"
 from = ["u_spine.u_cfg_port.request_level*", "u_spine.u_core_port.acknowledge_level*", "u_spine.u_reset_control.core_up*"]
 reason = "the request and acknowledge levels of the register port and the core's up flag, each into a two-stage synchronizer on the other clock"
 
+# End of scan chain 0
+[[crossing]]
+scheme = "other"
+from = ["u_spine.u_cfg_port.u_held_access.q*"]
+to = ["scan_out[0]"]
+reason = "chain 0 ends on the register port's held access register, so scan_out[0] shows a cfg_clk register; in functional mode the port carries nothing that a receiver samples"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_spine.u_cfg_port.u_held_access.q*", "u_spine.u_core_port.u_read_hold.q*"]
@@ -70,8 +77,8 @@ built = "build/bgu/power_sources.toml"
 
 # Scan flops, chains and their ports are put in by the layout flow
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_bank*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement, through the partitions' scan inputs; the RTL ties scan_out low"
 
@@ -96,10 +103,3 @@ reason = "reserved bits 63:51 of the term record, which are ignored"
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]"]
 reason = "every register is 32 bits wide, so the two low bits of the byte address are ignored"
-
-# End of scan chain 0
-[[crossing]]
-scheme = "other"
-from = ["u_spine.u_cfg_port.u_held_access.q*"]
-to = ["scan_out[0]"]
-reason = "chain 0 ends on the register port's held access register, so scan_out[0] shows a cfg_clk register; in functional mode the port carries nothing that a receiver samples"

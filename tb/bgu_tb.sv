@@ -835,6 +835,9 @@ module bgu_tb;
   // Main
 
   initial begin
+    // Hold the design's assertions off until the resets have acted, because a run may start with every
+    // register in an arbitrary state and the reset pins high until the first statement below
+    $assertoff(0, dut);
     errors = 0;
     cycle = 0;
     drain_delay = -1;
@@ -918,6 +921,7 @@ module bgu_tb;
 
     // Hold both resets for twelve cfg_clk cycles
     #(12 * cfg_period_ns);
+    $asserton(0, dut);
     @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     @(negedge clk);

@@ -124,11 +124,14 @@ $(BUILD)/%/picture.png: $(BUILD)/%/3_2_place.odb flow/scripts/picture.tcl
 PICTURE_WIDTH ?= 480
 
 # Picture of a level's final GDS, routing layers only
-$(BUILD)/%/final/picture.png: $(BUILD)/%/final/%.gds scripts/gds_picture.py
-	@echo "layout: picture of the $* GDS"
-	@QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
-	  -rd layers="M2 M3 M4 M5 M6 M7" -rd out=$@ -rd width=$(PICTURE_WIDTH) -r scripts/gds_picture.py \
-	  > $(BUILD)/$*/logs/gds_picture.log 2>&1 || { tail -n 20 $(BUILD)/$*/logs/gds_picture.log; exit 1; }
+define gds_picture
+$(BUILD)/$(1)/final/picture.png: $(BUILD)/$(1)/final/$(1).gds scripts/gds_picture.py
+	@echo "layout: picture of the $(1) GDS"
+	@QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd layers="M2 M3 M4 M5 M6 M7" -rd out=$$@ -rd width=$(PICTURE_WIDTH) -r scripts/gds_picture.py \
+	  > $(BUILD)/$(1)/logs/gds_picture.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds_picture.log; exit 1; }
+endef
+$(foreach level,bgu_bank bgu,$(eval $(call gds_picture,$(level))))
 
 .PHONY: bank-gplace bank-place bank-route bank-final top-place top-route top-final check-floorplan
 bank-gplace: $(BANK_DIR)/3_1_gplace.odb

@@ -8,13 +8,20 @@ view.load_layout(gds, 0)
 view.load_layer_props(lyp)
 view.max_hier()
 
-# Show the routing layers only, since the implant and well layers cover every row
-shown = set(layers.split())
+# Show the routing layers only, since the implant and well layers cover every row, each in a strong colour
+shown = layers.split()
+colours = [0x808080, 0x4080ff, 0x00a0a0, 0x20a020, 0xe08000, 0xd02020, 0x8040c0]
 item = view.begin_layers()
 while not item.at_end():
     props = item.current()
     fields = props.name.split()
-    props.visible = len(fields) >= 4 and fields[3] in shown and fields[4:5] == ["drawing"]
+    visible = len(fields) >= 5 and fields[3] in shown and fields[4] == "drawing"
+    props.visible = visible
+    if visible:
+        colour = colours[shown.index(fields[3]) % len(colours)]
+        props.fill_color = colour
+        props.frame_color = colour
+        props.dither_pattern = 1
     view.set_layer_properties(item, props)
     item.next()
 view.set_config("background-color", "#ffffff")

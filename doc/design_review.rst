@@ -107,9 +107,11 @@ First review
      - Serious
      - A lockup latch at each change of clock domain in a chain, and both
        clocks timed together in ``shift``.
-     - Sign-off timing in ``shift`` at both corners, and the scan shift
-       simulation. Not run yet, and the scan shift simulation is not
-       written yet.
+     - Sign-off timing in ``shift`` at every corner and the scan shift
+       simulation of every chain of the routed netlists, both run at RTL
+       freeze (``runs/rtl-freeze-signoff.rst``): the chain's crossing holds,
+       and hold from ``cfg_clk`` to ``clk`` is dropped in ``shift`` only,
+       since no chain runs that way.
    * - 9
      - Bank 0 filled the die corner to both edges, and the top has only M7,
        which runs vertically, for signals over a partition. The southwest
@@ -122,7 +124,9 @@ First review
        routed at its first placement, on an earlier 359.9 x 322.4 um die,
        with one spacing fault between the term store memories
        (``runs/top-first-placement.rst``, 0169feb), which now stand 0.2 um
-       apart (a0a59a3). Not run on the current die.
+       apart (a0a59a3). On the die of RTL freeze the top routes with no
+       violation and the floorplan check passes
+       (``runs/rtl-freeze-signoff.rst``).
    * - 10
      - About 1,700 wires cross the spine between the south crossbar pins and
        the arbiters. A 45 um spine beside a 16.72 um macro column kept about
@@ -134,8 +138,9 @@ First review
        202.5 um at eb8eb13 (specification, Sizes).
      - The top's global-route congestion report. At the first placement
        41 gcell edges were 43 tracks over the derated capacity, all with
-       free tracks (``runs/top-first-placement.rst``, 0169feb). Not run on
-       the current die.
+       free tracks (``runs/top-first-placement.rst``, 0169feb). On the die
+       of RTL freeze 0.2% of the top is over capacity at its tightest spot,
+       and it routes with no violation (``runs/rtl-freeze-signoff.rst``).
    * - 11
      - Ready outputs were cleared on the same edge as the core state, so a
        transfer offered on the first edge of a reset was taken and lost.

@@ -165,6 +165,31 @@ Flat timing read both levels' final netlists and SPEF, every instance, with
    * - Scatter grant
      - +74.0
 
+The far-diagonal request, from ``build/flat/func_slow.paths.rpt`` (the
+spine's part runs from the AND3 to the last slew buffer):
+
+.. code-block:: text
+
+   Startpoint: u_bank0/u_lane.u_gather.u_port.port_valid$_DFF_P_
+   Endpoint: u_bank3/u_position_cache.req_index_q[5]$_DFF_P_
+      0.75  513.49 ^ u_bank0/u_lane.u_gather.u_port.port_valid$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+     47.29  560.78 v u_bank0/u_lane.u_gather.u_port.port_valid$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+     66.80  698.76 ^ rebuffer266/Y (BUFx4_ASAP7_75t_R)
+     67.18  765.94 ^ _09461_/Y (AND3x1_ASAP7_75t_L)
+     63.32  920.96 v _10261_/Y (OA211x2_ASAP7_75t_L)
+     48.55 1154.27 v load_slew15587/Y (BUFx2_ASAP7_75t_L)
+     55.50 1209.77 v u_bank3/hold37490/Y (BUFx4_ASAP7_75t_R)
+     41.31 1251.08 v u_bank3/hold37491/Y (BUFx4_ASAP7_75t_R)
+     30.96 1282.04 v u_bank3/hold37492/Y (BUFx2_ASAP7_75t_R)
+           1282.14   data arrival time
+           1360.15   data required time
+             78.01   slack (MET)
+
+Three hold buffers inside ``u_bank3`` take 128 ps of this path. They come
+from the partition's hold repair on its crossbar inputs, whose minimum
+external delay is 0, so the hop's margin is smaller than the budgets
+promise; a minimum budget for those inputs is work for the next pass.
+
 Clock arrival at 70,822 register and memory clock pins, slow corner: spine
 576.4 to 603.1 ps, partition registers from 499.2 to 602.4 ps; insertion
 603.1 ps against 595 and spread 103.8 ps against 100. The mean arrival at

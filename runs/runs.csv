@@ -36,3 +36,7 @@ head-placement,2026-12-21,3285ba6,bgu,5_route,27.0,0.0,12.6,,0,132648.3,7215,"tr
 top-clock-balance,2026-12-21,a836a95,bgu,5_route,21.5,0.0,10.2,,0,,7215,"one spine tap behind 3 delay stages sized in the script; extracted slow corner: pins 284 ps, spine sinks 521 to 541 ps, span across both levels 35 ps (was 99 ps)"
 partition-routing-e3,2026-12-21,9bb279a,bgu_bank,5_route,-239.7,-183008.3,0.8,"54% of the die over capacity at global route (74/85/90% on M2/M4/M6)",105811,26562.7,65835,"outline with scan flops and straps at 10.8 um; router rests after 7 rounds"
 partition-routing-e3,2026-12-21,9bb279a,bgu_bank,6_final,-205.0,-179688.1,5.1,,105811,26562.7,65835,"extracted; top built on its views at +48.4 ps"
+rtl-freeze-signoff,2026-12-21,6ffb769,bgu_bank,6_final,-234.5,-155589.3,-13.3,"54 to 60% of the die over global-route capacity",100163,26437.2,65413,"outline 124.416 x 212.49 um with scan flops; straps at 10.8 um"
+rtl-freeze-signoff,2026-12-21,7d09639,bgu_bank,signoff,-228.4,,-11.0,,100163,26437.2,65413,"FAIL: 19 passed; failed rtl, ir 1.98%, clocks, record; open routing, drc, lvs, slack, electrical"
+rtl-freeze-signoff,2026-12-21,9122011,bgu,6_final,21.2,0.0,3.0,"0.2% of the die over capacity",0,142740.7,7215,"die 319.248 x 447.12 um; spine M5 straps from the partitions' pin edge"
+rtl-freeze-signoff,2026-12-21,9122011,flat,func slow,-166.1,-260676.2,-12.3,,,,,"crossbar hops +34.8 to +111.8 ps; insertion 603.1 ps, spread 103.8 ps, port registers within 1.3 ps"

@@ -196,6 +196,38 @@ Clock arrival at 70,822 register and memory clock pins, slow corner: spine
 the four partitions' port registers lies within 1.3 ps. At the fast corner
 the spread is 71.4 ps.
 
+Mutants
+-------
+
+Before these runs, eight mutants survived the two levels' mutant checks.
+New tests in the bench now kill three: an errors case whose out-of-range
+bond moves one place each step kills ``bgu_displacement.sv:143`` and
+``bgu_lane.sv:279``, and the workload run's floor of 0.785 terms per cycle
+kills ``bgu_lane_scatter.sv:197``, which costs 35 cycles (that kill rests on
+the rate alone). Five survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - ``bgu_narrow.sv:28``, bit 2 of ``length`` inverted
+     - Equivalent: the flip applies only at lengths up to 10 and keeps the
+       shift at 0; a miter in Yosys proves it for all inputs, and fails when
+       the flip is moved to bit 16
+   * - ``bgu_lane_compute.sv:908``, ``delay <= 2`` stuck at 0
+     - Equivalent: at that beat the delay is at least 3 for every input
+   * - ``bgu_function_unit.sv:236``, reset of ``term_at`` inverted
+     - No effect in two states: a leftover entry leaves the unit during the
+       sweep, before any term can reach it; a four-state run was not tried
+   * - ``bgu_bank.sv:69``, ``test_mode`` stuck at 0
+     - Its only effect at the ports is a sweep about one cycle longer after
+       a test-mode reset, which the interface leaves open
+   * - ``bgu_lane_tags.sv:92``, ``entering[1]`` stuck at 1
+     - A miss: it only holds lane 3's core more often, and no run tried
+       showed a cycle of difference; catching it needs a cycle-exact
+       reference that the specification does not give
+
 Diagnosis
 ---------
 

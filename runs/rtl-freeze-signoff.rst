@@ -85,9 +85,14 @@ Layout
 Sign-off of the partition
 -------------------------
 
+The first run failed on four checks that were not listed yet; they were
+listed with their figures, and the second run, with ``--record``, wrote
+``runs/signoff.csv`` and ended open:
+
 .. code-block:: text
 
    SIGNOFF FAIL bgu_bank (not signed off): 19 passed; failed: rtl, ir, clocks, record; open: routing, drc, lvs, slack, electrical
+   SIGNOFF OPEN bgu_bank (not signed off): 19 passed; open: rtl, routing, ir, drc, lvs, slack, clocks, electrical
    fail setup/func/SS: -0.22836 ns (at least 0), bank_sct_data[66] to u_accumulator.sct_data_q[66]$_DFF_P_/D; 1823 of 35338 endpoints miss
    fail hold/func/FF: -0.010995 ns (at least 0), bank_sct_data[58] to u_accumulator.sct_data_q[58]$_DFF_P_/D; 2 of 35338 endpoints miss
    fail shorts: 1155 shorts
@@ -95,7 +100,7 @@ Sign-off of the partition
    fail port_skew/func/SS/clk: 0.066856 ns (at most 0.046875), u_accumulator.u_drain_buffer.bank_drain_valid$_DFFE_PP_/CLK
    fail registers: 4279 of 15763 registers' next states differ from the RTL
    fail port_buffers: 20 ports meet logic with no buffer or pad between
-   PASS  mutants      2 of 2 items passed (28 of 30, 18 of 20)
+   all: 93.333 % (at least 85), 28 of 30 caught; control: 95 % (at least 70), 19 of 20 caught
    figures: power_mw=75.085 wire_length_um=1.3617e+06 cell_area_um2=13893
 
 Routing, DRC, LVS, slack, slew and the clock checks all follow from the

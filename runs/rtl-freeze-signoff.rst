@@ -114,7 +114,54 @@ want of a recorded row, which the second run wrote.
 Sign-off of the top
 -------------------
 
-RESULTS_TOP
+The top's full run (``--record``, -j 8, at a573fc5 on the fourth build)
+was stopped by the machine twice: the sign-off command's own process grew
+to 29 GB beside the partition's run, and to 46 GB when it ran alone, after
+the ``ir`` check (Linux's out-of-memory killer, signal 9). Twenty-four
+checks had ended by then:
+
+.. code-block:: text
+
+   PASS  lock placement size structure design equiv parasitics corners crossings grid rtl bench
+   PASS  clocks constrained power exceptions sdc macros gatesim routing coverage
+   PASS  gatesim      22 of 22 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  slack        35 of 36 items passed
+         fail min_period/func/SS: -0.16612 ns (at least 0), u_bank0/clk; 4 of 4 endpoints miss
+   FAIL  electrical   10 of 13 items passed
+         fail slew/func/SS: 34 pins over; worst u_spine.u_term_streamer.g_queue[0].u_entry.q[112]$_DFF_P_/SE 0.3418 ns (at most 0.32)
+         fail port_buffers: 7 ports meet logic with no buffer or pad between
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 5.3569 % (at most 2), 37.5 mV at u_bank0 (93.536, 119.404)
+         fail drop/VSS: 2.8697 % (at most 2), 20.1 mV at u_bank1 (225.883, 118.987)
+
+Every setup and hold item of the top passes in both modes at every corner;
+its one slack miss is the minimum period that the partition's slow view
+states at the partition's clock pin, which carries the partition's own
+miss. The IR drop is worst inside the partitions, with each partition
+drawing its own run's 75.1 mW: the partition's grid alone drops 1.98%, and
+the top's grid adds to it. The slack, electrical and IR misses were listed
+after the run had started, so that run ends as failed on them.
+
+The checks that had not ended ran afterwards in two runs of their own
+(``--only``):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed (29 of 30; 19 of 20)
+   FAIL  drc          3 of 10 items passed
+         fail rule/M4.S.2: 5307 of 'Min. horizontal spacing between M4 : 40nm' at (122.63, 327.85) in bgu, ...
+   OPEN  levels       bgu_bank: build/signoff/bgu_bank/report.json says OPEN
+   ERROR goals        this run measured no figure bench_gather_latency_bank0 (no bench in an --only run)
+
+The DRC markers lie inside the four partition instances and come from the
+partition's routing. ``goals`` needs the bench's figures and so only runs in
+a full run; the bench itself passed in the full run (15 of 15, 0.786 terms
+per cycle and 5 cycles at every bank). ``--only lvs`` ran alone at 4 jobs:
+the command's own process reached 44 GB after 11 minutes without ending and
+was stopped, so the top's LVS did not run on this machine. That item stands
+in ``signoff/pending`` as a fault of the command's reach, with what stands in
+for it.
 
 Project checks
 --------------

@@ -207,7 +207,10 @@ Second review
      - Serious
      - The top's analysis loads each partition instance with the power of
        the partition's own run.
-     - The top's sign-off ``ir`` check. Not run yet.
+     - The top's sign-off ``ir`` check, run at RTL freeze with each
+       partition instance drawing its own run's 75.1 mW: 5.36% on VDD
+       against 2%, worst inside the partitions (``runs/rtl-freeze-signoff.rst``,
+       listed in ``signoff/pending``).
    * - 18
      - Box lengths written during a step took effect at once, while the atom
        count waited for the next step, so one step mixed two boxes.

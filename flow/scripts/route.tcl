@@ -33,10 +33,7 @@ set iteration_options {}
 if {$detailed_route_iterations > 0} {
   set iteration_options [list -droute_end_iter $detailed_route_iterations]
 }
-if {[info exists detailed_route_seconds] && $detailed_route_seconds > 0} {
-  lappend iteration_options -droute_time_limit $detailed_route_seconds
-}
-detailed_route {*}$iteration_options -output_drc [file join $report_dir 5_route_drc.rpt] \
+detailed_route {*}$iteration_options {*}[tool_options detailed_route] -output_drc [file join $report_dir 5_route_drc.rpt] \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -verbose 1

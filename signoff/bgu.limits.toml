@@ -107,3 +107,15 @@ max = 6
 figure = "gather_latency_spread"
 value = "max(bench_gather_latency_bank0, bench_gather_latency_bank1, bench_gather_latency_bank2, bench_gather_latency_bank3) - min(bench_gather_latency_bank0, bench_gather_latency_bank1, bench_gather_latency_bank2, bench_gather_latency_bank3)"
 max = 0
+
+# Outline that 54% partition utilization gives at RTL freeze (319.248 x 447.12 um)
+[[goal]]
+figure = "die_area_um2"
+max = 142743
+
+# Top about 1.4:1, taller than wide, with the spine running north-south
+[[goal]]
+figure = "aspect_ratio"
+value = "height_um / width_um"
+min = 1.33
+max = 1.47

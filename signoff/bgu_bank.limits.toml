@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeregfile_128x64 = 4.0
+
+# Outline that 54% utilization gives at RTL freeze (124.416 x 212.49 um)
+[[goal]]
+figure = "die_area_um2"
+max = 26438

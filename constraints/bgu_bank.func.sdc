@@ -34,8 +34,17 @@ set outside [at_mean_arrival clk]
 set hop_inputs [get_ports -filter "direction == input" {lane_* bank_req_* bank_sct_*}]
 set hop_outputs [get_ports -filter "direction == output" {lane_* bank_*}]
 set_input_delay {*}$outside -max [expr {0.85 * $period}] $hop_inputs
-set_input_delay {*}$outside -min 0 $hop_inputs
 set_output_delay {*}$outside -max [expr {0.85 * $period}] $hop_outputs
+
+# Earliest arrivals
+# Every input leaves a register of the spine or another partition's port register, so it arrives no earlier than
+# that register's clock-to-output and the spine's shortest path. The minimum delays below keep about two thirds
+# of the earliest arrivals measured flat at the fast corner, at every instance in both orientations, so that
+# hold repair pads no input for a path that cannot occur. Outputs keep a minimum of 0, since their capture side
+# is in the top, whose hold is repaired and signed off against this partition's views.
+set crossbar_inputs [get_ports -filter "direction == input" {lane_req_grant lane_rsp_* lane_sct_grant bank_req_* bank_sct_*}]
+set_input_delay {*}$outside -min 100 $crossbar_inputs
+set_input_delay {*}$outside -min 50 [get_ports -filter "direction == input" {lane_term_*}]
 set_output_delay {*}$outside -min 0 $hop_outputs
 
 # Step registers and status
@@ -46,7 +55,7 @@ set_output_delay {*}$outside -min 0 $hop_outputs
 set step_inputs [get_ports {rst_n ctl_* bank_load_* bank_drain_ready}]
 set status_outputs [get_ports mon_*]
 set_input_delay {*}$outside -max [expr {0.50 * $period}] $step_inputs
-set_input_delay {*}$outside -min 0 $step_inputs
+set_input_delay {*}$outside -min 50 $step_inputs
 set_output_delay {*}$outside -max [expr {0.50 * $period}] $status_outputs
 set_output_delay {*}$outside -min 0 $status_outputs
 

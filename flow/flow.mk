@@ -173,8 +173,12 @@ measure-flat: $(BANK_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	@mkdir -p $(BUILD)/flat
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  echo "measure: flat timing, $$mode mode, $$corner corner"; \
+	  $(bgu_env) CORNER=$$corner SDC=constraints/bgu.$$mode.sdc $(PNR) scripts/top_reference.tcl \
+	    > $(BUILD)/flat/$${mode}_$$corner.reference.log 2>&1 || status=1; \
+	  references="$$(awk '/^REFERENCE / {print $$2, $$3}' $(BUILD)/flat/$${mode}_$$corner.reference.log | tr '\n' ' ')"; \
+	  [ -n "$$references" ] || { echo "MISS  no port reference from the top"; status=1; }; \
 	  FLOW_HOME=$(FLOW_HOME) CORNER=$$corner MODE=$$mode SDC=constraints/bgu.$$mode.sdc BANK_FINAL=$(BANK_DIR)/final \
-	    TOP_FINAL=$(TOP_DIR)/final REPORT_PREFIX=$(BUILD)/flat/$${mode}_$$corner \
+	    TOP_FINAL=$(TOP_DIR)/final REPORT_PREFIX=$(BUILD)/flat/$${mode}_$$corner TOP_REFERENCES="$$references" \
 	    $(PNR) scripts/measure_flat.tcl > $(BUILD)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(FIGURE|MISS|      )' $(BUILD)/flat/$${mode}_$$corner.log || \
 	    { tail -n 20 $(BUILD)/flat/$${mode}_$$corner.log; status=1; }; \

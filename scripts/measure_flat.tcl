@@ -1,43 +1,6 @@
 # Flat timing and clock figures across both levels
 
-set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
-set corner $::env(CORNER)
-set mode $::env(MODE)
-set process [dict get {slow SS fast FF} $corner]
-set bank_final $::env(BANK_FINAL)
-set top_final $::env(TOP_FINAL)
-puts "flat: $mode mode at the $corner corner"
-
-# Kit cells and every memory, with the partition as its netlist
-set lef_dir [file join $platform_dir lef]
-set lib_dir [file join $platform_dir lib NLDM]
-read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
-foreach tag {L R SL} {
-  read_lef [file join $lef_dir asap7sc7p5t_28_${tag}_1x_220121a.lef]
-}
-foreach memory {fakeram_256x128 fakeregfile_128x64 fakeram_256x64} {
-  read_lef [file join $lef_dir $memory.lef]
-}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
-                 SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz} {
-    read_liberty [file join $lib_dir asap7sc7p5t_[string map [list % ${vt}_$process] $group]]
-  }
-}
-foreach memory {fakeram_256x128 fakeregfile_128x64 fakeram_256x64} {
-  read_liberty [file join $lib_dir $memory.lib]
-}
-read_verilog [file join $bank_final bgu_bank.v]
-read_verilog [file join $top_final bgu.v]
-link_design -hier bgu
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef [file join $top_final bgu.spef]
-foreach index {0 1 2 3} {
-  read_spef -path u_bank$index [file join $bank_final bgu_bank.spef]
-}
+source [file join [file dirname [info script]] flat_design.tcl]
 
 # Slack
 set setup [expr {[sta::worst_slack_cmd max] / 1e-12}]
@@ -156,6 +119,9 @@ set port_skew [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$me
 puts [format "FIGURE flat_%s_port_register_skew_ps %.1f" $corner $port_skew]
 
 set missed 0
+if {$corner eq "fast"} {
+  source [file join [file dirname [info script]] measure_port_hold.tcl]
+}
 if {$corner eq "slow" && $insertion > 595} {
   puts "MISS  insertion delay over 595 ps"
   set missed 1

@@ -26,6 +26,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Placement and repair
+set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.55
 set slew_margin 10
 set cap_margin 10

@@ -29,6 +29,7 @@ set tap_distance 25
 set pin_layers {M4 M6}
 
 # Placement and repair
+set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.62
 set slew_margin 10
 set cap_margin 10

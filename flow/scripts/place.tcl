@@ -5,9 +5,19 @@ source [file join $flow_dir scripts checks.tcl]
 
 load_stage 3_1_gplace
 
+step "port buffers"
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Free the test controls while the nets are repaired
+#
+# The functional constraints hold scan_en and test_mode constant, and repair leaves such nets as they are, so
+# scan_en would reach thousands of scan enables without a buffer tree.
 step "electrical repair"
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 $test_controls
 
 step "legalization"
 detailed_placement

@@ -735,6 +735,47 @@ count from the mean clock arrival at the port registers, so the clock tree's
 insertion delay does not reduce them, but the port registers must stay near
 that mean.
 
+Minimum delays
+~~~~~~~~~~~~~~
+
+Every partition input leaves a register, in the spine or in another
+partition, so no input can change sooner than that register's
+clock-to-output plus the spine's shortest path. The partition's minimum
+input delays are set from the earliest arrivals measured flat at the fast
+corner, against each instance's mean early clock arrival, and keep about two
+thirds of them. They are written once for the one abstract from the earliest
+of the four instances, so they hold in both orientations (R0 and MY):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition inputs
+     - Earliest arrival, flat, fast corner
+     - Minimum delay
+   * - ``lane_req_grant``, ``lane_rsp_*``, ``lane_sct_grant``,
+       ``bank_req_*``, ``bank_sct_*`` (crossbar)
+     - 149.8 ps (``u_bank3/bank_req_index[7]``)
+     - 100 ps
+   * - ``lane_term_*``
+     - 80.8 ps (``u_bank0/lane_term_data[39]``)
+     - 50 ps
+   * - ``rst_n``, ``ctl_*``, ``bank_load_*``, ``bank_drain_ready``
+     - 89.4 ps (``u_bank0/ctl_box_y[28]``)
+     - 50 ps
+   * - Every input in ``shift``
+     - 89.4 ps
+     - 50 ps
+
+The arrivals were measured on the RTL freeze build
+(``runs/rtl-freeze-signoff.rst``), and ``make measure-flat`` checks them
+again on every build. Outputs keep a minimum delay of 0, so that an output
+never changes before the clock edge. What the capture side beyond a
+partition output needs is repaired in the top and signed off against the
+partition's timing views. The test inputs are held constant in ``func``
+and keep 0. Before these minimums, the partition's hold repair padded its
+inputs for arrivals that cannot occur, with about 3,000 buffers and 128 ps
+on the far-diagonal request.
+
 Clock tree
 ----------
 

@@ -5,20 +5,29 @@ Verdigris-BGU computes the bonded forces of one compute tile. You load the
 positions of up to 1,024 atoms, stream in the bond, angle and dihedral terms
 of a step, and drain one force and energy record per atom at the end of the
 step. Configuration and the parameter table are reached through a register
-port on its own clock. This document gives everything that is visible at the
-ports of the top (``bgu``) and of the partition (``bgu_bank``), cycle by
-cycle where it matters, so that a testbench can be written from it alone.
-The arithmetic of the terms is given in the document Verdigris-BGU
-arithmetic and in the reference model under ``model/``.
+port on its own clock. What the ports of the top (``bgu``) and of the
+partition (``bgu_bank``) show is given here cycle by cycle where it matters,
+and where two events can come in either order the outcome is given or the
+order is said to be free. The arithmetic of the terms is given in the
+document Verdigris-BGU arithmetic and in the reference model under
+``model/``.
 
 Conventions
 -----------
 
-All core ports are synchronous to the rising edge of ``clk``. All register
-port signals are synchronous to the rising edge of ``cfg_clk``. A transfer on
-a valid/ready interface takes place on a rising edge at which both valid and
-ready are 1. A source must not drop valid or change data while valid is 1 and
-ready is 0. Ready does not depend combinationally on valid.
+All core ports are synchronous to the rising edge of ``clk``, and all
+register port signals to the rising edge of ``cfg_clk``. Edges are counted
+on the clock of the port in question. A transfer on a valid/ready interface
+takes place on a rising edge at which both valid and ready are 1. A source
+must not drop valid or change data while valid is 1 and ready is 0. No ready
+output depends combinationally on a valid input, and ``force_valid`` does
+not depend on ``force_ready``. The block keeps ``force_valid`` and its record
+until the transfer, and only a core reset drops them earlier.
+
+Data inputs are ignored while their valid is 0 and may then be unknown, and
+so may ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` while ``cfg_req`` is 0.
+An output is free while the signal that qualifies it is 0 (``force_data``
+and ``force_last`` while ``force_valid`` is 0).
 
 Fixed-point quantities use these units:
 
@@ -151,7 +160,7 @@ Top-level ports
      - out
      - 32
      - cfg_clk
-     - Read data, valid while ``cfg_ack`` is 1
+     - Read data, valid while ``cfg_ack`` is 1 after a read
    * - ``scan_en``
      - in
      - 1
@@ -161,17 +170,19 @@ Top-level ports
      - in
      - 1
      -
-     - Test mode, 0 in functional mode
+     - Test mode, 0 in functional mode. At 1 the reset pins act without
+       their synchronizers (see Resets)
    * - ``scan_in``
      - in
      - 8
      -
-     - Scan chain inputs
+     - Scan chain inputs, ignored while ``scan_en`` is 0
    * - ``scan_out``
      - out
      - 8
      -
-     - Scan chain outputs
+     - Scan chain outputs, free while ``scan_en`` is 0 (the RTL drives 0,
+       the netlist the last flop of each chain)
 
 Records
 -------
@@ -207,8 +218,9 @@ Term record (``term_data``, 64 bits):
      - Reserved, ignored
 
 A bond uses ``atom0`` and ``atom1``, an angle ``atom0`` to ``atom2`` and a
-dihedral all four. Unused index fields are ignored. Every step ends with an
-end-of-step record, whose other fields are ignored.
+dihedral all four. Unused index fields are ignored, and the indices of one
+term need not differ. Every step ends with an end-of-step record, whose other
+fields are ignored.
 
 Atom record (``atom_data``, 128 bits):
 
@@ -236,6 +248,12 @@ Atom record (``atom_data``, 128 bits):
    * - 127
      - ``last``
      - Last atom of the frame
+
+A frame is any number of atom records, ending with one whose ``last`` bit is
+set. An index loaded twice in a frame keeps the later position, and an
+index at or above the atom count is stored like any other. An atom that a
+frame does not load keeps the position of the last frame that did, through
+resets too, so a position that was never written since power-up is unknown.
 
 Force record (``force_data``, 128 bits):
 
@@ -293,33 +311,40 @@ returns to LOAD. The phase can be read in the ``STATUS`` register.
 LOAD
    The atom input is ready. Each accepted atom record writes the atom's
    position into the position cache of bank ``index[1:0]``. The record with
-   ``last`` set sets the positions-loaded flag. From the cycle after that
-   record is accepted, ``atom_ready`` stays 0 until the COMPUTE phase that
-   uses these positions has ended, so a source that runs ahead cannot
-   overwrite them.
+   ``last`` set sets the positions-loaded flag, and ``atom_ready`` is 0 from
+   the cycle after its transfer until the COMPUTE phase that uses these
+   positions has ended, so a source that runs ahead cannot overwrite them.
 
 COMPUTE
-   COMPUTE starts on the first cycle in which the positions-loaded flag is
-   set and the previous step's drain has sent ``force_last`` (after a reset
-   there is nothing to drain). At that cycle the atom count and the three box
-   lengths are copied from their registers, and the copies are used for the
-   whole step. Writes to those registers during the step take effect at the
-   next step. The term streamer deals the stored terms to the four lanes in
-   input order, up to and including the end-of-step record. COMPUTE ends
-   once the end-of-step record has been reached, every term dealt before it
-   has retired and every force update has been written into the
-   accumulators. The positions-loaded flag is cleared as COMPUTE ends.
+   COMPUTE starts at the edge after the later of two transfers: the frame's
+   last-atom record and the previous step's ``force_last`` (after a reset,
+   the last-atom record alone). At that edge the atom count and the three
+   box lengths are copied from their registers, and the copies are used for
+   the whole step and its drain. A write that the core performs after that
+   edge takes effect at the next step, so a write acknowledged after the
+   previous step's COMPUTE has started and before the frame's last atom is
+   offered sets this step. The term streamer deals the stored terms to the
+   four lanes in input order, up to the end-of-step record, which is not
+   dealt. COMPUTE ends once the streamer has reached the end-of-step record,
+   every term dealt before it has retired and every force update has been
+   written into the accumulators. How many cycles this takes is free, and
+   ``STEP_CYCLES`` reports it. At the edge that ends COMPUTE the
+   positions-loaded flag is cleared and ``atom_ready`` returns to 1.
 
 DRAIN
    The force output sends one record for each atom from index 0 to the atom
    count minus one, in index order, with ``force_last`` set on the last
-   record. Each drained record is cleared to zero in the accumulator. DRAIN
-   ends with the transfer of the last record, and the unit returns to LOAD.
-   The atom input is ready again during DRAIN, so the next frame's positions
-   can be loaded while the forces are drained.
+   record. It sends one record a cycle while ``force_ready`` is 1. Each
+   drained record is cleared to zero in the accumulator. DRAIN ends with the
+   transfer of the last record, at whose edge the phase returns to LOAD.
+   The atom input is ready during DRAIN, so the next frame's positions can be
+   loaded while the forces are drained.
+
+With S the edge that starts COMPUTE, COMPUTE ends at edge S +
+``STEP_CYCLES``, and ``force_valid`` rises at edge S + ``STEP_CYCLES`` + 4.
 
 The term input is independent of the phases. ``term_ready`` is 1 whenever a
-term buffer is free, in any phase, so the next step's terms can be stored
+term buffer has room, in any phase, so the next step's terms can be stored
 while the current step computes or drains.
 
 Term input and term store
@@ -327,25 +352,33 @@ Term input and term store
 
 The term store has two buffers of 256 records. The input fills one buffer
 while the streamer reads the other. A buffer is closed when it holds 256
-records or when an end-of-step record has been written into it. The input
-then moves to the other buffer if that buffer is empty, and otherwise
-``term_ready`` is 0 until the streamer has emptied a buffer. A step can span
-any number of buffers.
+records or when an end-of-step record has been written into it, and the
+streamer reads closed buffers only, so the first terms of a step wait until
+256 records or the end-of-step record have arrived. When a buffer closes,
+the input moves to the other buffer if that one is free, and otherwise
+``term_ready`` is 0 until a buffer is freed. The streamer frees a buffer once
+it has read the buffer's last record, and frees the buffer that holds the
+end-of-step record at the edge that ends COMPUTE. A ``term_ready`` that is
+0 for want of a buffer then rises at the next edge. A step can span any number of
+buffers.
 
 The streamer reads one record per cycle in COMPUTE, looks up its parameter
 entry and deals the term with its parameter record to the next lane, in
 round-robin order, that has a free term slot. It stalls when no lane has a
-free slot and for one cycle whenever the parameter table is written or read
-over the register port. The streamer never reads past an end-of-step record
-until the step has moved on to DRAIN.
+free slot, and for one cycle for each register port access that uses the
+parameter table (a ``PARAM_HI`` write or a read of either word). The
+streamer never reads past an end-of-step record until the step has moved on
+to DRAIN.
 
 A term is dropped and never reaches a lane when:
 
-* its type is unknown (3 to 6), which sets ``ERROR.unknown_type``;
+* its type is unknown (3 to 6), which sets ``ERROR.unknown_type`` and no
+  other flag;
 * an index that its type uses is equal to or greater than the atom count of
   the step, which sets ``ERROR.index_range``.
 
-A dropped term contributes nothing, and the step goes on.
+A dropped term contributes nothing and is not counted in ``TERMS_RETIRED``,
+and the step goes on.
 
 Forces and accumulation
 -----------------------
@@ -370,21 +403,32 @@ overflow, so the drained sums do not depend on the order in which updates
 arrive. The force and energy of each term are given by the reference model.
 A term whose displacements do not fit the 16-bit operand range (any
 component of a corrected displacement outside ±8 Å) is cancelled: it adds
-nothing to any atom and sets ``ERROR.range``.
+nothing to any atom and sets ``ERROR.range``. A cancelled term is counted in
+``TERMS_RETIRED``.
 
 Register port
 -------------
 
-An access starts when ``cfg_req`` is 1 at a rising edge of ``cfg_clk`` while
-no access is open and neither clock domain is in reset. At that edge the port
-captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``. The access stays open
-until the cycle in which ``cfg_ack`` is 1, which lasts exactly one cycle; for
-a read, ``cfg_rdata`` holds the data in that cycle. The host must hold
-``cfg_req`` and the other inputs until it sees ``cfg_ack``. The port does not
-sample ``cfg_req`` at the edge that ends the acknowledge cycle, so a host may
-leave ``cfg_req`` at 1 and present the next access right after the
-acknowledge. An access takes about ten ``cfg_clk`` cycles, since the request
-and the acknowledge each pass a two-stage synchronizer.
+The port captures an access at a rising edge of ``cfg_clk`` at which
+``cfg_req`` is 1, no access is open, the handshake of the previous access
+has returned to idle in both domains and neither domain is in reset. At that
+edge it captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``. Because you
+cannot see that edge, hold ``cfg_req`` and the other inputs until
+``cfg_ack`` is 1. ``cfg_ack`` is 1 for exactly one cycle. After a read,
+``cfg_rdata`` holds the data in that cycle, and after a write it is free.
+The port does not capture at the edge that ends the acknowledge cycle, so you
+may leave ``cfg_req`` at 1 and present the next access right after the
+acknowledge.
+
+The request and the acknowledge each pass a two-stage synchronizer, and the
+core performs the access in one ``clk`` cycle, in which a write takes effect
+and a read samples its register. At the nominal rates of both clocks,
+``cfg_ack`` is 1 in the fifth cycle after the capture edge, and a request
+held at 1 is captured again two edges after the edge that ends the
+acknowledge cycle, so back-to-back accesses take seven cycles each. These
+counts change with the ratio of the clocks, and an access waits while the
+core is in reset or in its clearing sweep, so a host must wait for
+``cfg_ack`` rather than count cycles.
 
 Every address is a 32-bit register. Reads of unmapped addresses return 0,
 writes to them and to read-only registers are ignored, and all are
@@ -412,8 +456,8 @@ acknowledged. The two low address bits are ignored.
      - ``ATOM_COUNT``
      - RW
      - 0x0000_0400
-     - Atoms in the step, 1 to 1,024 (bits 10:0). A write of another value
-       is ignored.
+     - Atoms in the step, 1 to 1,024 (bits 10:0). A write of any other
+       32-bit value is ignored.
    * - 0x000C
      - ``BOX_X``
      - RW
@@ -433,7 +477,8 @@ acknowledged. The two low address bits are ignored.
      - ``ERROR``
      - RW1C
      - 0
-     - Sticky error flags, cleared by writing 1
+     - Sticky error flags, cleared by writing 1. A flag raised in the cycle
+       of the clear stays set
    * - 0x001C
      - ``TERMS_RETIRED``
      - RO
@@ -448,7 +493,7 @@ acknowledged. The two low address bits are ignored.
      - ``CONTROL``
      - WO
      - 0
-     - Bit 0: writing 1 resets every latency monitor
+     - Bit 0: writing 1 resets every latency monitor. Reads return 0
    * - 0x0100 + 0x10·lane + 4·bank
      - ``LATENCY``
      - RO
@@ -485,10 +530,11 @@ acknowledged. The two low address bits are ignored.
      - Reserved, reads 0
    * - 5:4
      - ``buffer_full``
-     - Term buffer 0 or 1 holds records
+     - Term buffer 0 or 1 is closed, or is filling and holds records
    * - 6
      - ``drain_done``
-     - The previous step's ``force_last`` has been sent
+     - The previous step's ``force_last`` has been sent (0 exactly in
+       DRAIN)
 
 ``ERROR`` fields: bit 0 ``index_range``, bit 1 ``unknown_type``, bit 2
 ``range``.
@@ -502,9 +548,9 @@ high word, into the table in one cycle. A term therefore sees either the old
 or the new entry, never a mix. Which of the terms in flight around the write
 see the new entry is free. The staging register is shared by all entries and
 is not cleared by a reset, so a ``PARAM_HI`` write uses the last
-``PARAM_LO`` value written, whatever its entry. A read of ``PARAM_LO`` or
-``PARAM_HI`` returns the word from the table, not the staging register. The
-table is not cleared by a reset.
+``PARAM_LO`` value written, whatever its entry. A ``PARAM_LO`` write does not
+touch the table. A read of ``PARAM_LO`` or ``PARAM_HI`` returns the word from
+the table, not the staging register. The table is not cleared by a reset.
 
 Latency monitors
 ~~~~~~~~~~~~~~~~
@@ -514,46 +560,69 @@ loaded into its request port register to the cycle in which the operand
 built from the response is registered. Without contention this is 5 cycles
 for every bank, including the lane's own. The smallest and largest figure of
 each bank are kept, saturating at 255. ``CONTROL`` bit 0 and a core reset
-return them to 255 and 0.
+return them to 255 and 0. A gather measured in the cycle of the clear counts
+after it, so which gathers around a ``CONTROL`` write are kept is free.
 
 Resets
 ------
 
-Both resets are asynchronous inputs. Each is synchronized to its own clock,
-asserted and released on that clock's edge, two cycles after the pin
-changes. ``test_mode`` selects the pin in place of the synchronizer.
+Both resets are asynchronous, active-low inputs. Each passes a two-stage
+synchronizer on its own clock, so it acts from the second edge that samples
+the pin low and is released at the second edge that samples it high. A pin
+that one edge samples low resets its domain fully, but hold it low for at
+least three cycles of its clock so that the synchronizer is sure to see it.
+At power-up assert both resets with both clocks running, because the core
+half of the register port handshake is cleared only through the register
+port reset. With ``test_mode`` at 1 each pin takes the place of its
+synchronizer, so the outputs named below are 0 for as long as the pin is
+low.
 
-Core reset (``rst_n`` low) alone:
+Core reset (``rst_n`` low) alone, counting the first ``clk`` edge that
+samples the pin low as edge 1:
 
-* ``term_ready``, ``atom_ready`` and ``force_valid`` are 0 from the first
-  core edge at which the synchronized reset is asserted, so no transfer is
-  accepted on that edge or while the reset lasts.
+* A transfer can still take place at edges 1 and 2. From the cycle after
+  edge 2 until the sweep below has ended, ``term_ready``, ``atom_ready`` and
+  ``force_valid`` are 0. A term record taken at edge 1 or 2 is lost to the
+  reset, an atom record taken then is still written into the position cache,
+  and a force record sent then counts as sent.
 * All core state is cleared: the term buffers are emptied, the phase returns
   to LOAD, the positions-loaded flag is cleared, ``drain_done`` is set, the
   registers return to their reset values and any partly drained step is
-  lost.
-* After the reset is released, a clearing sweep writes zero into every
-  accumulator row. It takes 128 cycles and a few cycles of pipeline, and
-  ``term_ready`` and ``atom_ready`` stay 0 until it ends. Register
-  accesses wait for the sweep too.
+  lost, with ``force_valid`` falling before its record is taken.
+* After the release, a clearing sweep writes zero into every accumulator
+  row. Counting the first edge that samples the pin high as edge 1,
+  ``term_ready`` and ``atom_ready`` rise after edge 135, so the first
+  transfer can take place at edge 136. After a reset with ``test_mode`` at 1
+  the length of the sweep is free: they rise after one of the edges 128 to
+  135.
 * The position cache, the parameter table and the staging register keep
   their contents.
-* A register access that is open when the reset arrives is completed once
-  after the sweep and acknowledged then. If the core had already performed
-  it before the reset, its acknowledge may reach ``cfg_ack`` during the
-  reset or the sweep, and the effect of a write to a core register is then
-  lost to the reset. Software must therefore write the core registers again
-  after a core reset. Parameter table writes are not lost.
+* The register port goes on capturing requests, but the core performs them
+  only after the sweep. An access that is open when the reset arrives is
+  performed once after the sweep and acknowledged then. If the core had
+  already performed it before the reset, its acknowledge may reach
+  ``cfg_ack`` during the reset or the sweep, and the effect of a write to a
+  core register is then lost to the reset. Software must therefore write the
+  core registers again after a core reset. Parameter table writes are not
+  lost, and a read returns the value from before the reset or the reset
+  value.
 
-Register port reset (``cfg_rst_n`` low) alone:
+Register port reset (``cfg_rst_n`` low) alone, counting the first
+``cfg_clk`` edge that samples the pin low as edge 1:
 
-* ``cfg_ack`` is 0 from the first ``cfg_clk`` edge at which the synchronized
-  reset is asserted.
+* ``cfg_ack`` may still be 1 in the cycles that end at edges 1 and 2, and
+  is 0 from then until the port has captured a new access.
 * Every core register, the phase and all traffic on the core ports are
   unchanged.
-* An open access is still completed once in the core, and its acknowledge
-  is discarded. The port accepts a new request once the reset has been
-  released and the core half of the handshake has returned to idle.
+* An access that is open is still performed once in the core, and its
+  acknowledge is discarded. If the core is in reset or in its sweep at the
+  same time, the access may be dropped instead.
+* Counting the first edge that samples the pin high as edge 1, the port
+  captures a request at edge 5 at the earliest (edge 3 with ``test_mode`` at
+  1), so a request presented right after the release waits and is not lost.
+
+An access that is open across both resets is never acknowledged, and
+whether the core performed it is free.
 
 Where requests meet
 -------------------
@@ -567,28 +636,49 @@ Where requests meet
      - Both updates are added. The scatter arbiter of the atom's bank takes
        one lane per cycle, a turn-bank update first and round robin among
        equals. The order is free because the sum does not depend on it.
-   * - Back-to-back updates to one atom
-     - The accumulator accepts one update per cycle. The second update is
-       added to the forwarded sum of the first, so both are counted.
+   * - Updates to one atom in consecutive cycles, or in any two cycles
+     - The accumulator accepts one update per cycle. An update that follows
+       one to the same row in the next cycle is added to the forwarded sum,
+       and a later one reads the written row, so every update is counted.
    * - Two lanes gather from one bank
      - The gather arbiter grants one lane per cycle. A request on its
        lane's turn bank wins over one that is not, and round robin decides
        among equals. The other request waits in its port register, and its
        latency grows by the wait.
    * - A gather and an atom load on one position cache
-     - Cannot meet: atom records are accepted only outside COMPUTE and
-       gathers happen only in COMPUTE.
-   * - A parameter write while the streamer reads
-     - The streamer stalls for the write cycle. Each term sees the old or
-       the new entry, never a mix; which terms see which is free.
-   * - Term input with both buffers busy
-     - ``term_ready`` is 0 until the streamer has emptied a buffer.
+     - Cannot meet at the top, because atom records are accepted only
+       outside COMPUTE and gathers happen only in it. At the partition's
+       ports a load and a gather in one cycle give the load, and the gather
+       gets no response.
+   * - Term input while the streamer reads the store
+     - Never on one buffer: the input writes the filling buffer and the
+       streamer reads closed ones.
+   * - Term input with both buffers closed
+     - ``term_ready`` is 0 until a buffer is freed, as given in Term input
+       and term store.
+   * - A ``PARAM_HI`` write or a table read while the streamer reads
+     - The streamer stalls for one cycle. Each term sees the old or the new
+       entry, never a mix, and which terms see which is free.
+   * - A write of ``ATOM_COUNT`` or a box length during a step
+     - It takes effect at the next step, as given in Step phases.
+   * - A register read during a step
+     - It returns the register in the ``clk`` cycle in which the core
+       performs the access. Which cycle of the step that is, is free.
+   * - An ``ERROR`` write as a flag is raised
+     - The raised flag stays set.
+   * - A ``CONTROL`` write as gathers complete
+     - As given in Latency monitors.
+   * - Atom records during DRAIN
+     - They are accepted and written into the position cache, which the
+       drain does not use. The COMPUTE of the new frame starts at the edge
+       after ``force_last`` is transferred.
    * - Force output held off
-     - The drain waits with ``force_valid`` at 1. The next COMPUTE does not
-       start before ``force_last`` has been transferred. Terms and the next
-       frame's positions are still accepted.
-   * - A register access across either reset
-     - See Resets.
+     - The drain waits with ``force_valid`` at 1 and the record held. The
+       next COMPUTE does not start before ``force_last`` has been
+       transferred. Terms and the next frame's positions are still accepted.
+   * - Any port in the first cycle after a reset ends, or a register access
+       across a reset
+     - As given in Resets.
 
 Partition ports
 ---------------

@@ -359,8 +359,8 @@ the input moves to the other buffer if that one is free, and otherwise
 ``term_ready`` is 0 until a buffer is freed. The streamer frees a buffer once
 it has read the buffer's last record, and frees the buffer that holds the
 end-of-step record at the edge that ends COMPUTE. A ``term_ready`` that is
-0 for want of a buffer then rises at the next edge. A step can span any number of
-buffers.
+0 for want of a buffer then rises at the next edge. A step can span any
+number of buffers.
 
 The streamer reads one record per cycle in COMPUTE, looks up its parameter
 entry and deals the term with its parameter record to the next lane, in
@@ -593,12 +593,13 @@ samples the pin low as edge 1:
   row. Counting the first edge that samples the pin high as edge 1,
   ``term_ready`` and ``atom_ready`` rise after edge 135, so the first
   transfer can take place at edge 136. After a reset with ``test_mode`` at 1
-  the length of the sweep is free: they rise after one of the edges 128 to
-  135.
+  the length of the sweep is free, and they rise after one of the edges 128
+  to 135.
 * The position cache, the parameter table and the staging register keep
   their contents.
-* The register port goes on capturing requests, but the core performs them
-  only after the sweep. An access that is open when the reset arrives is
+* The register port captures no new request while the core is in reset and
+  captures again from the release on, but the core performs the access only
+  after the sweep. An access that is open when the reset arrives is
   performed once after the sweep and acknowledged then. If the core had
   already performed it before the reset, its acknowledge may reach
   ``cfg_ack`` during the reset or the sweep, and the effect of a write to a
@@ -651,8 +652,8 @@ Where requests meet
        ports a load and a gather in one cycle give the load, and the gather
        gets no response.
    * - Term input while the streamer reads the store
-     - Never on one buffer: the input writes the filling buffer and the
-       streamer reads closed ones.
+     - They never meet on one buffer, because the input writes the filling
+       buffer and the streamer reads closed ones.
    * - Term input with both buffers closed
      - ``term_ready`` is 0 until a buffer is freed, as given in Term input
        and term store.
@@ -664,7 +665,7 @@ Where requests meet
    * - A register read during a step
      - It returns the register in the ``clk`` cycle in which the core
        performs the access. Which cycle of the step that is, is free.
-   * - An ``ERROR`` write as a flag is raised
+   * - An ``ERROR`` write in the cycle in which a flag is raised
      - The raised flag stays set.
    * - A ``CONTROL`` write as gathers complete
      - As given in Latency monitors.

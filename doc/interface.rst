@@ -598,8 +598,8 @@ samples the pin low as edge 1:
 * The position cache, the parameter table and the staging register keep
   their contents.
 * The register port captures no new request while the core is in reset and
-  captures again from the release on, but the core performs the access only
-  after the sweep. An access that is open when the reset arrives is
+  captures again a few ``cfg_clk`` cycles after the release, but the core
+  performs the access only after the sweep. An access that is open when the reset arrives is
   performed once after the sweep and acknowledged then. If the core had
   already performed it before the reset, its acknowledge may reach
   ``cfg_ack`` during the reset or the sweep, and the effect of a write to a

@@ -110,8 +110,7 @@ The term input, the atom input and the force output are valid/ready
 interfaces on ``clk`` that the tile router drives and takes. The router gets
 a fixed share of each cycle at these ports, as given in the specification,
 section Timing budgets (420 ps on the term and atom ports and 375 ps on the
-force port). No ready output of the block depends combinationally on a valid
-input. Each port is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and to
+force port). Each port is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and to
 drive at most 10 fF, so a longer route on the tile's side needs its own
 buffer.
 
@@ -356,12 +355,14 @@ These items are open at RTL freeze and are tracked in ``signoff/pending``:
   it, and so does the top's minimum period at the partition's clock pin,
   166.1 ps short.
 * The static IR drop of both levels misses its limit, as given under Power.
-* The top's LVS did not run, because the sign-off command outgrows this
-  machine's 48 GB on the merged GDS, and the top's own power figure was not
-  recorded for the same reason.
+* The top's LVS did not run, because the sign-off command outgrows the
+  build machine's 48 GB on the merged GDS, and the top's own power figure
+  was not recorded for the same reason.
 * The flow has no port-buffering step, so 20 partition ports and 7 top
-  ports meet logic without a buffer, and the top's ``scan_en`` net reaches
-  34 flops at 0.342 ns against a slew limit of 0.32 ns.
+  ports meet logic without a buffer.
+* The flow buffers no net that the functional constraints hold constant, so
+  the top's ``scan_en`` net reaches 34 flops at 0.342 ns against a slew
+  limit of 0.32 ns.
 * The flat insertion delay and spread are 8.1 ps and 3.8 ps over their
   limits (see Clocks).
 * The flat analysis shows hold misses at the block's inputs, -12.3 ps at

@@ -10,6 +10,8 @@ BENCH_DESIGN ?= designs/bgu.json
 BENCH_TEST ?= workload
 BENCH_SEED ?= 1
 BENCH_ARGS ?=
+# Cycle accounting of the workload run, bound into the bench and the lanes from outside the sign-off bench
+BENCH_ACCOUNT ?= tb/bgu_tb_account.sv
 
 # The kit's clock gate is the one cell that the RTL instantiates
 SIM_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -19,17 +21,22 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 XCHECK_RTL ?= $(call design_files,$(BENCH_DESIGN))
 XCHECK_DIR ?= $(BENCH_DIR)/xcheck
 
-.PHONY: bench-run xcheck xcheck-fault
+.PHONY: bench-run account-fault xcheck xcheck-fault
 
 # One run of the top-level bench in four states, for example BENCH_TEST=latency
 bench-run:
 	@mkdir -p $(BENCH_DIR)/poppy
 	@echo "simulator: bench run $(BENCH_TEST), seed $(BENCH_SEED)"
 	$(SIM) $(SIM_FLAGS) --seed $(BENCH_SEED) --top bgu_tb $(call design_files,$(BENCH_DESIGN)) \
-	  $(SIM_MACROS) $(SIM_KIT_CELLS) tb/bgu_tb.sv +test=$(BENCH_TEST) $(BENCH_ARGS) \
+	  $(SIM_MACROS) $(SIM_KIT_CELLS) tb/bgu_tb.sv $(BENCH_ACCOUNT) +test=$(BENCH_TEST) $(BENCH_ARGS) \
 	  > $(BENCH_DIR)/poppy/$(BENCH_TEST).log 2>&1 || { tail -n 20 $(BENCH_DIR)/poppy/$(BENCH_TEST).log; exit 1; }
+	@grep '^account: ' $(BENCH_DIR)/poppy/$(BENCH_TEST).log || true
 	@tail -n 3 $(BENCH_DIR)/poppy/$(BENCH_TEST).log
 	@grep -qx "BENCH PASS" $(BENCH_DIR)/poppy/$(BENCH_TEST).log
+
+# The workload run with one line taken out of the accounting, which must fail
+account-fault:
+	tests/check/account_fault.sh $(BENCH_DIR)/account_fault
 
 # Every control output known from reset on, with the design started from X
 xcheck:

@@ -39,16 +39,20 @@ module bgu_lane_gather #(
 
   assign taken = loaded ? last_candidate : '0;
 
+  // Offer a gather on the turn bank, or out of turn on the bank of the next turn. A request that loses waits
+  // in the port register, and one on any bank could wait three cycles for its turn while the requests in
+  // turn queue behind it. One on the next turn's bank waits at most one cycle.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int p = 0; p < 4; p++) begin
-        open[s][p]    = pending[s][p] & ~taken[s][p];
+        open[s][p]    = pending[s][p] & ~taken[s][p]
+                        & (atoms[s][p][1:0] == offer_bank || atoms[s][p][1:0] == offer_bank + 2'd1);
         in_turn[s][p] = open[s][p] & (atoms[s][p][1:0] == offer_bank);
       end
     end
   end
 
-  // Oldest slot with a gather in turn, and oldest with any gather
+  // Oldest slot with a gather in turn, and oldest with any offered gather
   logic [SLOTS-1:0] slot_in_turn;
   logic [SLOTS-1:0] slot_open;
   logic [SLOTS-1:0] oldest_in_turn;

@@ -94,11 +94,26 @@ module bgu_lane_slots #(
 
   assign arrived = {SLOTS{arrival}} & arrival_slot;
 
+  // Offer the gathers of an arriving term in its arrival cycle, one cycle
+  // ahead of its slot state, as the youngest slot. Its record is already
+  // loaded, and its age bits are written only at the end of the cycle.
+  logic [SLOTS-1:0][3:0]       pending_q;
+  logic [SLOTS-1:0][SLOTS-1:0] older_q;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      pending[s] = pending_q[s] | ({4{arrived[s]}} & arrived_positions);
+      for (int t = 0; t < SLOTS; t++) begin
+        older[s][t] = (older_q[s][t] & ~arrived[s]) | (arrived[t] & (s != t));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy       <= '0;
       arrival    <= 1'b0;
-      pending    <= '0;
+      pending_q  <= '0;
       missing    <= '0;
       term_ready <= 1'b0;
     end else begin
@@ -106,10 +121,10 @@ module bgu_lane_slots #(
       arrival <= accept;
       for (int s = 0; s < SLOTS; s++) begin
         if (arrived[s]) begin
-          pending[s] <= arrived_positions;
+          pending_q[s] <= arrived_positions;
           missing[s] <= arrived_positions;
         end else begin
-          pending[s] <= pending[s] & ~taken[s];
+          pending_q[s] <= pending_q[s] & ~taken[s];
           missing[s] <= missing[s] & ~filed[s];
         end
       end
@@ -157,7 +172,7 @@ module bgu_lane_slots #(
     .clk     (clk),
     .scan_en (scan_en),
     .insert  (arrived),
-    .older   (older)
+    .older   (older_q)
   );
 
   // Next term for the compute core

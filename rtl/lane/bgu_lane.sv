@@ -52,10 +52,8 @@ module bgu_lane #(
   // The lane still uses all 16 tags of the compute core (0.228 to 0.235
   // with the sizes above), because the interface does not bound the core's
   // latency and a tag costs a tenth of a slot. Column 3 takes dihedrals
-  // only and needs the fewest rows. On the workload, in chain order, all
-  // five slots wait for operands in a fifth of the cycles, so a sixth is
-  // kept.
-  localparam int SLOTS    = 6;
+  // only and needs the fewest rows.
+  localparam int SLOTS    = 5;
   localparam int TAGS     = 16;
   localparam int TAG_BITS = 4;
   localparam logic [3:0][3:0] SCATTER_ROWS = {4'd3, 4'd5, 4'd6, 4'd6};

@@ -150,6 +150,9 @@ module bgu_tb_account
   logic [3:0][3:0]                 lane_pending;
   logic [3:0][3:0]                 lane_port_bank;
   logic [3:0]                      lane_admit;
+  logic [3:0]                      request_valid;
+  logic [3:0]                      request_turn;
+  logic [3:0]                      request_grant;
   logic [3:0]                      accumulator_valid;
   logic [3:0]                      accumulator_forward;
   logic [3:0][3:0]                 scatter_request;
@@ -169,6 +172,9 @@ module bgu_tb_account
     assign lane_pending[n]        = bgu_tb.dut.u_bank``n``.u_lane.u_account.pending; \
     assign lane_port_bank[n]      = bgu_tb.dut.u_bank``n``.u_lane.u_account.port_bank; \
     assign lane_admit[n]          = bgu_tb.dut.u_bank``n``.u_lane.admit; \
+    assign request_valid[n]       = bgu_tb.dut.u_bank``n``.lane_req_valid; \
+    assign request_turn[n]        = bgu_tb.dut.u_bank``n``.lane_req_turn; \
+    assign request_grant[n]       = bgu_tb.dut.u_bank``n``.lane_req_grant; \
     assign accumulator_valid[n]   = bgu_tb.dut.u_bank``n``.u_accumulator.sct_valid_q; \
     assign accumulator_forward[n] = bgu_tb.dut.u_bank``n``.u_accumulator.forward_hit;
 
@@ -195,6 +201,7 @@ module bgu_tb_account
   longint lane_count [4][LANE_STATES];
   longint lane_kept [4][LANE_STATES];
   bit     lane_started [4];
+  longint requests [4][3];
   longint bank_count [4][BANK_STATES];
   longint bank_waits [4];
   longint bank_reads [4];
@@ -218,6 +225,7 @@ module bgu_tb_account
       bank_waits[unit] = 0;
       bank_reads[unit] = 0;
       waits_before[unit] = 0;
+      requests[unit] = '{0, 0, 0};
       for (int s = 0; s < LANE_STATES; s++) begin
         lane_count[unit][s] = 0;
         lane_kept[unit][s] = 0;
@@ -277,6 +285,10 @@ module bgu_tb_account
           lane_index = FILL;
         end
         lane_count[lane][lane_index]++;
+        // Count the request port's cycles with a request, with one on the turn bank, and with a grant
+        requests[lane][0] += longint'(request_valid[lane]);
+        requests[lane][1] += longint'(request_turn[lane]);
+        requests[lane][2] += longint'(request_valid[lane] && request_grant[lane]);
         if (lane_admit[lane]) begin
           lane_kept[lane] = lane_count[lane];
         end
@@ -353,7 +365,7 @@ module bgu_tb_account
     foreach (lane_names[s]) begin
       line = {line, $sformatf(" %6s", lane_names[s])};
     end
-    $display("%s", line);
+    $display("%s   %6s %6s %6s", line, "req", "turn", "grant");
     issued = 0;
     for (int lane = 0; lane < 4; lane++) begin
       for (int s = 0; s < LANE_STATES; s++) begin
@@ -368,7 +380,7 @@ module bgu_tb_account
         line = {line, $sformatf(" %6d", lane_count[lane][s])};
         sum += lane_count[lane][s];
       end
-      $display("%s", line);
+      $display("%s   %6d %6d %6d", line, requests[lane][0], requests[lane][1], requests[lane][2]);
       check_sum($sformatf("lane %0d", lane), sum, ports);
       issued += lane_count[lane][ISSUED];
     end

@@ -131,7 +131,6 @@ module tb;
   term_t       terms [int];
   int          unadmitted [$];
   entry_t      gathers [$];
-  entry_t      arriving [$];
   entry_t      scatters [$];
   int          tag_serial [16];
   int          tag_admitted [16];
@@ -209,14 +208,16 @@ module tb;
     return (LANE_ID + int'(cycle - release_cycle)) % 4;
   endfunction
 
-  // Oldest entry in turn, else oldest
+  // Oldest entry in turn, else oldest on the bank of the next turn
   function automatic int choose(ref entry_t list [$], input int bank);
-    for (int i = 0; i < list.size(); i++) begin
-      if (int'(list[i].atom[1:0]) == bank) begin
-        return i;
+    for (int distance = 0; distance < 2; distance++) begin
+      for (int i = 0; i < list.size(); i++) begin
+        if (int'(list[i].atom[1:0]) == (bank + distance) % 4) begin
+          return i;
+        end
       end
     end
-    return list.size() == 0 ? -1 : 0;
+    return -1;
   endfunction
 
   // Oldest entry on the bank whose turn comes first
@@ -250,7 +251,7 @@ module tb;
   // first, and no other lane has the same turn bank in that cycle, so such a
   // request always wins. Any other request meets the turn lane of its bank
   // and the other lanes' fallbacks, and wins half of the time. A held
-  // request reaches its turn within three cycles.
+  // gather reaches its turn in the next cycle, a held scatter within three.
   function automatic bit contended_grant(input bit turn);
     return turn || $urandom_range(99) < 50;
   endfunction
@@ -502,18 +503,15 @@ module tb;
     end
   endfunction
 
-  // A term's gathers open one cycle after the edge that takes it
+  // A term's gathers can be offered from the cycle after the edge that takes it
   task automatic accept_term();
-    while (arriving.size() > 0) begin
-      gathers.push_back(arriving.pop_front());
-    end
     if (lane_term_valid && lane_term_ready) begin
       term_t term;
       term = source.pop_front();
       terms[term.serial] = term;
       unadmitted.push_back(term.serial);
       for (int k = 0; k < term.used; k++) begin
-        arriving.push_back('{serial: term.serial, position: k, atom: term.atom[k], data: '0});
+        gathers.push_back('{serial: term.serial, position: k, atom: term.atom[k], data: '0});
       end
       outstanding++;
       accepted_count++;
@@ -785,7 +783,6 @@ module tb;
     terms.delete();
     unadmitted.delete();
     gathers.delete();
-    arriving.delete();
     scatters.delete();
     response_atom.delete();
     recent_latency.delete();

@@ -266,9 +266,13 @@ loses arbitration blocks the requests behind it. The design review found
 that this holds a synthetic 70-residue chain near 0.80 terms per cycle.
 Each lane therefore offers, from its window of pending gathers (the open
 atoms of its term slots) and from its window of pending scatters, the
-oldest one whose bank is its turn bank, (lane + cycle) mod 4, and the oldest
-one of any bank only when none is in turn. The four lanes' turn banks differ
-in every cycle, so requests offered in turn do not contend with each other.
+oldest one whose bank is its turn bank, (lane + cycle) mod 4. When none is
+in turn, the scatter window offers an update of the bank whose turn comes
+first, and the gather window the oldest gather of the next cycle's
+turn bank only, because a request that loses waits in the port register and
+one for a later bank would block the gathers in turn behind it for up to
+three cycles (commit ff7c61a). The four lanes' turn banks differ in every
+cycle, so requests offered in turn do not contend with each other.
 
 A request offered in turn can still lose to another lane's request that is
 not, if the arbiters keep plain round robin. Each lane therefore drives a
@@ -293,7 +297,9 @@ reads the atom's row on the edge after the scatter port register, adds the
 update and writes the row back on the next edge, and it forwards the new sum
 when the next update hits the same row. This loop (two-port read, 32-bit
 add, forwarding compare) has no spare cycle, and any stall on a collision
-would come straight off the term rate.
+would come straight off the term rate. In the ``workload`` run it took
+every update that the crossbar offered and forwarded 35% of them
+(``runs/term-rate.rst``).
 
 Compute core
 ~~~~~~~~~~~~
@@ -374,19 +380,33 @@ block:
      - As built, 4 columns
      - 0.785 (5,561 terms in 7,083 cycles, seed 1)
      - ``workload`` run at that commit
+   * - 6ffb769
+     - RTL freeze
+     - 0.786 (5,561 terms in 7,075 cycles, seed 1)
+     - ``runs/term-rate.rst``
+   * - 4a3bb69
+     - Gathers out of turn only on the next turn's bank, and offered in the
+       term's arrival cycle
+     - 0.820 (5,561 terms in 6,782 cycles, seed 1)
+     - ``runs/term-rate.rst``
 
-The block misses the 0.9 target by 0.115 terms per cycle, and the miss is an
+The block misses the 0.9 target by 0.080 terms per cycle, and the miss is an
 open item of sign-off. The records make three causes unlikely. The
 multiplier columns are not the limit, because the first core ran as fast
 with 4 columns as with 6 and the rebuilt core gains nothing above 4. The
 crossbar's turn order is not the limit, because every turn-bank gather was
 granted in its first cycle at commit a659fba. The compute core alone is not
 the limit, because its schedule allows 1.08 terms per cycle on four lanes.
-The records do not locate the remaining loss. The lane sizes were chosen
-with the first compute core, and on terms drawn per type, while the workload
-streams its terms in chain order, where dihedrals come in runs that fill
-scatter column 3 (commit 8246249). Neither has been measured on the rebuilt
-core.
+The cycle accounting of ``runs/term-rate.rst`` located the loss at RTL
+freeze in the lanes' gathers. The accumulator refused no update and the
+streamer never waited, but in half of the cycles no term in a lane's slots
+had its operands, because a gather request that lost arbitration blocked the
+request port for up to three cycles. The two changes above took the rate to
+0.820. What remains is the compute core on chain-ordered terms, where the
+dihedrals come in runs that every lane meets at once. With 12 term slots
+and 12 scatter rows a column the workload gives 0.877, and with 16 context
+slots in the core as well 0.884. A sixth term slot gave 0.826 for 498
+registers and was not kept.
 
 .. note::
 
@@ -849,3 +869,21 @@ The RTL is frozen at commit 6ffb769. The partition's outline is 124.416 x
 212.49 um and the die 319.248 x 447.12 um, derived in Sizes. Later RTL
 changes need a reason from a report, a review or a failing test, and each
 one is listed here with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ff7c61a
+     - The gather window offers a gather out of turn only on the next
+       cycle's turn bank
+     - A request that lost arbitration held the request port for up to three
+       cycles. The workload went from 0.786 to 0.8165 terms per cycle
+       (``runs/term-rate.rst``)
+   * - 4a3bb69
+     - The term slots offer an arriving term's gathers in its arrival cycle
+     - Every term held its slot one cycle longer than its record needed.
+       The workload went from 0.8165 to 0.8200 (``runs/term-rate.rst``)
+

@@ -233,8 +233,8 @@ Checks
 
 The workload, ``latency``, ``collide``, ``random`` (seed 2) and
 ``back_to_back`` runs pass in the four-state simulator with both attempts.
-Sign-off's lock, design and bench checks of ``bgu`` pass, with the gather
-latency at 5 cycles for every bank. The lane's unit bench passes on seeds 1
+Sign-off's lock, design and bench checks of ``bgu`` and of ``bgu_bank``
+pass, with the gather latency at 5 cycles for every bank. The lane's unit bench passes on seeds 1
 to 3 in Verilator (0.234 to 0.236 terms per cycle) and in the four-state
 simulator after its request model was changed to the new offers. The layout's timing of the changed offer logic
 was not checked, and coverage and mutants were not run again.

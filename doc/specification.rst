@@ -32,7 +32,7 @@ nearest-image correction, narrows them to 16-bit fixed point and runs them
 through its vector unit (dot and cross products) and its function unit
 (reciprocal square root, arctangent and the dihedral's cosine series). A
 bond takes one pass, an angle two and a dihedral three. Each term in the
-lane's compute core carries one of 16 tags, and the core shares one function
+lane's compute core carries one of 14 tags, and the core shares one function
 unit among the three term types. The lane then scatters one force and energy
 update for each atom back through the crossbar to the atom's bank, where the
 force accumulator adds it by read-modify-write in 32-bit fixed point.
@@ -73,7 +73,7 @@ Units and memories
        registers, reset synchronizers
    * - Geometry lane (``bgu_lane``)
      - Partition
-     - Five term slots, 16 compute tags, the gather window, a scatter
+     - Five term slots, 14 compute tags, the gather window, a scatter
        window of 20 entries, the compute core (``bgu_lane_compute``) and
        the latency monitors
    * - Position cache
@@ -325,21 +325,30 @@ are now:
      - Reason
    * - Term slots
      - 5
-     - 4 slots gave 0.221 to 0.228 terms per cycle per lane
+     - 4 slots gave 0.7627
    * - Compute tags
-     - 16
-     - 10 tags gave 0.226 on the worst seed and 11 were enough. All 16 are
-       kept because the interface does not bound the core's latency and a
-       tag costs about a tenth of a slot
+     - 14
+     - 11, 12 and 13 tags gave 0.7808, 0.7832 and 0.7852
    * - Scatter window, columns 0 to 3 (atom position in the term)
      - 6, 6, 5 and 3 rows, 20 entries
-     - One row fewer in column 0, 1 or 2 gave 0.225 or 0.226 on the worst
-       seed. Column 3 takes dihedrals only
+     - One row fewer in column 0, 1, 2 or 3 gave 0.7847, 0.7833, 0.7814
+       or 0.7810. Column 3 takes dihedrals only
+   * - Compute core's term slots (context store)
+     - 11
+     - 10 slots gave 0.7822 and 9 gave 0.7768
+   * - Function unit queue
+     - 4 entries
+     - 2 entries gave 0.7015. The depth must be a power of two
 
-Each size is the smallest that kept at least 0.228 terms per cycle per lane,
-against 0.225 needed, on seeds 1 to 12 of the lane bench's sustained run in
-the four-state simulator (commit 19578a8). That run used the first compute
-core widened to 16 tags and drew the term mix per type, not in chain order.
+The slots and the scatter window were first sized on the lane bench's
+sustained run with the first compute core (commit 19578a8). Every size was
+then measured on the testbench's ``workload`` run at commit 4319f6f, one
+size changed at a time, on seeds 1 to 3 of the four-state simulator. The
+seeds differed by one cycle at most, and the sizes of that commit gave
+0.7860 terms per cycle (5,561 terms in 7,075 cycles). Each size above is
+the smallest that keeps that figure, and the reasons give terms per cycle of
+the whole block. Tags were 16 until this measurement, and 14 to 16 give the
+same figure.
 
 Measured rate
 ~~~~~~~~~~~~~
@@ -382,11 +391,10 @@ with 4 columns as with 6 and the rebuilt core gains nothing above 4. The
 crossbar's turn order is not the limit, because every turn-bank gather was
 granted in its first cycle at commit a659fba. The compute core alone is not
 the limit, because its schedule allows 1.08 terms per cycle on four lanes.
-The records do not locate the remaining loss. The lane sizes were chosen
-with the first compute core, and on terms drawn per type, while the workload
-streams its terms in chain order, where dihedrals come in runs that fill
-scatter column 3 (commit 8246249). Neither has been measured on the rebuilt
-core.
+The records do not locate the remaining loss. The lane sizes, measured on
+the rebuilt core and on the workload in chain order (commit 4319f6f, see
+Compute core), are not the limit either, because none of them is larger than
+the rate needs and every size cut lowers the rate.
 
 .. note::
 

@@ -36,6 +36,9 @@ package bgu_compute_pkg;
   localparam logic [1:0] TYPE_DIHEDRAL = 2'd2;
 
   // Term slots and function unit queue
+  // On the top-level workload run at commit 4319f6f (0.7860 terms per cycle),
+  // 10 slots gave 0.7822, 9 gave 0.7768 and a queue of 2 gave 0.7015. The
+  // queue pointers wrap, so its depth must be a power of two.
   localparam int SLOTS = 11;
   localparam int SLOT_BITS = 4;
   localparam int QUEUE_DEPTH = 4;

@@ -36,25 +36,22 @@ module bgu_lane #(
 );
 
   // Sizes
-  // A lane must carry 0.225 terms per cycle (0.9 over four lanes) on a mix
-  // of 20% bonds, 35% angles and 45% dihedrals. With four multiplier
-  // columns the compute core's own schedule allows about 0.238, so the core
-  // sets the rate and every cycle of hold costs it a cycle. The sizes were
-  // chosen from the lane bench's sustained run in the four-state simulator
-  // on seeds 1 to 12, with the other sizes at their chosen values, on the
-  // first compute core widened to 16 tags and frozen by hold. Each is the
-  // smallest that kept at least 0.228 (0.003 of margin) on every seed:
-  //   SLOTS         4 gave 0.221 to 0.228, 5 gave 0.228 to 0.235
-  //   TAGS          10 gave 0.226 to 0.229, 11 gave 0.228 to 0.235
-  //   SCATTER_ROWS  for columns 0 to 3, 6, 6, 4 and 3 rows gave 0.225 to
-  //                 0.231, 6, 5, 5 and 3 gave 0.226 to 0.233, 5, 6, 5 and 3
-  //                 gave 0.226 to 0.231, 6, 6, 5 and 3 gave 0.228 to 0.235
-  // The lane still uses all 16 tags of the compute core (0.228 to 0.235
-  // with the sizes above), because the interface does not bound the core's
-  // latency and a tag costs a tenth of a slot. Column 3 takes dihedrals
-  // only and needs the fewest rows.
+  // A lane must carry 0.225 terms per cycle (0.9 over four lanes). SLOTS and
+  // SCATTER_ROWS were first chosen on the lane bench's sustained run, seeds 1
+  // to 12, with the first compute core. Every size was then measured on the
+  // top-level workload run (make bench-run, 5,561 terms in chain order) at
+  // commit 4319f6f, one size changed at a time, on seeds 1 to 3, which
+  // differed by one cycle at most. Each size below is the smallest that keeps
+  // the 0.7860 terms per cycle (7,075 cycles) of the sizes at that commit:
+  //   TAGS          11 gave 0.7808, 12 gave 0.7832, 13 gave 0.7852, 14 to
+  //                 16 gave 0.7860
+  //   SLOTS         4 gave 0.7627
+  //   SCATTER_ROWS  one row fewer in column 0, 1, 2 or 3 gave 0.7847,
+  //                 0.7833, 0.7814 or 0.7810
+  // Column 3 takes dihedrals only and needs the fewest rows. TAG_BITS stays
+  // at the width of the compute core's tag port.
   localparam int SLOTS    = 5;
-  localparam int TAGS     = 16;
+  localparam int TAGS     = 14;
   localparam int TAG_BITS = 4;
   localparam logic [3:0][3:0] SCATTER_ROWS = {4'd3, 4'd5, 4'd6, 4'd6};
 

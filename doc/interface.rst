@@ -645,8 +645,9 @@ values build four columns, since the compute core's schedule uses no more.
      - Term handshake from the streamer
    * - ``lane_term_data``
      - in
-     - 128
-     - Parameter record in bits 127:64, term record in bits 63:0
+     - 90
+     - Parameter record bits 47:0 in bits 89:42, term record bits 41:0
+       (atoms and type) in bits 41:0
    * - ``lane_req_valid``
      - out
      - 1

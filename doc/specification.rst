@@ -560,17 +560,17 @@ the register block sits at the south end beside the register port.
        ``bank_sct_``), 2 x 494
      - 988
    * - Term, load and drain buses of ``u_bank2`` and ``u_bank3``
-       (``lane_term_``, ``bank_load_``, ``bank_drain_``), 2 x 365
-     - 730
+       (``lane_term_``, ``bank_load_``, ``bank_drain_``), 2 x 327
+     - 654
    * - ``ctl_`` and ``mon_`` of ``u_bank2`` and ``u_bank3``, 2 x 179
      - 358
    * - In all
-     - 2,076
+     - 2,000
 
 A 70.4 um spine holds 1,956 M3 tracks (36 nm pitch), 1,467 M5 tracks
 (48 nm) and 1,100 M7 tracks (64 nm), 4,523 in all. With about 14% of each
 layer given to power straps and the router's global-routing derating of
-25%, about 2,900 remain, so the spine's vertical routing is about 71% full.
+25%, about 2,900 remain, so the spine's vertical routing is about 69% full.
 At the first placement (``runs/top-first-placement.rst``, commit 0169feb)
 the global route of the top left 41 gcell edges 43 tracks over the derated
 capacity, all with free tracks. The top has not been routed on the current
@@ -592,7 +592,7 @@ partition port table in Verdigris-BGU interface:
    * - ``bank_req_``, ``bank_rsp_``, ``bank_sct_``
      - 9 + 97 + 137 = 243
    * - ``lane_term_``, ``bank_load_``, ``bank_drain_``
-     - 130 + 105 + 130 = 365
+     - 92 + 105 + 130 = 327
    * - ``ctl_``
      - 111
    * - ``mon_``
@@ -600,15 +600,21 @@ partition port table in Verdigris-BGU interface:
    * - Clock, reset and test
      - 8
    * - In all
-     - 1,046
+     - 1,008
 
+The term bus carries only the fields that a lane reads. Bits 41:0 of
+``lane_term_data`` are bits 41:0 of the term record (the four atom indices
+and the low two type bits), and bits 89:42 are bits 47:0 of the parameter
+record. Type bit 42 is zero in every term that is dealt, the streamer has
+already used the parameter index, and no term type uses parameter bits
+63:48, so the spine drops them and 38 pins of the 128-bit bus are saved.
 The turn outputs ``lane_req_turn`` and ``lane_sct_turn`` added two pins to
 the 1,044 of the plan. The edge offers 4,218 M4 tracks (48 nm pitch) and
 3,164 M6 tracks (64 nm), 7,382 in all, so the pins take about one track in
 seven. The flow places pins on every second M4 and M6 track, clear of the
 M6 power straps, in groups from the middle of the edge outward, with the
 494 crossbar pins innermost. Of the edge's 3,080 such slots, that puts the
-1,046 pins on about 70 um of the edge and the crossbar pins on about 33 um
+1,008 pins on about 68 um of the edge and the crossbar pins on about 33 um
 at its middle.
 
 Timing budgets

@@ -82,13 +82,3 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 what = "unread_input"
 names = ["lane_rsp_valid"]
 reason = "a response arrives a fixed number of cycles after its grant, and the lane files it by its own record of the granted gather, so the valid that the spine sends with it is not needed inside the partition"
-
-[[allow]]
-what = "unread_input"
-names = ["lane_term_data[42]", "lane_term_data[43]", "lane_term_data[44]", "lane_term_data[45]", "lane_term_data[46]", "lane_term_data[47]", "lane_term_data[48]", "lane_term_data[49]", "lane_term_data[50]", "lane_term_data[51]", "lane_term_data[52]", "lane_term_data[53]", "lane_term_data[54]", "lane_term_data[55]", "lane_term_data[56]", "lane_term_data[57]", "lane_term_data[58]", "lane_term_data[59]", "lane_term_data[60]", "lane_term_data[61]", "lane_term_data[62]", "lane_term_data[63]"]
-reason = "term record bits the spine has already used or that are reserved: bit 42 of the type, which is zero in every record that the streamer deals to a lane (bonds, angles and dihedrals), the parameter index in bits 50:43, which the streamer looks up, and the reserved bits 63:51"
-
-[[allow]]
-what = "unread_input"
-names = ["lane_term_data[112]", "lane_term_data[113]", "lane_term_data[114]", "lane_term_data[115]", "lane_term_data[116]", "lane_term_data[117]", "lane_term_data[118]", "lane_term_data[119]", "lane_term_data[120]", "lane_term_data[121]", "lane_term_data[122]", "lane_term_data[123]", "lane_term_data[124]", "lane_term_data[125]", "lane_term_data[126]", "lane_term_data[127]"]
-reason = "bits 63:48 of the parameter record, which no term type uses"

@@ -21,7 +21,7 @@ module bgu_bank #(
   input  logic         ctl_mon_clear,
   input  logic         lane_term_valid,
   output logic         lane_term_ready,
-  input  logic [127:0] lane_term_data,
+  input  logic [89:0]  lane_term_data,
   output logic         lane_req_valid,
   output logic [9:0]   lane_req_atom,
   input  logic         lane_req_grant,

@@ -14,7 +14,7 @@ module bgu_lane #(
 
   input  logic         lane_term_valid,
   output logic         lane_term_ready,
-  input  logic [127:0] lane_term_data,
+  input  logic [89:0]  lane_term_data,
 
   output logic         lane_req_valid,
   output logic [9:0]   lane_req_atom,

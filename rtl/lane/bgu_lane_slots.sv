@@ -9,11 +9,7 @@ module bgu_lane_slots #(
 
   input  logic                        term_valid,
   output logic                        term_ready,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Type bit 2, the parameter index, the reserved bits and parameter bits
-  // 63:48, which no term type uses, are not needed.
-  input  logic [127:0]                term_data,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [89:0]                 term_data,
 
   output logic [SLOTS-1:0][3:0]       pending,
   output logic [SLOTS-1:0][3:0][9:0]  atoms,
@@ -143,7 +139,7 @@ module bgu_lane_slots #(
     always_ff @(posedge record_clk) begin
       record_atoms <= term_data[39:0];
       record_type  <= term_data[41:40];
-      record_param <= term_data[111:64];
+      record_param <= term_data[89:42];
     end
 
     assign atoms[s]  = record_atoms;

@@ -35,7 +35,7 @@ module bgu (
   logic ctl_mon_clear;
   logic [3:0] lane_term_valid;
   logic [3:0] lane_term_ready;
-  logic [127:0] lane_term_data;
+  logic [89:0] lane_term_data;
   logic [3:0] lane_req_valid;
   logic [3:0][9:0] lane_req_atom;
   logic [3:0] lane_req_turn;

@@ -35,7 +35,7 @@ module bgu_spine (
 
   output logic [3:0] lane_term_valid,
   input  logic [3:0] lane_term_ready,
-  output logic [127:0] lane_term_data,
+  output logic [89:0] lane_term_data,
   input  logic [3:0] lane_req_valid,
   input  logic [3:0][9:0] lane_req_atom,
   input  logic [3:0] lane_req_turn,

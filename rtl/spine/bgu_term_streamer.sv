@@ -23,11 +23,15 @@ module bgu_term_streamer (
 
   output logic param_read,
   output logic [7:0] param_entry,
+  // Bits 63:48 of a parameter record are not used by any term type
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] param_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
+  // Term bits 41:0 and parameter bits 47:0, the fields that a lane reads
   output logic [3:0] lane_term_valid,
   input  logic [3:0] lane_term_ready,
-  output logic [127:0] lane_term_data,
+  output logic [89:0] lane_term_data,
 
   output logic at_step_end,
   output logic drop_index_range,
@@ -52,7 +56,7 @@ module bgu_term_streamer (
 
   // Lookup stage, with the parameter record on the table's read data
   logic lookup_valid;
-  logic [50:0] lookup_term;
+  logic [42:0] lookup_term;
   logic [2:0] lookup_type;
   logic [3:0][9:0] lookup_atom;
   logic [3:0] index_out;
@@ -62,7 +66,7 @@ module bgu_term_streamer (
 
   // Deal queue, head in entry 0
   logic [2:0] queue_count;
-  logic [QUEUE_DEPTH-1:0][114:0] queue_entry;
+  logic [QUEUE_DEPTH-1:0][89:0] queue_entry;
   logic take;
   logic [2:0] push_position;
 
@@ -120,12 +124,12 @@ module bgu_term_streamer (
   assign param_read = read_valid;
   assign param_entry = read_data[50:43];
 
-  bgu_gated_register #(.WIDTH(51), .RESETTABLE(1'b0)) u_lookup_term (
+  bgu_gated_register #(.WIDTH(43), .RESETTABLE(1'b0)) u_lookup_term (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(read_valid),
-    .d(read_data[50:0]),
+    .d(read_data[42:0]),
     .q(lookup_term)
   );
 
@@ -152,7 +156,7 @@ module bgu_term_streamer (
   );
 
   assign take = lane_term_valid != 4'b0000;
-  assign lane_term_data = {queue_entry[0][114:51], 13'b0, queue_entry[0][50:0]};
+  assign lane_term_data = queue_entry[0];
 
   // Shift the queue on a deal and append behind the last entry
   assign push_position = queue_count - {2'b00, take};
@@ -160,7 +164,7 @@ module bgu_term_streamer (
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue
     logic shift_here;
     logic push_here;
-    logic [114:0] shift_data;
+    logic [89:0] shift_data;
 
     if (slot < QUEUE_DEPTH - 1) begin : g_shift
       assign shift_here = take & (3'(slot + 1) < queue_count);
@@ -172,12 +176,13 @@ module bgu_term_streamer (
 
     assign push_here = push & (push_position == 3'(slot));
 
-    bgu_gated_register #(.WIDTH(115), .RESETTABLE(1'b0)) u_entry (
+    // Type bit 2 is zero in every record that is pushed
+    bgu_gated_register #(.WIDTH(90), .RESETTABLE(1'b0)) u_entry (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .load(shift_here | push_here),
-      .d(push_here ? {param_data, lookup_term} : shift_data),
+      .d(push_here ? {param_data[47:0], lookup_term[41:0]} : shift_data),
       .q(queue_entry[slot])
     );
   end

@@ -45,7 +45,7 @@ module tb;
   logic         mon_clear = 1'b0;
   logic         lane_term_valid = 1'b0;
   logic         lane_term_ready;
-  logic [127:0] lane_term_data = '0;
+  logic [89:0]  lane_term_data = '0;
   logic         lane_req_valid;
   logic [9:0]   lane_req_atom;
   logic         lane_req_grant = 1'b0;
@@ -255,8 +255,8 @@ module tb;
     return turn || $urandom_range(99) < 50;
   endfunction
 
-  // Next term of the model's cases, with the bench serial in the ignored
-  // parameter bits 63:48. With the mix, the next case of the drawn type is
+  // Next term of the model's cases, with the bench serial in parameter bits
+  // 63:48, which the term port does not carry. With the mix, the next case of the drawn type is
   // taken instead of the next in chain order.
   function automatic term_t case_term_next(input int kind);
     term_t        term;
@@ -379,7 +379,7 @@ module tb;
       // Term source, which holds an offered term until it is taken
       if (!lane_term_valid && source.size() > 0 && $urandom_range(99) < source_percent) begin
         lane_term_valid <= 1'b1;
-        lane_term_data  <= {source[0].param, 22'd0, source[0].kind, source[0].atom[3], source[0].atom[2],
+        lane_term_data  <= {source[0].param[47:0], source[0].kind, source[0].atom[3], source[0].atom[2],
                             source[0].atom[1], source[0].atom[0]};
       end
 
@@ -573,8 +573,8 @@ module tb;
     window_sum += windowed[0] + windowed[1] + windowed[2] + windowed[3];
 
     // Admission: the oldest waiting term with this type, parameter record
-    // and positions. Parameter bits 63:48 carry the bench serial on the
-    // term port and must reach the core as zero.
+    // and positions. Parameter bits 63:48 hold the bench serial, which the
+    // term port does not carry, and must reach the core as zero.
     if (core_in_valid && core_in_ready && !core_hold) begin
       int found;
       found = -1;

@@ -19,15 +19,15 @@ package spine_bench_pkg;
     endcase
   endfunction
 
-  // Update that the lane model scatters to atom k of a term
-  function automatic logic [127:0] update_of(logic [63:0] term, logic [63:0] param, int k);
+  // Update that the lane model scatters to atom k of a term, from the fields that reach a lane
+  function automatic logic [127:0] update_of(logic [41:0] term, logic [47:0] param, int k);
     logic [31:0] fx;
     logic [31:0] fy;
     logic [31:0] fz;
     logic [31:0] energy;
     fx = 32'(k + 1);
     fy = param[31:0] ^ {term[31:0]};
-    fz = param[63:32] + 32'(term[42:40]);
+    fz = 32'(param[47:32]) + 32'(term[41:40]);
     energy = {22'd0, term[10 * k +: 10]} * 32'd3 + 32'(k);
     return {energy, fz, fy, fx};
   endfunction

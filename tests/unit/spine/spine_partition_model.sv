@@ -16,7 +16,7 @@ module spine_partition_model
 
   input  logic lane_term_valid,
   output logic lane_term_ready,
-  input  logic [127:0] lane_term_data,
+  input  logic [89:0] lane_term_data,
   output logic lane_req_valid,
   output logic [9:0] lane_req_atom,
   output logic lane_req_turn,
@@ -127,8 +127,8 @@ module spine_partition_model
       working = 1'b0;
       latency_cleared <= 1'b1;
     end else begin
-      logic [63:0] term;
-      logic [63:0] param;
+      logic [41:0] term;
+      logic [47:0] param;
       int used;
       bit scattering;
 
@@ -163,13 +163,13 @@ module spine_partition_model
 
       scattering = 1'b0;
       if (working) begin
-        term = slots[0][63:0];
-        param = slots[0][127:64];
-        used = atoms_used(term[42:40]);
+        term = slots[0][41:0];
+        param = slots[0][89:42];
+        used = atoms_used({1'b0, term[41:40]});
         if (responses_seen == used) begin
           if (wait_left > 0) begin
             wait_left--;
-          end else if (param[63:48] == CANCEL_MARK) begin
+          end else if (param[47:32] == CANCEL_MARK) begin
             mon_range <= 1'b1;
             mon_retired <= 1'b1;
             void'(slots.pop_front());

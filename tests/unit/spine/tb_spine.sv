@@ -61,7 +61,7 @@ module tb_spine;
   logic ctl_mon_clear;
   logic [3:0] lane_term_valid;
   logic [3:0] lane_term_ready;
-  logic [127:0] lane_term_data;
+  logic [89:0] lane_term_data;
   logic [3:0] lane_req_valid;
   logic [3:0][9:0] lane_req_atom;
   logic [3:0] lane_req_turn;
@@ -221,11 +221,11 @@ module tb_spine;
         deal_expected.push_back(term);
         deal_step.push_back(step);
         step_kept[step]++;
-        if (param_table[term[50:43]][63:48] == CANCEL_MARK) begin
+        if (param_table[term[50:43]][47:32] == CANCEL_MARK) begin
           errors_expected[2] = 1'b1;
         end else if (!dynamic_sums && !sink_mode) begin
           for (int k = 0; k < used; k++) begin
-            expected_sums[step][term[10 * k +: 10]] = add_fields(expected_sums[step][term[10 * k +: 10]], update_of(term, param_table[term[50:43]], k));
+            expected_sums[step][term[10 * k +: 10]] = add_fields(expected_sums[step][term[10 * k +: 10]], update_of(term[41:0], param_table[term[50:43]][47:0], k));
           end
         end
       end
@@ -423,17 +423,17 @@ module tb_spine;
             int step;
             term = deal_expected.pop_front();
             step = deal_step.pop_front();
-            if (step_dynamic[step] && lane_term_data[127:112] != CANCEL_MARK) begin
+            if (step_dynamic[step] && lane_term_data[89:74] != CANCEL_MARK) begin
               for (int k = 0; k < atoms_used(term[42:40]); k++) begin
-                expected_sums[step][term[10 * k +: 10]] = add_fields(expected_sums[step][term[10 * k +: 10]], update_of(term, lane_term_data[127:64], k));
+                expected_sums[step][term[10 * k +: 10]] = add_fields(expected_sums[step][term[10 * k +: 10]], update_of(term[41:0], lane_term_data[89:42], k));
               end
             end
-            if (lane_term_data[63:0] !== {13'd0, term[50:0]}) fail($sformatf("dealt term %h, expected %h", lane_term_data[63:0], term));
+            if (lane_term_data[41:0] !== term[41:0]) fail($sformatf("dealt term %h, expected %h", lane_term_data[41:0], term[41:0]));
             param_ok = 1'b0;
             for (int version = 0; version < param_versions[term[50:43]].size(); version++) begin
-              if (lane_term_data[127:64] === param_versions[term[50:43]][version]) param_ok = 1'b1;
+              if (lane_term_data[89:42] === param_versions[term[50:43]][version][47:0]) param_ok = 1'b1;
             end
-            if (!param_ok) fail($sformatf("term %h dealt with parameter record %h", term, lane_term_data[127:64]));
+            if (!param_ok) fail($sformatf("term %h dealt with parameter bits %h", term, lane_term_data[89:42]));
           end
         end
       end
@@ -521,7 +521,7 @@ module tb_spine;
 
   task automatic load_params();
     for (int entry = 0; entry < 16; entry++) write_param(entry, {$urandom, $urandom});
-    write_param(CANCEL_ENTRY, {CANCEL_MARK, 16'($urandom), $urandom});
+    write_param(CANCEL_ENTRY, {16'($urandom), CANCEL_MARK, $urandom});
   endtask
 
   // Run every made step: terms, frames and drains side by side

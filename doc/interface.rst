@@ -597,8 +597,8 @@ Partition ports
 as ``u_bank0`` to ``u_bank3``, and instance ``b`` holds lane ``b`` and bank
 ``b``. Bank ``b`` holds the atoms whose index has ``index[1:0] = b``, at local
 index ``index[9:2]``. All ports are synchronous to ``clk``. The parameter
-``MUL_COLUMNS`` sets the lane's multiplier columns: 4 (the default) or 3. Larger
-values build four columns, since the compute core's schedule uses no more.
+``MUL_COLUMNS`` sets the lane's multiplier columns: 4 (the default) or 3. Any
+other value stops elaboration with an error.
 
 .. list-table::
    :header-rows: 1

@@ -304,8 +304,10 @@ rebuilt around one function unit that the three term types share (commit
 0a6be4c). The function unit takes a term every third cycle. A term starts
 its first passes, its entry into the function unit and its last passes as
 each fits a reservation table of the columns and the function unit. The
-core builds three columns for a value of 3 and four for any value from 4
-up. Its unit bench measured 0.270 terms per cycle per lane at four columns
+core is built for ``MUL_COLUMNS`` of 3 or 4 only. Any other value stops
+elaboration with an error in synthesis, the simulator and Verilator. The
+schedule uses no more than four columns, and 5 or 6 used to build the
+four-column core without notice. Its unit bench measured 0.270 terms per cycle per lane at four columns
 with 16 tags and 0.146 at three, on a mix of 20% bonds, 35% angles and 45%
 dihedrals (commit 0a6be4c). Four lanes then allow 1.08 terms per cycle at
 four columns and 0.58 at three.

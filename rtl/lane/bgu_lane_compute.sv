@@ -24,8 +24,12 @@ module bgu_lane_compute
   output logic [511:0] out_update
 );
 
-  // Five or six columns give the four-column core
-  localparam int COLUMNS = (MUL_COLUMNS >= 4) ? 4 : 3;
+  // Stop elaboration on a column count that the schedule was not built for
+  if (MUL_COLUMNS != 3 && MUL_COLUMNS != 4) begin : g_columns_check
+    $fatal(1, "MUL_COLUMNS is %0d, but the compute core is built for 3 or 4 columns only", MUL_COLUMNS);
+  end
+
+  localparam int COLUMNS = (MUL_COLUMNS == 4) ? 4 : 3;
   localparam bit WIDE = COLUMNS == 4;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 

@@ -22,7 +22,9 @@ SOURCES := $(ROOT)/rtl/common/bgu_clock_gate.sv $(CORE_FILES) $(ROOT)/tests/unit
 FU_FILES := $(addprefix $(ROOT)/rtl/,common/bgu_clock_gate.sv lane/bgu_compute_pkg.sv lane/bgu_fu_multiplier.sv \
   lane/bgu_rsqrt.sv lane/bgu_rsqrt_table.sv lane/bgu_arctangent.sv lane/bgu_atan_table.sv lane/bgu_function_unit.sv)
 
-VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+# An elaboration $fatal, such as the one for an unsupported MUL_COLUMNS, must stop the build even with
+# -Wno-fatal
+VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style \
   -Wno-SPECIFYIGN
 
 .PHONY: all lint vectors verilator fourstate rate function-unit

@@ -865,3 +865,28 @@ The RTL is frozen at commit 6ffb769. The partition's outline is 124.416 x
 212.49 um and the die 319.248 x 447.12 um, derived in Sizes. Later RTL
 changes need a reason from a report, a review or a failing test, and each
 one is listed here with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - eea42e3
+     - The lane has 14 compute tags instead of 16
+     - The partition does not route at 54% (``runs/partition-routing.rst``),
+       so storage that the term rate does not need is cut. The workload run
+       gives 0.7860 terms per cycle with 14, 15 and 16 tags and less with
+       13 (see Compute core). The other lane and compute core sizes were
+       measured in the same way and kept
+   * - 2657dce
+     - ``lane_term_data`` is 90 bits instead of 128, and the term
+       streamer's lookup register and deal queue keep only the bits that
+       it sends
+     - The same routing report. The partition never read term bits 63:42
+       or parameter bits 63:48, so they cost 38 pins and 38 spine wires
+       per partition and 108 spine registers (see Partition pins)
+   * - e306e28
+     - Elaboration stops with an error when ``MUL_COLUMNS`` is not 3 or 4
+     - Values 5 and 6 built the four-column core without notice, so a
+       build could claim columns that it does not have (see Compute core)

@@ -307,9 +307,9 @@ each fits a reservation table of the columns and the function unit. The
 core is built for ``MUL_COLUMNS`` of 3 or 4 only. Any other value stops
 elaboration with an error in synthesis, the simulator and Verilator. The
 schedule uses no more than four columns, and 5 or 6 used to build the
-four-column core without notice. Its unit bench measured 0.270 terms per cycle per lane at four columns
-with 16 tags and 0.146 at three, on a mix of 20% bonds, 35% angles and 45%
-dihedrals (commit 0a6be4c). Four lanes then allow 1.08 terms per cycle at
+four-column core without notice. Its unit bench measured 0.270 terms per
+cycle per lane at four columns with 16 tags and 0.146 at three, on a mix of
+20% bonds, 35% angles and 45% dihedrals (commit 0a6be4c). Four lanes then allow 1.08 terms per cycle at
 four columns and 0.58 at three.
 
 The core has no backpressure on its output. The lane's scatter window
@@ -395,8 +395,8 @@ granted in its first cycle at commit a659fba. The compute core alone is not
 the limit, because its schedule allows 1.08 terms per cycle on four lanes.
 The records do not locate the remaining loss. The lane sizes, measured on
 the rebuilt core and on the workload in chain order (commit 4319f6f, see
-Compute core), are not the limit either, because none of them is larger than
-the rate needs and every size cut lowers the rate.
+Compute core), are not the limit either. None of them is larger than the
+rate needs, and a cut of any of them lowers the rate.
 
 .. note::
 

@@ -26,7 +26,8 @@ libs=()
 for lib in $LEC_LIBS; do
   libs+=(--lib "$lib")
 done
-gatesyn ref --top "$top" "${libs[@]}" "${parameters[@]}" --remove-port scan_out \
+# Name the array bits as synthesis does, or its stages no longer guide the proof
+gatesyn ref --top "$top" --names slang "${libs[@]}" "${parameters[@]}" --remove-port scan_out \
   --findings "$work/in/reference.findings" -o "$work/in/reference.v" "$@" > "$work/reference.log" 2>&1 \
   || { tail -n 20 "$work/reference.log"; exit 1; }
 

@@ -25,8 +25,9 @@ set_design_rules -same_polarity
 # function unit came out built for area and missed by 81 ps after placement; with 12% they missed by 41 ps.
 set_layout_estimate -figures {derate 0.12}
 
-# Read the RTL
-set options [list -top $top]
+# Read the RTL. Bits of unpacked arrays are named by their place in the whole array (first[96], not
+# first[2][0]), as the sign-off RTL check reads them, so that its registers pair with the netlist's.
+set options [list -top $top -arrays bits]
 foreach parameter $::env(SYNTH_PARAMETERS) {
   lappend options -parameter $parameter
 }

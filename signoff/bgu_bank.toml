@@ -82,3 +82,8 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 what = "unread_input"
 names = ["lane_rsp_valid"]
 reason = "a response arrives a fixed number of cycles after its grant, and the lane files it by its own record of the granted gather, so the valid that the spine sends with it is not needed inside the partition"
+
+# Registers of the compute core that synthesis names or joins unlike the RTL check's reader
+[[retimed]]
+registers = ["u_lane.u_compute.u_function_unit.term_at*", "u_lane.u_compute.u_function_unit.rsqrt_select*", "u_lane.u_compute.beat*", "u_lane.u_compute.u_vector_unit.mode_r*"]
+reason = "rows of arrays with constant indexes (term_at, beat, mode_r) and the reciprocal square root's select have no partner by name in the netlist, and the function and vector unit registers that they feed differ only through them; the project's equivalence check proves the netlist equal to the RTL (make equivalence), and the check passed on the partition after global placement with these listed"

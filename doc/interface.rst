@@ -688,8 +688,8 @@ Partition ports
 as ``u_bank0`` to ``u_bank3``, and instance ``b`` holds lane ``b`` and bank
 ``b``. Bank ``b`` holds the atoms whose index has ``index[1:0] = b``, at local
 index ``index[9:2]``. All ports are synchronous to ``clk``. The parameter
-``MUL_COLUMNS`` sets the lane's multiplier columns: 4 (the default) or 3. Larger
-values build four columns, since the compute core's schedule uses no more.
+``MUL_COLUMNS`` sets the lane's multiplier columns: 4 (the default) or 3. Any
+other value stops elaboration with an error.
 
 .. list-table::
    :header-rows: 1
@@ -736,8 +736,9 @@ values build four columns, since the compute core's schedule uses no more.
      - Term handshake from the streamer
    * - ``lane_term_data``
      - in
-     - 128
-     - Parameter record in bits 127:64, term record in bits 63:0
+     - 90
+     - Parameter record bits 47:0 in bits 89:42, term record bits 41:0
+       (atoms and type) in bits 41:0
    * - ``lane_req_valid``
      - out
      - 1

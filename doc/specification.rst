@@ -32,7 +32,7 @@ nearest-image correction, narrows them to 16-bit fixed point and runs them
 through its vector unit (dot and cross products) and its function unit
 (reciprocal square root, arctangent and the dihedral's cosine series). A
 bond takes one pass, an angle two and a dihedral three. Each term in the
-lane's compute core carries one of 16 tags, and the core shares one function
+lane's compute core carries one of 14 tags, and the core shares one function
 unit among the three term types. The lane then scatters one force and energy
 update for each atom back through the crossbar to the atom's bank, where the
 force accumulator adds it by read-modify-write in 32-bit fixed point.
@@ -73,7 +73,7 @@ Units and memories
        registers, reset synchronizers
    * - Geometry lane (``bgu_lane``)
      - Partition
-     - Five term slots, 16 compute tags, the gather window, a scatter
+     - Five term slots, 14 compute tags, the gather window, a scatter
        window of 20 entries, the compute core (``bgu_lane_compute``) and
        the latency monitors
    * - Position cache
@@ -310,10 +310,12 @@ rebuilt around one function unit that the three term types share (commit
 0a6be4c). The function unit takes a term every third cycle. A term starts
 its first passes, its entry into the function unit and its last passes as
 each fits a reservation table of the columns and the function unit. The
-core builds three columns for a value of 3 and four for any value from 4
-up. Its unit bench measured 0.270 terms per cycle per lane at four columns
-with 16 tags and 0.146 at three, on a mix of 20% bonds, 35% angles and 45%
-dihedrals (commit 0a6be4c). Four lanes then allow 1.08 terms per cycle at
+core is built for ``MUL_COLUMNS`` of 3 or 4 only. Any other value stops
+elaboration with an error in synthesis, the simulator and Verilator. The
+schedule uses no more than four columns, and 5 or 6 used to build the
+four-column core without notice. Its unit bench measured 0.270 terms per
+cycle per lane at four columns with 16 tags and 0.146 at three, on a mix of
+20% bonds, 35% angles and 45% dihedrals (commit 0a6be4c). Four lanes then allow 1.08 terms per cycle at
 four columns and 0.58 at three.
 
 The core has no backpressure on its output. The lane's scatter window
@@ -331,21 +333,30 @@ are now:
      - Reason
    * - Term slots
      - 5
-     - 4 slots gave 0.221 to 0.228 terms per cycle per lane
+     - 4 slots gave 0.7627
    * - Compute tags
-     - 16
-     - 10 tags gave 0.226 on the worst seed and 11 were enough. All 16 are
-       kept because the interface does not bound the core's latency and a
-       tag costs about a tenth of a slot
+     - 14
+     - 11, 12 and 13 tags gave 0.7808, 0.7832 and 0.7852
    * - Scatter window, columns 0 to 3 (atom position in the term)
      - 6, 6, 5 and 3 rows, 20 entries
-     - One row fewer in column 0, 1 or 2 gave 0.225 or 0.226 on the worst
-       seed. Column 3 takes dihedrals only
+     - One row fewer in column 0, 1, 2 or 3 gave 0.7847, 0.7833, 0.7814
+       or 0.7810. Column 3 takes dihedrals only
+   * - Compute core's term slots (context store)
+     - 11
+     - 10 slots gave 0.7822 and 9 gave 0.7768
+   * - Function unit queue
+     - 4 entries
+     - 2 entries gave 0.7015. The depth must be a power of two
 
-Each size is the smallest that kept at least 0.228 terms per cycle per lane,
-against 0.225 needed, on seeds 1 to 12 of the lane bench's sustained run in
-the four-state simulator (commit 19578a8). That run used the first compute
-core widened to 16 tags and drew the term mix per type, not in chain order.
+The slots and the scatter window were first sized on the lane bench's
+sustained run with the first compute core (commit 19578a8). Every size was
+then measured on the testbench's ``workload`` run at commit 4319f6f, one
+size changed at a time, on seeds 1 to 3 of the four-state simulator. The
+seeds differed by one cycle at most, and the sizes of that commit gave
+0.7860 terms per cycle (5,561 terms in 7,075 cycles). Each size above is
+the smallest that keeps that figure, and the reasons give terms per cycle of
+the whole block. Tags were 16 until this measurement, and 14 to 16 give the
+same figure.
 
 Measured rate
 ~~~~~~~~~~~~~
@@ -407,6 +418,9 @@ dihedrals come in runs that every lane meets at once. With 12 term slots
 and 12 scatter rows a column the workload gives 0.877, and with 16 context
 slots in the core as well 0.884. A sixth term slot gave 0.826 for 498
 registers and was not kept.
+The lane sizes, measured on the rebuilt core at the RTL freeze (commit
+4319f6f, see Compute core), are none of them larger than the rate then
+needed.
 
 .. note::
 
@@ -572,17 +586,17 @@ the register block sits at the south end beside the register port.
        ``bank_sct_``), 2 x 494
      - 988
    * - Term, load and drain buses of ``u_bank2`` and ``u_bank3``
-       (``lane_term_``, ``bank_load_``, ``bank_drain_``), 2 x 365
-     - 730
+       (``lane_term_``, ``bank_load_``, ``bank_drain_``), 2 x 327
+     - 654
    * - ``ctl_`` and ``mon_`` of ``u_bank2`` and ``u_bank3``, 2 x 179
      - 358
    * - In all
-     - 2,076
+     - 2,000
 
 A 70.4 um spine holds 1,956 M3 tracks (36 nm pitch), 1,467 M5 tracks
 (48 nm) and 1,100 M7 tracks (64 nm), 4,523 in all. With about 14% of each
 layer given to power straps and the router's global-routing derating of
-25%, about 2,900 remain, so the spine's vertical routing is about 71% full.
+25%, about 2,900 remain, so the spine's vertical routing is about 69% full.
 At the first placement (``runs/top-first-placement.rst``, commit 0169feb)
 the global route of the top left 41 gcell edges 43 tracks over the derated
 capacity, all with free tracks. The top has not been routed on the current
@@ -604,7 +618,7 @@ partition port table in Verdigris-BGU interface:
    * - ``bank_req_``, ``bank_rsp_``, ``bank_sct_``
      - 9 + 97 + 137 = 243
    * - ``lane_term_``, ``bank_load_``, ``bank_drain_``
-     - 130 + 105 + 130 = 365
+     - 92 + 105 + 130 = 327
    * - ``ctl_``
      - 111
    * - ``mon_``
@@ -612,15 +626,21 @@ partition port table in Verdigris-BGU interface:
    * - Clock, reset and test
      - 8
    * - In all
-     - 1,046
+     - 1,008
 
+The term bus carries only the fields that a lane reads. Bits 41:0 of
+``lane_term_data`` are bits 41:0 of the term record (the four atom indices
+and the low two type bits), and bits 89:42 are bits 47:0 of the parameter
+record. Type bit 42 is zero in every term that is dealt, the streamer has
+already used the parameter index, and no term type uses parameter bits
+63:48, so the spine drops them and 38 pins of the 128-bit bus are saved.
 The turn outputs ``lane_req_turn`` and ``lane_sct_turn`` added two pins to
 the 1,044 of the plan. The edge offers 4,218 M4 tracks (48 nm pitch) and
 3,164 M6 tracks (64 nm), 7,382 in all, so the pins take about one track in
 seven. The flow places pins on every second M4 and M6 track, clear of the
 M6 power straps, in groups from the middle of the edge outward, with the
 494 crossbar pins innermost. Of the edge's 3,080 such slots, that puts the
-1,046 pins on about 70 um of the edge and the crossbar pins on about 33 um
+1,008 pins on about 68 um of the edge and the crossbar pins on about 33 um
 at its middle.
 
 Timing budgets
@@ -917,6 +937,24 @@ one is listed here with its reason.
    * - Commit
      - Change
      - Reason
+   * - eea42e3
+     - The lane has 14 compute tags instead of 16
+     - The partition does not route at 54% (``runs/partition-routing.rst``),
+       so storage that the term rate does not need is cut. The workload run
+       gives 0.7860 terms per cycle with 14, 15 and 16 tags and less with
+       13 (see Compute core). The other lane and compute core sizes were
+       measured in the same way and kept
+   * - 2657dce
+     - ``lane_term_data`` is 90 bits instead of 128, and the term
+       streamer's lookup register and deal queue keep only the bits that
+       it sends
+     - The same routing report. The partition never read term bits 63:42
+       or parameter bits 63:48, so they cost 38 pins and 38 spine wires
+       per partition and 108 spine registers (see Partition pins)
+   * - e306e28
+     - Elaboration stops with an error when ``MUL_COLUMNS`` is not 3 or 4
+     - Values 5 and 6 built the four-column core without notice, so a
+       build could claim columns that it does not have (see Compute core)
    * - ff7c61a
      - The gather window offers a gather out of turn only on the next
        cycle's turn bank
@@ -927,4 +965,3 @@ one is listed here with its reason.
      - The term slots offer an arriving term's gathers in its arrival cycle
      - Every term held its slot one cycle longer than its record needed.
        The workload went from 0.8165 to 0.8200 (``runs/term-rate.rst``)
-

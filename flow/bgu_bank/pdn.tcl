@@ -17,9 +17,10 @@ set lane_east [expr {[um [[[lindex $caches 0] getBBox] xMin]] - $halo_pin_side}]
 # Space the M5 pairs for the lane logic and pack them over the memory column
 #
 # West of the position cache the pairs repeat every 10.8 um, because each pair's M2 to M5 via stacks take M2 to
-# M4 tracks that the lane logic needs. Their straps are 0.216 um wide for less drop along them, and their stacks
-# stay three cuts wide, as under 0.12 um straps. From the cache east, where the memories and the accumulator
-# logic draw most of the power, the pairs repeat every 2.7 um on the same phase.
+# M4 tracks that the lane logic needs. Their straps are 0.216 um wide, since the drop of a large clock buffer
+# halfway between two pairs is bounded by the rails and the stacks rather than by the strap pitch. From the cache
+# east, where the memories and the accumulator logic draw most of the power, the pairs repeat every 2.7 um on
+# the same phase.
 set strap_offset 0.3
 set lane_pitch 10.8
 set dense_pitch 2.7
@@ -42,7 +43,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $dense_pit
   -number_of_straps $dense_pairs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Reach the memories' M4 supply bars with denser M5

@@ -5,10 +5,11 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and straps of the spine and strip, M7 across the partitions, M8 and M9 mesh
+# Draw the rails and straps of the spine and strip, and the M7, M8 and M9 mesh
 #
-# Each rail's M9 straps repeat every 40 um, so that the feed points of a rail
-# stand on a 40 um grid.
+# M8 and M9 carry only supplies. Each rail has an M8 strap every 10 um and an M9 strap every 20 um, 1.6 um wide,
+# so that the bumps of a rail, 40 um apart, stand on crossings of its own M8 and M9 straps
+# (flow/scripts/power_sources.tcl).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -30,8 +31,8 @@ puts [format "grid: spine M5 straps from %.3f um, every %.1f um" [expr {$spine_w
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -39,9 +40,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M6 strap pins meet the M7 straps
+# Feed the partitions' M6 strap pins from M7 pairs counted from each partition's outline
+#
+# The pairs stand at both ends and across the middle of every pin strap in either orientation, with the
+# others evenly between, because the drop at a partition's pins is read where the pin straps end and at their
+# middle. The core grid's M7 straps stop at the partitions.
+set bank_width [um [[[ord::get_db] findMaster bgu_bank] getWidth]]
+set bank_strap_edge 0.4
+set bank_strap_pitch [expr {($bank_width - 2 * $bank_strap_edge - 1.632) / 12}]
+puts [format "grid: partition M7 pairs every %.3f um from %.1f um inside each outline" $bank_strap_pitch $bank_strap_edge]
 define_pdn_grid -name partitions -macro -cells {bgu_bank} -orient {R0 MY} -halo {0 0 0 0} -voltage_domains CORE
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch $bank_strap_pitch -offset $bank_strap_edge
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # Memories: denser M5 down to their M4 supply bars
 define_pdn_grid -name memories -macro -cells {fakeram_256x64} -orient {R0 MY} \

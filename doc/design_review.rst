@@ -271,9 +271,94 @@ across a core reset.
 Later changes
 -------------
 
-A later change to the architecture is reviewed in the same way and adds its
-rows here. The second round of RTL changes has not been reviewed yet: the
-shared function unit of the compute core (0a6be4c), the hold from the
-scatter window in place of reserved entries (19578a8), the arbiters' turn
-priority (a659fba) and the partition outline that follows the synthesized
-area (156b3ba).
+The changes after the second review were reviewed together, on the
+requirements and the specification only: the shared function unit of the
+compute core (0a6be4c), the hold from the scatter window in place of
+reserved entries (19578a8), the arbiters' turn priority (a659fba), the
+partition outline that follows the synthesized area (156b3ba), and after the
+RTL freeze the lane's 14 tags (eea42e3), the 90-bit term bus (2657dce), the
+``MUL_COLUMNS`` check (e306e28), the two gather offer changes (ff7c61a,
+4a3bb69) and the partition's minimum input delays. The turn priority, the
+shared function unit, the outline arithmetic, the narrower term bus, the
+out-of-turn gathers on the next turn bank and the tag count's freedom from
+deadlock were each worked through a case and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 22
+     - Read as a hold decided from the column's state before the edge, a
+       column of the scatter window with one free row takes dihedral A's
+       update at cycle t, and dihedral B's update at t + 1 then finds it
+       full, because the hold decided at t acts only at t + 2.
+     - Serious
+     - No change to the RTL: the window already decides the hold from each
+       column's state after the edge (entries in use, plus the writes, less
+       the entry leaving), and a completion is taken only without hold. The
+       specification's Compute core section now states the rule exactly.
+     - The assertion ``insert_into_free_entry`` in every testbench run at
+       both levels, including ``workload`` and ``collide``, which pass
+       (``make bench-run`` at 3392e18).
+   * - 23
+     - A gather offered in the term's arrival cycle (4a3bb69) runs from the
+       ``lane_term_data`` pins through the bank compare, the slot priority
+       and the request port's load, in the 140.6 ps that the crossbar share
+       leaves inside the partition.
+     - Moderate
+     - Judged on the placed and routed partition: the path is timed by the
+       partition's sign-off with its 85% input delay.
+     - The partition's placed timing and sign-off slack (``runs/`` record
+       of the closure build).
+   * - 24
+     - The minimum input delays keep two thirds of arrivals that might not
+       hold the skew between the spine's registers and a partition's, so a
+       spine register clocked 40 ps early would bring ``lane_term_data``
+       under its 50 ps.
+     - Moderate
+     - The arrivals were measured flat on the routed freeze build with both
+       trees in place, so they include that skew. ``make measure-flat``
+       measures them on every build and fails when one falls below its
+       minimum.
+     - ``measure-flat`` (``scripts/measure_port_hold.tcl``), seen to fail
+       with a budget raised to 85 ps.
+   * - 25
+     - In ``shift`` the only partition input that the scan path times is
+       ``scan_in``, whose minimum of 50 ps rested on a functional arrival.
+     - Minor
+     - ``scan_in`` keeps a minimum of 0 in ``shift``.
+     - The partition's ``shift`` hold in sign-off.
+   * - 26
+     - ``MUL_COLUMNS`` of 3 still elaborates, though three columns give 0.500
+       terms per cycle against the requirements' 0.75 at three.
+     - Minor
+     - 3 is kept as a smaller configuration for experiments and stated as
+       missing its rate target (specification, Compute core). The product
+       setting is 4.
+     - The compute unit bench at 3 and 4 columns.
+   * - 27
+     - The tag cut to 14 was measured at 0.786 terms per cycle, before the
+       gather changes raised the rate, so 14 tags might sit below the knee.
+     - Minor
+     - Measured again after the merge: 14 tags with both gather changes
+       give 0.8200, the same as 16 tags with them (``runs/term-rate.rst``).
+     - ``workload`` at 3392e18.
+   * - 28
+     - The specification still gave the pin edge, track counts and spine
+       strip of the outline before the freeze (202.5 um, 427.1 um).
+     - Minor
+     - The figures are recomputed for 212.49 um and 447.12 um.
+     - Specification, Partition pins.
+   * - 29
+     - The specification said the multiplier columns are not the limit,
+       while a run of dihedrals on four columns allows a lane 4/19 terms per
+       cycle and caps the block near 0.84.
+     - Minor
+     - The throughput discussion now counts the four-column cap among the
+       causes of the miss.
+     - Specification, Measured rate.

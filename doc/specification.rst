@@ -315,13 +315,21 @@ elaboration with an error in synthesis, the simulator and Verilator. The
 schedule uses no more than four columns, and 5 or 6 used to build the
 four-column core without notice. Its unit bench measured 0.270 terms per
 cycle per lane at four columns with 16 tags and 0.146 at three, on a mix of
-20% bonds, 35% angles and 45% dihedrals (commit 0a6be4c). Four lanes then allow 1.08 terms per cycle at
-four columns and 0.58 at three.
+20% bonds, 35% angles and 45% dihedrals (commit 0a6be4c). Four lanes then
+allow 1.08 terms per cycle at four columns and 0.58 at three. A build with
+three columns therefore misses the requirements' 0.75 at three columns (the
+workload gave 0.500, ``runs/first_synthesis.rst``), and 3 is kept only as a
+smaller configuration for experiments, not as a product setting.
 
 The core has no backpressure on its output. The lane's scatter window
-stops it instead, through the core's ``hold`` input, for the next cycle
-when a column of the window is full and a term inside the core will write
-to it. Before commit 19578a8 the window reserved an entry for every update
+stops it instead, through the core's registered ``hold`` input. At each
+edge the window counts each column's entries as they will stand after that
+edge (the entries in use, plus the updates written at the edge, less the one
+that leaves for the scatter port), and sets ``hold`` for the next cycle when
+a column has no free entry and a term inside the core uses that column. A
+completion is taken only in a cycle without ``hold``, so a write never
+finds its column full, and the assertion ``insert_into_free_entry`` checks
+this on every testbench run. Before commit 19578a8 the window reserved an entry for every update
 that the core could still deliver, which took 44 entries. The lane sizes
 are now:
 
@@ -403,8 +411,11 @@ block:
 
 The block misses the 0.9 target by 0.080 terms per cycle, and the miss is an
 open item of sign-off. The records make three causes unlikely. The
-multiplier columns are not the limit, because the first core ran as fast
-with 4 columns as with 6 and the rebuilt core gains nothing above 4. The
+multiplier columns are not the limit on the whole mix, because the first
+core ran as fast with 4 columns as with 6. In a run of dihedrals, though,
+four columns allow a lane one term in 19 cycles (0.21 terms per cycle), so
+a stretch of dihedrals that every lane meets at once caps the block near
+0.84, and the rebuilt core cannot use more than four columns. The
 crossbar's turn order is not the limit, because every turn-bank gather was
 granted in its first cycle at commit a659fba. The compute core alone is not
 the limit, because its schedule allows 1.08 terms per cycle on four lanes.
@@ -486,7 +497,7 @@ because the top has no horizontal signal layer over a partition.
 
 Inside a partition the four register files stand in one column along the far
 edge (4 x 33.6 = 134.4 um of macro, about 144 um with the halos between
-them), centred on the 202.5 um height. The position cache stands in a
+them), centred on the partition's height. The position cache stands in a
 column between the lane logic and the accumulator logic, each with its pins
 toward the spine side. The crossbar pins sit at the middle of the
 spine-facing edge, with the load, drain and term pins beside them. In the
@@ -570,7 +581,7 @@ and the router leaves violations, as recorded in
 
 The spine needs 1,042 + 2,106.7 = 3,149 um\ :sup:`2`, its cells at the
 first synthesis (``runs/first_synthesis.rst``) and its macros, which fills
-about 10% of a 70.4 x 427.1 um strip. Its width comes from its routing.
+about 10% of the 70.4 um wide strip that runs the die's height. Its width comes from its routing.
 The timed buses that cross the spine north-south, between the south
 partitions' crossbar pins and the arbiters at mid-height, are counted
 below, with the static buses of the north pair added on the assumption that
@@ -605,7 +616,7 @@ die.
 Partition pins
 ~~~~~~~~~~~~~~
 
-Every partition pin sits on the 202.5 um spine-facing edge. Counted from the
+Every partition pin sits on the 212.49 um spine-facing edge. Counted from the
 partition port table in Verdigris-BGU interface:
 
 .. list-table::
@@ -635,12 +646,12 @@ record. Type bit 42 is zero in every term that is dealt, the streamer has
 already used the parameter index, and no term type uses parameter bits
 63:48, so the spine drops them and 38 pins of the 128-bit bus are saved.
 The turn outputs ``lane_req_turn`` and ``lane_sct_turn`` added two pins to
-the 1,044 of the plan. The edge offers 4,218 M4 tracks (48 nm pitch) and
-3,164 M6 tracks (64 nm), 7,382 in all, so the pins take about one track in
-seven. The flow places pins on every second M4 and M6 track, clear of the
+the 1,044 of the plan. The edge offers 4,427 M4 tracks (48 nm pitch) and
+3,320 M6 tracks (64 nm), 7,747 in all, so the pins take about one track in
+eight. The flow places pins on every second M4 and M6 track, clear of the
 M6 power straps, in groups from the middle of the edge outward, with the
-494 crossbar pins innermost. Of the edge's 3,080 such slots, that puts the
-1,008 pins on about 68 um of the edge and the crossbar pins on about 33 um
+494 crossbar pins innermost. Of the edge's 3,554 such slots, that puts the
+1,008 pins on about 62 um of the edge and the crossbar pins on about 30 um
 at its middle.
 
 Timing budgets
@@ -802,13 +813,18 @@ of the four instances, so they hold in both orientations (R0 and MY):
    * - ``rst_n``, ``ctl_*``, ``bank_load_*``, ``bank_drain_ready``
      - 89.4 ps (``u_bank0/ctl_box_y[28]``)
      - 50 ps
-   * - Every input in ``shift``
+   * - Every input in ``shift`` but ``scan_in``
      - 89.4 ps
      - 50 ps
+   * - ``scan_in`` in ``shift``
+     - Not measured in ``shift``
+     - 0
 
-The arrivals were measured on the RTL freeze build
-(``runs/rtl-freeze-signoff.rst``), and ``make measure-flat`` checks them
-again on every build. Outputs keep a minimum delay of 0, so that an output
+The arrivals were measured flat on the routed RTL freeze build, with the
+trees of both levels in place and extracted parasitics
+(``runs/rtl-freeze-signoff.rst``), so they include the skew between the
+spine's registers and each partition's. ``make measure-flat`` measures them
+again on every build and fails when an arrival falls below its minimum. Outputs keep a minimum delay of 0, so that an output
 never changes before the clock edge. What the capture side beyond a
 partition output needs is repaired in the top and signed off against the
 partition's timing views. The test inputs are held constant in ``func``
@@ -842,9 +858,10 @@ not on a separate macro tree.
 
 At the first placement, on a 359.9 x 322.4 um die, the partition's own tree
 took 249 to 276 ps and the top brought the partition's registers to about
-545 ps (``runs/top-first-placement.rst``, commit 0169feb). The top's tree
-has not been built on the current die, so the 595 ps limit is not yet
-checked with the longer trunk.
+545 ps (``runs/top-first-placement.rst``, commit 0169feb). On the RTL
+freeze die (319.248 x 447.12 um) the routed tree of both levels gave 603.1
+ps of insertion and 103.8 ps of skew flat at the slow corner
+(``runs/rtl-freeze-signoff.rst``).
 
 Power and IR drop
 -----------------

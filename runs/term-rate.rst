@@ -228,6 +228,15 @@ freeze and 0.8096 with attempts 1 and 2, where lanes wait for a free tag in
 and each gain is measured at 16 tags. Narrowing ``lane_term_data`` reaches
 neither attempt, because the slots read only bits 41:0 and 111:64.
 
+With the 14 tags of eea42e3 merged beside both attempts (commit 3392e18),
+the workload run gives 0.8200 terms per cycle on seed 1, the same as with
+16 tags:
+
+.. code-block:: text
+
+   account: 5561 terms issued and 18326 updates added, 0.8200 terms and 2.7022 updates per cycle
+   bench: workload finished after 9859 cycles with 0 errors
+
 Checks
 ------
 

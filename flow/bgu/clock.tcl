@@ -6,13 +6,14 @@ set slvt_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx
 # Clock tree delay of a partition's clock pin in its timing model
 #
 # Without a slew the largest entry of the table is returned, otherwise the
-# entry interpolated at that input slew.
-proc model_clock_tree_delay {lib_file {slew ""}} {
+# entry interpolated at that input slew. The arc is max_clock_tree_path or
+# min_clock_tree_path.
+proc model_clock_tree_delay {lib_file {slew ""} {path max_clock_tree_path}} {
   set stream [open $lib_file]
   set text [read $stream]
   close $stream
   set pin [string first {pin("clk")} $text]
-  set arc [string first max_clock_tree_path $text $pin]
+  set arc [string first $path $text $pin]
   if {$pin < 0 || $arc < 0} {
     return 0.0
   }
@@ -344,7 +345,16 @@ set partition_clock_pins [get_pins [lmap iterm [dict values $partition_pins] {
 }]]
 set pin_arrival [mean [lmap pin $partition_clock_pins {get_property $pin arrival_max_rise}]]
 set pin_slew [tcl::mathfunc::max {*}[lmap pin $partition_clock_pins {get_property $pin slew_max_rise}]]
-set spine_aim [expr {$pin_arrival + [model_clock_tree_delay $partition_lib $pin_slew]}]
+# Aim the spine at the middle of the partition's own tree
+#
+# Aimed at the partition's latest sink, the spine's registers came out above every partition register, and they
+# set the insertion delay across both levels (595.5 ps against 595).
+set partition_latest [model_clock_tree_delay $partition_lib $pin_slew max_clock_tree_path]
+set partition_earliest [model_clock_tree_delay $partition_lib $pin_slew min_clock_tree_path]
+if {$partition_earliest <= 0.0 || $partition_latest <= 0.0} {
+  error "the partition's timing view carries no clock tree path"
+}
+set spine_aim [expr {$pin_arrival + ($partition_earliest + $partition_latest) / 2}]
 puts [format "clock: partition pins at %.1f ps with %.1f ps slew, spine aimed at %.1f ps" $pin_arrival $pin_slew $spine_aim]
 set stages {}
 set stage_delay [expr {[get_property [get_pins clkspine_root/Y] arrival_max_rise] -

@@ -187,10 +187,15 @@ early-bgu_bank: $(BANK_DIR)/3_1_gplace.odb
 early-bgu: $(TOP_NETLIST)
 	signoff run -j $(THREADS) signoff/bgu.toml --early $(TOP_NETLIST)
 
-CI_CHECKS := bench-bgu_bank bench-bgu bank-gplace equivalence early-bgu_bank early-bgu check-gplace-bgu_bank
+# The two bench checks, whose mutant runs take most of the time, run beside the partition's flow and the checks
+# that read it. THREADS is shared out: one for the flow and, of the rest, five sevenths for the top's bench.
+CI_FLOW_CHECKS := bank-gplace equivalence early-bgu_bank early-bgu check-gplace-bgu_bank
+CI_TOP_THREADS = $(shell echo $$(( ($(THREADS) - 1) * 5 / 7 > 1 ? ($(THREADS) - 1) * 5 / 7 : 1 )))
+CI_BANK_THREADS = $(shell echo $$(( $(THREADS) - 1 - $(CI_TOP_THREADS) > 1 ? $(THREADS) - 1 - $(CI_TOP_THREADS) : 1 )))
 
 test:
-	@scripts/run_checks.sh $(CI_CHECKS)
+	@scripts/run_checks.sh --side-by-side "$(CI_TOP_THREADS):bench-bgu" "$(CI_BANK_THREADS):bench-bgu_bank" \
+	  "1:$(CI_FLOW_CHECKS)"
 
 ci: test
 

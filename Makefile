@@ -188,9 +188,10 @@ early-bgu: $(TOP_NETLIST)
 	signoff run -j $(THREADS) signoff/bgu.toml --early $(TOP_NETLIST)
 
 # The two bench checks, whose mutant runs take most of the time, run beside the partition's flow and the checks
-# that read it. THREADS is shared out: one for the flow and, of the rest, five sevenths for the top's bench.
+# that read it. THREADS is shared out by the mutant runs' share of the work: one thread for the flow and, of the
+# rest, four sevenths for the top's bench (runs/ci-time.rst).
 CI_FLOW_CHECKS := bank-gplace equivalence early-bgu_bank early-bgu check-gplace-bgu_bank
-CI_TOP_THREADS = $(shell echo $$(( ($(THREADS) - 1) * 5 / 7 > 1 ? ($(THREADS) - 1) * 5 / 7 : 1 )))
+CI_TOP_THREADS = $(shell echo $$(( (($(THREADS) - 1) * 4 + 3) / 7 > 1 ? (($(THREADS) - 1) * 4 + 3) / 7 : 1 )))
 CI_BANK_THREADS = $(shell echo $$(( $(THREADS) - 1 - $(CI_TOP_THREADS) > 1 ? $(THREADS) - 1 - $(CI_TOP_THREADS) : 1 )))
 
 test:

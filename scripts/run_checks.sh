@@ -1,8 +1,5 @@
 #!/bin/bash
 # Run make targets as checks and count them
-#
-# Each argument is a check. With --side-by-side each argument is a group instead, written "THREADS:target
-# target ...": a group runs its checks in order with its own THREADS, and the groups run at the same time.
 
 set -uo pipefail
 
@@ -15,7 +12,8 @@ if [ "${1:-}" = --side-by-side ]; then
   shift
 fi
 
-# Split the arguments into groups of checks
+# Split the arguments into groups. Each argument is a check, or with --side-by-side a group written
+# "THREADS:target target ...", whose checks run in order with their own THREADS while the groups run at once.
 groups=()
 shares=()
 if [ $side_by_side -eq 1 ]; then

@@ -29,6 +29,8 @@ The groups share no build step, and each sign-off run writes to a folder of
 its own, so they can run at once. Synthesis runs once, in the flow group.
 ``.ci/run`` pins ``THREADS`` at 8, and ``scripts/run_checks.sh`` prints each
 check's time and the wall time at the end.
+With a group that held a target which does not exist, the script counted
+that check as failed, printed the tail of its log and exited 1.
 
 Results
 -------

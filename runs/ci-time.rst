@@ -73,8 +73,12 @@ After, ``.ci/run`` ran in a fresh clone of commit 645225f with an empty
      - not run
      - 795
 
-Other jobs shared the machine during both runs (load average about 10
-before and 15 to 16 after, on 15 cores), so an idle machine will be faster.
+A second ``.ci/run`` in a fresh clone of commit 440ef34, which adds only
+this record's last lines, passed in 795 s as well (790 s of ``make test``,
+with ``bench-bgu`` at 778 s and the flow group at 790 s).
+
+Other jobs shared the machine during all three runs (load average about 10
+before and 14 to 16 after, on 15 cores), so an idle machine will be faster.
 The flow group and the top's bench now end within a minute of each other.
 The flow group's time is mostly the partition's early sign-off, whose timing
 checks took 598 s on one thread against 211 s on four. The top's mutant

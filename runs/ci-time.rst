@@ -29,6 +29,7 @@ The groups share no build step, and each sign-off run writes to a folder of
 its own, so they can run at once. Synthesis runs once, in the flow group.
 ``.ci/run`` pins ``THREADS`` at 8, and ``scripts/run_checks.sh`` prints each
 check's time and the wall time at the end.
+
 With a group that held a target which does not exist, the script counted
 that check as failed, printed the tail of its log and exited 1.
 
@@ -73,8 +74,9 @@ After, ``.ci/run`` ran in a fresh clone of commit 645225f with an empty
      - not run
      - 795
 
-A second ``.ci/run`` in a fresh clone of commit 440ef34, which adds only
-this record's last lines, passed in 795 s as well (790 s of ``make test``,
+A second ``.ci/run`` in a fresh clone of commit 440ef34, which differs from
+645225f in this record and a comment of the checks script, passed in 795 s as
+well (790 s of ``make test``,
 with ``bench-bgu`` at 778 s and the flow group at 790 s).
 
 Other jobs shared the machine during all three runs (load average about 10

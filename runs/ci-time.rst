@@ -76,8 +76,8 @@ After, ``.ci/run`` ran in a fresh clone of commit 645225f with an empty
 
 A second ``.ci/run`` in a fresh clone of commit 440ef34, which differs from
 645225f in this record and a comment of the checks script, passed in 795 s as
-well (790 s of ``make test``,
-with ``bench-bgu`` at 778 s and the flow group at 790 s).
+well (790 s of ``make test``, with ``bench-bgu`` at 778 s and the flow group
+at 790 s).
 
 Other jobs shared the machine during all three runs (load average about 10
 before and 14 to 16 after, on 15 cores), so an idle machine will be faster.

@@ -75,12 +75,17 @@ foreach supply {VDD VSS} {
       }
       incr bumps
       for {set offset [expr {-$bump_width / 2}]} {$offset <= $bump_width / 2 + 1e-6} {set offset [expr {$offset + $point_step}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+        lappend points [list $x [expr {$y + $offset}]]
       }
     }
   }
-  lappend lines "sources.$supply = \[[join [lsort -unique $points] {, }]\]"
-  puts "power: $bumps bumps, [llength [lsort -unique $points]] feed points on $supply"
+  set points [lsort -real -index 0 [lsort -real -index 1 $points]]
+  set entries {}
+  foreach point $points {
+    lappend entries [format {["M9", %.3f, %.3f]} {*}$point]
+  }
+  lappend lines "sources.$supply = \[[join $entries {, }]\]"
+  puts "power: $bumps bumps, [llength $entries] feed points on $supply"
 }
 set stream [open $::env(SOURCES_OUT) w]
 puts $stream [join $lines \n]

@@ -133,6 +133,15 @@ $(BUILD)/$(1)/final/picture.png: $(BUILD)/$(1)/final/$(1).gds scripts/gds_pictur
 endef
 $(foreach level,bgu_bank bgu,$(eval $(call gds_picture,$(level))))
 
+# Drop map of a level from the voltage files of its sign-off's IR check
+drop_map_lefs = $(wildcard $(BANK_MACROS:%=$(KIT_LEF_DIR)/%.lef) $(TOP_MACROS:%=$(KIT_LEF_DIR)/%.lef) $(BANK_DIR)/views/bgu_bank.lef)
+drop_map_bin_bgu_bank := 1
+drop_map_bin_bgu := 2
+$(BUILD)/%/drop_map.png: $(BUILD)/signoff/%/ir/VDD.voltage.csv $(BUILD)/signoff/%/ir/VSS.voltage.csv scripts/drop_map.py
+	@echo "layout: drop map of $*"
+	@scripts/drop_map.py --vdd $(word 1,$^) --vss $(word 2,$^) --limits signoff/$*.limits.toml \
+	  --def $(BUILD)/$*/final/$*.def $(addprefix --lef ,$(drop_map_lefs)) --bin $(drop_map_bin_$*) -o $@
+
 .PHONY: bank-gplace bank-place bank-route bank-final top-place top-route top-final check-floorplan
 bank-gplace: $(BANK_DIR)/3_1_gplace.odb
 bank-place: $(BANK_DIR)/3_2_place.odb

@@ -32,8 +32,8 @@ puts [format "grid: %d M5 pairs every %.1f um west of %.3f um, %d pairs every %.
 
 # Draw the rails, the M5 straps and the M6 straps that are the partition's supply pins
 #
-# The M6 pairs repeat every 10.8 um at a fixed offset, since the top's M7 straps and its vias to these pins are
-# drawn for them in both orientations.
+# The M6 pairs stay every 10.8 um at a fixed offset, because they are the pins that the top's M7 straps join in
+# both orientations, and the signal pins of the west edge are placed clear of them.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

@@ -195,8 +195,13 @@ CI_TOP_THREADS = $(shell echo $$(( (($(THREADS) - 1) * 4 + 3) / 7 > 1 ? (($(THRE
 CI_BANK_THREADS = $(shell echo $$(( $(THREADS) - 1 - $(CI_TOP_THREADS) > 1 ? $(THREADS) - 1 - $(CI_TOP_THREADS) : 1 )))
 
 test:
-	@scripts/run_checks.sh --side-by-side "$(CI_TOP_THREADS):bench-bgu" "$(CI_BANK_THREADS):bench-bgu_bank" \
+	@scripts/run_checks.sh --side-by-side "$(CI_TOP_THREADS):bench-bgu" "$(CI_BANK_THREADS):bench-bgu_bank lane-bench" \
 	  "1:$(CI_FLOW_CHECKS)"
+
+# The lane's own bench, which checks the scatter window's hold cycle by cycle
+.PHONY: lane-bench
+lane-bench:
+	@$(MAKE) --no-print-directory -C tests/unit/lane BUILD_DIR=$(abspath $(BUILD))/lane/unit
 
 ci: test
 

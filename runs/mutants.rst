@@ -93,7 +93,14 @@ mutant. On a copy of the lane with the mutant it fails in four states::
    ERROR cycle 4358: hold 0, expected 1 (columns hold 4 1 5 0)
 
 Sign-off's mutant check runs only the top's bench, so the mutant stays a
-survivor there. The lane bench is not part of ``make test``.
+survivor there. The lane bench is now part of ``make test`` (``make
+lane-bench``, about 40 s). With the narrower term bus and 14 tags merged
+(commit 3392e18 and later), a copy of the RTL with the mutant fails it in
+Verilator, and the unchanged RTL passes on seeds 1 to 3 in both simulators::
+
+   ERROR cycle 3184: hold 0, expected 1 (columns hold 2 6 5 2)
+   ERROR cycle 7412: hold 0, expected 1 (columns hold 4 6 1 1)
+   %Error: tb_bgu_lane.sv:1025: Assertion failed in tb: lane unit bench failed
 
 Not run
 -------

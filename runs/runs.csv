@@ -40,3 +40,6 @@ rtl-freeze-signoff,2026-12-21,6ffb769,bgu_bank,6_final,-234.5,-155589.3,-13.3,"5
 rtl-freeze-signoff,2026-12-21,7d09639,bgu_bank,signoff,-228.4,,-11.0,,100163,26437.2,65413,"FAIL: 19 passed; failed rtl, ir 1.98%, clocks, record; open routing, drc, lvs, slack, electrical"
 rtl-freeze-signoff,2026-12-21,9122011,bgu,6_final,21.2,0.0,3.0,"0.2% of the die over capacity",0,142740.7,7215,"die 319.248 x 447.12 um; spine M5 straps from the partitions' pin edge"
 rtl-freeze-signoff,2026-12-21,9122011,flat,func slow,-166.1,-260676.2,-12.3,,,,,"crossbar hops +34.8 to +111.8 ps; insertion 603.1 ps, spread 103.8 ps, port registers within 1.3 ps"
+ir-drop,2026-12-22,bf96b7c,bgu_bank,signoff ir,,,,,,,,"rebuilt with M5 pairs every 2.7 um from the position cache east: drop 0.813% VDD and 0.808% VSS at a register file; 1.095% on the RTL freeze placement at a lane clock buffer"
+ir-drop,2026-12-22,bf96b7c,bgu_bank,5_route,-238.8,-138512.7,-17.5,"151,094 tracks over global-route capacity (RTL freeze grid 150,951)",122094,,,"router violations after 8 rounds; 100,163 after 7 with the RTL freeze grid"
+ir-drop,2026-12-22,5fdc1fe,bgu,estimate,,,,,,,,"OpenROAD drop on the RTL freeze layout with the new grid and bumps: 1.06% VDD and 1.34% VSS (RTL freeze 5.36% and 2.87%)"

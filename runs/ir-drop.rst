@@ -69,11 +69,11 @@ global routing of its placement:
      - 1.98%
      - 1.93%
      - 138,813
-   * - Pairs every 2.16 um from the cache east
+   * - Pairs every 2.7 um from the cache east (bf96b7c)
      - 1.03%
      - 1.00%
-     -
-   * - The same and M6 pairs every 5.4 um
+     - 140,651
+   * - Pairs every 2.16 um from the cache east and M6 pairs every 5.4 um
      - 0.85%
      - 0.84%
      - 157,067

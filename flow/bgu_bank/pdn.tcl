@@ -16,10 +16,11 @@ set lane_east [expr {[um [[[lindex $caches 0] getBBox] xMin]] - $halo_pin_side}]
 
 # Space the M5 pairs for the lane logic and pack them over the memory column
 #
-# West of the position cache the pairs repeat every 10.8 um with 0.12 um straps, because each pair's M2 to M5 via
-# stacks take M2 to M4 tracks that the lane logic needs. A large clock buffer placed halfway between two pairs
-# can then reach the limit (runs/ir-drop.rst). From the cache east, where the memories and the accumulator logic
-# draw most of the power, the pairs repeat every 2.7 um on the same phase.
+# West of the position cache the pairs repeat every 10.8 um, because each pair's M2 to M5 via stacks take M2 to
+# M4 tracks that the lane logic needs. Their straps are 0.216 um wide, since the drop of a large clock buffer
+# halfway between two pairs is bounded by the rails and the stacks rather than by the strap pitch. From the cache
+# east, where the memories and the accumulator logic draw most of the power, the pairs repeat every 2.7 um on
+# the same phase.
 set strap_offset 0.3
 set lane_pitch 10.8
 set dense_pitch 2.7
@@ -36,7 +37,7 @@ puts [format "grid: %d M5 pairs every %.1f um west of %.3f um, %d pairs every %.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $lane_pitch -offset $strap_offset \
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch $lane_pitch -offset $strap_offset \
   -number_of_straps $lane_pairs
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $dense_pitch -offset $dense_offset \
   -number_of_straps $dense_pairs

@@ -163,10 +163,13 @@ check-floorplan-bgu_bank:
 check-floorplan-bgu:
 	@$(MAKE) --no-print-directory check-floorplan LEVEL=bgu STAGE=6_final BANK_ABSTRACT_STAGE=6_final
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
+
 signoff-bgu_bank:
-	signoff run -j $(THREADS) signoff/bgu_bank.toml
+	signoff run -j $(THREADS) signoff/bgu_bank.toml $(SIGNOFF_FLAGS)
 signoff-bgu:
-	signoff run -j $(THREADS) signoff/bgu.toml
+	signoff run -j $(THREADS) signoff/bgu.toml $(SIGNOFF_FLAGS)
 
 signoff:
 	@$(MAKE) --no-print-directory BANK_ABSTRACT_STAGE=6_final synth bank-final top-final power-sources

@@ -510,37 +510,43 @@ Sizes
 
 The plan sized the partition from an estimate of 24,000 cells, which gave an
 outline of 75.7 x 150 um and a die of 221 x 322 um. That estimate does not
-hold. At RTL freeze the partition synthesizes to 65,413 logic cells, 2.7
-times the estimate, while its cells average about 0.16 um\ :sup:`2`, close to
-the plan's 0.15. The outline therefore follows the synthesized area at 54%
-utilization, with every flop that goes on a scan chain counted at the area
-of its scan twin, since the layout flow swaps them in after the floorplan.
-The height is chosen so that the die keeps its 1.4:1 shape. The figures
-below are those of the synthesis at the RTL freeze commit, 6ffb769.
+hold. At the first RTL freeze the partition synthesized to 65,413 logic
+cells, 2.7 times the estimate, while its cells average about 0.16
+um\ :sup:`2`, close to the plan's 0.15. The outline therefore follows the
+synthesized area at 54% utilization, with every flop that goes on a scan
+chain counted at the area of its scan twin, since the layout flow swaps them
+in after the floorplan. The height is chosen so that the die keeps its 1.4:1
+shape. The figures below are those of the synthesis at the first freeze
+(6ffb769) and at the second (3392e18, see RTL freeze).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Derivation
-     - Value
+     - First freeze
+     - Second freeze
    * - Standard cells
-     - 65,413 cells, 10,482.3 um\ :sup:`2`, with 17,328 flops counted as
-       scan flops
-     - 11,745.5 um\ :sup:`2`
+     - Synthesized cells with every chained flop counted as its scan flop
+     - 65,413 cells, 17,328 flops, 11,745.5 um\ :sup:`2`
+     - 66,594 cells, 17,242 flops, 11,816.3 um\ :sup:`2`
    * - Macros
      - 1,404.5 + 4 x 280.9
      - 2,528.1 um\ :sup:`2`
+     - 2,528.1 um\ :sup:`2`
    * - Outline area
-     - (11,745.5 + 2,528.1) / 0.54
+     - (cells + macros) / 0.54
      - 26,432.6 um\ :sup:`2`
+     - 26,563.7 um\ :sup:`2`
    * - Partition height h
-     - Solves 2h + 22 = 1.4 (2 x 26,432.6 / h + 70), rounded up to whole
+     - Solves 2h + 22 = 1.4 (2 x area / h + 70), rounded up to whole
        0.27 um rows, at least 150 um for the register-file column
      - 212.49 um (787 rows)
+     - 213.03 um (789 rows)
    * - Partition width
-     - 26,432.6 / 212.49, rounded up to the 0.432 um grid
+     - Area / h, rounded up to the 0.432 um grid
      - 124.416 um
+     - 124.848 um
 
 In the height's equation, 22 um is the south strip and the channel, and
 70 um the spine. The die then follows:
@@ -551,28 +557,42 @@ In the height's equation, 22 um is the south strip and the channel, and
    * - Dimension
      - Derivation
      - Plan (um)
-     - At RTL freeze (um)
+     - First freeze (um)
+     - Second freeze (um)
    * - Partition
      - From the outline above
      - 75.7 x 150
      - 124.416 x 212.49
+     - 124.848 x 213.03
    * - Spine width
      - From its routing, rounded up to the 0.432 um grid
      - 70
+     - 70.416
      - 70.416
    * - Die width
      - Two partitions and the spine
      - 221
      - 319.248
+     - 320.112
    * - Die height
-     - Strip (12.096), two partitions and the channel (10.038), rounded up
-       to whole rows
+     - Strip (12.096), two partitions and the channel, rounded up to whole
+       rows
      - 322
      - 447.12
+     - 448.47
    * - Aspect
      - Height over width
      - 1.46
      - 1.40
+     - 1.40
+
+The second freeze's outline is 0.6% over the area that the specification's
+limits lock (26,438 um\ :sup:`2` for the partition and 142,743
+um\ :sup:`2` for the top). The cuts after the first freeze took 86 flops
+off, but synthesis now names array registers bit by bit, so that sign-off
+can pair them with the RTL, and its cell count moves by about 1,000 cells
+between equivalent inputs. Both areas stand as open goals in
+``signoff/pending``.
 
 The partition does not route cleanly at this outline. Its wires need about
 10 to 15% more horizontal tracks than M2, M4 and M6 give in the lane logic,
@@ -943,10 +963,12 @@ This is a pattern constraint for test integration.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6ffb769. The partition's outline is 124.416 x
-212.49 um and the die 319.248 x 447.12 um, derived in Sizes. Later RTL
-changes need a reason from a report, a review or a failing test, and each
-one is listed here with its reason.
+The RTL was first frozen at commit 6ffb769, with a partition outline of
+124.416 x 212.49 um and a die of 319.248 x 447.12 um. The changes below,
+each with its reason, led to the second freeze at commit 3392e18, whose
+outline is 124.848 x 213.03 um and die 320.112 x 448.47 um (see Sizes).
+Later RTL changes need a reason from a report, a review or a failing test,
+and each one is listed here with its reason.
 
 .. list-table::
    :header-rows: 1

@@ -123,12 +123,15 @@ $(BUILD)/%/picture.png: $(BUILD)/%/3_2_place.odb flow/scripts/picture.tcl
 	@convert $(BUILD)/$*/picture_full.png -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$@
 PICTURE_WIDTH ?= 480
 
-# Picture of a level's final GDS, routing layers only
+# Picture of a level's final GDS, on M2 to M4 only
+#
+# The supply straps of M5 to M7 cover the partitions in the picture, while M2 to M4 show the macros, the cell
+# rows, the spine and the channels.
 define gds_picture
 $(BUILD)/$(1)/final/picture.png: $(BUILD)/$(1)/final/$(1).gds scripts/gds_picture.py
 	@echo "layout: picture of the $(1) GDS"
 	@QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
-	  -rd layers="M2 M3 M4 M5 M6 M7" -rd out=$$@ -rd width=$(PICTURE_WIDTH) -r scripts/gds_picture.py \
+	  -rd layers="M2 M3 M4" -rd out=$$@ -rd width=$(PICTURE_WIDTH) -r scripts/gds_picture.py \
 	  > $(BUILD)/$(1)/logs/gds_picture.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds_picture.log; exit 1; }
 endef
 $(foreach level,bgu_bank bgu,$(eval $(call gds_picture,$(level))))

@@ -1,18 +1,37 @@
 name,figure,value
+bgu,bench_gather_latency_bank0,5
+bgu,bench_gather_latency_bank1,5
+bgu,bench_gather_latency_bank2,5
+bgu,bench_gather_latency_bank3,5
+bgu,bench_terms_per_cycle,0.82
+bgu,cell_area_um2,2108.72
+bgu,core_area_um2,143561
+bgu,die_area_um2,143561
+bgu,excepted_endpoints,770
+bgu,exceptions,11
+bgu,gather_latency_spread,0
+bgu,hold_slack_ns,0.010448
+bgu,max_delays_ns,0.9375
+bgu,period_ns,0.9375
+bgu,power_mw,324.737
+bgu,setup_slack_ns,0.079133
+bgu,synth_cells,6914
+bgu,timed_endpoints,11072
+bgu,wire_length_um,624570
 bgu_bank,bench_gather_latency_bank0,5
 bgu_bank,bench_gather_latency_bank1,5
 bgu_bank,bench_gather_latency_bank2,5
 bgu_bank,bench_gather_latency_bank3,5
-bgu_bank,bench_terms_per_cycle,0.786
-bgu_bank,cell_area_um2,13892.7
-bgu_bank,core_area_um2,26437.2
-bgu_bank,die_area_um2,26437.2
+bgu_bank,bench_terms_per_cycle,0.82
+bgu_bank,cell_area_um2,13543
+bgu_bank,core_area_um2,26596.4
+bgu_bank,die_area_um2,26596.4
 bgu_bank,excepted_endpoints,0
 bgu_bank,exceptions,4
-bgu_bank,hold_slack_ns,-0.010995
+bgu_bank,hold_slack_ns,0.003123
 bgu_bank,period_ns,0.9375
-bgu_bank,power_mw,75.0846
-bgu_bank,setup_slack_ns,-0.228356
-bgu_bank,synth_cells,65479
-bgu_bank,timed_endpoints,71574
-bgu_bank,wire_length_um,1.36171e+06
+bgu_bank,power_mw,74.9758
+bgu_bank,setup_slack_ns,-0.209543
+bgu_bank,synth_cells,66659
+bgu_bank,timed_endpoints,71226
+bgu_bank,wire_length_um,1.33499e+06

@@ -4,9 +4,9 @@ set top_signal_layer M7
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
-# Outline
-result [expr {$die_height / $die_width >= 1.3 && $die_height / $die_width <= 1.6}] \
-  [format "die is %.1f x %.1f um, %.2f times as tall as wide (about 1.4)" $die_width $die_height [expr {$die_height / $die_width}]]
+# Outline, within the specification's aspect of 1.33 to 1.47
+result [expr {$die_height / $die_width >= 1.33 && $die_height / $die_width <= 1.47}] \
+  [format "die is %.3f x %.3f um, %.3f times as tall as wide (1.33 to 1.47)" $die_width $die_height [expr {$die_height / $die_width}]]
 
 # Partitions
 set partitions {}

@@ -102,6 +102,20 @@ Verilator, and the unchanged RTL passes on seeds 1 to 3 in both simulators::
    ERROR cycle 7412: hold 0, expected 1 (columns hold 4 6 1 1)
    %Error: tb_bgu_lane.sv:1025: Assertion failed in tb: lane unit bench failed
 
+Release run
+-----------
+
+At 393f497 the mutant draw of the changed RTL caught 90% and 90% of the
+partition's mutants and 86.7% and 95% of the top's. The top's survivors were
+``bgu_lane_tags.sv:92`` and ``bgu_function_unit.sv:236`` (above) and three
+new draws without a killing test, which stay listed misses:
+``bgu_rr_arbiter.sv:42`` (``ahead[13]`` stuck at 0 in a gather arbiter,
+which reorders only requests that are not on their turn bank, so the
+workload's rate floor does not see it), ``bgu_narrow.sv:31`` (a constant bit
+of the shift limit inverted, not judged), and ``bgu_lane_gather.sv:199``
+(the reset of a staging valid ignored, which the two-state runs start from
+zero and do not see).
+
 Not run
 -------
 

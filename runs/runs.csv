@@ -43,3 +43,9 @@ rtl-freeze-signoff,2026-12-21,9122011,flat,func slow,-166.1,-260676.2,-12.3,,,,,
 ir-drop,2026-12-22,bf96b7c,bgu_bank,signoff ir,,,,,,,,"rebuilt with M5 pairs every 2.7 um from the position cache east: drop 0.813% VDD and 0.808% VSS at a register file; 1.095% on the RTL freeze placement at a lane clock buffer"
 ir-drop,2026-12-22,bf96b7c,bgu_bank,5_route,-238.8,-138512.7,-17.5,"151,094 tracks over global-route capacity (RTL freeze grid 150,951)",122094,,,"router violations after 8 rounds; 100,163 after 7 with the RTL freeze grid"
 ir-drop,2026-12-22,5fdc1fe,bgu,estimate,,,,,,,,"OpenROAD drop on the RTL freeze layout with the new grid and bumps: 1.06% VDD and 1.34% VSS (RTL freeze 5.36% and 2.87%)"
+partition-routing-closure,2026-12-22,75e85a4,bgu_bank,5_route,-212.3,-159912.6,-15.8,"58% of the die over capacity, overflow 146,904",108123,,,"run C: freeze netlist with minimum input budgets and port buffers; 1,785 hold buffers at the tree"
+closure-build,2026-12-22,69acde1,bgu_bank,6_final,-219.7,-117184.4,3.5,"58 to 60% of the die over capacity, overflow 158,282",78594,26596.4,66594,"second freeze; straps 2.7 um east of the cache"
+closure-build,2026-12-22,69acde1,bgu,6_final,71.3,0.0,10.6,,0,143560.6,6912,"die 320.112 x 448.47 um; spine clock aimed at the middle of the partition's tree"
+closure-build,2026-12-22,393f497,bgu_bank,signoff,-209.5,,3.1,,78594,26596.4,66594,"FAIL: 21 passed; failed sdc (configuration); open routing, drc, lvs, slack, electrical, goals; ir 0.88%"
+closure-build,2026-12-22,393f497,bgu,signoff,79.1,,10.4,,0,143560.6,6912,"FAIL: 25 passed; failed goals (aspect not measured); open drc, lvs (4 shorts from u_bank1), slack (min_period), levels; ir 1.34%"
+closure-build,2026-12-22,393f497,flat,func slow,-145.5,-254609.3,9.1,,,,,"insertion 590.9 ps, skew 68.7 ps; 85 step inputs under their 50 ps minimum at the fast corner"

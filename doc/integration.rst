@@ -8,11 +8,10 @@ one hardened bank partition (``bgu_bank``), two on either side. Its term,
 atom and force ports lie on the south edge below the spine, and the clocks,
 resets, register port and test ports at the southwest corner.
 
-The block is not signed off yet. It has been taken to GDS at the RTL freeze
-commit 6ffb769, and the figures below come from that run
-(``runs/rtl-freeze-signoff.rst``) unless another run is named. Each such
-figure will change with the closure runs, and what is still open is listed
-under Open items.
+The block is not signed off. Release 1.0 (tag ``v1.0``, commit 393f497)
+is the closure build of the second RTL freeze, and the figures below come
+from its ``make signoff`` run (``runs/closure-build.rst``) unless another
+run is named. What is still open is listed under Open items.
 
 The ports, records, registers and the behaviour at every edge, resets
 included, are specified in Verdigris-BGU interface (``doc/interface.rst``).
@@ -26,11 +25,11 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - At RTL freeze
+     - Release 1.0
    * - Outline
-     - 319.248 x 447.12 um (1.40:1)
+     - 320.112 x 448.47 um (1.40:1)
    * - Partitions
-     - 124.416 x 212.49 um each, 10.04 um channel between the north and
+     - 124.848 x 213.03 um each, 10.07 um channel between the north and
        the south pair
    * - Signal layers
      - M1 to M7, with the block's pins on M5 and M7 of the south edge
@@ -39,9 +38,9 @@ Outline and pins
    * - Clock, reset, register port and test pins (105)
      - South edge, 1.0 to 6.9 um from the southwest corner
    * - Term, atom and force pins (327)
-     - South edge, 150.6 to 169.1 um, below the spine (124.4 to 194.8 um)
+     - South edge, 151.1 to 169.5 um, below the spine (124.8 to 195.3 um)
 
-The pin ranges are those of the RTL freeze floorplan's log, and
+The pin ranges are those of the release build's floorplan log, and
 ``bgu.lef`` gives every pin's shape. The abstract blocks M1 to M9 over the
 whole outline, so the chip routes no signal across the block.
 
@@ -63,10 +62,10 @@ Clocks
 
 Both clocks enter at the southwest corner. The ``clk`` tree runs along the
 south strip and up the spine, and each partition carries its own tree from
-its clock pin. At RTL freeze the flat analysis at the slow corner put the
-insertion delay at 603.1 ps against a limit of 595 ps and the spread across
-both levels at 103.8 ps against 100 ps, with the port registers of the four
-partitions within 1.3 ps of each other. The stream ports are timed from the
+its clock pin. In the release build the flat analysis at the slow corner
+puts the insertion delay at 590.9 ps against a limit of 595 ps and the
+spread across both levels at 68.7 ps against 100 ps, with the port registers
+of the four partitions within 1.9 ps of each other. The stream ports are timed from the
 mean clock arrival at the block's port registers, so balance the tile's
 ``clk`` tree to the clock tree delay that the block's Liberty view gives at
 its ``clk`` pin.
@@ -121,7 +120,7 @@ The next step's COMPUTE then waits, while terms and the next frame's
 positions are still accepted.
 
 Plan the tile's step time on the rate that the block reaches now, not on
-its target. At RTL freeze the sign-off testbench measured 0.786 terms per
+its target. In release 1.0 the sign-off testbench measures 0.820 terms per
 cycle on the sustained workload against the 0.9 of the specification.
 
 Register port
@@ -145,9 +144,9 @@ Scan
      - Value
    * - Chains
      - 8, ``scan_in[n]`` to ``scan_out[n]``
-   * - Chain length at RTL freeze
-     - 8,861 flops on chains 0 and 1 and 8,860 on chains 2 to 7, each a
-       partition chain of 8,664 flops and 196 or 197 spine flops
+   * - Chain length in release 1.0
+     - Each a partition chain of 8,621 flops and about 183 spine flops
+       (the release build's scan log)
    * - Shift
      - 100 MHz on both clock ports from one tester clock, ``scan_en`` = 1,
        ``test_mode`` = 1
@@ -163,8 +162,8 @@ Scan
    * - Resets in test
      - Straight from ``rst_n`` and ``cfg_rst_n`` with ``test_mode`` = 1
 
-The chain lengths are those of the scan shift simulation of the final
-netlists at RTL freeze, in which every chain passed.
+The scan shift simulation of the release build's routed netlists passed
+through every chain.
 
 Your test patterns must follow one rule in capture. Drive ``clk`` and
 ``cfg_clk`` as two separate tester clocks, and pulse only one of them in any
@@ -178,9 +177,11 @@ Power
 -----
 
 The block's supply nets are ``VDD`` and ``VSS``, and its power pins are its
-M9 straps, which run north-south at a 40 um pitch for each rail. Feed them
-on a 40 um grid along each strap, which is where the block expects the
-chip's bump array (``signoff/bgu.power.toml`` lists the points). The
+M9 straps, 1.6 um wide and 20 um apart for each rail, over M8 straps 10 um
+apart for each rail. The block expects the chip's bumps, 8 um wide, on a
+40 um lattice for each rail, staggered between the rails, each on a crossing
+of its rail's M8 and M9 straps (``signoff/bgu.power.toml`` lists the
+points). The
 static drop budget is 3% of the supply from those points, 1% inside each
 partition and 2% in the top, because the drops of the two levels add. The
 drop of the chip's own grid down to the feed points is outside that budget.
@@ -192,39 +193,33 @@ testbench's ``workload`` run.
    :header-rows: 1
 
    * - Level
-     - Power at RTL freeze
+     - Power in release 1.0
      - Run
    * - ``bgu_bank``, each
-     - 75.1 mW
-     - Partition sign-off with ``--record`` at a573fc5
-   * - Four partitions
-     - 300.3 mW
-     - The same, four times
-   * - ``bgu``, spine cells and memories
-     - Not recorded
-     - The top's sign-off at a573fc5 was stopped before it wrote its
-       figures
+     - 75.0 mW
+     - Partition sign-off at 393f497
+   * - ``bgu``, the whole block with its four partitions
+     - 324.7 mW
+     - Top sign-off at 393f497
 
 .. list-table::
    :header-rows: 1
 
-   * - Static IR drop at RTL freeze
+   * - Static IR drop in release 1.0
      - Limit
      - Result
-   * - Partition, VDD
+   * - Partition
      - 1%
-     - 1.98%
-   * - Top with the partitions, VDD
+     - 0.88%
+   * - Top with the partitions
      - 2%
-     - 5.36%, worst inside ``u_bank0``
-   * - Top with the partitions, VSS
-     - 2%
-     - 2.87%, worst inside ``u_bank1``
+     - 1.34%
 
-The top's analysis draws each partition's 75.1 mW at its power pins, so its
-worst drop lies inside the partitions, where the partition's own grid adds
-its part. The partition's straps were spaced to 10.8 um for its routing, and
-denser straps over its memory column are the planned fix.
+The top's analysis draws each partition's power at its power pins, and the
+partition's own drop comes on top of it, so the two add to 2.22% against
+the 3% budget. The partition's M5 straps are 2.7 um apart over its memory
+column and accumulator and 10.8 um apart over the lane logic
+(``runs/ir-drop.rst``).
 
 Estimates
 ~~~~~~~~~
@@ -314,8 +309,12 @@ The same budgets hold in both orientations. The east pair (``u_bank1``,
 ``u_bank3``) is placed R0 with its pins on the west edge, and the west pair
 (``u_bank0``, ``u_bank2``) is placed MY with its pins on the east edge, both
 facing the spine. The budgets are written once for the one abstract and
-take the worst of the four instance positions. The flat analysis at RTL
-freeze checked the hops in both directions between the orientations:
+take the worst of the four instance positions. The partition's minimum
+input delays are 100 ps on the crossbar inputs and 50 ps on the term and
+step inputs, from the earliest arrivals measured flat (specification,
+Minimum delays). The flat analysis at RTL freeze checked the hops in both
+directions between the orientations (in release 1.0 every hop has at least
++118.9 ps):
 
 .. list-table::
    :header-rows: 1
@@ -341,39 +340,23 @@ partition about its vertical axis, so the heights and the order are the
 same in both orientations, and the spine's buses follow that order. The
 clock pin sits at the middle of the edge with the crossbar buses on either
 side of it, then the term, load and drain buses, and the static and test
-pins outermost. At RTL freeze the 1,046 pins span 75.6 to 140.2 um of the
-edge, with the clock at 106.284 um (the partition floorplan's log).
+pins outermost. In release 1.0 the 1,008 pins span 78.8 to 140.5 um of the
+edge, with the clock at 106.572 um (the partition floorplan's log).
 
 Open items
 ----------
 
-These items are open at RTL freeze and are tracked in ``signoff/pending``:
+These items are open in release 1.0 and are tracked in ``signoff/pending``:
 
 * The partition's routing does not close at 54% utilization on M1 to M6
-  (100,163 violations left). Its DRC, LVS, slack (setup -228.4 ps at the slow
-  corner, hold -11.0 ps at the fast one), slew and clock spread follow from
-  it, and so does the top's minimum period at the partition's clock pin,
-  166.1 ps short.
-* The static IR drop of both levels misses its limit, as given under Power.
-* The top's LVS did not run, because the sign-off command outgrows the
-  build machine's 48 GB on the merged GDS, and the top's own power figure
-  was not recorded for the same reason.
-* The flow has no port-buffering step, so 20 partition ports and 7 top
-  ports meet logic without a buffer.
-* The flow buffers no net that the functional constraints hold constant, so
-  the top's ``scan_en`` net reaches 34 flops at 0.342 ns against a slew
-  limit of 0.32 ns.
-* The flat insertion delay and spread are 8.1 ps and 3.8 ps over their
-  limits (see Clocks).
-* The flat analysis shows hold misses at the block's inputs, -12.3 ps at
-  the slow corner and -21.5 ps at the fast corner from ``atom_data`` into
-  the atom input register, and -48.2 ps in shift from ``rst_n`` into the
-  core reset synchronizer. They have not been analysed against the top's own
-  sign-off, which times these inputs from the mean clock arrival.
-* The crossbar inputs of the partition have a minimum external delay of 0,
-  so its hold repair puts buffers on them (128 ps on the far-diagonal
-  request) and the hop's margin is smaller than the budgets promise.
-* The sustained term rate is 0.786 terms per cycle against 0.9.
-* Sign-off's register matching of the partition fails because synthesis
-  merges registers, and ``make equivalence`` proves the netlist equal to the
-  RTL instead.
+  (78,594 violations left). Its DRC, LVS (997 shorts), setup slack (-209.5
+  ps at the slow corner) and slew follow from it, and so do the top's DRC,
+  the top's LVS (four shorts through ``u_bank1``'s pins) and the top's
+  minimum period at the partition's clock pin, 145.6 ps short.
+* 85 step inputs of the partitions arrive up to 18 ps under their 50 ps
+  minimum budget at the fast corner, since the spine's clock moved 37 ps
+  earlier. Flat hold passes, by +3.5 ps at the fast corner.
+* Both outlines are 0.6% over their locked areas.
+* The sustained term rate is 0.820 terms per cycle against 0.9.
+* Sign-off cannot evaluate the top's aspect goal, and the floorplan check
+  holds the die to 1.33 to 1.47 in its place (1.401).

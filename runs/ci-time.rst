@@ -86,3 +86,16 @@ The flow group's time is mostly the partition's early sign-off, whose timing
 checks took 598 s on one thread against 211 s on four. The top's mutant
 runs took 757 s on four threads here and 511 s on eight in a run of their
 own (``runs/mutants.rst``).
+
+Release
+-------
+
+``.ci/run`` in a fresh clone of commit 461f5e7 with an empty HOME, while a
+partition sign-off ran beside it on the same machine, passed 8 of 8 checks,
+the lane bench among them, in 15 min 56 s:
+
+.. code-block:: text
+
+   == PASS lane-bench (41 s, log build/checks/lane-bench.log)
+   == PASS bench-bgu (952 s, log build/checks/bench-bgu.log)
+   8 passed, 0 failed

@@ -134,5 +134,12 @@ Not run
 -------
 
 Neither level was rebuilt after the release commit. The partition's
-sign-off was run again at 71b1b3e with the corrected configuration, and its
-result is added below when it ends.
+sign-off was run again on build 2 at 71b1b3e, with the corrected port
+entries and the figures that the release run recorded:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bgu_bank (not signed off): 23 passed; open: routing, drc, lvs, slack, electrical, goals
+
+The top was not run again at that commit, so its ``levels`` item still reads
+the partition's FAIL of the release run.

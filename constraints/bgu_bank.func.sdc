@@ -44,7 +44,7 @@ set_output_delay {*}$outside -max [expr {0.85 * $period}] $hop_outputs
 # is in the top, whose hold is repaired and signed off against this partition's views.
 set crossbar_inputs [get_ports -filter "direction == input" {lane_req_grant lane_rsp_* lane_sct_grant bank_req_* bank_sct_*}]
 set_input_delay {*}$outside -min 100 $crossbar_inputs
-set_input_delay {*}$outside -min 50 [get_ports -filter "direction == input" {lane_term_*}]
+set_input_delay {*}$outside -min 20 [get_ports -filter "direction == input" {lane_term_*}]
 set_output_delay {*}$outside -min 0 $hop_outputs
 
 # Step registers and status
@@ -55,7 +55,7 @@ set_output_delay {*}$outside -min 0 $hop_outputs
 set step_inputs [get_ports {rst_n ctl_* bank_load_* bank_drain_ready}]
 set status_outputs [get_ports mon_*]
 set_input_delay {*}$outside -max [expr {0.50 * $period}] $step_inputs
-set_input_delay {*}$outside -min 50 $step_inputs
+set_input_delay {*}$outside -min 20 $step_inputs
 set_output_delay {*}$outside -max [expr {0.50 * $period}] $status_outputs
 set_output_delay {*}$outside -min 0 $status_outputs
 

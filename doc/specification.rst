@@ -828,14 +828,14 @@ of the four instances, so they hold in both orientations (R0 and MY):
      - 149.8 ps (``u_bank3/bank_req_index[7]``)
      - 100 ps
    * - ``lane_term_*``
-     - 80.8 ps (``u_bank0/lane_term_data[39]``)
-     - 50 ps
+     - 80.8 ps (``u_bank0/lane_term_data[39]``); 31.9 ps at release 1.0
+     - 20 ps
    * - ``rst_n``, ``ctl_*``, ``bank_load_*``, ``bank_drain_ready``
-     - 89.4 ps (``u_bank0/ctl_box_y[28]``)
-     - 50 ps
+     - 89.4 ps (``u_bank0/ctl_box_y[28]``); 31.9 ps at release 1.0
+     - 20 ps
    * - Every input in ``shift`` but ``scan_in``
-     - 89.4 ps
-     - 50 ps
+     - 89.4 ps; 31.9 ps at release 1.0
+     - 20 ps
    * - ``scan_in`` in ``shift``
      - Not measured in ``shift``
      - 0
@@ -844,7 +844,13 @@ The arrivals were measured flat on the routed RTL freeze build, with the
 trees of both levels in place and extracted parasitics
 (``runs/rtl-freeze-signoff.rst``), so they include the skew between the
 spine's registers and each partition's. ``make measure-flat`` measures them
-again on every build and fails when an arrival falls below its minimum. Outputs keep a minimum delay of 0, so that an output
+again on every build and fails when an arrival falls below its minimum.
+At release 1.0 (commit 393f497) the spine's clock reached its registers
+37 ps earlier than at the freeze, since the trunk was aimed at the middle of
+the partition's tree, and 85 term and step inputs arrived 31.9 to 49.6 ps
+after the reference, under the first minimum of 50 ps
+(``runs/closure-build.rst``). Their minimum is now 20 ps, two thirds of that
+earliest arrival, as for the other inputs. Outputs keep a minimum delay of 0, so that an output
 never changes before the clock edge. What the capture side beyond a
 partition output needs is repaired in the top and signed off against the
 partition's timing views. The test inputs are held constant in ``func``

@@ -49,3 +49,6 @@ closure-build,2026-12-22,69acde1,bgu,6_final,71.3,0.0,10.6,,0,143560.6,6912,"die
 closure-build,2026-12-22,393f497,bgu_bank,signoff,-209.5,,3.1,,78594,26596.4,66594,"FAIL: 21 passed; failed sdc (configuration); open routing, drc, lvs, slack, electrical, goals; ir 0.88%"
 closure-build,2026-12-22,393f497,bgu,signoff,79.1,,10.4,,0,143560.6,6912,"FAIL: 25 passed; failed goals (aspect not measured); open drc, lvs (4 shorts from u_bank1), slack (min_period), levels; ir 1.34%"
 closure-build,2026-12-22,393f497,flat,func slow,-145.5,-254609.3,9.1,,,,,"insertion 590.9 ps, skew 68.7 ps; 85 step inputs under their 50 ps minimum at the fast corner"
+partition-outline-u46,2026-12-22,cbbdb44,bgu_bank,5_route,-188.3,-107578.1,6.2,75575,2858,31255.8,,"scratch: utilization 46%, density 0.54; 8 rounds of detailed routing"
+partition-outline-u42,2026-12-22,cbbdb44,bgu_bank,5_route,-176.6,-143295.5,5.5,72639,2103,34232.4,,"scratch: utilization 42%, density 0.50; 8 rounds of detailed routing"
+partition-outline-u46r,2026-12-22,4c4a4e6,bgu_bank,3_2_place,,,,64729,,31255.8,,"scratch: utilization 46%, routability-driven placement; global-route probe only"

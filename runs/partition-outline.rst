@@ -62,16 +62,14 @@ rounds of detailed routing), as at 54%. Violations after each round:
 
 .. code-block:: text
 
-   u42: 55556 60584 14227 8344 6311 2783 2280 1938 -> 2103 left after 8 rounds (DRT-9910)
+   u42: 46225 46698 7940 5601 3854 2141 1856 1687 1563 2103 -> 2103 left after 8 rounds (DRT-9910)
         5_route: worst slack -176.6 ps, total negative slack -143295.5 ps, worst hold slack 5.5 ps
-   u46: 46225 46698 7940 5601 3854 2141 1856 1687 1563 -> 2858 left after 8 rounds (DRT-9910)
+   u46: 55556 60584 14227 8344 6311 2783 2280 1938 1966 2858 -> 2858 left after 8 rounds (DRT-9910)
         5_route: worst slack -188.3 ps, total negative slack -107578.1 ps, worst hold slack 6.2 ps
    54% (runs/partition-routing-closure.rst, run C):
         368932 114137 108123 -> 108123 left after 7 rounds
 
-The two lines were read off the logs in the order of their worktree
-folders; the count of lines per run (9 and 10) is what each log holds. At
-46% the 2,858 violations left are 1,318 end-of-line keep-outs, 614
+Each line lists every DRT-0199 count of the run's log. At 46% the 2,858 violations left are 1,318 end-of-line keep-outs, 614
 end-of-line spacings, 576 shorts, 156 cut spacings and 99 metal spacings,
 1,177 of them in the 20 um square at (40, 80) um and most of the rest at
 x = 40 to 60 um, in the lane band.

@@ -362,3 +362,14 @@ deadlock were each worked through a case and held.
      - The throughput discussion now counts the four-column cap among the
        causes of the miss.
      - Specification, Measured rate.
+   * - 30
+     - Row 24's risk occurred: once the spine's trunk was aimed at the middle
+       of the partition's tree (a0affdd), 85 term and step inputs arrived
+       31.9 to 49.6 ps after the partition's reference at the fast corner,
+       under their 50 ps minimum (``runs/closure-build.rst``).
+     - Moderate
+     - The term and step minimum is 20 ps, two thirds of the earliest
+       arrival at release 1.0, in both modes (4c4a4e6; specification,
+       Minimum delays).
+     - ``measure-flat``, not yet run at 20 ps (listed in
+       ``signoff/pending``).

@@ -52,3 +52,4 @@ closure-build,2026-12-22,393f497,flat,func slow,-145.5,-254609.3,9.1,,,,,"insert
 partition-outline-u46,2026-12-22,cbbdb44,bgu_bank,5_route,-188.3,-107578.1,6.2,75575,2858,31255.8,,"scratch: utilization 46%, density 0.54; 8 rounds of detailed routing"
 partition-outline-u42,2026-12-22,cbbdb44,bgu_bank,5_route,-176.6,-143295.5,5.5,72639,2103,34232.4,,"scratch: utilization 42%, density 0.50; 8 rounds of detailed routing"
 partition-outline-u46r,2026-12-22,4c4a4e6,bgu_bank,3_2_place,,,,64729,,31255.8,,"scratch: utilization 46%, routability-driven placement; global-route probe only"
+aspect-goal,2026-12-22,e607230,bgu,goals,,,,,,143560,,sign-off 1.6d --only placement+goals: die 320.112 x 448.47 um (1.401); aspect goal still an error (no figure height_um; the command measures die_height_um and die_width_um)

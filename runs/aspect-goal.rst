@@ -1,0 +1,35 @@
+bgu: aspect goal at sign-off 1.6d
+=================================
+
+The top's aspect goal (``height_um / width_um`` between 1.33 and 1.47, in
+the specification's limits) ended as an error at sign-off 1.2, because no
+check measured a figure of those names. Sign-off 1.6d's help for its
+layout checks names "die\_ and core\_ area_um2, width_um and height_um",
+so the goal was run again.
+
+Run: commit e607230, the top built with ``make build/bgu/6_final.odb``
+(partition views from its clock tree stage, as the flow's default), then
+
+.. code-block:: text
+
+   signoff run signoff/bgu.toml --only placement,goals --out <own folder> -j 2
+
+Excerpt of its output:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 12 s
+   ERROR goals        0 of 8 items passed, 0 s
+           fail die_area_um2: 1.4356e+05 (at most 1.4274e+05)
+           error aspect_ratio: this run measured no figure height_um; it has cell_area_um2,
+             core_area_um2, core_height_um, core_width_um, die_area_um2, die_height_um,
+             die_width_um, macro_area_um2, placed_cells, utilisation_pct
+   figures: die_area_um2=1.4356e+05 core_area_um2=1.4356e+05 cell_area_um2=2073.2
+
+The bench goals end as errors in this run only because ``--only`` left the
+bench out. The placement check writes ``die_width_um`` 320.112 and
+``die_height_um`` 448.47, a ratio of 1.401, inside the goal's range, but the
+goal's expression names ``height_um`` and ``width_um``, which the command
+does not measure under those names. The ``tool:`` row of
+``signoff/pending`` stays, with this figure; the project's floorplan check
+(``make check-floorplan-bgu``) still stands in for it.

@@ -29,12 +29,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Crossbar hop, streamer and bank loads
-# The spine takes 50% of the period and 20% stays in reserve, so each partition side keeps 15%. Every lane_ and
-# bank_ port crosses the spine in one cycle.
+# The spine takes 50% of the period. Each partition side keeps 15% for its logic and wire, and with it the parts
+# of the reserve that its own check charges to the port path: the setup uncertainty (30 ps) and OCV on its half
+# of the unshared clock (27.5 ps), with 22 ps for the distance of its port registers from their mean, so 23.5%
+# in all (specification, Timing budgets). Every lane_ and bank_ port crosses the spine in one cycle.
 set hop_inputs [get_ports -filter "direction == input" {lane_* bank_req_* bank_sct_*}]
 set hop_outputs [get_ports -filter "direction == output" {lane_* bank_*}]
-set_input_delay {*}$outside -max [expr {0.85 * $period}] $hop_inputs
-set_output_delay {*}$outside -max [expr {0.85 * $period}] $hop_outputs
+set_input_delay {*}$outside -max [expr {0.765 * $period}] $hop_inputs
+set_output_delay {*}$outside -max [expr {0.765 * $period}] $hop_outputs
 
 # Earliest arrivals
 # Every input leaves a register of the spine or another partition's port register, so it arrives no earlier than

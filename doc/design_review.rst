@@ -281,7 +281,12 @@ RTL freeze the lane's 14 tags (eea42e3), the 90-bit term bus (2657dce), the
 4a3bb69) and the partition's minimum input delays. The turn priority, the
 shared function unit, the outline arithmetic, the narrower term bus, the
 out-of-turn gathers on the next turn bank and the tag count's freedom from
-deadlock were each worked through a case and held.
+deadlock were each worked through a case and held. The refinement of the
+partition's port budgets after placement was reviewed on its own, on the
+requirements, the specification's budgets and the partition's constraints,
+with the flat hop, the far-diagonal hop, the grant's round trip, the spine's
+share and both orientations worked through; rows 31 to 33 are its findings,
+and the lane's own grant loop (76 ps to spare flat at 24%), the orientations and hold held.
 
 .. list-table::
    :header-rows: 1
@@ -373,3 +378,33 @@ deadlock were each worked through a case and held.
        Minimum delays).
      - ``measure-flat``, not yet run at 20 ps (listed in
        ``signoff/pending``).
+   * - 31
+     - At 15% each partition side could not meet its own check, because
+       that check charges the setup uncertainty (30 ps) and 5% OCV on both
+       its clock branches to the port path, items that the plan kept in the
+       reserve. With the port registers beside the pins, the drain and
+       scatter outputs took 112 to 135 ps from clock pin to port and missed
+       by up to 74 ps after the clock tree (``runs/port-budgets.rst``).
+     - Serious
+     - Each side now keeps its 15% with the uncertainty, its half of the
+       OCV and 22 ps for its port registers' distance from their mean:
+       23.5% (220.3 ps), external delays at 76.5% (specification, Timing
+       budgets).
+     - Partition sign-off's ``sdc`` and ``slack`` checks, ``measure-flat``.
+   * - 32
+     - A first refinement to 24% per side let both partitions and the spine
+       use 803.75 ps of a flat hop that allows 802.5 ps (937.5 - 30 - 55 -
+       50), so the far-diagonal request and a grant that lane 3's request
+       sets for lane 0 would miss flat by 1.25 ps, since neither partition's
+       own check charges the skew between partitions.
+     - Serious
+     - 23.5% per side, which leaves 8.1 ps flat on those hops.
+     - ``measure-flat``.
+   * - 33
+     - The term and step minimum of 20 ps stood in the sign-off settings as
+       2.13% of the period, 19.97 ps, below the constraints' 20 ps, which
+       the settings' rule (the constraint's minimum at most the first
+       value) does not allow.
+     - Minor
+     - 2.14% (20.06 ps) in every entry that carries the 20 ps minimum.
+     - Partition sign-off's ``sdc`` check.

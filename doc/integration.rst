@@ -295,8 +295,8 @@ clock arrival at its port registers:
      - Left to the partition
    * - Crossbar, term and drain (``lane_``, ``bank_req_``, ``bank_rsp_``,
        ``bank_sct_``, ``bank_drain_valid``, ``bank_drain_data``)
-     - 85% (796.9 ps)
-     - 15% (140.6 ps)
+     - 76.5% (717.2 ps)
+     - 23.5% (220.3 ps)
    * - Step registers, reset, atom loads, drain ready and status (``ctl_``,
        ``rst_n``, ``bank_load_``, ``bank_drain_ready``, ``mon_``)
      - 50% (468.8 ps)

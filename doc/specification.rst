@@ -725,8 +725,51 @@ placement.
 
 The partition's ports are budgeted by interface group (commits fbef32c and
 d922270). The external delay is counted from the mean clock arrival at the
-port registers, and the setup uncertainty of 30 ps comes out of the share
-left to the partition:
+port registers.
+
+The partition's own timing check charges three items of the reserve to its
+port paths: the setup uncertainty of 30 ps, the 5% OCV on both its clock
+branches (the port register's and the mean reference's) and the distance of
+the port register's clock from the mean. At a 15% share the partition then
+kept 140.6 - 30 = 110.6 ps for the register's clock-to-output, the output
+buffer and the OCV, which no placement met: in the first run with the port
+registers beside the pins (``runs/port-budgets.rst``), the drain and scatter
+outputs still took 112 to 135 ps from the register's clock pin to the port,
+and the output classes missed by up to 54 to 74 ps after the clock tree.
+The refinement after placement therefore gives each partition side its 15%
+with the reserve items that its own check charges: the uncertainty (30 ps),
+its half of the OCV (27.5 ps) and 22 ps for the distance of its port
+registers from their mean, 220.3 ps or 23.5%. The spine keeps its 50%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Share
+     - Budget (ps)
+   * - Partition output, as its own check counts it
+     - 23.5%
+     - 220.3
+   * - Spine, pin to pin with the arbiter and steering
+     - 50%
+     - 468.8
+   * - Partition input, as its own check counts it
+     - 23.5%
+     - 220.3
+   * - Left of the reserve
+     - 3%
+     - 28.1
+
+A flat check charges the uncertainty once, the OCV on both unshared
+branches (55 ps) and the real skew between the two partitions (at most
+50 ps), so it allows 937.5 - 30 - 55 - 50 = 802.5 ps of data delay. A hop
+that meets both partitions' checks and the spine's uses at most
+(220.3 - 57.5) x 2 + 468.8 = 794.4 ps of it, which leaves 8.1 ps. A 24%
+share would leave -1.25 ps on the far-diagonal hop and on a grant that one
+lane's request sets for another's, because neither partition's own check
+charges the skew between partitions.
+
+The budgets by interface group:
 
 .. list-table::
    :header-rows: 1
@@ -738,8 +781,8 @@ left to the partition:
    * - Every ``lane_`` port, the ``bank_req_`` and ``bank_sct_`` inputs
        and every ``bank_`` output
      - Crossbar, term and drain
-     - 85% (796.9 ps)
-     - 15% (140.6 ps)
+     - 76.5% (717.2 ps)
+     - 23.5% (220.3 ps)
    * - ``rst_n``, ``ctl_``, ``bank_load_`` and ``bank_drain_ready``
        inputs, ``mon_`` outputs
      - Step registers, atom loads, status

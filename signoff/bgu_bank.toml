@@ -33,32 +33,33 @@ model = ["sim/fakeram_256x64.sv"]
 # The step, reset and status registers of the spine can sit at its far end from any instance, so the wire
 # takes half the period. The atom loads and the drain's ready leave spine registers and pass no logic on the
 # way, so they take the same budget. The first entry that names a port binds, so these come first.
-# The minimum delays (2.13% = 20 ps, 10.7% = 100 ps) keep about two thirds of the earliest arrivals measured
+# The minimum delays (2.14% = 20.06 ps, 10.7% = 100.3 ps) keep about two thirds of the earliest arrivals measured
 # flat at the fast corner (doc/specification.rst, Minimum delays).
 [[timing.port]]
 name = ["rst_n", "ctl_*", "bank_load_*", "bank_drain_ready"]
 modes = ["func"]
-input_pct = [2.13, 50.0]
+input_pct = [2.14, 50.0]
 
 # Port budgets of the partition, as shares of the clock period. They split the one-cycle hop between port
-# registers in two partitions: 15% inside each partition, 50% in the spine and 20% in reserve. They are
-# written once for the one abstract and take the worst of the four instance positions, so they hold in both
-# orientations (R0 and MY).
+# registers in two partitions: 50% in the spine and 23.5% inside each partition, which is its 15% for logic and
+# wire with the parts of the 20% reserve that the partition's own check charges (setup uncertainty, OCV on its
+# half of the clock, its port registers' distance from their mean). They are written once for the one abstract
+# and take the worst of the four instance positions, so they hold in both orientations (R0 and MY).
 [[timing.port]]
 name = ["lane_req_grant", "lane_rsp_*", "lane_sct_grant", "bank_req_*", "bank_sct_*"]
 modes = ["func"]
-input_pct = [10.7, 85.0]
+input_pct = [10.7, 76.5]
 
 [[timing.port]]
 name = ["lane_term_valid", "lane_term_data*"]
 modes = ["func"]
-input_pct = [2.13, 85.0]
+input_pct = [2.14, 76.5]
 
 [[timing.port]]
 name = ["lane_*", "bank_*"]
 modes = ["func"]
-input_pct = [0.0, 85.0]
-output_pct = [0.0, 85.0]
+input_pct = [0.0, 76.5]
+output_pct = [0.0, 76.5]
 
 [[timing.port]]
 name = ["mon_*"]
@@ -79,7 +80,7 @@ input_pct = [0.0, 40.0]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [2.13, 40.0]
+input_pct = [2.14, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]

@@ -23,7 +23,9 @@ set_design_rules -same_polarity
 
 # Leave 12% of late margin over the layout's derate. With 5%, the accumulator's adder and the compute core's
 # function unit came out built for area and missed by 81 ps after placement; with 12% they missed by 41 ps.
-set_layout_estimate -figures {derate 0.12}
+# Price wire at 0.5, because the lane's wide register-file reads overflow the partition's routing; at 54% it
+# took the global-route overflow from 147,135 to 114,933 for 2.3% more cell area, where 1.0 gave 127,033.
+set_layout_estimate -figures {derate 0.12 wire_price 0.5}
 
 # Read the RTL. Bits of unpacked arrays are named by their place in the whole array (first[96], not
 # first[2][0]), as the sign-off RTL check reads them, so that its registers pair with the netlist's.

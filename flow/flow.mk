@@ -29,7 +29,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
 	@mkdir -p $(BUILD)/$(1)/logs
 	@$$($(1)_env) $$(PNR) flow/scripts/$(3).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
 	  { grep -v '^read ' $(BUILD)/$(1)/logs/$(2).log | tail -n 30; exit 1; }
-	@grep -E '^(check|scan|pins|outline|macro|clock|[0-9]_[0-9a-z_]+):' $(BUILD)/$(1)/logs/$(2).log || true
+	@grep -E '^(check|scan|pins|outline|macro|clock|region|eco|[0-9]_[0-9a-z_]+):' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 # Partition
@@ -41,7 +41,7 @@ $(eval $(call layout_stage,bgu_bank,2_2_scan,scan_swap,\
   $(BANK_DIR)/2_1_floorplan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/scan_swap.tcl $(BANK_SETUP)))
 $(eval $(call layout_stage,bgu_bank,3_1_gplace,global_place,\
   $(BANK_DIR)/2_2_scan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/global_place.tcl \
-  flow/bgu_bank/scan.tcl $(BANK_SETUP)))
+  flow/bgu_bank/scan.tcl flow/bgu_bank/regions.tcl $(BANK_SETUP)))
 $(eval $(call layout_stage,bgu_bank,3_2_place,place,\
   $(BANK_DIR)/3_1_gplace.odb $(FLOW_COMMON) flow/scripts/place.tcl $(BANK_SETUP)))
 $(eval $(call layout_stage,bgu_bank,4_1_cts,cts,\
@@ -52,8 +52,10 @@ $(eval $(call layout_stage,bgu_bank,4_2_shift,shift_hold,\
   constraints/bgu_bank.shift.sdc))
 $(eval $(call layout_stage,bgu_bank,5_route,route,\
   $(BANK_DIR)/4_2_shift.odb $(FLOW_COMMON) flow/scripts/route.tcl $(BANK_SETUP)))
+$(eval $(call layout_stage,bgu_bank,5_eco,eco,\
+  $(BANK_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco.tcl $(BANK_SETUP)))
 $(eval $(call layout_stage,bgu_bank,6_final,finish,\
-  $(BANK_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(BANK_SETUP)))
+  $(BANK_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(BANK_SETUP)))
 
 # Partition views, one session a corner
 $(BANK_DIR)/views.sha256: $(BANK_DIR)/$(BANK_ABSTRACT_STAGE).odb FORCE
@@ -93,8 +95,10 @@ $(eval $(call layout_stage,bgu,4_2_shift,shift_hold,\
   constraints/bgu.shift.sdc))
 $(eval $(call layout_stage,bgu,5_route,route,\
   $(TOP_DIR)/4_2_shift.odb $(FLOW_COMMON) flow/scripts/route.tcl $(TOP_SETUP)))
+$(eval $(call layout_stage,bgu,5_eco,eco,\
+  $(TOP_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco.tcl $(TOP_SETUP)))
 $(eval $(call layout_stage,bgu,6_final,finish,\
-  $(TOP_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(TOP_SETUP)))
+  $(TOP_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(TOP_SETUP)))
 
 # GDS, merged with the kit's cells and the partition's GDS
 $(BANK_DIR)/final/bgu_bank.gds: $(BANK_DIR)/6_final.odb flow/scripts/def2gds.py

@@ -15,7 +15,8 @@ set block_libs [dict create \
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* DLL* DHL*}
 
 # Floorplan
-set target_utilization 0.54
+# Fill the core to 42%, because at 46% and above detailed routing did not close in the lane logic's band
+set target_utilization 0.42
 set min_core_rows 556
 set top_aspect 1.4
 set top_spine_width 70.0
@@ -30,7 +31,12 @@ set pin_layers {M4 M6}
 
 # Placement and repair
 set port_buffer BUFx2_ASAP7_75t_R
-set place_density 0.62
+set place_density 0.50
+set region_inputs {lane_* bank_req_* bank_sct_*}
+set region_outputs {lane_* bank_*}
+set region_port_fanout 4
+set region_margin 5.0
+set region_density 0.5
 set slew_margin 10
 set cap_margin 10
 set setup_margin 10
@@ -52,8 +58,8 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set routing_adjustment 0.25
 
-# Let the partition's routing end with violations and a bounded number of passes, because its wires need about
-# a quarter more than M2 to M6 give at 54% utilization; the violations are listed as open items
+# Let global routing end over capacity, because with the 25% adjustment it still overflows in the lane band at
+# 42% utilization while detailed routing closes there
 set route_allow_congestion 1
-set detailed_route_iterations 8
+set detailed_route_iterations 64
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

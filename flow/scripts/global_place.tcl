@@ -6,6 +6,12 @@ source [file join $flow_dir scripts dft.tcl]
 
 load_stage 2_2_scan
 
+set regions [file join $flow_dir $design regions.tcl]
+if {[file exists $regions]} {
+  step "placement regions"
+  source $regions
+}
+
 step "global placement"
 global_placement -timing_driven -density $place_density
 

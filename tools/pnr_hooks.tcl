@@ -9,3 +9,12 @@ set tool_options(cts) {-max_skew 30}
 if {[info exists detailed_route_seconds] && $detailed_route_seconds > 0} {
   set tool_options(detailed_route) [list -droute_time_limit $detailed_route_seconds]
 }
+
+# Let the repair on the routed database spend area on the last setup misses, because at 42% utilization the
+# partition has room, and the default price of area stopped the repair with 660 endpoints still failing
+# (RSZ-9933); high effort runs more rounds.
+set tool_settings(eco) {{set_opt_config -area_per_period 20 -effort high -keep_port_buffers 1}}
+
+# Keep every port's own buffer through later repairs, because setup repair took out the one of lane_req_grant
+# and sign-off's electrical check then found a port that meets logic with no buffer
+set tool_settings(place) {{set_opt_config -keep_port_buffers 1}}

@@ -3,7 +3,7 @@
 # Each stage reads the database of the one before and writes its own. A stage
 # is redone when the content of its inputs changes, by a stamp per stage.
 
-FLOW_COMMON := flow/scripts/common.tcl flow/scripts/checks.tcl
+FLOW_COMMON := flow/scripts/common.tcl flow/scripts/checks.tcl $(PNR_HOOKS)
 KIT_LEF_DIR := $(PLATFORM_DIR)/lef
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -53,9 +53,12 @@ $(eval $(call layout_stage,bgu_bank,4_2_shift,shift_hold,\
 $(eval $(call layout_stage,bgu_bank,5_route,route,\
   $(BANK_DIR)/4_2_shift.odb $(FLOW_COMMON) flow/scripts/route.tcl $(BANK_SETUP)))
 $(eval $(call layout_stage,bgu_bank,5_eco,eco,\
-  $(BANK_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco.tcl $(BANK_SETUP)))
+  $(BANK_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco.tcl $(BANK_SETUP)))
+$(eval $(call layout_stage,bgu_bank,5_eco_shift,eco_shift,\
+  $(BANK_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco_shift.tcl $(BANK_SETUP) \
+  constraints/bgu_bank.shift.sdc))
 $(eval $(call layout_stage,bgu_bank,6_final,finish,\
-  $(BANK_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(BANK_SETUP)))
+  $(BANK_DIR)/5_eco_shift.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(BANK_SETUP)))
 
 # Partition views, one session a corner
 $(BANK_DIR)/views.sha256: $(BANK_DIR)/$(BANK_ABSTRACT_STAGE).odb FORCE
@@ -96,9 +99,12 @@ $(eval $(call layout_stage,bgu,4_2_shift,shift_hold,\
 $(eval $(call layout_stage,bgu,5_route,route,\
   $(TOP_DIR)/4_2_shift.odb $(FLOW_COMMON) flow/scripts/route.tcl $(TOP_SETUP)))
 $(eval $(call layout_stage,bgu,5_eco,eco,\
-  $(TOP_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco.tcl $(TOP_SETUP)))
+  $(TOP_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco.tcl $(TOP_SETUP)))
+$(eval $(call layout_stage,bgu,5_eco_shift,eco_shift,\
+  $(TOP_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco_shift.tcl $(TOP_SETUP) \
+  constraints/bgu.shift.sdc))
 $(eval $(call layout_stage,bgu,6_final,finish,\
-  $(TOP_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(TOP_SETUP)))
+  $(TOP_DIR)/5_eco_shift.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(TOP_SETUP)))
 
 # GDS, merged with the kit's cells and the partition's GDS
 $(BANK_DIR)/final/bgu_bank.gds: $(BANK_DIR)/6_final.odb flow/scripts/def2gds.py

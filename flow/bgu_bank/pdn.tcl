@@ -21,11 +21,16 @@ set lane_east [expr {[um [[[lindex $caches 0] getBBox] xMin]] - $halo_pin_side}]
 # halfway between two pairs is bounded by the rails and the stacks rather than by the strap pitch. From the cache
 # east, where the memories and the accumulator logic draw most of the power, the pairs repeat every 2.7 um on
 # the same phase.
+#
+# Start the dense pairs with the last one that lies wholly over the lane's rows, because a pair across the
+# rows' ends gets no via stacks, and at 42% utilization the row ends beside the cache were then fed from 10 um
+# away and dropped 1.42% at the cache's clock buffer.
 set strap_offset 0.3
 set lane_pitch 10.8
 set dense_pitch 2.7
-set lane_pairs [expr {int(floor(($lane_east - $strap_offset) / $lane_pitch)) + 1}]
-set dense_offset [expr {$strap_offset + ceil(($lane_east - $strap_offset) / $dense_pitch) * $dense_pitch}]
+set pair_width [expr {2 * 0.216 + 0.072}]
+set dense_offset [expr {$strap_offset + floor(($lane_east - $strap_offset - $pair_width) / $dense_pitch) * $dense_pitch}]
+set lane_pairs [expr {int(ceil(($dense_offset - $strap_offset) / $lane_pitch - 1e-6))}]
 set dense_pairs [expr {int(ceil(($core_east - $dense_offset) / $dense_pitch))}]
 puts [format "grid: %d M5 pairs every %.1f um west of %.3f um, %d pairs every %.1f um from %.3f um" \
         $lane_pairs $lane_pitch $lane_east $dense_pairs $dense_pitch $dense_offset]

@@ -11,6 +11,7 @@ source [file join $flow_dir $design setup.tcl]
 
 # Options that the layout tool takes beyond OpenROAD's come from a hook file
 array set tool_options {}
+array set tool_settings {}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
@@ -19,6 +20,15 @@ proc tool_options {step} {
     return $::tool_options($step)
   }
   return {}
+}
+
+# Run the layout tool's own settings for a step, from the same hook file
+proc tool_settings {step} {
+  if {[info exists ::tool_settings($step)]} {
+    foreach command $::tool_settings($step) {
+      {*}$command
+    }
+  }
 }
 
 # Announce a step

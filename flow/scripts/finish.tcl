@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir scripts checks.tcl]
 
-load_stage 5_eco 1
+load_stage 5_eco_shift 1
 
 step "fill"
 filler_placement $fill_cells

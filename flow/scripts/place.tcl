@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir scripts checks.tcl]
 
 load_stage 3_1_gplace
+tool_settings place
 
 step "port buffers"
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

@@ -1,0 +1,70 @@
+# Timing ECO on a routed database
+#
+# A repair on the extracted parasitics of the routed layout is followed by a route of only the nets that it
+# touched. An instance counts as touched when it is new, has another master or has moved; its nets lose their
+# wires and the router draws them anew, while every other wire stays as routed.
+
+proc instance_snapshot {block} {
+  set snapshot [dict create]
+  foreach inst [$block getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+# Extract the routed wires
+proc eco_extract {stage} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_extraction_rules_file [file join $::platform_dir rcx_patterns.rules]
+  extract_parasitics -for_timing
+  report_stage ${stage}_before
+}
+
+# Run a repair script, then route what it touched
+proc eco_repair_and_route {stage repair} {
+  set block [ord::get_db_block]
+  set before [instance_snapshot $block]
+  global_route -start_incremental
+  uplevel #0 $repair
+  detailed_placement
+  check_placement -verbose
+
+  # Strip the wires of every net on a new, changed or moved instance
+  set touched_nets [dict create]
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr touched
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts [format "eco: %s, %d instances new, changed or moved, %d nets to route again" \
+          $stage $touched [dict size $touched_nets]]
+
+  # Route the touched nets
+  global_route -end_incremental -congestion_report_file [file join $::report_dir ${stage}_congestion.rpt]
+  set iteration_options {}
+  if {$::detailed_route_iterations > 0} {
+    set iteration_options [list -droute_end_iter $::detailed_route_iterations]
+  }
+  detailed_route {*}$iteration_options {*}[tool_options detailed_route] \
+    -output_drc [file join $::report_dir ${stage}_drc.rpt] \
+    -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    -top_routing_layer [lindex [split $::signal_layers -] 1] \
+    -verbose 1
+  check_antennas -report_file [file join $::report_dir ${stage}_antennas.rpt]
+}

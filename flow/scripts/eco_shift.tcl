@@ -1,0 +1,22 @@
+# Timing ECO in scan shift
+
+# Hold in shift is repaired again on the routed wires, because the functional ECO and the routing moved the
+# scan and port paths after the shift stage before the tree; the slew of the cells that both ECOs added is
+# repaired last.
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir scripts checks.tcl]
+source [file join $flow_dir scripts eco_lib.tcl]
+
+load_stage 5_eco 1 $::env(SHIFT_SDC)
+tool_settings eco
+
+step "extraction before the ECO"
+eco_extract 5_eco_shift
+
+step "repair and route"
+eco_repair_and_route 5_eco_shift {
+  repair_timing -hold -hold_margin $hold_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
+
+save_stage 5_eco_shift

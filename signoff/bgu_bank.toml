@@ -78,6 +78,11 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 
 [[timing.port]]
+name = ["lane_req_grant", "lane_rsp_*", "lane_sct_grant", "bank_req_*", "bank_sct_*"]
+modes = ["shift"]
+input_pct = [10.7, 40.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_pct = [2.14, 40.0]

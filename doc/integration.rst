@@ -360,3 +360,12 @@ These items are open in release 1.0 and are tracked in ``signoff/pending``:
 * The sustained term rate is 0.820 terms per cycle against 0.9.
 * Sign-off cannot evaluate the top's aspect goal, and the floorplan check
   holds the die to 1.33 to 1.47 in its place (1.401).
+
+After release 1.0 the partition is built at 42% utilization with its
+crossbar port registers beside its pins (144.288 x 239.76 um, die 358.992 x
+501.66 um), and its hop budgets are 23.5% of the period inside each
+partition. Its routing, DRC, LVS and IR drop, and the top's, then pass
+sign-off. Its setup slack (-43.3 ps), one scan input's slew, the flat
+clock's insertion delay (652.7 ps against 595) and skew (101.8 ps against
+100), the term rate and both areas stay open (``runs/partition-signoff.rst``).
+The views of that build have not been released.

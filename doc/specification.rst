@@ -599,6 +599,16 @@ The partition does not route cleanly at this outline. Its wires need about
 and the router leaves violations, as recorded in
 ``runs/partition-routing.rst``.
 
+The flow therefore builds the partition at 42% utilization, the same
+derivation with 0.42 in place of 0.54 (``runs/partition-region.rst``). With
+the wire-priced synthesis of f98fd66 (66,570 logic cells, 11,964.2
+um\ :sup:`2` with scan flops counted) that gives 888 rows, a partition of
+144.288 x 239.76 um (34,594 um\ :sup:`2`) and a die of 358.992 x 501.66
+um, 1.40 times as tall as wide. These are 31% and 26% over the locked areas,
+and both stay open goals. At 46% the partition routed clean only with its
+lane straps narrowed to 0.12 um, whose drop was not measured, and at 50%
+and 54% it did not route clean.
+
 The spine needs 1,042 + 2,106.7 = 3,149 um\ :sup:`2`, its cells at the
 first synthesis (``runs/first_synthesis.rst``) and its macros, which fills
 about 10% of the 70.4 um wide strip that runs the die's height. Its width comes from its routing.

@@ -62,7 +62,26 @@ Excerpts, a731601:
 
 The run at a731601 was stopped after its mutant check, before ``goals`` and
 ``faults``, because the layout under it was being rebuilt; its other checks
-had all reported. The run at the commit of the release is in the README.
+had all reported.
+
+The layout of f98fd66, with the scan enable repaired in the shift ECO, was
+signed off at 0b030c8 (``make signoff-bgu_bank``, with ``--record``):
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst u_lane.u_compute.late_energy[16]$_DFFE_PP_/SI 0.377 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.043251 ns (at least 0), ... 635 of 35164 endpoints miss, by 8.555 ns in all
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF OPEN bgu_bank (not signed off): 25 passed; open: slack, electrical, goals;
+     not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: static drop 0.81% (5.7 mV), power 76.3 mW, 91,939 placed
+cells, 1,473,318 um of signal wire, hold +11.4 ps at the fast corner in
+both modes.
 
 The timing ECO stage moved the worst setup slack little (-58.5 to -48.9 ps
 in the flow's own extraction at a731601): its repair reported that further

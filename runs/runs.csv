@@ -53,3 +53,10 @@ partition-outline-u46,2026-12-22,cbbdb44,bgu_bank,5_route,-188.3,-107578.1,6.2,7
 partition-outline-u42,2026-12-22,cbbdb44,bgu_bank,5_route,-176.6,-143295.5,5.5,72639,2103,34232.4,,"scratch: utilization 42%, density 0.50; 8 rounds of detailed routing"
 partition-outline-u46r,2026-12-22,4c4a4e6,bgu_bank,3_2_place,,,,64729,,31255.8,,"scratch: utilization 46%, routability-driven placement; global-route probe only"
 aspect-goal,2026-12-22,e607230,bgu,goals,,,,,,143560,,sign-off 1.6d --only placement+goals: die 320.112 x 448.47 um (1.401); aspect goal still an error (no figure height_um; the command measures die_height_um and die_width_um)
+partition-region-a,2026-12-22,e607230,bgu_bank,5_route,-104.3,-111197.5,1.4,102461,2222,31255.8,,"scratch: 46%, port-register region, 15% port budgets"
+partition-region-b,2026-12-22,e607230,bgu_bank,5_route,-199.0,-139326.4,3.4,75364,2574,31255.8,,"scratch: 46%, no region, 40 iterations allowed"
+partition-region-c,2026-12-22,e607230,bgu_bank,5_route,-132.8,-146122.8,0.1,58164,3,34232.4,,"scratch: 42%, port-register region, 15% port budgets"
+partition-region-g,2026-12-22,e607230,bgu_bank,5_route,-57.5,-16571.7,2.8,51585,0,34815.3,,"scratch: 42%, region, synthesis wire price 0.5, 24% port budgets"
+partition-region-h,2026-12-22,e607230,bgu_bank,5_route,-58.0,-7779.1,9.9,85395,0,31813.0,,"scratch: 46%, region, wire price 0.5, 24% budgets, lane straps 0.12 um; 101 router iterations"
+partition-region,2026-12-22,4ce7b5e,bgu_bank,6_final,-45.7,-9899.9,10.2,53646,0,34594.5,,"committed flow: 42%, region, 23.5% budgets, routed-database ECO"
+partition-signoff,2026-12-22,0b030c8,bgu_bank,signoff,-43.3,,11.4,,0,34594.5,91939,"layout of f98fd66; SIGNOFF OPEN: 25 passed; open slack, electrical, goals"

@@ -40,3 +40,9 @@ made in the build folder and are not kept.
 The same scripts pass on the unchanged inputs. The check of wires above
 the top signal layer was tried on the routed top with M6 given as the top
 layer and found 4,998 nets on M7.
+
+The check runner's count of open items (3dec2d6) was tried both ways at
+f98fd66's layout: with the listed ``check-floorplan-bgu_bank``, which fails
+its 54% items, it printed ``0 passed, 1 open, 0 failed`` and exited 0; with
+a target that does not exist and is not listed it printed ``failed:
+no-such-target`` and ``0 passed, 0 open, 1 failed`` and exited 1.

@@ -60,3 +60,4 @@ partition-region-g,2026-12-22,e607230,bgu_bank,5_route,-57.5,-16571.7,2.8,51585,
 partition-region-h,2026-12-22,e607230,bgu_bank,5_route,-58.0,-7779.1,9.9,85395,0,31813.0,,"scratch: 46%, region, wire price 0.5, 24% budgets, lane straps 0.12 um; 101 router iterations"
 partition-region,2026-12-22,4ce7b5e,bgu_bank,6_final,-45.7,-9899.9,10.2,53646,0,34594.5,,"committed flow: 42%, region, 23.5% budgets, routed-database ECO"
 partition-signoff,2026-12-22,0b030c8,bgu_bank,signoff,-43.3,,11.4,,0,34594.5,91939,"layout of f98fd66; SIGNOFF OPEN: 25 passed; open slack, electrical, goals"
+top-signoff,2026-12-22,f048f50,bgu,signoff,43.2,,12.5,,0,180091.9,16614,"top with the 42% partition of f98fd66; SIGNOFF OPEN: 27 passed; open slack (min period at the partition clock pin -49.9 ps), levels, goals; IR 1.13%, 330.0 mW"

@@ -33,3 +33,23 @@ goal's expression names ``height_um`` and ``width_um``, which the command
 does not measure under those names. The ``tool:`` row of
 ``signoff/pending`` stays, with this figure; the project's floorplan check
 (``make check-floorplan-bgu``) still stands in for it.
+
+Retried on 2026-12-22
+---------------------
+
+The issue asked for every ``tool:`` row to be tried again. Same command
+(sign-off 1.6d, ``--only placement,goals``, its own ``--out`` folder, ``-j 4``)
+on the top built at ca9e31f (the 42% partition, die 358.992 x 501.660 um):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   ERROR goals
+           fail die_area_um2: 1.8009e+05 (at most 1.4274e+05)
+           error aspect_ratio: this run measured no figure height_um; it has cell_area_um2,
+             core_area_um2, core_height_um, core_width_um, die_area_um2, die_height_um,
+             die_width_um, macro_area_um2, placed_cells, utilisation_pct
+
+The result is unchanged: the goal still names a figure that the command does
+not measure, and the ``tool:`` row stays. The die's ratio is 1.397, inside
+the range, by the project's floorplan check.

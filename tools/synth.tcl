@@ -48,7 +48,9 @@ if {[llength $gates]} {
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+# High effort also builds at medium and keeps the better. On the partition it took the estimated miss from 262 to
+# 210 ps and the slack behind the clock tree from -54.2 to -46.6 ps, for 2% less cell area (runs/partition-setup.rst).
+synthesize -effort high -stages $out/stages
 write_netlist $out/$top.v
 
 # Write the reports

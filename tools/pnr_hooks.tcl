@@ -16,5 +16,13 @@ if {[info exists detailed_route_seconds] && $detailed_route_seconds > 0} {
 set tool_settings(eco) {{set_opt_config -area_per_period 20 -effort high -keep_port_buffers 1}}
 
 # Keep every port's own buffer through later repairs, because setup repair took out the one of lane_req_grant
-# and sign-off's electrical check then found a port that meets logic with no buffer
-set tool_settings(place) {{set_opt_config -keep_port_buffers 1}}
+# and sign-off's electrical check then found a port that meets logic with no buffer.
+# Price a 1% of period at 20% of area and close the ends within reach, because with the default price the repair
+# behind the tree stopped at -58.9 ps with 17,410 um2 free (RSZ-9933), and only from a price of 10 does it tune the
+# clock tree for a miss of up to 8%. High effort runs more rounds of setup repair.
+set tool_settings(place) {
+  {set_opt_config -keep_port_buffers 1 -area_per_period 20 -close_reachable 1}
+  {set_effort high}
+}
+set tool_settings(cts) $tool_settings(place)
+set tool_settings(route) $tool_settings(place)

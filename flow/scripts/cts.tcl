@@ -5,6 +5,7 @@ source [file join $flow_dir scripts checks.tcl]
 source [file join $flow_dir scripts clock_lib.tcl]
 
 load_stage 3_2_place
+tool_settings cts
 
 step "clock tree"
 set held [hold_memory_clocks]

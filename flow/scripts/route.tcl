@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir scripts checks.tcl]
 
 load_stage 4_2_shift 1
+tool_settings route
 
 step "global route"
 set_routing_layers -signal $signal_layers -clock $clock_layers

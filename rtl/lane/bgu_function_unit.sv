@@ -174,12 +174,12 @@ module bgu_function_unit
   logic [5:0] copy_shift_m_2_1;
   logic [5:0] copy_shift_m_2_2;
   logic [5:0] copy_shift_m_2_3;
-  logic [5:0] copy_shift_m_2_4;
+  logic signed [EXPONENT_BITS-1:0] scale_m_r;
   logic [5:0] copy_shift_n_2_0;
   logic [5:0] copy_shift_n_2_1;
   logic [5:0] copy_shift_n_2_2;
   logic [5:0] copy_shift_n_2_3;
-  logic [5:0] copy_shift_n_2_4;
+  logic signed [EXPONENT_BITS-1:0] scale_n_r;
   scalar_t copy_x_2_0;
   scalar_t copy_x_2_1;
   scalar_t copy_y_2_0;
@@ -506,9 +506,10 @@ module bgu_function_unit
 
   assign fixed16_result = fixed16(fixed16_value);
 
-  // Exponent steps of the dihedral terms
-  assign scale_m = QUARTER - EXPONENT_BITS'(copy_shift_m_2_4);
-  assign scale_n = QUARTER - EXPONENT_BITS'(copy_shift_n_2_4);
+  // Exponent steps of the dihedral terms, subtracted as the last copy of the shifts loads, so that the
+  // subtraction stays off the path into the block shift's register
+  assign scale_m = scale_m_r;
+  assign scale_n = scale_n_r;
 
   // Shared block shifts: top at 17 (angle) and 15 (dihedral)
   always_comb begin
@@ -990,13 +991,13 @@ module bgu_function_unit
   always_ff @(posedge copy_shift_m_2_1_clk) copy_shift_m_2_1 <= copy_shift_m_2_0;
   always_ff @(posedge copy_shift_m_2_2_clk) copy_shift_m_2_2 <= copy_shift_m_2_1;
   always_ff @(posedge copy_shift_m_2_3_clk) copy_shift_m_2_3 <= copy_shift_m_2_2;
-  always_ff @(posedge copy_shift_m_2_4_clk) copy_shift_m_2_4 <= copy_shift_m_2_3;
+  always_ff @(posedge copy_shift_m_2_4_clk) scale_m_r <= QUARTER - EXPONENT_BITS'(copy_shift_m_2_3);
 
   always_ff @(posedge copy_shift_n_2_0_clk) copy_shift_n_2_0 <= entry.shift_n;
   always_ff @(posedge copy_shift_n_2_1_clk) copy_shift_n_2_1 <= copy_shift_n_2_0;
   always_ff @(posedge copy_shift_n_2_2_clk) copy_shift_n_2_2 <= copy_shift_n_2_1;
   always_ff @(posedge copy_shift_n_2_3_clk) copy_shift_n_2_3 <= copy_shift_n_2_2;
-  always_ff @(posedge copy_shift_n_2_4_clk) copy_shift_n_2_4 <= copy_shift_n_2_3;
+  always_ff @(posedge copy_shift_n_2_4_clk) scale_n_r <= QUARTER - EXPONENT_BITS'(copy_shift_n_2_3);
 
   // Result copies of the cosine front and the angle's first steps
   logic copy_p_2_0_clk;

@@ -52,6 +52,7 @@ set sync_first_stage_patterns {*_sync.meta_q*}
 # Clock tree
 set clock_wire_layer M5
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_gate_cell ICGx3_ASAP7_75t_SL
 
 # Routing and fill
 set signal_layers M2-M6

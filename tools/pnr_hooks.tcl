@@ -26,3 +26,8 @@ set tool_settings(place) {
 }
 set tool_settings(cts) $tool_settings(place)
 set tool_settings(route) $tool_settings(place)
+
+# In scan shift, pad only the ends that miss hold, because the shift ECO padded 553 ends that met hold in shift
+# "for coupling and variation", and 385 of its buffers landed on functional paths that it does not time (the
+# register files' write data and the drain outputs), which took the partition from +0.1 to -46.2 ps in function
+set tool_options(shift_eco_hold) {-hold_missed_only}

@@ -188,8 +188,11 @@ Verdigris-BGU interface, section Resets.
 
 Every register group of 8 bits or more that has a load enable is clocked
 through an integrated clock gate (``bgu_clock_gate``, cell
-``ICGx1_ASAP7_75t_R``) whose test enable is tied to ``scan_en``, so gated
-registers shift. Single control flops and the port registers that a
+``ICGx1_ASAP7_75t_R`` in the RTL) whose test enable is tied to ``scan_en``, so
+gated registers shift. The layout swaps each gate for the stronger
+``ICGx3_ASAP7_75t_R`` in the top and ``ICGx3_ASAP7_75t_SL`` in the partition
+before the clock tree is built, since the smallest gate driving the root of
+its gated tree took up to 55 ps. Single control flops and the port registers that a
 crossbar grant holds use a D-input mux instead.
 
 The register port crosses into ``clk`` by a request and acknowledge

@@ -32,6 +32,10 @@ set slew_margin 10
 set cap_margin 10
 set setup_margin 10
 set hold_margin 10
+# The routed-database ECOs aim 5 ps past setup, since sign-off's extraction read the partition 2.2 ps worse than the
+# ECO's own, and run up to three rounds of repair and route
+set eco_setup_margin 5
+set eco_rounds 3
 
 # Scan
 set scan_chain_count 8

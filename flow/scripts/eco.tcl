@@ -11,10 +11,10 @@ step "extraction before the ECO"
 eco_extract 5_eco
 
 step "repair and route"
-eco_repair_and_route 5_eco {
+eco_rounds 5_eco {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
-}
+} $eco_rounds
 
 save_stage 5_eco

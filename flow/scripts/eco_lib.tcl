@@ -67,4 +67,24 @@ proc eco_repair_and_route {stage repair} {
     -top_routing_layer [lindex [split $::signal_layers -] 1] \
     -verbose 1
   check_antennas -report_file [file join $::report_dir ${stage}_antennas.rpt]
+  return $touched
+}
+
+# Rounds of repair and route, each on a new extraction, until a round touches nothing
+#
+# The router drew some of the nets that a round touched far longer than their pins lie apart (a 23 um hop of a
+# scan chain as 243 um of wire), so a slew or setup miss that the round's own extraction did not show came out
+# of its routing; the next round finds it on the routed wires.
+proc eco_rounds {stage repair rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {$round > 1} {
+      extract_parasitics -for_timing
+      report_stage ${stage}_round$round
+    }
+    set touched [eco_repair_and_route ${stage} $repair]
+    puts "eco: $stage round $round touched $touched instances"
+    if {$touched == 0} {
+      return
+    }
+  }
 }

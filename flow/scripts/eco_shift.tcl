@@ -14,7 +14,7 @@ step "extraction before the ECO"
 eco_extract 5_eco_shift
 
 step "repair and route"
-eco_repair_and_route 5_eco_shift {
+eco_rounds 5_eco_shift {
   repair_timing -hold -hold_margin $hold_margin {*}[tool_options shift_eco_hold]
 
   # Free the test controls, which the constraints hold constant, so that scan_en's tree is repaired too
@@ -22,6 +22,6 @@ eco_repair_and_route 5_eco_shift {
   unset_case_analysis $test_controls
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   set_case_analysis 1 $test_controls
-}
+} $eco_rounds
 
 save_stage 5_eco_shift

@@ -57,7 +57,9 @@ set_output_delay {*}$outside -min 0 $hop_outputs
 set step_inputs [get_ports {rst_n ctl_* bank_load_* bank_drain_ready}]
 set status_outputs [get_ports mon_*]
 set_input_delay {*}$outside -max [expr {0.50 * $period}] $step_inputs
-set_input_delay {*}$outside -min 20 $step_inputs
+# The step inputs keep 12 ps: with the partition's clock gates upsized, u_bank1/bank_load_data[87] arrived 18.5 ps
+# after the reference flat at the fast corner (specification, Minimum delays).
+set_input_delay {*}$outside -min 12 $step_inputs
 set_output_delay {*}$outside -max [expr {0.50 * $period}] $status_outputs
 set_output_delay {*}$outside -min 0 $status_outputs
 

@@ -310,9 +310,10 @@ The same budgets hold in both orientations. The east pair (``u_bank1``,
 (``u_bank0``, ``u_bank2``) is placed MY with its pins on the east edge, both
 facing the spine. The budgets are written once for the one abstract and
 take the worst of the four instance positions. The partition's minimum
-input delays are 100 ps on the crossbar inputs and 20 ps on the term and
-step inputs, from the earliest arrivals measured flat (specification,
-Minimum delays). The flat analysis at RTL freeze checked the hops in both
+input delays are 100 ps on the crossbar inputs, 20 ps on the term inputs and
+12 ps on the step inputs (``rst_n``, ``ctl_*``, ``bank_load_*``,
+``bank_drain_ready``), from the earliest arrivals measured flat
+(specification, Minimum delays). The flat analysis at RTL freeze checked the hops in both
 directions between the orientations (in release 1.0 every hop has at least
 +118.9 ps):
 

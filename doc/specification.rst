@@ -887,11 +887,15 @@ of the four instances, so they hold in both orientations (R0 and MY):
      - 80.8 ps (``u_bank0/lane_term_data[39]``); 31.9 ps at release 1.0
      - 20 ps
    * - ``rst_n``, ``ctl_*``, ``bank_load_*``, ``bank_drain_ready``
-     - 89.4 ps (``u_bank0/ctl_box_y[28]``); 31.9 ps at release 1.0
-     - 20 ps
-   * - Every input in ``shift`` but ``scan_in``
+     - 89.4 ps (``u_bank0/ctl_box_y[28]``); 31.9 ps at release 1.0; 18.5 ps
+       (``u_bank1/bank_load_data[87]``) with the upsized clock gates
+     - 12 ps
+   * - The same step inputs in ``shift``
+     - As in ``func``
+     - 12 ps
+   * - Every other input in ``shift`` but ``scan_in``
      - 89.4 ps; 31.9 ps at release 1.0
-     - 20 ps
+     - 20 ps, the crossbar inputs 100 ps
    * - ``scan_in`` in ``shift``
      - Not measured in ``shift``
      - 0
@@ -905,8 +909,14 @@ At release 1.0 (commit 393f497) the spine's clock reached its registers
 37 ps earlier than at the freeze, since the trunk was aimed at the middle of
 the partition's tree, and 85 term and step inputs arrived 31.9 to 49.6 ps
 after the reference, under the first minimum of 50 ps
-(``runs/closure-build.rst``). Their minimum is now 20 ps, two thirds of that
-earliest arrival, as for the other inputs. Outputs keep a minimum delay of 0, so that an output
+(``runs/closure-build.rst``). Their minimum became 20 ps, two thirds of that
+earliest arrival, as for the other inputs. With the partition's clock gates
+upsized (``runs/partition-setup.rst``), the partition's tree is about 30 ps
+shorter, and flat at the fast corner four bits of ``u_bank1/bank_load_data``
+arrived 18.5 to 19.8 ps after the reference, so the step inputs' minimum is
+now 12 ps, two thirds of 18.5 ps. The term inputs, whose earliest arrival was
+24.2 ps in the same run, keep 20 ps, since their hold padding lies on paths
+that setup binds. Outputs keep a minimum delay of 0, so that an output
 never changes before the clock edge. What the capture side beyond a
 partition output needs is repaired in the top and signed off against the
 partition's timing views. The test inputs are held constant in ``func``

@@ -37,7 +37,7 @@ foreach index {0 1 2 3} {
 set minimum_budgets {
   {lane_req_grant lane_rsp_* lane_sct_grant bank_req_* bank_sct_*} 100
   {lane_term_*} 20
-  {rst_n ctl_* bank_load_* bank_drain_ready} 20
+  {rst_n ctl_* bank_load_* bank_drain_ready} 12
 }
 set stream [open $::env(REPORT_PREFIX).port_hold.csv w]
 puts $stream "port,instance,earliest_ps,budget_ps"

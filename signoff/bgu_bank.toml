@@ -33,12 +33,12 @@ model = ["sim/fakeram_256x64.sv"]
 # The step, reset and status registers of the spine can sit at its far end from any instance, so the wire
 # takes half the period. The atom loads and the drain's ready leave spine registers and pass no logic on the
 # way, so they take the same budget. The first entry that names a port binds, so these come first.
-# The minimum delays (2.14% = 20.06 ps, 10.7% = 100.3 ps) keep about two thirds of the earliest arrivals measured
-# flat at the fast corner (doc/specification.rst, Minimum delays).
+# The minimum delays (1.28% = 12.0 ps, 2.14% = 20.06 ps, 10.7% = 100.3 ps) keep about two thirds of the earliest
+# arrivals measured flat at the fast corner (doc/specification.rst, Minimum delays).
 [[timing.port]]
 name = ["rst_n", "ctl_*", "bank_load_*", "bank_drain_ready"]
 modes = ["func"]
-input_pct = [2.14, 50.0]
+input_pct = [1.28, 50.0]
 
 # Port budgets of the partition, as shares of the clock period. They split the one-cycle hop between port
 # registers in two partitions: 50% in the spine and 23.5% inside each partition, which is its 15% for logic and
@@ -81,6 +81,11 @@ input_pct = [0.0, 40.0]
 name = ["lane_req_grant", "lane_rsp_*", "lane_sct_grant", "bank_req_*", "bank_sct_*"]
 modes = ["shift"]
 input_pct = [10.7, 40.0]
+
+[[timing.port]]
+name = ["rst_n", "ctl_*", "bank_load_*", "bank_drain_ready"]
+modes = ["shift"]
+input_pct = [1.28, 40.0]
 
 [[timing.port]]
 name = ["*"]

@@ -53,7 +53,7 @@ $(eval $(call layout_stage,bgu_bank,4_2_shift,shift_hold,\
 $(eval $(call layout_stage,bgu_bank,5_route,route,\
   $(BANK_DIR)/4_2_shift.odb $(FLOW_COMMON) flow/scripts/route.tcl $(BANK_SETUP)))
 $(eval $(call layout_stage,bgu_bank,5_eco,eco,\
-  $(BANK_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco.tcl $(BANK_SETUP)))
+  $(BANK_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/clock_lib.tcl flow/scripts/eco.tcl $(BANK_SETUP)))
 $(eval $(call layout_stage,bgu_bank,5_eco_shift,eco_shift,\
   $(BANK_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco_shift.tcl $(BANK_SETUP) \
   constraints/bgu_bank.shift.sdc))
@@ -99,7 +99,7 @@ $(eval $(call layout_stage,bgu,4_2_shift,shift_hold,\
 $(eval $(call layout_stage,bgu,5_route,route,\
   $(TOP_DIR)/4_2_shift.odb $(FLOW_COMMON) flow/scripts/route.tcl $(TOP_SETUP)))
 $(eval $(call layout_stage,bgu,5_eco,eco,\
-  $(TOP_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco.tcl $(TOP_SETUP)))
+  $(TOP_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/clock_lib.tcl flow/scripts/eco.tcl $(TOP_SETUP)))
 $(eval $(call layout_stage,bgu,5_eco_shift,eco_shift,\
   $(TOP_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco_shift.tcl $(TOP_SETUP) \
   constraints/bgu.shift.sdc))

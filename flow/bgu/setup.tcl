@@ -27,6 +27,7 @@ set tap_distance 25
 
 # Placement and repair
 set port_buffer BUFx2_ASAP7_75t_R
+set output_port_buffer $port_buffer
 set place_density 0.55
 set slew_margin 10
 set cap_margin 10

@@ -31,6 +31,8 @@ set pin_layers {M4 M6}
 
 # Placement and repair
 set port_buffer BUFx2_ASAP7_75t_R
+# Outputs drive the spine's 10 fF: a BUFx2 took 62 ps there, on output paths that missed by 1 ps
+set output_port_buffer BUFx6f_ASAP7_75t_SL
 set place_density 0.50
 set region_inputs {lane_* bank_req_* bank_sct_*}
 set region_outputs {lane_* bank_*}
@@ -57,6 +59,9 @@ set sync_first_stage_patterns {*_sync.meta_q*}
 set clock_wire_layer M5
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate_cell ICGx3_ASAP7_75t_SL
+set memory_feed_buffer BUFx24_ASAP7_75t_SL
+# Leaf slew that the routed-database ECO keeps at the slow corner, under sign-off's 60 ps at the typical one
+set clock_leaf_slew 50
 
 # Routing and fill
 set signal_layers M2-M6

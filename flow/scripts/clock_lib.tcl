@@ -78,6 +78,7 @@ proc hang_memory_clocks {held buffer_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set by_inst {}
+  set feeds [dict create]
   foreach item $held {
     lassign $item inst pin net_name
     dict lappend by_inst [$inst getName] [list $pin $net_name]
@@ -120,6 +121,66 @@ proc hang_memory_clocks {held buffer_master} {
       [$inst findITerm [lindex $item 0]] connect $net
     }
     puts [format "clock: %s on its own leaf from %s" $inst_name [$feed getName]]
+    dict set feeds [$feed getName] $feed
+  }
+
+  # Drive each feed net that took memories from a strong buffer, where the level's settings name one
+  #
+  # Five memory buffers on one feed net behind a BUFx6f gave it 57 fF and a slew of 112 ps, which made the leaves
+  # beside them 55 ps late: sign-off found two port registers of the accumulator 60 ps from the mean.
+  if {![info exists ::memory_feed_buffer]} {
+    set feeds {}
+  }
+  dict for {name feed} $feeds {
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+        [$iterm getInst] swapMaster [[ord::get_db] findMaster $::memory_feed_buffer]
+        puts "clock: [[$iterm getInst] getName], the driver of $name, is now $::memory_feed_buffer"
+      }
+    }
   }
   global_connect
+}
+
+# Upsize the clock buffers whose loads see a slew over the limit
+#
+# On routed wires a BUFx4 leaf of 9 registers gave 85 ps at the slow corner and 71 ps at the typical one, over
+# sign-off's 60 ps, where the tree had aimed at 37.5 ps. Each such buffer takes the next size of the tree's own
+# SLVT buffers.
+proc upsize_clock_drivers {limit} {
+  set ladder {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+              BUFx24_ASAP7_75t_SL}
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $ladder] - 1} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {[string is double -strict $slew] && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    if {$worst > $limit} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]]
+      incr resized
+    }
+  }
+  puts "clock: $resized clock buffers upsized for a slew over $limit ps at their loads"
+  return $resized
 }

@@ -7,7 +7,8 @@ load_stage 3_1_gplace
 tool_settings place
 
 step "port buffers"
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
+buffer_ports -inputs -buffer_cell $port_buffer
+buffer_ports -outputs -buffer_cell $output_port_buffer
 
 # Free the test controls while the nets are repaired
 #

@@ -31,3 +31,13 @@ set tool_settings(route) $tool_settings(place)
 # "for coupling and variation", and 385 of its buffers landed on functional paths that it does not time (the
 # register files' write data and the drain outputs), which took the partition from +0.1 to -46.2 ps in function
 set tool_options(shift_eco_hold) {-hold_missed_only}
+
+# Trials for the routed-database ECO's rounds: a round that ends worse on its routed wires is taken back, wires
+# and all, because rerouted nets came out up to ten times as long as their pins lie apart
+proc eco_trial {action} {
+  switch -- $action {
+    begin {begin_trial}
+    keep {end_trial -keep}
+    undo {end_trial -undo}
+  }
+}

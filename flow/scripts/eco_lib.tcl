@@ -70,19 +70,59 @@ proc eco_repair_and_route {stage repair} {
   return $touched
 }
 
-# Rounds of repair and route, each on a new extraction, until a round touches nothing
+# Score of the routed design on its extraction: slew and capacitance violations, then the worst slack of setup
+# and hold, in ps
+proc eco_score {} {
+  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set slack [expr {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min]) / 1e-12}]
+  return [list $violations $slack]
+}
+
+# Whether score a is better than score b
+proc eco_better {a b} {
+  lassign $a violations_a slack_a
+  lassign $b violations_b slack_b
+  if {$violations_a != $violations_b} {
+    return [expr {$violations_a < $violations_b}]
+  }
+  return [expr {$slack_a > $slack_b + 0.05}]
+}
+
+# Rounds of repair and route, each judged on a new extraction of its routed wires
 #
 # The router drew some of the nets that a round touched far longer than their pins lie apart (a 23 um hop of a
-# scan chain as 243 um of wire), so a slew or setup miss that the round's own extraction did not show came out
-# of its routing; the next round finds it on the routed wires.
+# scan chain as 243 um of wire, a memory address as 250 um), so a round can end worse on its routed wires than
+# its own extraction foretold. Each round is judged on the extraction after its routing: a round that ends
+# worse is taken back where the layout tool offers trials (eco_trial in the tool hooks), and the rounds stop.
+# The first round always runs, since its repairs include limits that the score does not count (the slew of
+# the scan enable's tree, which the constraints hold constant); later ones run while something fails and the
+# last round touched something.
 proc eco_rounds {stage repair rounds} {
+  set trials [llength [info procs ::eco_trial]]
+  set score [eco_score]
+  puts "eco: $stage before the rounds: [lindex $score 0] slew and capacitance violations, worst slack [format %.1f [lindex $score 1]] ps"
   for {set round 1} {$round <= $rounds} {incr round} {
-    if {$round > 1} {
-      extract_parasitics -for_timing
-      report_stage ${stage}_round$round
+    if {$round > 1 && [lindex $score 0] == 0 && [lindex $score 1] >= 0} {
+      puts "eco: $stage meets its checks, no round $round"
+      return
+    }
+    if {$trials} {
+      eco_trial begin
     }
     set touched [eco_repair_and_route ${stage} $repair]
-    puts "eco: $stage round $round touched $touched instances"
+    extract_parasitics -for_timing
+    report_stage ${stage}_round$round
+    set new [eco_score]
+    puts "eco: $stage round $round touched $touched instances: [lindex $new 0] slew and capacitance violations, worst slack [format %.1f [lindex $new 1]] ps"
+    if {$trials && ![eco_better $new $score]} {
+      eco_trial undo
+      puts "eco: $stage round $round taken back"
+      return
+    }
+    if {$trials} {
+      eco_trial keep
+    }
+    set score $new
     if {$touched == 0} {
       return
     }

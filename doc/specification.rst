@@ -791,11 +791,15 @@ The budgets by interface group:
      - Interface
      - External delay
      - Left to the partition
-   * - Every ``lane_`` port, the ``bank_req_`` and ``bank_sct_`` inputs
-       and every ``bank_`` output
-     - Crossbar, term and drain
+   * - Every ``lane_`` port but the term inputs, the ``bank_req_`` and
+       ``bank_sct_`` inputs and every ``bank_`` output
+     - Crossbar, term ready and drain
      - 76.5% (717.2 ps)
      - 23.5% (220.3 ps)
+   * - ``lane_term_valid``, ``lane_term_data`` inputs
+     - Term stream
+     - 72% (675.0 ps)
+     - 28% (262.5 ps)
    * - ``rst_n``, ``ctl_``, ``bank_load_`` and ``bank_drain_ready``
        inputs, ``mon_`` outputs
      - Step registers, atom loads, status
@@ -808,7 +812,16 @@ The budgets by interface group:
 
 The step registers, the atom loads and the drain's ready leave spine
 registers and pass no logic in the spine, so their wire may take half the
-period. The box lengths are registered at the partition's pins (commit
+period. The term inputs leave the spine's term streamer and pass no logic
+either, but cross the spine from its south end to the far partition, so they
+do not fit half the period. They cross no second partition, so the hop's
+split does not bind them. Flat at the slow corner on the layout of the
+commit that set their share (``runs/partition-setup.rst``), they reached
+the far instance's pins 665 ps (70.9%) after its reference, with 171 ps of
+slack on the whole path, while the partition's own check missed on them by
+up to 8 ps: the hold padding that their 20 ps minimum needs takes about
+120 ps at the slow corner. They are given 72%, which leaves the partition
+262.5 ps. The box lengths are registered at the partition's pins (commit
 d922270). They are copied when COMPUTE starts, at least eight cycles before
 the first term reaches the nearest-image correction, so the extra cycle
 changes no result, and the correction no longer shares a cycle with a

@@ -53,7 +53,7 @@ input_pct = [10.7, 76.5]
 [[timing.port]]
 name = ["lane_term_valid", "lane_term_data*"]
 modes = ["func"]
-input_pct = [2.14, 76.5]
+input_pct = [2.14, 72.0]
 
 [[timing.port]]
 name = ["lane_*", "bank_*"]

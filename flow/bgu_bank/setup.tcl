@@ -42,7 +42,9 @@ set region_density 0.5
 set slew_margin 10
 set cap_margin 10
 set setup_margin 10
-set hold_margin 10
+# Hold margin of 6 ps, the 4 to 6 ps by which hold inside a block read worse flat than alone: the term inputs'
+# padding for a 10 ps margin took about 24 ps of their setup share at the slow corner
+set hold_margin 6
 # The routed-database ECOs aim 5 ps past setup, since sign-off's extraction read the partition 2.2 ps worse than the
 # ECO's own, and run up to three rounds of repair and route
 set eco_setup_margin 5

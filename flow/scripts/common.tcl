@@ -123,11 +123,25 @@ proc load_stage {name {tree_built 0} {sdc ""}} {
   read_libraries
   read_db [file join $::build_dir $name.odb]
   set ::clock_tree_built $tree_built
+  set ::stage_sdc $sdc
   read_checked_sdc $sdc
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
   set_wire_values
+}
+
+# Read the stage's constraints again on the parasitics at hand
+#
+# The port budgets count from the register clock pin nearest the mean arrival, which the constraints find when
+# they are read. Read before extraction, the final stage took a pin 16 ps later than the routed-database ECO had,
+# so the partition's term inputs read +5.5 ps in the ECO and -10.6 ps in the final report; sign-off reads the
+# constraints on its extracted parasitics.
+proc reread_constraints {} {
+  read_checked_sdc $::stage_sdc
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Save a stage and its timing summary

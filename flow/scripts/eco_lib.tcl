@@ -17,6 +17,7 @@ proc eco_extract {stage} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_extraction_rules_file [file join $::platform_dir rcx_patterns.rules]
   extract_parasitics -for_timing
+  reread_constraints
   report_stage ${stage}_before
 }
 
@@ -78,14 +79,14 @@ proc eco_score {} {
   return [list $violations $slack]
 }
 
-# Whether score a is better than score b
-proc eco_better {a b} {
+# Whether score a is worse than score b
+proc eco_worse {a b} {
   lassign $a violations_a slack_a
   lassign $b violations_b slack_b
   if {$violations_a != $violations_b} {
-    return [expr {$violations_a < $violations_b}]
+    return [expr {$violations_a > $violations_b}]
   }
-  return [expr {$slack_a > $slack_b + 0.05}]
+  return [expr {$slack_a < $slack_b - 0.05}]
 }
 
 # Rounds of repair and route, each judged on a new extraction of its routed wires
@@ -96,7 +97,7 @@ proc eco_better {a b} {
 # worse is taken back where the layout tool offers trials (eco_trial in the tool hooks), and the rounds stop.
 # The first round always runs, since its repairs include limits that the score does not count (the slew of
 # the scan enable's tree, which the constraints hold constant); later ones run while something fails and the
-# last round touched something.
+# last round touched something and gained.
 proc eco_rounds {stage repair rounds} {
   set trials [llength [info procs ::eco_trial]]
   set score [eco_score]
@@ -111,10 +112,11 @@ proc eco_rounds {stage repair rounds} {
     }
     set touched [eco_repair_and_route ${stage} $repair]
     extract_parasitics -for_timing
+    reread_constraints
     report_stage ${stage}_round$round
     set new [eco_score]
     puts "eco: $stage round $round touched $touched instances: [lindex $new 0] slew and capacitance violations, worst slack [format %.1f [lindex $new 1]] ps"
-    if {$trials && ![eco_better $new $score]} {
+    if {$trials && [eco_worse $new $score]} {
       eco_trial undo
       puts "eco: $stage round $round taken back"
       return
@@ -122,9 +124,9 @@ proc eco_rounds {stage repair rounds} {
     if {$trials} {
       eco_trial keep
     }
-    set score $new
-    if {$touched == 0} {
+    if {$touched == 0 || ![eco_worse $score $new]} {
       return
     }
+    set score $new
   }
 }

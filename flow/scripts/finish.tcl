@@ -14,6 +14,7 @@ check_supplies
 step "extraction"
 set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
 extract_parasitics -for_timing
+reread_constraints
 set final_dir [file join $build_dir final]
 file mkdir $final_dir
 write_spef [file join $final_dir $top_module.spef]

@@ -37,12 +37,11 @@ set hop_inputs [get_ports -filter "direction == input" {lane_* bank_req_* bank_s
 set hop_outputs [get_ports -filter "direction == output" {lane_* bank_*}]
 set_input_delay {*}$outside -max [expr {0.765 * $period}] $hop_inputs
 set_output_delay {*}$outside -max [expr {0.765 * $period}] $hop_outputs
-# The term inputs cross no other partition: they leave the spine's term streamer and pass no logic on the way,
-# so the hop's split does not apply. Flat at the slow corner they reached the far instance's pins 665 ps (70.9%)
-# after its reference with 171 ps of slack, while the partition's own check missed on them behind the hold
-# padding that their 20 ps minimum needs, so they are given 72% (specification, Timing budgets).
-set term_inputs [get_ports -filter "direction == input" {lane_term_*}]
-set_input_delay {*}$outside -max [expr {0.72 * $period}] $term_inputs
+# The term data leaves the term streamer's output register and passes no logic in the spine, so the hop's split
+# does not bind it, and it gets 72% (specification, Timing budgets). The term valid stays with the hops, since
+# the streamer's arbiter forms it from every lane's ready.
+set term_data [get_ports lane_term_data*]
+set_input_delay {*}$outside -max [expr {0.72 * $period}] $term_data
 
 # Earliest arrivals
 # Every input leaves a register of the spine or another partition's port register, so it arrives no earlier than

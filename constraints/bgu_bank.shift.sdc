@@ -30,9 +30,8 @@ set tester [at_mean_arrival clk]
 set_input_delay {*}$tester -max [expr {0.40 * $period}] [all_inputs -no_clocks]
 # Every input leaves a register of the spine or another partition, as in the functional mode, and the test
 # controls leave the spine's test registers. The crossbar inputs keep their functional minimum of 100 ps and the
-# step inputs theirs of 12 ps, since
-# shift runs on the same clock tree and wires. The scan inputs keep 0, since their earliest arrival in shift is
-# not measured.
+# step inputs theirs of 12 ps, since shift runs on the same clock tree and wires. The scan inputs keep 0, since
+# their earliest arrival in shift is not measured.
 set_input_delay {*}$tester -min 20 [all_inputs -no_clocks]
 set_input_delay {*}$tester -min 100 [get_ports {lane_req_grant lane_rsp_* lane_sct_grant bank_req_* bank_sct_*}]
 set_input_delay {*}$tester -min 12 [get_ports {rst_n ctl_* bank_load_* bank_drain_ready}]

@@ -293,12 +293,12 @@ clock arrival at its port registers:
    * - Pins
      - External delay
      - Left to the partition
-   * - Crossbar, term ready and drain (``lane_`` but the term inputs,
-       ``bank_req_``, ``bank_rsp_``, ``bank_sct_``, ``bank_drain_valid``,
-       ``bank_drain_data``)
+   * - Crossbar, term handshake and drain (``lane_`` but
+       ``lane_term_data``, ``bank_req_``, ``bank_rsp_``, ``bank_sct_``,
+       ``bank_drain_valid``, ``bank_drain_data``)
      - 76.5% (717.2 ps)
      - 23.5% (220.3 ps)
-   * - Term stream inputs (``lane_term_valid``, ``lane_term_data``)
+   * - Term records (``lane_term_data``)
      - 72% (675.0 ps)
      - 28% (262.5 ps)
    * - Step registers, reset, atom loads, drain ready and status (``ctl_``,

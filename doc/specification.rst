@@ -791,13 +791,13 @@ The budgets by interface group:
      - Interface
      - External delay
      - Left to the partition
-   * - Every ``lane_`` port but the term inputs, the ``bank_req_`` and
+   * - Every ``lane_`` port but ``lane_term_data``, the ``bank_req_`` and
        ``bank_sct_`` inputs and every ``bank_`` output
-     - Crossbar, term ready and drain
+     - Crossbar, term handshake and drain
      - 76.5% (717.2 ps)
      - 23.5% (220.3 ps)
-   * - ``lane_term_valid``, ``lane_term_data`` inputs
-     - Term stream
+   * - ``lane_term_data`` inputs
+     - Term records
      - 72% (675.0 ps)
      - 28% (262.5 ps)
    * - ``rst_n``, ``ctl_``, ``bank_load_`` and ``bank_drain_ready``
@@ -812,16 +812,22 @@ The budgets by interface group:
 
 The step registers, the atom loads and the drain's ready leave spine
 registers and pass no logic in the spine, so their wire may take half the
-period. The term inputs leave the spine's term streamer and pass no logic
-either, but cross the spine from its south end to the far partition, so they
-do not fit half the period. They cross no second partition, so the hop's
-split does not bind them. Flat at the slow corner on the layout of the
-commit that set their share (``runs/partition-setup.rst``), they reached
-the far instance's pins 665 ps (70.9%) after its reference, with 171 ps of
-slack on the whole path, while the partition's own check missed on them by
-up to 8 ps: the hold padding that their 20 ps minimum needs takes about
-120 ps at the slow corner. They are given 72%, which leaves the partition
-262.5 ps. The box lengths are registered at the partition's pins (commit
+period. The term data leaves the term streamer's output register and
+passes no logic either, but crosses the spine from its south end to the far
+partition, so it does not fit half the period. It crosses no second
+partition, so the hop's split does not bind it. Flat at the slow corner on
+the layout of 66fa95b (``runs/partition-setup.rst``), the worst term path
+reached ``u_bank3``'s pin 665 ps (70.9%) after that partition's reference
+and met the clock by 171.2 ps. Inside the partition the same data bits
+carry the hold padding that their 20 ps minimum needs: three buffers took
+119.7 ps at the slow corner on ``lane_term_data[54]``, and the partition's
+own check missed by 2.1 ps (sign-off at 66fa95b) and 10.6 ps (the flow's
+final report at 710d8ef) on these inputs. The term data is given 72%,
+which leaves the partition 262.5 ps and the spine 10 ps over the arrival
+measured. That margin is small, and no check measures the spine's side of
+the term data against it; the flat timing run covers the whole path. The
+term valid stays with the hops, since the streamer's arbiter forms it from
+every lane's ready, which makes it a path between two partitions. The box lengths are registered at the partition's pins (commit
 d922270). They are copied when COMPUTE starts, at least eight cycles before
 the first term reaches the nearest-image correction, so the extra cycle
 changes no result, and the correction no longer shares a cycle with a
@@ -897,7 +903,8 @@ of the four instances, so they hold in both orientations (R0 and MY):
      - 149.8 ps (``u_bank3/bank_req_index[7]``)
      - 100 ps
    * - ``lane_term_*``
-     - 80.8 ps (``u_bank0/lane_term_data[39]``); 31.9 ps at release 1.0
+     - 80.8 ps (``u_bank0/lane_term_data[39]``); 31.9 ps at release 1.0;
+       24.2 ps (``u_bank0/lane_term_data[26]``) with the upsized clock gates
      - 20 ps
    * - ``rst_n``, ``ctl_*``, ``bank_load_*``, ``bank_drain_ready``
      - 89.4 ps (``u_bank0/ctl_box_y[28]``); 31.9 ps at release 1.0; 18.5 ps
@@ -928,8 +935,9 @@ upsized (``runs/partition-setup.rst``), the partition's tree is about 30 ps
 shorter, and flat at the fast corner four bits of ``u_bank1/bank_load_data``
 arrived 18.5 to 19.8 ps after the reference, so the step inputs' minimum is
 now 12 ps, two thirds of 18.5 ps. The term inputs, whose earliest arrival was
-24.2 ps in the same run, keep 20 ps, since their hold padding lies on paths
-that setup binds. Outputs keep a minimum delay of 0, so that an output
+24.2 ps in the same run, keep 20 ps, 83% of it and 4.2 ps under it, against
+the two-thirds rule: a lower minimum would pad their data paths further,
+and setup binds those paths. Outputs keep a minimum delay of 0, so that an output
 never changes before the clock edge. What the capture side beyond a
 partition output needs is repaired in the top and signed off against the
 partition's timing views. The test inputs are held constant in ``func``

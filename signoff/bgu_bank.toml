@@ -33,12 +33,12 @@ model = ["sim/fakeram_256x64.sv"]
 # The step, reset and status registers of the spine can sit at its far end from any instance, so the wire
 # takes half the period. The atom loads and the drain's ready leave spine registers and pass no logic on the
 # way, so they take the same budget. The first entry that names a port binds, so these come first.
-# The minimum delays (1.28% = 12.0 ps, 2.14% = 20.06 ps, 10.7% = 100.3 ps) keep about two thirds of the earliest
-# arrivals measured flat at the fast corner (doc/specification.rst, Minimum delays).
+# The minimum delays (1.29% = 12.09 ps, 2.14% = 20.06 ps, 10.7% = 100.3 ps of the functional period) keep about
+# two thirds of the earliest arrivals measured flat at the fast corner (doc/specification.rst, Minimum delays).
 [[timing.port]]
 name = ["rst_n", "ctl_*", "bank_load_*", "bank_drain_ready"]
 modes = ["func"]
-input_pct = [1.28, 50.0]
+input_pct = [1.29, 50.0]
 
 # Port budgets of the partition, as shares of the clock period. They split the one-cycle hop between port
 # registers in two partitions: 50% in the spine and 23.5% inside each partition, which is its 15% for logic and
@@ -50,10 +50,17 @@ name = ["lane_req_grant", "lane_rsp_*", "lane_sct_grant", "bank_req_*", "bank_sc
 modes = ["func"]
 input_pct = [10.7, 76.5]
 
+# The term data leaves the term streamer's output register and crosses no second partition, so it takes 72% outside.
+# The term valid comes from the streamer's arbiter, which every lane's ready drives, so it stays with the hops.
 [[timing.port]]
-name = ["lane_term_valid", "lane_term_data*"]
+name = ["lane_term_data*"]
 modes = ["func"]
 input_pct = [2.14, 72.0]
+
+[[timing.port]]
+name = ["lane_term_valid"]
+modes = ["func"]
+input_pct = [2.14, 76.5]
 
 [[timing.port]]
 name = ["lane_*", "bank_*"]
@@ -77,20 +84,21 @@ name = ["scan_in*"]
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 
+# Shares in shift are of its 10 ns period: 1.01% = 101 ps, 0.13% = 13 ps, 0.21% = 21 ps
 [[timing.port]]
 name = ["lane_req_grant", "lane_rsp_*", "lane_sct_grant", "bank_req_*", "bank_sct_*"]
 modes = ["shift"]
-input_pct = [10.7, 40.0]
+input_pct = [1.01, 40.0]
 
 [[timing.port]]
 name = ["rst_n", "ctl_*", "bank_load_*", "bank_drain_ready"]
 modes = ["shift"]
-input_pct = [1.28, 40.0]
+input_pct = [0.13, 40.0]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [2.14, 40.0]
+input_pct = [0.21, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]

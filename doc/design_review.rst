@@ -286,7 +286,13 @@ partition's port budgets after placement was reviewed on its own, on the
 requirements, the specification's budgets and the partition's constraints,
 with the flat hop, the far-diagonal hop, the grant's round trip, the spine's
 share and both orientations worked through; rows 31 to 33 are its findings,
-and the lane's own grant loop (76 ps to spare flat at 24%), the orientations and hold held.
+and the lane's own grant loop (76 ps to spare flat at 24%), the orientations and hold held. The two budget
+changes that closed the partition's setup (the step inputs' 12 ps minimum
+and 72% outside for the term inputs) were reviewed on paper in the same way,
+on the RTL, the constraints of both modes, the sign-off settings, the flat
+check's budgets and the documents; rows 34 to 38 are its findings, and the
+step minimum's two-thirds margin, the order of the settings' entries and the
+hop analysis without the term pins held.
 
 .. list-table::
    :header-rows: 1
@@ -408,3 +414,47 @@ and the lane's own grant loop (76 ps to spare flat at 24%), the orientations and
      - Minor
      - 2.14% (20.06 ps) in every entry that carries the 20 ps minimum.
      - Partition sign-off's ``sdc`` check.
+   * - 34
+     - The first 72% share named ``lane_term_valid`` with the term data, but
+       the streamer's arbiter forms the valid from every lane's
+       ``term_ready`` register, so the valid is a path between two
+       partitions. At 23.5% on the ready side and 28% on the valid side,
+       the hop would use 836.6 ps of the 802.5 ps that a flat check allows.
+     - Serious
+     - Only ``lane_term_data`` takes 72%; the valid keeps 76.5% (7a4689e;
+       specification, Timing budgets).
+     - Partition sign-off's ``sdc`` and ``slack`` checks, ``measure-flat``.
+   * - 35
+     - The 72% share leaves the spine 10 ps over the 665 ps arrival measured
+       at one path of one layout, and the reference pin moved by 16 ps
+       between two readings of the same layout.
+     - Moderate
+     - Stated as a known margin in the specification. No check measures the
+       spine's side of the term data against the 72%; the flat timing run
+       covers the whole path.
+     - ``measure-flat`` (whole path only).
+   * - 36
+     - The term inputs keep a 20 ps minimum, 83% of their earliest arrival
+       of 24.2 ps, against the two-thirds rule, and the table did not give
+       that arrival.
+     - Minor
+     - The exception, its reason and the 24.2 ps arrival are stated
+       (specification, Minimum delays).
+     - ``measure-flat``.
+   * - 37
+     - The shift entries of the sign-off settings gave their minimums as
+       shares of the functional period (2.14%, 10.7%, 1.28%), but shares are
+       of the mode's own 10 ns clock, so they allowed minimums of up to 214,
+       1,070 and 128 ps.
+     - Minor
+     - 0.21%, 1.01% and 0.13% of the shift period; the functional step
+       minimum is 1.29% (12.09 ps), just over the constraints' 12 ps.
+     - Partition sign-off's ``sdc`` check.
+   * - 38
+     - The specification's account of the 72% share named the wrong layout
+       and a miss that the cited record did not give.
+     - Minor
+     - The layout (66fa95b), the padding (119.7 ps on
+       ``lane_term_data[54]``) and both misses (2.1 ps at sign-off, 10.6 ps
+       in the flow's final report) are named.
+     - Not a check: documents.

@@ -19,7 +19,7 @@ bgu_bank_env = DESIGN=bgu_bank BUILD_DIR=$(BANK_DIR) NETLIST=$(BANK_NETLIST) SDC
 bgu_env = DESIGN=bgu BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
   SHIFT_SDC=constraints/bgu.shift.sdc FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) BANK_DIR=$(BANK_DIR)
 
-# One stage: level, stage, script, inputs
+# One stage: level, stage, script, inputs, which name every file that the stage reads, its constraints too
 define layout_stage
 $(BUILD)/$(1)/$(2).sha256: $(filter-out %=%,$(4)) FORCE
 	@scripts/stamp $$@ $(4)
@@ -38,27 +38,27 @@ $(eval $(call layout_stage,bgu_bank,2_1_floorplan,floorplan,\
   $(BANK_NETLIST) $(BANK_SDC) $(FLOW_COMMON) flow/scripts/floorplan.tcl flow/scripts/dft.tcl \
   $(BANK_SETUP) flow/bgu_bank/floorplan.tcl flow/bgu_bank/pdn.tcl flow/bgu_bank/pins.tcl))
 $(eval $(call layout_stage,bgu_bank,2_2_scan,scan_swap,\
-  $(BANK_DIR)/2_1_floorplan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/scan_swap.tcl $(BANK_SETUP)))
+  $(BANK_DIR)/2_1_floorplan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/scan_swap.tcl $(BANK_SETUP) $(BANK_SDC)))
 $(eval $(call layout_stage,bgu_bank,3_1_gplace,global_place,\
   $(BANK_DIR)/2_2_scan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/global_place.tcl \
-  flow/bgu_bank/scan.tcl flow/bgu_bank/regions.tcl $(BANK_SETUP)))
+  flow/bgu_bank/scan.tcl flow/bgu_bank/regions.tcl $(BANK_SETUP) $(BANK_SDC)))
 $(eval $(call layout_stage,bgu_bank,3_2_place,place,\
-  $(BANK_DIR)/3_1_gplace.odb $(FLOW_COMMON) flow/scripts/place.tcl $(BANK_SETUP)))
+  $(BANK_DIR)/3_1_gplace.odb $(FLOW_COMMON) flow/scripts/place.tcl $(BANK_SETUP) $(BANK_SDC)))
 $(eval $(call layout_stage,bgu_bank,4_1_cts,cts,\
   $(BANK_DIR)/3_2_place.odb $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/clock_lib.tcl \
-  flow/bgu_bank/clock.tcl $(BANK_SETUP)))
+  flow/bgu_bank/clock.tcl $(BANK_SETUP) $(BANK_SDC)))
 $(eval $(call layout_stage,bgu_bank,4_2_shift,shift_hold,\
-  $(BANK_DIR)/4_1_cts.odb $(FLOW_COMMON) flow/scripts/shift_hold.tcl $(BANK_SETUP) \
+  $(BANK_DIR)/4_1_cts.odb $(FLOW_COMMON) flow/scripts/shift_hold.tcl $(BANK_SETUP) $(BANK_SDC) \
   constraints/bgu_bank.shift.sdc))
 $(eval $(call layout_stage,bgu_bank,5_route,route,\
-  $(BANK_DIR)/4_2_shift.odb $(FLOW_COMMON) flow/scripts/route.tcl $(BANK_SETUP)))
+  $(BANK_DIR)/4_2_shift.odb $(FLOW_COMMON) flow/scripts/route.tcl $(BANK_SETUP) $(BANK_SDC)))
 $(eval $(call layout_stage,bgu_bank,5_eco,eco,\
-  $(BANK_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/clock_lib.tcl flow/scripts/eco.tcl $(BANK_SETUP)))
+  $(BANK_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/clock_lib.tcl flow/scripts/eco.tcl $(BANK_SETUP) $(BANK_SDC)))
 $(eval $(call layout_stage,bgu_bank,5_eco_shift,eco_shift,\
-  $(BANK_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco_shift.tcl $(BANK_SETUP) \
+  $(BANK_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco_shift.tcl $(BANK_SETUP) $(BANK_SDC) \
   constraints/bgu_bank.shift.sdc))
 $(eval $(call layout_stage,bgu_bank,6_final,finish,\
-  $(BANK_DIR)/5_eco_shift.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(BANK_SETUP)))
+  $(BANK_DIR)/5_eco_shift.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(BANK_SETUP) $(BANK_SDC)))
 
 # Partition views, one session a corner
 $(BANK_DIR)/views.sha256: $(BANK_DIR)/$(BANK_ABSTRACT_STAGE).odb FORCE
@@ -79,32 +79,35 @@ $(BANK_DIR)/views/bgu_bank.slow.lib $(BANK_DIR)/views/bgu_bank.typical.lib $(BAN
 
 # Top
 TOP_SETUP := flow/bgu/setup.tcl
+# Every top stage reads the partition's views and the top's constraints
+TOP_VIEW_LIBS := $(foreach corner,slow typical fast,$(BANK_DIR)/views/bgu_bank.$(corner).lib)
+TOP_VIEWS := $(BANK_DIR)/views/bgu_bank.lef $(TOP_VIEW_LIBS)
 $(eval $(call layout_stage,bgu,2_1_floorplan,floorplan,\
   $(TOP_NETLIST) $(TOP_SDC) $(FLOW_COMMON) flow/scripts/floorplan.tcl flow/scripts/dft.tcl $(BANK_DIR)/views/bgu_bank.lef \
   $(BANK_DIR)/views/bgu_bank.slow.lib $(BANK_DIR)/views/bgu_bank.fast.lib \
-  $(TOP_SETUP) flow/bgu/floorplan.tcl flow/bgu/pdn.tcl flow/bgu/pins.tcl))
+  $(TOP_SETUP) $(TOP_VIEW_LIBS) flow/bgu/floorplan.tcl flow/bgu/pdn.tcl flow/bgu/pins.tcl))
 $(eval $(call layout_stage,bgu,2_2_scan,scan_swap,\
-  $(TOP_DIR)/2_1_floorplan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/scan_swap.tcl $(TOP_SETUP)))
+  $(TOP_DIR)/2_1_floorplan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/scan_swap.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,bgu,3_1_gplace,global_place,\
   $(TOP_DIR)/2_2_scan.odb $(FLOW_COMMON) flow/scripts/dft.tcl flow/scripts/global_place.tcl \
-  flow/bgu/scan.tcl $(TOP_SETUP)))
+  flow/bgu/scan.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,bgu,3_2_place,place,\
-  $(TOP_DIR)/3_1_gplace.odb $(FLOW_COMMON) flow/scripts/place.tcl $(TOP_SETUP)))
+  $(TOP_DIR)/3_1_gplace.odb $(FLOW_COMMON) flow/scripts/place.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,bgu,4_1_cts,cts,\
   $(TOP_DIR)/3_2_place.odb $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/clock_lib.tcl \
-  flow/bgu/clock.tcl $(TOP_SETUP)))
+  flow/bgu/clock.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,bgu,4_2_shift,shift_hold,\
-  $(TOP_DIR)/4_1_cts.odb $(FLOW_COMMON) flow/scripts/shift_hold.tcl $(TOP_SETUP) \
+  $(TOP_DIR)/4_1_cts.odb $(FLOW_COMMON) flow/scripts/shift_hold.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS) \
   constraints/bgu.shift.sdc))
 $(eval $(call layout_stage,bgu,5_route,route,\
-  $(TOP_DIR)/4_2_shift.odb $(FLOW_COMMON) flow/scripts/route.tcl $(TOP_SETUP)))
+  $(TOP_DIR)/4_2_shift.odb $(FLOW_COMMON) flow/scripts/route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,bgu,5_eco,eco,\
-  $(TOP_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/clock_lib.tcl flow/scripts/eco.tcl $(TOP_SETUP)))
+  $(TOP_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/clock_lib.tcl flow/scripts/eco.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,bgu,5_eco_shift,eco_shift,\
-  $(TOP_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco_shift.tcl $(TOP_SETUP) \
+  $(TOP_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco_shift.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS) \
   constraints/bgu.shift.sdc))
 $(eval $(call layout_stage,bgu,6_final,finish,\
-  $(TOP_DIR)/5_eco_shift.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(TOP_SETUP)))
+  $(TOP_DIR)/5_eco_shift.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)))
 
 # GDS, merged with the kit's cells and the partition's GDS
 $(BANK_DIR)/final/bgu_bank.gds: $(BANK_DIR)/6_final.odb flow/scripts/def2gds.py

@@ -425,14 +425,15 @@ hop analysis without the term pins held.
        specification, Timing budgets).
      - Partition sign-off's ``sdc`` and ``slack`` checks, ``measure-flat``.
    * - 35
-     - The 72% share leaves the spine 10 ps over the 665 ps arrival measured
-       at one path of one layout, and the reference pin moved by 16 ps
-       between two readings of the same layout.
+     - The 72% share was set from one path of one layout, 665 ps after the
+       capture register's own clock, which left the spine 10 ps, and no
+       check measured the spine's side of the term data against it.
      - Moderate
-     - Stated as a known margin in the specification. No check measures the
-       spine's side of the term data against the 72%; the flat timing run
-       covers the whole path.
-     - ``measure-flat`` (whole path only).
+     - ``measure-flat`` now measures the latest arrival at every term data
+       pin of every instance against its partition's mean late clock
+       arrival and fails above 72%: 61.8% on the layout of 66fa95b
+       (``runs/flow-checks-bad-inputs.rst``).
+     - ``measure-flat``.
    * - 36
      - The term inputs keep a 20 ps minimum, 83% of their earliest arrival
        of 24.2 ps, against the two-thirds rule, and the table did not give

@@ -816,16 +816,17 @@ period. The term data leaves the term streamer's output register and
 passes no logic either, but crosses the spine from its south end to the far
 partition, so it does not fit half the period. It crosses no second
 partition, so the hop's split does not bind it. Flat at the slow corner on
-the layout of 66fa95b (``runs/partition-setup.rst``), the worst term path
-reached ``u_bank3``'s pin 665 ps (70.9%) after that partition's reference
-and met the clock by 171.2 ps. Inside the partition the same data bits
+the layout of 66fa95b (``runs/partition-setup.rst``), the latest term data
+pin (``u_bank3/lane_term_data[76]``) was reached 61.8% of the period after
+that partition's mean late clock arrival, and the worst term path met the
+clock by 171.2 ps. Inside the partition the same data bits
 carry the hold padding that their 20 ps minimum needs: three buffers took
 119.7 ps at the slow corner on ``lane_term_data[54]``, and the partition's
 own check missed by 2.1 ps (sign-off at 66fa95b) and 10.6 ps (the flow's
 final report at 710d8ef) on these inputs. The term data is given 72%,
-which leaves the partition 262.5 ps and the spine 10 ps over the arrival
-measured. That margin is small, and no check measures the spine's side of
-the term data against it; the flat timing run covers the whole path. The
+which leaves the partition 262.5 ps and the spine 10.2% (96 ps) over the
+latest arrival measured. ``make measure-flat`` measures that arrival at
+every term data pin of every instance and fails above 72%. The
 term valid stays with the hops, since the streamer's arbiter forms it from
 every lane's ready, which makes it a path between two partitions. The box lengths are registered at the partition's pins (commit
 d922270). They are copied when COMPUTE starts, at least eight cycles before

@@ -46,3 +46,16 @@ f98fd66's layout: with the listed ``check-floorplan-bgu_bank``, which fails
 its 54% items, it printed ``0 passed, 1 open, 0 failed`` and exited 0; with
 a target that does not exist and is not listed it printed ``failed:
 no-such-target`` and ``0 passed, 0 open, 1 failed`` and exited 1.
+
+The flat check of the term data's outside budget (``scripts/measure_term_budget.tcl``,
+sourced by ``measure_flat.tcl`` at the slow corner) was tried on the layout
+of 66fa95b, once with the 72% of the constraints and once with 60%
+(``TERM_DATA_BUDGET_PCT=60``):
+
+.. code-block:: text
+
+         latest term data: u_bank3/lane_term_data[76] at 61.8% of the period after its partition's mean clock arrival
+   FIGURE flat_slow_term_data_latest_pct 61.8
+   MISS  1 term data pins arrive later than their 60.0% outside budget
+
+At 72% the same run printed no ``MISS`` for the term data.

@@ -122,6 +122,9 @@ set missed 0
 if {$corner eq "fast"} {
   source [file join [file dirname [info script]] measure_port_hold.tcl]
 }
+if {$corner eq "slow"} {
+  source [file join [file dirname [info script]] measure_term_budget.tcl]
+}
 if {$corner eq "slow" && $insertion > 595} {
   puts "MISS  insertion delay over 595 ps"
   set missed 1

@@ -27,10 +27,11 @@ set tool_settings(place) {
 set tool_settings(cts) $tool_settings(place)
 set tool_settings(route) $tool_settings(place)
 
-# In scan shift, pad only the ends that miss hold, because the shift ECO padded 553 ends that met hold in shift
-# "for coupling and variation", and 385 of its buffers landed on functional paths that it does not time (the
-# register files' write data and the drain outputs), which took the partition from +0.1 to -46.2 ps in function
-set tool_options(shift_eco_hold) {-hold_missed_only}
+# In the routed-database ECOs, pad only the ends that miss the hold margin. In shift the ECO padded 553 ends that
+# met hold "for coupling and variation", and 385 of its buffers landed on functional paths that it does not time,
+# which took the partition from +0.1 to -46.2 ps in function. In function a round that found 29 ends under the
+# margin put in 1,182 hold buffers, and the routes of what they touched undid the round's setup repair.
+set tool_options(eco_hold) {-hold_missed_only}
 
 # Trials for the routed-database ECO's rounds: a round that ends worse on its routed wires is taken back, wires
 # and all, because rerouted nets came out up to ten times as long as their pins lie apart

@@ -18,7 +18,7 @@ eco_rounds 5_eco {
   }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}[tool_options eco_hold]
 } $eco_rounds
 
 save_stage 5_eco

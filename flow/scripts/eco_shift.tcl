@@ -15,7 +15,7 @@ eco_extract 5_eco_shift
 
 step "repair and route"
 eco_rounds 5_eco_shift {
-  repair_timing -hold -hold_margin $hold_margin {*}[tool_options shift_eco_hold]
+  repair_timing -hold -hold_margin $hold_margin {*}[tool_options eco_hold]
 
   # Free the test controls, which the constraints hold constant, so that scan_en's tree is repaired too
   set test_controls [get_ports {scan_en test_mode}]

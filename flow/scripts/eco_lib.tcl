@@ -79,14 +79,14 @@ proc eco_score {} {
   return [list $violations $slack]
 }
 
-# Whether score a is worse than score b
+# Whether score a is worse than score b in either of its parts
+#
+# A round that took the slew violations from 4 to 2 took the worst slack from -1.1 to -17.1 ps, so a round must
+# lose in neither.
 proc eco_worse {a b} {
   lassign $a violations_a slack_a
   lassign $b violations_b slack_b
-  if {$violations_a != $violations_b} {
-    return [expr {$violations_a > $violations_b}]
-  }
-  return [expr {$slack_a < $slack_b - 0.05}]
+  return [expr {$violations_a > $violations_b || $slack_a < $slack_b - 0.5}]
 }
 
 # Rounds of repair and route, each judged on a new extraction of its routed wires
@@ -110,6 +110,7 @@ proc eco_rounds {stage repair rounds} {
     if {$trials} {
       eco_trial begin
     }
+    set ::eco_round $round
     set touched [eco_repair_and_route ${stage} $repair]
     extract_parasitics -for_timing
     reread_constraints

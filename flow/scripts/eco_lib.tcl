@@ -97,7 +97,8 @@ proc eco_worse {a b} {
 # worse is taken back where the layout tool offers trials (eco_trial in the tool hooks), and the rounds stop.
 # The first round always runs, since its repairs include limits that the score does not count (the slew of
 # the scan enable's tree, which the constraints hold constant); later ones run while something fails and the
-# last round touched something and gained.
+# last round touched something. A scan hop of 25 um that the router drew as 168 um kept one slew violation
+# through a round that buffered it once.
 proc eco_rounds {stage repair rounds} {
   set trials [llength [info procs ::eco_trial]]
   set score [eco_score]
@@ -125,7 +126,7 @@ proc eco_rounds {stage repair rounds} {
     if {$trials} {
       eco_trial keep
     }
-    if {$touched == 0 || ![eco_worse $score $new]} {
+    if {$touched == 0} {
       return
     }
     set score $new

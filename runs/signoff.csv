@@ -23,15 +23,15 @@ bgu_bank,bench_gather_latency_bank1,5
 bgu_bank,bench_gather_latency_bank2,5
 bgu_bank,bench_gather_latency_bank3,5
 bgu_bank,bench_terms_per_cycle,0.82
-bgu_bank,cell_area_um2,14251.7
-bgu_bank,core_area_um2,34594.5
-bgu_bank,die_area_um2,34594.5
+bgu_bank,cell_area_um2,14100
+bgu_bank,core_area_um2,34490.9
+bgu_bank,die_area_um2,34490.9
 bgu_bank,excepted_endpoints,0
 bgu_bank,exceptions,4
-bgu_bank,hold_slack_ns,0.011409
+bgu_bank,hold_slack_ns,0.004998
 bgu_bank,period_ns,0.9375
-bgu_bank,power_mw,76.2893
-bgu_bank,setup_slack_ns,-0.043251
-bgu_bank,synth_cells,66706
-bgu_bank,timed_endpoints,71226
-bgu_bank,wire_length_um,1.47332e+06
+bgu_bank,power_mw,76.6863
+bgu_bank,setup_slack_ns,0.007591
+bgu_bank,synth_cells,65935
+bgu_bank,timed_endpoints,71246
+bgu_bank,wire_length_um,1.45395e+06

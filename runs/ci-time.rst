@@ -99,3 +99,11 @@ the lane bench among them, in 15 min 56 s:
    == PASS lane-bench (41 s, log build/checks/lane-bench.log)
    == PASS bench-bgu (952 s, log build/checks/bench-bgu.log)
    8 passed, 0 failed
+
+At 6a68460, ``.ci/run`` in a fresh clone with an empty ``HOME``, beside the
+partition's sign-off on the same machine, ended in 14 min 30 s:
+
+.. code-block:: text
+
+   open: check-gplace-bgu_bank (failed, listed in signoff/pending)
+   7 passed, 1 open, 0 failed

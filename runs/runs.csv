@@ -61,3 +61,6 @@ partition-region-h,2026-12-22,e607230,bgu_bank,5_route,-58.0,-7779.1,9.9,85395,0
 partition-region,2026-12-22,4ce7b5e,bgu_bank,6_final,-45.7,-9899.9,10.2,53646,0,34594.5,,"committed flow: 42%, region, 23.5% budgets, routed-database ECO"
 partition-signoff,2026-12-22,0b030c8,bgu_bank,signoff,-43.3,,11.4,,0,34594.5,91939,"layout of f98fd66; SIGNOFF OPEN: 25 passed; open slack, electrical, goals"
 top-signoff,2026-12-22,f048f50,bgu,signoff,43.2,,12.5,,0,180091.9,16614,"top with the 42% partition of f98fd66; SIGNOFF OPEN: 27 passed; open slack (min period at the partition clock pin -49.9 ps), levels, goals; IR 1.13%, 330.0 mW"
+partition-setup-a,2026-12-22,66fa95b,bgu_bank,signoff,-2.1,,,,0,34490.9,,"high synthesis effort, repair at 20% area for 1% period, ICGx3 SLVT, scale registers, shift ECO hold on misses only; SIGNOFF FAIL: clocks (port skew 60.4 ps, clock slew 71 ps), 4 slew pins, record"
+partition-setup-b,2026-12-22,da8dbbe,bgu_bank,signoff,8.6,,8.0,,0,34490.9,,"memory feed BUFx24, output BUFx6f, ECO rounds judged on extraction, constraints read after extraction, term inputs 72%; only the stale pending rows failed; flat setup +5.7 ps, insertion 605.9 ps"
+partition-setup-c,2026-12-22,7bfeba9,bgu_bank,signoff,7.6,,5.0,,0,34490.9,65935,"layout of d00db3a, term valid back at 76.5%, every stage reading its constraints; SIGNOFF OPEN: 26 passed; open electrical (one SI 0.3207 ns), goals; IR 0.81%, 76.7 mW"

@@ -975,7 +975,9 @@ took 249 to 276 ps and the top brought the partition's registers to about
 545 ps (``runs/top-first-placement.rst``, commit 0169feb). On the RTL
 freeze die (319.248 x 447.12 um) the routed tree of both levels gave 603.1
 ps of insertion and 103.8 ps of skew flat at the slow corner
-(``runs/rtl-freeze-signoff.rst``).
+(``runs/rtl-freeze-signoff.rst``). On the 42% partition with upsized clock
+gates (layout of d00db3a) they were 615.8 ps and 83.3 ps, so the insertion
+delay misses its limit by 20.8 ps (``runs/partition-setup.rst``).
 
 Power and IR drop
 -----------------

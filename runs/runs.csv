@@ -64,3 +64,4 @@ top-signoff,2026-12-22,f048f50,bgu,signoff,43.2,,12.5,,0,180091.9,16614,"top wit
 partition-setup-a,2026-12-22,66fa95b,bgu_bank,signoff,-2.1,,,,0,34490.9,,"high synthesis effort, repair at 20% area for 1% period, ICGx3 SLVT, scale registers, shift ECO hold on misses only; SIGNOFF FAIL: clocks (port skew 60.4 ps, clock slew 71 ps), 4 slew pins, record"
 partition-setup-b,2026-12-22,da8dbbe,bgu_bank,signoff,8.6,,8.0,,0,34490.9,,"memory feed BUFx24, output BUFx6f, ECO rounds judged on extraction, constraints read after extraction, term inputs 72%; only the stale pending rows failed; flat setup +5.7 ps, insertion 605.9 ps"
 partition-setup-c,2026-12-22,7bfeba9,bgu_bank,signoff,7.6,,5.0,,0,34490.9,65935,"layout of d00db3a, term valid back at 76.5%, every stage reading its constraints; SIGNOFF OPEN: 26 passed; open electrical (one SI 0.3207 ns), goals; IR 0.81%, 76.7 mW"
+top-signoff-setup,2026-12-23,b3e0402,bgu,signoff,107.8,,11.3,,0,179659.0,16721,"top on the partition of d00db3a; SIGNOFF OPEN: 28 passed; open levels, goals; IR 1.13%, 331.6 mW"

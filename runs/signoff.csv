@@ -4,20 +4,20 @@ bgu,bench_gather_latency_bank1,5
 bgu,bench_gather_latency_bank2,5
 bgu,bench_gather_latency_bank3,5
 bgu,bench_terms_per_cycle,0.82
-bgu,cell_area_um2,2002.53
-bgu,core_area_um2,180092
-bgu,die_area_um2,180092
+bgu,cell_area_um2,2033.71
+bgu,core_area_um2,179658
+bgu,die_area_um2,179658
 bgu,excepted_endpoints,770
 bgu,exceptions,11
 bgu,gather_latency_spread,0
-bgu,hold_slack_ns,0.012546
+bgu,hold_slack_ns,0.01133
 bgu,max_delays_ns,0.9375
 bgu,period_ns,0.9375
-bgu,power_mw,330.026
-bgu,setup_slack_ns,0.043166
-bgu,synth_cells,6736
+bgu,power_mw,331.637
+bgu,setup_slack_ns,0.107775
+bgu,synth_cells,6752
 bgu,timed_endpoints,11072
-bgu,wire_length_um,677803
+bgu,wire_length_um,663534
 bgu_bank,bench_gather_latency_bank0,5
 bgu_bank,bench_gather_latency_bank1,5
 bgu_bank,bench_gather_latency_bank2,5

@@ -53,3 +53,22 @@ on the top built at ca9e31f (the 42% partition, die 358.992 x 501.660 um):
 The result is unchanged: the goal still names a figure that the command does
 not measure, and the ``tool:`` row stays. The die's ratio is 1.397, inside
 the range, by the project's floorplan check.
+
+Retried on 2026-12-23
+---------------------
+
+The issue asked again for every ``tool:`` row to be tried. Same command
+(sign-off 1.6d, ``--only placement,goals``, its own ``--out`` folder, ``-j 2``)
+on the top built from the layout of d00db3a (die 358.128 x 501.660 um):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 14 s
+   ERROR goals        0 of 8 items passed, 0 s
+           fail die_area_um2: 1.7966e+05 (at most 1.4274e+05)
+           error aspect_ratio: this run measured no figure height_um; it has cell_area_um2,
+             core_area_um2, core_height_um, core_width_um, die_area_um2, die_height_um,
+             die_width_um, macro_area_um2, placed_cells, utilisation_pct
+
+The result is unchanged, and the ``tool:`` row stays with the project's
+floorplan check standing in (ratio 1.401).

@@ -5,7 +5,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
 
-THREADS ?= 4
+# The layouts repeat exactly only at one thread count: every recorded layout and sign-off ran at 8
+THREADS ?= 8
 # Chosen at the first synthesis, see runs/first_synthesis.rst
 MUL_COLUMNS ?= 4
 BUILD := build

@@ -1,6 +1,6 @@
 # Tool commands
 
-THREADS ?= 4
+THREADS ?= 8
 
 # Synthesis
 SYNTH_TOOL := gatesyn

@@ -68,45 +68,125 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+# Clock nets of the tree below a net, through buffers only, with the net itself
+proc clock_tree_nets {net} {
+  set nets [list $net]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUFx* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Latest arrival at a list of pin names, in ps, with the parasitics of the placement
+proc latest_arrival {names} {
+  estimate_parasitics -placement
+  set latest 0.0
+  foreach name $names {
+    set time [get_property [get_pins $name] arrival_max_rise]
+    if {[string is double -strict $time] && $time > $latest} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+
 # Hang each held memory on the register tree
 #
 # A memory clock pin loads about 25 fF, as much as a whole leaf of
-# registers, so each memory gets a leaf buffer of its own. It is driven from
-# the net that feeds the nearest register leaf, which puts the memory at the
-# same depth of the tree as the registers.
+# registers, so each memory gets a buffer of its own beside its clock pins.
+#
+# Where the level's settings name a memory_feed_buffer, the memories' buffers
+# hang on one column net behind a buffer of that type at the memories' mean
+# pin height, and that buffer is driven from the tree net that clocks the
+# memories latest without passing the registers' latest arrival. Hung on the
+# feed of the register leaf nearest the memory column, the five memories of
+# the partition shared a feed net of 251 um: they and the accumulator's
+# registers on it were clocked 35 to 55 ps after the partition's other
+# registers, and set the flat insertion delay (615.8 ps against 595). A memory
+# later than every register adds to the insertion delay, and one clocked much
+# earlier shifts the timing of every path into and out of it.
+#
+# Without that setting each memory hangs on the net that feeds the register
+# leaf nearest it, at the depth of the registers.
 proc hang_memory_clocks {held buffer_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set by_inst {}
-  set feeds [dict create]
   foreach item $held {
     lassign $item inst pin net_name
     dict lappend by_inst [$inst getName] [list $pin $net_name]
   }
+  if {[dict size $by_inst] == 0} {
+    # The buffers of a level's own clock script get their supplies here too
+    global_connect
+    return
+  }
+  set column [info exists ::memory_feed_buffer]
+  if {$column} {
+    set root [$block findNet [lindex [dict get $by_inst [lindex [dict keys $by_inst] 0]] 0 1]]
+    set registers [lmap pin [all_registers -clock_pins] {get_full_name $pin}]
+    set target [latest_arrival $registers]
+    set xs {}
+    set ys {}
+    dict for {inst_name pins} $by_inst {
+      lassign [[[$block findInst $inst_name] findITerm [lindex $pins 0 0]] getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set column_x [expr {[tcl::mathfunc::min {*}$xs] - [dbu 3.0]}]
+    set column_y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set column_net [odb::dbNet_create $block clknet_memory_column]
+    $column_net setSigType CLOCK
+    set column_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::memory_feed_buffer] clkbuf_memory_column]
+    [$column_buffer findITerm Y] connect $column_net
+    $column_buffer setLocation $column_x $column_y
+    $column_buffer setPlacementStatus PLACED
+  }
+
+  set memory_pins {}
   dict for {inst_name pins} $by_inst {
     set inst [$block findInst $inst_name]
     set root [$block findNet [lindex $pins 0 1]]
     set first [$inst findITerm [lindex $pins 0 0]]
     lassign [$first getAvgXY] ok x y
 
-    # Nearest register leaf and the net that feeds it
     set feed $root
-    set best -1
-    foreach leaf [clock_leaves $root] {
-      foreach driver [$leaf getITerms] {
-        if {![$driver isOutputSignal]} {
-          continue
-        }
-        lassign [$driver getAvgXY] ok dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best < 0 || $distance < $best} {
-          set best $distance
-          set feed [[[$driver getInst] findITerm A] getNet]
+    if {$column} {
+      set feed $column_net
+    } else {
+      # Nearest register leaf and the net that feeds it
+      set best -1
+      foreach leaf [clock_leaves $root] {
+        foreach driver [$leaf getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          lassign [$driver getAvgXY] ok dx dy
+          set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+          if {$best < 0 || $distance < $best} {
+            set best $distance
+            set feed [[[$driver getInst] findITerm A] getNet]
+          }
         }
       }
-    }
-    if {$feed eq "NULL"} {
-      set feed $root
+      if {$feed eq "NULL"} {
+        set feed $root
+      }
     }
 
     set name [string map {\\ {} [ _ ] _ . _} $inst_name]
@@ -119,25 +199,51 @@ proc hang_memory_clocks {held buffer_master} {
     $buffer setPlacementStatus PLACED
     foreach item $pins {
       [$inst findITerm [lindex $item 0]] connect $net
+      lappend memory_pins "$inst_name/[lindex $item 0]"
     }
-    puts [format "clock: %s on its own leaf from %s" $inst_name [$feed getName]]
-    dict set feeds [$feed getName] $feed
+    puts [format "clock: %s on its own buffer from %s" $inst_name [$feed getName]]
   }
 
-  # Drive each feed net that took memories from a strong buffer, where the level's settings name one
-  #
-  # Five memory buffers on one feed net behind a BUFx6f gave it 57 fF and a slew of 112 ps, which made the leaves
-  # beside them 55 ps late: sign-off found two port registers of the accumulator 60 ps from the mean.
-  if {![info exists ::memory_feed_buffer]} {
-    set feeds {}
-  }
-  dict for {name feed} $feeds {
-    foreach iterm [$feed getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
-        [$iterm getInst] swapMaster [[ord::get_db] findMaster $::memory_feed_buffer]
-        puts "clock: [[$iterm getInst] getName], the driver of $name, is now $::memory_feed_buffer"
+  if {$column} {
+    # Try the nearest tree nets that are early enough, and keep the one that clocks the memories latest without
+    # passing the registers
+    set candidates {}
+    foreach net [clock_tree_nets $root] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set time [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+      if {![string is double -strict $time] || $time > $target - 60.0} {
+        continue
+      }
+      lassign [$driver getAvgXY] ok dx dy
+      lappend candidates [list [expr {abs($dx - $column_x) + abs($dy - $column_y)}] $net]
+    }
+    set candidates [lrange [lsort -real -index 0 $candidates] 0 7]
+    set input [$column_buffer findITerm A]
+    set chosen ""
+    set chosen_time 0.0
+    foreach candidate $candidates {
+      lassign $candidate distance net
+      $input connect $net
+      set time [latest_arrival $memory_pins]
+      $input disconnect
+      puts [format "clock: memory column from %s (%.1f um): memories at %.1f ps, registers up to %.1f ps" \
+              [$net getName] [um $distance] $time $target]
+      set fits [expr {$time <= $target}]
+      set chosen_fits [expr {$chosen ne "" && $chosen_time <= $target}]
+      if {$chosen eq "" || ($fits && (!$chosen_fits || $time > $chosen_time)) || (!$fits && !$chosen_fits && $time < $chosen_time)} {
+        set chosen $net
+        set chosen_time $time
       }
     }
+    if {$chosen eq ""} {
+      error "no tree net early enough to clock the memories"
+    }
+    $input connect $chosen
+    puts [format "clock: memory column from %s, memories at %.1f ps, registers up to %.1f ps" \
+            [$chosen getName] $chosen_time $target]
   }
   global_connect
 }

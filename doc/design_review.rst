@@ -292,7 +292,14 @@ and 72% outside for the term inputs) were reviewed on paper in the same way,
 on the RTL, the constraints of both modes, the sign-off settings, the flat
 check's budgets and the documents; rows 34 to 38 are its findings, and the
 step minimum's two-thirds margin, the order of the settings' entries and the
-hop analysis without the term pins held.
+hop analysis without the term pins held. The clock plan as built after the
+partition's memory column (39b0254) was reviewed on paper against the
+requirements, the plan, the flow's scripts and settings, the constraints and
+the layouts and flat reports before and after it; rows 39 to 41 are its
+findings, and the insertion delay, the skew across both levels and between
+port registers, the mirrored copies, hold at the fast corner into and out of
+the memories, setup into the memories, the column's choice of feed, the
+routed-database ECO's clock upsizing and the shift mode held.
 
 .. list-table::
    :header-rows: 1
@@ -459,3 +466,36 @@ hop analysis without the term pins held.
        ``lane_term_data[54]``) and both misses (2.1 ps at sign-off, 10.6 ps
        in the flow's final report) are named.
      - Not a check: documents.
+   * - 39
+     - The top's trunk aims the spine's registers at the partition pins'
+       derated arrival plus the middle of the view's clock tree delay, which
+       carries no derate. The view's middle is 213.5 ps and the flat one
+       229.3 ps, so the aim starts 15.8 ps early, 10.7 ps of it the 5% late
+       derate. With the memories no longer late, the spine sits 10 to 15 ps
+       before the partitions' port registers, and the earliest term data
+       arrive about 18 ps earlier at the partitions' inputs.
+     - Moderate
+     - No fix in this release. The spine's delay stages come in steps of 26
+       to 28 ps, and by the tree stage's own figures an aim with the derate
+       (591.4 ps) still rounds to the same one stage (580.1 ps). Listed as a
+       weakness; every flat check passes, the closest
+       ``u_bank1/lane_term_data[59]`` at 21.7 ps against its 20 ps minimum
+       (``runs/memory-clock.rst``).
+     - ``measure-flat`` (inputs under their minimum budget).
+   * - 40
+     - The flow's README still described the memories on the feed net of
+       the nearest register leaf, with that net's driver made a BUFx24.
+     - Minor
+     - The column, its candidate rule and the top's own scheme are
+       described (a1457c0).
+     - Not a check: documents.
+   * - 41
+     - The specification's clock tree section said that the northeast
+       partition sets the insertion delay and gave 615.8 ps as a miss. Flat,
+       the southwest partition is latest, because the south branch takes
+       46.3 ps against the north one's 41.8 ps, and the hub's branches are
+       of equal length.
+     - Minor
+     - The section describes the hub's equal branches and gives the figures
+       of the release run.
+     - ``measure-flat`` (latency of each partition).

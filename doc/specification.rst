@@ -949,14 +949,17 @@ on the far-diagonal request.
 Clock tree
 ----------
 
-The clock enters at the southwest corner, runs along the south strip to the
-spine and up it, and reaches each partition's clock pin at the middle of its
-spine-facing edge. The path to ``u_bank3`` is the longest, about 510 um of
-top-level tree on the current die (385 um on the plan's), so the northeast
-partition sets the insertion delay. All four partitions carry the same tree
-from their clock pin, and the top tree delays the branches to the nearer
-partitions to match the northeast one. Macros hang on the register tree,
-not on a separate macro tree.
+The clock enters at the southwest corner, runs along the south strip to a
+riser west of the spine's memories and up to a hub halfway between the
+partitions' clock pins, at the middle of their spine-facing edges. Branches
+of equal length run from the hub to the four pins, so the nearer south pair
+is delayed by wire to match the north pair. All four partitions carry the
+same tree from their clock pin. The spine's registers, gates and memories
+hang on one tap behind delay stages, aimed at the middle of the partition's
+own tree. Macros hang on the register tree, not on a separate macro tree. In
+the partition the five memories share one column buffer, fed from the tree
+net that clocks them latest without passing the registers
+(``runs/memory-clock.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -976,8 +979,12 @@ took 249 to 276 ps and the top brought the partition's registers to about
 freeze die (319.248 x 447.12 um) the routed tree of both levels gave 603.1
 ps of insertion and 103.8 ps of skew flat at the slow corner
 (``runs/rtl-freeze-signoff.rst``). On the 42% partition with upsized clock
-gates (layout of d00db3a) they were 615.8 ps and 83.3 ps, so the insertion
-delay misses its limit by 20.8 ps (``runs/partition-setup.rst``).
+gates (layout of d00db3a) they were 615.8 ps and 83.3 ps, 20.8 ps over the
+insertion limit, set by the partition's memories on one long feed net
+(``runs/partition-setup.rst``). With the memory column (39b0254, partition
+rebuilt from its clock tree stage on that placement) they are 576.5 ps and
+68.0 ps, the southwest partition latest, and the four partitions' port
+registers lie within 4.4 ps (``runs/memory-clock.rst``).
 
 Power and IR drop
 -----------------

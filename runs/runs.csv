@@ -65,3 +65,5 @@ partition-setup-a,2026-12-22,66fa95b,bgu_bank,signoff,-2.1,,,,0,34490.9,,"high s
 partition-setup-b,2026-12-22,da8dbbe,bgu_bank,signoff,8.6,,8.0,,0,34490.9,,"memory feed BUFx24, output BUFx6f, ECO rounds judged on extraction, constraints read after extraction, term inputs 72%; only the stale pending rows failed; flat setup +5.7 ps, insertion 605.9 ps"
 partition-setup-c,2026-12-22,7bfeba9,bgu_bank,signoff,7.6,,5.0,,0,34490.9,65935,"layout of d00db3a, term valid back at 76.5%, every stage reading its constraints; SIGNOFF OPEN: 26 passed; open electrical (one SI 0.3207 ns), goals; IR 0.81%, 76.7 mW"
 top-signoff-setup,2026-12-23,b3e0402,bgu,signoff,107.8,,11.3,,0,179659.0,16721,"top on the partition of d00db3a; SIGNOFF OPEN: 28 passed; open levels, goals; IR 1.13%, 331.6 mW"
+memory-clock-a,2026-12-23,39b0254,bgu_bank,4_1_cts,,,,,,,,"memories beside the nearest free leaf drivers, one to a feed: latest memory 458.4 ps at the tree stage against 310.5 before; stopped there"
+memory-clock-b,2026-12-23,39b0254,bgu_bank,6_final,1.7,0.0,6.5,,,,,"memory column from the tree net the timer picks, on d00db3a's placement; flat insertion 576.5 ps, skew 68.0 ps, setup +6.0 ps, hold +6.5 ps fast; sign-off electrical passes"

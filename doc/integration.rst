@@ -372,5 +372,10 @@ crossbar port registers beside its pins (144.288 x 239.76 um, die 358.992 x
 partition. Its routing, DRC, LVS and IR drop, and the top's, then pass
 sign-off. Its setup slack (-43.3 ps), one scan input's slew, the flat
 clock's insertion delay (652.7 ps against 595) and skew (101.8 ps against
-100), the term rate and both areas stay open (``runs/partition-signoff.rst``).
-The views of that build have not been released.
+100), the term rate and both areas stayed open there
+(``runs/partition-signoff.rst``). In the ``make signoff`` run of a5c78f1
+the partition's setup (+2.7 ps) and every electrical rule pass, and flat
+across both levels the insertion delay is 576.5 ps, the skew 68.0 ps and
+the port registers of the four partitions lie within 4.4 ps
+(``runs/partition-setup.rst``, ``runs/memory-clock.rst``). The term rate
+and both areas stay open. The views of that build have not been released.

@@ -101,5 +101,30 @@ clock tree stage with the change, the top and flat timing run on it with
 The shift-mode ECO of the rebuilt partition met its slew and capacitance
 checks in its first round, where the layout of d00db3a had kept one scan
 input over its slew limit through three rounds. That is a different routing,
-not a fix of that net's detour. The partition's and the top's sign-off on
-this change are recorded with the release run in the README.
+not a fix of that net's detour.
+
+Sign-off
+--------
+
+``make signoff`` in a fresh clone of a5c78f1 rebuilt both levels from
+synthesis. Its layout gave the same stage figures as the build above, and
+the flat figures in the table. Sign-off printed, for the partition and then
+the top:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  slack        36 of 36 items passed
+   SIGNOFF OPEN bgu_bank (not signed off): 27 passed; open: goals
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF OPEN bgu (not signed off): 28 passed; open: levels, goals
+
+At sign-off the partition's setup slack is +2.7 ps and its hold +5.6 ps
+(+7.6 and +5.0 ps on the layout of d00db3a), and the top's setup +57.8 ps
+and hold +9.5 ps (+107.8 and +11.3 ps). The spine is now clocked 10 to
+15 ps before the partitions' port registers, which costs the top's setup
+and the margin of the term data inputs' minimum. The closest,
+``u_bank1/lane_term_data[59]``, arrives at 21.7 ps against 20 ps at the fast
+corner, where the closest had been 33.4 ps (``doc/design_review.rst``,
+row 39).

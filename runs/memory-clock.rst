@@ -122,9 +122,11 @@ the top:
 
 At sign-off the partition's setup slack is +2.7 ps and its hold +5.6 ps
 (+7.6 and +5.0 ps on the layout of d00db3a), and the top's setup +57.8 ps
-and hold +9.5 ps (+107.8 and +11.3 ps). The spine is now clocked 10 to
-15 ps before the partitions' port registers, which costs the top's setup
-and the margin of the term data inputs' minimum. The closest,
+and hold +9.5 ps (+107.8 and +11.3 ps). The top's worst setup path now
+runs from the ``term_valid`` input to a clock gate of the term store, and
+what moved it by 50 ps was not traced. The spine is now clocked 10 to 15 ps
+before the partitions' port registers, which costs margin on the term data
+inputs' minimum. The closest,
 ``u_bank1/lane_term_data[59]``, arrives at 21.7 ps against 20 ps at the fast
 corner, where the closest had been 33.4 ps (``doc/design_review.rst``,
 row 39).

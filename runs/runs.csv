@@ -70,3 +70,4 @@ memory-clock-b,2026-12-23,39b0254,bgu_bank,6_final,1.7,0.0,6.5,,,,,"memory colum
 release-b37ddf1,2026-12-23,b37ddf1,bgu,signoff,57.8,,9.5,,0,179658.5,16099,"make signoff in a fresh clone; partition SIGNOFF OPEN (goals); top SIGNOFF FAIL on record (setup and cell area moved from the recorded figures); project checks 8 passed, 1 open"
 release-a5c78f1,2026-12-23,a5c78f1,bgu_bank,signoff,2.7,,5.6,,0,34490.9,87140,"make signoff in a fresh clone, 82 min at 8 threads; SIGNOFF OPEN: 27 passed, open goals (die area); IR 0.81%, 76.0 mW, mutants 93.3% and 90%"
 release-a5c78f1,2026-12-23,a5c78f1,bgu,signoff,57.8,,9.5,,0,179658.5,16099,"same run; SIGNOFF OPEN: 28 passed, open levels, goals; IR 1.13%, 328.7 mW; flat insertion 576.5 ps, skew 68.0 ps, setup +6.0 ps, hold +6.5 ps fast; project checks 9 passed, 1 open"
+ci-5e909cd,2026-12-23,5e909cd,bgu_bank,3_1_gplace,,,,,,,,".ci/run in a fresh clone with an empty HOME, 8 threads: 7 passed, 1 open (check-gplace-bgu_bank, listed), 864 s"

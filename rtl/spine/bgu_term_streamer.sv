@@ -38,16 +38,27 @@ module bgu_term_streamer (
   output logic drop_unknown_type
 );
   localparam int QUEUE_DEPTH = 4;
+  // Read a buffer with a stride: 0, 16, 32 and so on, then 1, 17 and so on. Chain-ordered input brings runs
+  // of up to 18 terms of one type, and the stride deals them mixed with other types.
+  localparam int STRIDE = 16;
+  localparam int CLASS_BITS = $clog2(STRIDE);
 
   // Read pointer
   logic next_buffer;
   logic [7:0] next_address;
   logic stopped;
+  logic [7:0] buffer_last;
+  logic buffer_ends;
+  logic [8:0] term_count;
+  logic [8:0] class_count;
+  logic [8:0] stride_address;
+  logic stride_past;
+  logic final_read;
   logic last_record;
   logic end_record;
   logic can_read;
   logic [2:0] in_flight;
-  logic [7:0] address_increment;
+  logic [7:0] address_after;
 
   // Read stage, with the term record on the store's read data
   logic read_valid;
@@ -70,9 +81,22 @@ module bgu_term_streamer (
   logic take;
   logic [2:0] push_position;
 
+  // Count the buffer's terms, without an end-of-step record at its last address, and the classes they fill
+  assign buffer_last = last_address[next_buffer];
+  assign buffer_ends = ends_step[next_buffer];
+  assign term_count = {1'b0, buffer_last} + {8'b0, ~buffer_ends};
+  assign class_count = (term_count < 9'(STRIDE)) ? term_count : 9'(STRIDE);
+
+  // Step through the class, and on to the next class past the last term
+  assign stride_address = {1'b0, next_address} + 9'(STRIDE);
+  assign stride_past = stride_address >= term_count;
+  assign final_read = stride_past & (9'(next_address[CLASS_BITS-1:0]) == class_count - 9'd1);
+
+  // Leave a buffer after its final term, or stop at the end-of-step record, which only the final term leads to
+  assign last_record = final_read & ~buffer_ends;
+  assign end_record = buffer_ends & (next_address == buffer_last);
+
   // Issue one read a cycle while the queue can take every record in flight
-  assign last_record = next_address == last_address[next_buffer];
-  assign end_record = last_record & ends_step[next_buffer];
   assign in_flight = {2'b00, read_valid} + {2'b00, lookup_valid} + queue_count;
   assign can_read = compute & ~stopped & readable[next_buffer];
 
@@ -81,14 +105,23 @@ module bgu_term_streamer (
   assign read_enable = can_read & ~end_record & ~port_notice & (in_flight < 3'(QUEUE_DEPTH));
   assign read_buffer = next_buffer;
   assign read_address = next_address;
-  assign address_increment = last_record ? 8'd0 : next_address + 8'd1;
+
+  always_comb begin
+    if (final_read) begin
+      address_after = buffer_ends ? buffer_last : 8'd0;
+    end else if (stride_past) begin
+      address_after = 8'(next_address[CLASS_BITS-1:0]) + 8'd1;
+    end else begin
+      address_after = stride_address[7:0];
+    end
+  end
 
   bgu_gated_register #(.WIDTH(8)) u_next_address (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(read_enable | finish_step),
-    .d(finish_step ? 8'd0 : address_increment),
+    .d(finish_step ? 8'd0 : address_after),
     .q(next_address)
   );
 

@@ -166,6 +166,10 @@ module tb_spine;
   logic [63:0] param_versions [256][$];
   logic [63:0] term_stream[$];
   logic [63:0] deal_expected[$];
+  // The streamer's read stride inside a term buffer (Verdigris-BGU interface, section Term input and term store)
+  localparam int TERM_STRIDE = 16;
+  logic [63:0] kept_terms[$];
+  bit kept[$];
   logic [127:0] expected_sums [MAX_STEPS][1024];
   int step_count [MAX_STEPS];
   int step_frame [MAX_STEPS];
@@ -192,6 +196,8 @@ module tb_spine;
     step_kept[step] = 0;
     step_dynamic[step] = dynamic_sums;
     for (int atom = 0; atom < 1024; atom++) expected_sums[step][atom] = '0;
+    kept_terms.delete();
+    kept.delete();
     for (int index = 0; index < terms; index++) begin
       logic [63:0] term;
       int pick;
@@ -209,6 +215,8 @@ module tb_spine;
       if (used != 0 && count < 1024 && $urandom_range(99) < 8) term[10 * $urandom_range(used - 1) +: 10] = 10'($urandom_range(1023, count));
       term[50:43] = ($urandom_range(99) < 5) ? 8'(CANCEL_ENTRY) : 8'($urandom_range(15));
       term_stream.push_back(term);
+      kept_terms.push_back(term);
+      kept.push_back(1'b0);
 
       // Drop rules of the streamer
       out_of_range = 1'b0;
@@ -218,8 +226,7 @@ module tb_spine;
       end else if (out_of_range) begin
         errors_expected[0] = 1'b1;
       end else begin
-        deal_expected.push_back(term);
-        deal_step.push_back(step);
+        kept[index] = 1'b1;
         step_kept[step]++;
         if (param_table[term[50:43]][47:32] == CANCEL_MARK) begin
           errors_expected[2] = 1'b1;
@@ -231,6 +238,21 @@ module tb_spine;
       end
     end
     term_stream.push_back({21'($urandom), 3'd7, 40'({$urandom, $urandom})});
+
+    // Deal order: each buffer of 256 records, counted from the step's first record, is read with a stride of
+    // TERM_STRIDE records, and the end-of-step record is not read
+    for (int base = 0; base < terms; base += 256) begin
+      int records;
+      records = (terms - base < 256) ? terms - base : 256;
+      for (int first = 0; first < TERM_STRIDE; first++) begin
+        for (int offset = first; offset < records; offset += TERM_STRIDE) begin
+          if (kept[base + offset]) begin
+            deal_expected.push_back(kept_terms[base + offset]);
+            deal_step.push_back(step);
+          end
+        end
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -407,7 +429,7 @@ module tb_spine;
     end
 
     if (bank_rst_n && dut.run) begin
-      // Deals: only in COMPUTE, to the next ready lane after the last one served, in input order
+      // Deals: only in COMPUTE, to the next ready lane after the last one served, in the streamer's read order
       if (lane_term_valid != 4'b0000) begin
         int want;
         want = first_ready_after(lane_term_ready, last_dealt);

@@ -1,7 +1,7 @@
 // Verdigris-BGU testbench runs
 
   localparam int SPARE_ENTRY = 255;
-  localparam real RATE_OF_RECORD = 0.785;
+  localparam real RATE_OF_RECORD = 0.872;
 
   logic [15:0] unmapped [9] = '{16'h0028, 16'h002C, 16'h0030, 16'h00FC, 16'h0140, 16'h0200, 16'h0800, 16'h2000, 16'hFFFC};
 
@@ -49,7 +49,7 @@
     $display("bench: %0d terms retired in %0d cycles at the ports, STEP_CYCLES %0d", step_field(0, STEP_RETIRED), window, step_cycles);
     $display("FIGURE terms_per_cycle %.4f", rate);
 
-    // Hold the rate of record. The specification gives 0.785 terms per
+    // Hold the rate of record. The specification gives 0.872 terms per
     // cycle for this case and seed, so a lower figure is a loss of rate.
     if (rate < RATE_OF_RECORD) begin
       error($sformatf("the workload ran at %.4f terms per cycle, below the %.3f of record", rate, RATE_OF_RECORD));

@@ -229,4 +229,9 @@ module bgu_term_streamer (
   end
 
   assign at_step_end = stopped & ~read_valid & ~lookup_valid & (queue_count == 3'd0);
+
+  // Check that every read stays below the buffer's end-of-step record and stale records
+  read_below_count : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(read_enable && {1'b0, read_address} >= term_count)
+  );
 endmodule

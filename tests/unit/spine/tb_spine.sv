@@ -590,6 +590,14 @@ module tb_spine;
     make_step(50, 256, 5, 0);
     make_step(60, 255, 6, 0);
     run_steps(4, 5);
+
+    // Buffers around the stride: one class, every class once, a class of two and a full last class
+    make_step(100, 1, 7, 0);
+    make_step(100, 16, 8, 0);
+    make_step(100, 17, 9, 0);
+    make_step(100, 241, 10, 0);
+    make_step(100, 497, 11, 0);
+    run_steps(6, 10);
   endtask
 
   // Back-to-back steps with the force output held off

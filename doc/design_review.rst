@@ -299,7 +299,15 @@ the layouts and flat reports before and after it; rows 39 to 41 are its
 findings, and the insertion delay, the skew across both levels and between
 port registers, the mirrored copies, hold at the fast corner into and out of
 the memories, setup into the memories, the column's choice of feed, the
-routed-database ECO's clock upsizing and the shift mode held.
+routed-database ECO's clock upsizing and the shift mode held. The term
+streamer's stride read order (e006b7a) was reviewed on the requirements, the
+specification, the interface and a description of the change, with buffers
+of 0, 1, 15, 16, 17, 185, 255 and 256 terms, steps over several buffers,
+back-to-back steps, drops, the table-access stall, parameter rewrites,
+buffer release, the end of COMPUTE and the gather path worked through;
+rows 42 to 46 are its findings, and the release of full and end-of-step
+buffers, COMPUTE's end, the counters, the error flags, the sums and the
+gather latency held.
 
 .. list-table::
    :header-rows: 1
@@ -499,3 +507,51 @@ routed-database ECO's clock upsizing and the shift mode held.
      - The section describes the hub's equal branches and gives the figures
        of the release run.
      - ``measure-flat`` (latency of each partition).
+   * - 42
+     - The change's description gave the next address in a class as an
+       8-bit add of 16. In a full buffer the step from address 240 wraps to
+       0, which is below M, so record 0 would be dealt again and the class
+       would repeat without end.
+     - Serious
+     - The RTL adds and compares in 9 bits (e006b7a), so the step from 240
+       leaves the class. The spine bench's buffers of 256 and 497 terms
+       deal every term once.
+     - Spine unit bench, ``stream`` and ``steps``.
+   * - 43
+     - The interface defined M as 256 for a buffer closed by its 256th
+       record and as the end-of-step record's address otherwise, which
+       disagree when the end-of-step record is the 256th record. Read as
+       256, the end-of-step record would be dealt as a term. Records above
+       M are stale terms of an earlier step, so an error in M deals them
+       without a flag.
+     - Moderate
+     - The interface defines M by the end-of-step record's address alone
+       (M = 255 in that case), and the assertion ``read_below_count`` in the
+       streamer stops a read at or above M. It fired when the pointer was
+       let onto the end-of-step record.
+     - Spine unit bench, ``stream`` (255 terms), and the assertion in
+       every run.
+   * - 44
+     - The description said that the stride needs no new state, where a
+       count for each buffer must be known before its first read.
+     - Minor
+     - No change. The term store already registers each buffer's last
+       address and whether it ends the step, and the count is formed from
+       them, so no register is added (top synthesis: 1,466 registers before
+       and after).
+     - Not a check: synthesis report.
+   * - 45
+     - The rate stays 0.028 below the 0.9 target, and a stride of 8 measured
+       slightly better than 16.
+     - Minor
+     - The miss stays listed. The choice of 16 and the strides tried are
+       recorded in ``runs/term-rate.rst``.
+     - ``workload`` (0.8723).
+   * - 46
+     - Input whose term types repeat every 16 records turns into one run of
+       each type, such as 144 dihedrals in a row, where four lanes are held
+       near 0.84 terms per cycle.
+     - Minor
+     - No change, since the target is set on protein-like input. The
+       specification states the dependence on input order.
+     - Not a check: documents.

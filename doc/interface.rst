@@ -323,9 +323,9 @@ COMPUTE
    the whole step and its drain. A write that the core performs after that
    edge takes effect at the next step, so a write acknowledged after the
    previous step's COMPUTE has started and before the frame's last atom is
-   offered sets this step. The term streamer deals the stored terms to the
-   four lanes in input order, up to the end-of-step record, which is not
-   dealt. COMPUTE ends once the streamer has reached the end-of-step record,
+   offered sets this step. The term streamer deals every stored term of the
+   step to the four lanes, in the read order given under Term input and term
+   store, and does not deal the end-of-step record. COMPUTE ends once the streamer has reached the end-of-step record,
    every term dealt before it has retired and every force update has been
    written into the accumulators. How many cycles this takes is free, and
    ``STEP_CYCLES`` reports it. At the edge that ends COMPUTE the
@@ -357,7 +357,7 @@ streamer reads closed buffers only, so the first terms of a step wait until
 256 records or the end-of-step record have arrived. When a buffer closes,
 the input moves to the other buffer if that one is free, and otherwise
 ``term_ready`` is 0 until a buffer is freed. The streamer frees a buffer once
-it has read the buffer's last record, and frees the buffer that holds the
+it has read every record of the buffer, and frees the buffer that holds the
 end-of-step record at the edge that ends COMPUTE. A ``term_ready`` that is
 0 for want of a buffer then rises at the next edge. A step can span any
 number of buffers.
@@ -367,8 +367,24 @@ entry and deals the term with its parameter record to the next lane, in
 round-robin order, that has a free term slot. It stalls when no lane has a
 free slot, and for one cycle for each register port access that uses the
 parameter table (a ``PARAM_HI`` write or a read of either word). The
-streamer never reads past an end-of-step record until the step has moved on
-to DRAIN.
+streamer never reads an end-of-step record, or any address above it, and
+does not leave it until the step has moved on to DRAIN.
+
+The streamer reads each buffer with a stride of 16 records, so that a run
+of terms of one type in the input reaches the lanes mixed with other types.
+Let M be the number of term records in the buffer: the address of the
+end-of-step record when the buffer holds one, and 256 otherwise. A buffer
+whose 256th record is the end-of-step record therefore has M = 255. The streamer reads addresses 0, 16, 32 and so on while they
+are below M, then 1, 17, 33 and so on, and ends with the class that starts
+at address 15, or at M - 1 when M is below 16. For example, a buffer
+closed by an end-of-step record at address 18 is read in the order 0, 16,
+1, 17, 2, 3 and so on to 15. After the last term of a buffer that ends the
+step, the streamer stops at the end-of-step record. A buffer of 16 terms or
+fewer is read in address order. The terms of one buffer
+therefore reach the lanes in this order, and the buffers of a step in
+input order. The order does not change the drained sums. Where the
+register port rewrites a parameter entry during COMPUTE, it changes which
+terms see the new entry, which is free in any case.
 
 A term is dropped and never reaches a lane when:
 

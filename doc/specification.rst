@@ -57,7 +57,8 @@ Units and memories
      - 256 entries of 64 bits, written whole through a staging register
    * - Term streamer
      - Spine
-     - Reads records, drops bad terms and deals the rest to the lanes
+     - Reads records with a stride of 16 in each buffer, drops bad terms and
+       deals the rest to the lanes
    * - Crossbar
      - Spine
      - A gather arbiter and a scatter arbiter for each bank, each serving
@@ -301,8 +302,10 @@ update and writes the row back on the next edge, and it forwards the new sum
 when the next update hits the same row. This loop (two-port read, 32-bit
 add, forwarding compare) has no spare cycle, and any stall on a collision
 would come straight off the term rate. In the ``workload`` run it took
-every update that the crossbar offered and forwarded 35% of them
-(``runs/term-rate.rst``).
+every update that the crossbar offered. It forwarded 35% of them when the
+streamer read in input order, and 7.7% with the stride read order of the
+term streamer (``runs/term-rate.rst``), because neighbouring terms then
+reach the lanes 16 reads apart.
 
 Compute core
 ~~~~~~~~~~~~
@@ -411,12 +414,17 @@ block:
        term's arrival cycle
      - 0.820 (5,561 terms in 6,782 cycles, seed 1)
      - ``runs/term-rate.rst``
+   * - e006b7a
+     - Each term buffer read with a stride of 16 records
+     - 0.872 (5,561 terms in 6,375 cycles, seed 1)
+     - ``runs/term-rate.rst``
 
-The block misses the 0.9 target by 0.080 terms per cycle, and the miss is an
+The block misses the 0.9 target by 0.028 terms per cycle, and the miss is an
 open item of sign-off. The records make three causes unlikely. The
 multiplier columns are not the limit on the whole mix, because the first
 core ran as fast with 4 columns as with 6. In a run of dihedrals, though,
-four columns allow a lane one term in 19 cycles (0.21 terms per cycle), so
+four columns allow a lane one term in 4.75 cycles (19 column passes, 0.21
+terms per cycle), so
 a stretch of dihedrals that every lane meets at once caps the block near
 0.84, and the rebuilt core cannot use more than four columns. The
 crossbar's turn order is not the limit, because every turn-bank gather was
@@ -427,14 +435,27 @@ freeze in the lanes' gathers. The accumulator refused no update and the
 streamer never waited, but in half of the cycles no term in a lane's slots
 had its operands, because a gather request that lost arbitration blocked the
 request port for up to three cycles. The two changes above took the rate to
-0.820. What remains is the compute core on chain-ordered terms, where the
-dihedrals come in runs that every lane meets at once. With 12 term slots
-and 12 scatter rows a column the workload gives 0.877, and with 16 context
-slots in the core as well 0.884. A sixth term slot gave 0.826 for 498
-registers and was not kept.
+0.820. The compute core then limited the rate on chain-ordered terms, where
+the dihedrals come in runs that every lane meets at once. Reading each term
+buffer with a stride of 16 records deals those runs mixed with other terms
+and took the rate to 0.872. The core's intake is then closed in 56 to 59%
+of the cycles, although none of its columns or stages is busy in more than
+about 73% of them: the fixed patterns of its reservation table, not a
+single resource, set what is left. A random order of the whole step gave
+0.889, and larger buffers around the core under 0.878. A sixth term slot
+gave 0.826 before the stride, for 498 registers, and was not kept.
 The lane sizes, measured on the rebuilt core at the RTL freeze (commit
 4319f6f, see Compute core), are none of them larger than the rate then
-needed.
+needed. With the stride read order, one size fewer at a time still costs
+rate for the term slots (4 gave 0.866), the context slots (10 gave 0.864)
+and scatter columns 0, 2 and 3, but 12 tags (0.873) and 5 rows in scatter
+column 1 (0.876) keep it. These sizes were not changed, because the
+partition's layout was closed with the present ones.
+
+The stride helps input in which runs of one type are shorter than the
+buffer. An input whose types repeat every 16 records, such as 9 dihedrals
+and 7 angles in turn, is read as one long run of each type, and during the
+run of dihedrals the block is held near 0.84 terms per cycle.
 
 .. note::
 
@@ -455,7 +476,8 @@ built from residue templates with hydrogens, whose bonded terms are taken
 from its bond graph as a force field would take them. It has 1,023 bonds,
 1,872 angles and 2,666 dihedrals, about 1.0, 1.8 and 2.6 per atom, which is
 typical of the bonded terms of protein force fields. The 5,561 terms are
-streamed in chain order. At 0.9 terms per cycle they would take about 6,180
+streamed in chain order, and the streamer reads them as 21 full buffers and
+one of 185 terms, each with a stride of 16. At 0.9 terms per cycle they would take about 6,180
 cycles of COMPUTE, and at commit 9575c1d ``STEP_CYCLES`` reads 7,077. The
 chain is written by the project's own generator (``tests/gen/chain.py``,
 through ``tests/gen/bgu_cases.py``), and no outside structure or data set
@@ -1107,3 +1129,7 @@ and each one is listed here with its reason.
      - The term slots offer an arriving term's gathers in its arrival cycle
      - Every term held its slot one cycle longer than its record needed.
        The workload went from 0.8165 to 0.8200 (``runs/term-rate.rst``)
+   * - e006b7a
+     - The term streamer reads each buffer with a stride of 16 records
+     - Runs of up to 18 dihedrals reached all four lanes at once. The
+       workload went from 0.8200 to 0.8723 (``runs/term-rate.rst``)

@@ -219,6 +219,83 @@ These probes were run and not kept:
      - Attempts 1 and 2 (0.8200)
      - 0.8213
 
+Attempt 4: read order in the term store
+---------------------------------------
+
+After attempts 1 and 2 the compute core's intake is the largest state, and
+the cause named above is the input's order: the workload's terms are sorted
+by their first atom, so dihedrals come in runs of up to 18 that the
+streamer deals to all four lanes in turn. A term buffer is closed before the
+streamer reads it, so the streamer may read it in any order. Probes with a
+scratch copy of the case generator, which reordered each 256-record buffer
+of the workload's term file, gave the bound of such an order on the RTL of
+attempt 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order inside each buffer
+     - Terms per cycle
+   * - Address order (attempt 2)
+     - 0.8200
+   * - Two halves interleaved
+     - 0.8566
+   * - 8 parts interleaved (stride 32)
+     - 0.8682
+   * - 16 parts interleaved (stride 16)
+     - 0.8727
+   * - 32 parts interleaved (stride 8)
+     - 0.8734
+   * - Bit-reversed address
+     - 0.8735
+   * - Random shuffle of each buffer
+     - 0.8722
+   * - Random shuffle of the whole step, which no buffer of 256 allows
+     - 0.8888
+
+The streamer now reads each buffer with a stride of 16 records (commit
+e006b7a). A buffer closed by an end-of-step record is read in the same way
+over its terms only, and the pointer then stops at the end-of-step record.
+No register is added. A stride of 16 is close to the longest run of one
+type (18 terms), so consecutive reads seldom fall in one run, and as a power
+of two it needs only an adder. Strides of 4, 8, 32 and 64 in the RTL gave
+0.8718, 0.8730, 0.8688 and 0.8546. The stride was chosen on this workload,
+and no other sustained case was run to confirm it. The run gives 5,561 terms in 6,375
+cycles, 0.8723 terms per cycle::
+
+  account:        issued   hold   core   tags  slots  grant gather arrive  ready  dealt stream   fill   tail      req   turn  grant
+  account: lane 0   1387     60   3568      0    538    128    607      0      0      0      0     12     75     5658   4335   4583
+  account: lane 1   1387    112   3647      0    517    110    514      0      0      0      0     15     73     5594   4318   4550
+  account: lane 2   1405     72   3763      1    399     89    544      0      0      0      0     19     83     5671   4401   4672
+  account: lane 3   1382     65   3692      0    488    117    530      0      0      0      0     17     84     5593   4270   4521
+  account:         added forward refused behind   idle   waits  reads
+  account: bank 0   4283    339      0   1501    252    1286   4622
+  account: bank 1   4198    369      0   1543    265    1439   4567
+  account: bank 2   4331    359      0   1443    242    1526   4690
+  account: bank 3   4108    339      0   1664    264    1099   4447
+
+The slots now wait for operands in only 6 to 8% of the cycles, and the
+accumulator forwards fewer updates (1,406 against 6,436), because
+neighbouring terms no longer share atoms. The core's intake is closed in 56
+to 59% of the cycles. A probe bound into the compute core (not kept)
+counted the use of its reservation table's resources in a run with the
+bit-reversed order: the first column and the dihedral's gradient stage were
+each busy in about 73% of the window's cycles, the other columns in 49 to
+71%, and the function unit queue was full in over a third of them. No single resource is saturated, so the loss
+is in the table's fixed patterns, which start a term's late passes only in
+the function unit's third cycle and at fixed offsets. Larger buffers
+around the core do little: with the bit-reversed order, 12, 13 and 16
+context slots gave 0.8731, 0.8733 and 0.8778, and an 8-entry function unit
+queue 0.8766. Reaching 0.9 therefore needs a compute core that schedules
+its passes more freely, and the miss stays listed.
+
+The stride changes the deal order that the interface specified ("in input
+order"). Verdigris-BGU interface, section Term input and term store, now
+gives the order, and the spine's unit bench expects it: on the address-order
+streamer its ``stream`` and ``steps`` tests fail at the first deal out of
+order. The testbench's rate of record is now 0.872, and the address-order
+streamer fails the ``workload`` run at 0.8200.
+
 Compute tags
 ------------
 

@@ -72,3 +72,24 @@ on the top built from the layout of d00db3a (die 358.128 x 501.660 um):
 
 The result is unchanged, and the ``tool:`` row stays with the project's
 floorplan check standing in (ratio 1.401).
+
+Retried on the layout of a5c78f1
+--------------------------------
+
+The issue's note asked once more for every ``tool:`` row to be tried. Same
+command (sign-off 1.6d, ``--only placement,goals``, its own ``--out`` folder,
+``-j 2``) on the top of the release build of a5c78f1 (die 358.128 x
+501.660 um):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 10 s
+   ERROR goals        0 of 8 items passed, 0 s
+           fail die_area_um2: 1.7966e+05 (at most 1.4274e+05)
+           error aspect_ratio: this run measured no figure height_um; it has cell_area_um2,
+             core_area_um2, core_height_um, core_width_um, die_area_um2, die_height_um,
+             die_width_um, macro_area_um2, placed_cells, utilisation_pct
+
+The goal still names a figure that the command does not measure, so the
+``tool:`` row stays, with the project's floorplan check standing in (ratio
+1.401).

@@ -77,6 +77,14 @@ $(BANK_DIR)/views/bgu_bank.lef: $(BANK_DIR)/views.sha256
 $(BANK_DIR)/views/bgu_bank.slow.lib $(BANK_DIR)/views/bgu_bank.typical.lib $(BANK_DIR)/views/bgu_bank.fast.lib: \
   $(BANK_DIR)/views/bgu_bank.lef ;
 
+# The reference of the partition's port budgets, for the top's budget ECO
+$(BANK_DIR)/views/bgu_bank.reference.tcl: $(BANK_DIR)/views/bgu_bank.lef flow/scripts/partition_reference.tcl
+	@echo "layout: bgu_bank budget reference from $(BANK_ABSTRACT_STAGE)"
+	@$(bgu_bank_env) ABSTRACT_STAGE=$(BANK_ABSTRACT_STAGE) \
+	  $(PNR) flow/scripts/partition_reference.tcl > $(BANK_DIR)/logs/reference.log 2>&1 || \
+	  { tail -n 30 $(BANK_DIR)/logs/reference.log; exit 1; }
+	@grep '^reference:' $(BANK_DIR)/logs/reference.log
+
 # Top
 TOP_SETUP := flow/bgu/setup.tcl
 # Every top stage reads the partition's views and the top's constraints
@@ -101,8 +109,9 @@ $(eval $(call layout_stage,bgu,4_2_shift,shift_hold,\
   constraints/bgu.shift.sdc))
 $(eval $(call layout_stage,bgu,5_route,route,\
   $(TOP_DIR)/4_2_shift.odb $(FLOW_COMMON) flow/scripts/route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)))
-$(eval $(call layout_stage,bgu,5_eco,eco,\
-  $(TOP_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/clock_lib.tcl flow/scripts/eco.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call layout_stage,bgu,5_eco,eco_budgets,\
+  $(TOP_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/clock_lib.tcl flow/scripts/eco.tcl \
+  flow/scripts/eco_budgets.tcl $(BANK_DIR)/views/bgu_bank.reference.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,bgu,5_eco_shift,eco_shift,\
   $(TOP_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco_shift.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS) \
   constraints/bgu.shift.sdc))

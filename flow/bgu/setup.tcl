@@ -37,6 +37,16 @@ set hold_margin 10
 # ECO's own, and run up to three rounds of repair and route
 set eco_setup_margin 5
 set eco_rounds 3
+# Minimum budgets of the partition's inputs in ps (constraints/bgu_bank.func.sdc), counted from the mean early
+# clock arrival at its registers, and the margin that the budget ECO keeps above them for the flat analysis
+set partition_input_budgets {
+  {lane_req_grant lane_rsp_* lane_sct_grant bank_req_* bank_sct_*} 100
+  {lane_term_*} 20
+  {rst_n ctl_* bank_load_* bank_drain_ready} 12
+}
+set partition_budget_margin 5
+set partition_budget_rounds 3
+set budget_buffer BUFx2_ASAP7_75t_R
 
 # Scan
 set scan_chain_count 8

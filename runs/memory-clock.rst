@@ -124,7 +124,14 @@ At sign-off the partition's setup slack is +2.7 ps and its hold +5.6 ps
 (+7.6 and +5.0 ps on the layout of d00db3a), and the top's setup +57.8 ps
 and hold +9.5 ps (+107.8 and +11.3 ps). The top's worst setup path now
 runs from the ``term_valid`` input to a clock gate of the term store, and
-what moved it by 50 ps was not traced. The spine is now clocked 10 to 15 ps
+what moved it by 50 ps was not traced at first. The flow's final report of
+that layout shows the cause: the top's hold repair had put two buffers on
+the path, ``hold11649`` (58.0 ps) and ``hold6895`` (35.9 ps), behind the AND
+gate that ``term_valid`` drives, so the setup path through the same gates
+carries 94 ps of hold buffers (flow slack +58.9 ps). The top built after
+the stride change of e006b7a has no hold buffer there, and its worst setup
+path in the flow's final report is +99.5 ps, from the step settings into
+``u_bank3``. The spine is now clocked 10 to 15 ps
 before the partitions' port registers, which costs margin on the term data
 inputs' minimum. The closest,
 ``u_bank1/lane_term_data[59]``, arrives at 21.7 ps against 20 ps at the fast

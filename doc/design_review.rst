@@ -238,9 +238,10 @@ Second review
 Found in testing
 ----------------
 
-This fault was found by the testbench, not by a review. It is kept here
+These faults were found by tests, not by a review. Row 21 is kept here
 because it broke the rule that rows 7 and 20 set for a register access
-across a core reset.
+across a core reset, and row 47 because it reopened the margin that row 39
+lists.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +268,19 @@ across a core reset.
        (``runs/ci_first_run.rst``) and passes since a7a30e7 (eb8eb13). The
        spine bench's core reset test sweeps every request-to-reset offset
        from 0 to 63 cycles and fails at offset 8 without the fix.
+   * - 47
+     - The top built after the stride read order put
+       ``u_bank3/lane_rsp_data[39]`` and ``[80]`` 3.4 and 0.5 ps under their
+       100 ps minimum budget at the fast corner, while flat hold passed. The
+       top's hold repair sees only the partition view's hold arcs, so no
+       step of the top's flow held its paths to the partition's minimum
+       input delays.
+     - Moderate
+     - The top's ECO buffers every budgeted partition input that arrives
+       less than 5 ps past its budget, measured from the partition's mean
+       register clock arrival (2425cb8, ``runs/budget-eco.rst``).
+     - ``measure-flat``, which failed on that top with 2 inputs under
+       their budget and passes with none after the ECO.
 
 Later changes
 -------------

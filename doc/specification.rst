@@ -968,6 +968,15 @@ and keep 0. Before these minimums, the partition's hold repair padded its
 inputs for arrivals that cannot occur, with about 3,000 buffers and 128 ps
 on the far-diagonal request.
 
+The top holds its paths to these minimums itself. Its hold repair sees only
+the hold arcs of the partition's fast view, so a top layout once put two
+response bits of ``u_bank3`` 3.4 and 0.5 ps under their 100 ps minimum
+while flat hold passed. The top's routed-database ECO therefore measures
+every budgeted input at the fast corner from the arrival at the partition's
+clock pin plus the partition's mean early register clock arrival behind it,
+and buffers each input that arrives less than 5 ps past its minimum
+(``runs/budget-eco.rst``).
+
 Clock tree
 ----------
 

@@ -8,10 +8,13 @@ one hardened bank partition (``bgu_bank``), two on either side. Its term,
 atom and force ports lie on the south edge below the spine, and the clocks,
 resets, register port and test ports at the southwest corner.
 
-The block is not signed off. Release 1.0 (tag ``v1.0``, commit 393f497)
-is the closure build of the second RTL freeze, and the figures below come
-from its ``make signoff`` run (``runs/closure-build.rst``) unless another
-run is named. What is still open is listed under Open items.
+The block is not signed off. Release 1.1 (tag ``v1.1``) is the build whose
+``make signoff`` ran in a fresh clone of ff17e8a, and the figures below come
+from that run unless another run is named. Every timing, electrical, clock,
+routing, DRC, LVS and IR check of both levels passes there, and so does
+flat timing across both levels. What is still open is listed under Open
+items. Release 1.0 (tag ``v1.0``, commit 393f497) was the closure build of
+the second RTL freeze (``runs/closure-build.rst``).
 
 The ports, records, registers and the behaviour at every edge, resets
 included, are specified in Verdigris-BGU interface (``doc/interface.rst``).
@@ -25,11 +28,11 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - Release 1.0
+     - Release 1.1
    * - Outline
-     - 320.112 x 448.47 um (1.40:1)
+     - 358.128 x 501.66 um (1.40:1)
    * - Partitions
-     - 124.848 x 213.03 um each, 10.07 um channel between the north and
+     - 143.856 x 239.76 um each, 10.032 um channel between the north and
        the south pair
    * - Signal layers
      - M1 to M7, with the block's pins on M5 and M7 of the south edge
@@ -38,7 +41,7 @@ Outline and pins
    * - Clock, reset, register port and test pins (105)
      - South edge, 1.0 to 6.9 um from the southwest corner
    * - Term, atom and force pins (327)
-     - South edge, 151.1 to 169.5 um, below the spine (124.8 to 195.3 um)
+     - South edge, 170.1 to 188.5 um, below the spine (143.9 to 214.3 um)
 
 The pin ranges are those of the release build's floorplan log, and
 ``bgu.lef`` gives every pin's shape. The abstract blocks M1 to M9 over the
@@ -62,10 +65,10 @@ Clocks
 
 Both clocks enter at the southwest corner. The ``clk`` tree runs along the
 south strip and up the spine, and each partition carries its own tree from
-its clock pin. In the release build the flat analysis at the slow corner
-puts the insertion delay at 590.9 ps against a limit of 595 ps and the
-spread across both levels at 68.7 ps against 100 ps, with the port registers
-of the four partitions within 1.9 ps of each other. The stream ports are timed from the
+its clock pin. In release 1.1 the flat analysis at the slow corner puts
+the insertion delay at 576.1 ps against a limit of 595 ps and the spread
+across both levels at 71.6 ps against 100 ps, with the port registers of
+the four partitions within 1.3 ps of each other. The stream ports are timed from the
 mean clock arrival at the block's port registers, so balance the tile's
 ``clk`` tree to the clock tree delay that the block's Liberty view gives at
 its ``clk`` pin.
@@ -120,8 +123,12 @@ The next step's COMPUTE then waits, while terms and the next frame's
 positions are still accepted.
 
 Plan the tile's step time on the rate that the block reaches now, not on
-its target. In release 1.0 the sign-off testbench measures 0.820 terms per
-cycle on the sustained workload against the 0.9 of the specification.
+its target. In release 1.1 the sign-off testbench measures 0.872 terms per
+cycle on the sustained workload against the 0.9 of the specification. The
+streamer reads each buffer of 256 terms with a stride of 16 records, which
+mixes the term types of chain-ordered input. Input whose types repeat every
+16 records loses that mix and runs slower (Verdigris-BGU interface, section
+Term input and term store).
 
 Register port
 -------------
@@ -144,8 +151,8 @@ Scan
      - Value
    * - Chains
      - 8, ``scan_in[n]`` to ``scan_out[n]``
-   * - Chain length in release 1.0
-     - Each a partition chain of 8,621 flops and about 183 spine flops
+   * - Chain length in release 1.1
+     - Each a partition chain of 8,625 flops and 182 or 183 spine flops
        (the release build's scan log)
    * - Shift
      - 100 MHz on both clock ports from one tester clock, ``scan_en`` = 1,
@@ -193,30 +200,30 @@ testbench's ``workload`` run.
    :header-rows: 1
 
    * - Level
-     - Power in release 1.0
+     - Power in release 1.1
      - Run
    * - ``bgu_bank``, each
-     - 75.0 mW
-     - Partition sign-off at 393f497
+     - 77.4 mW
+     - Partition sign-off at ff17e8a
    * - ``bgu``, the whole block with its four partitions
-     - 324.7 mW
-     - Top sign-off at 393f497
+     - 336.0 mW
+     - Top sign-off at ff17e8a
 
 .. list-table::
    :header-rows: 1
 
-   * - Static IR drop in release 1.0
+   * - Static IR drop in release 1.1
      - Limit
      - Result
    * - Partition
      - 1%
-     - 0.88%
+     - 0.81%
    * - Top with the partitions
      - 2%
-     - 1.34%
+     - 1.14%
 
 The top's analysis draws each partition's power at its power pins, and the
-partition's own drop comes on top of it, so the two add to 2.22% against
+partition's own drop comes on top of it, so the two add to 1.95% against
 the 3% budget. The partition's M5 straps are 2.7 um apart over its memory
 column and accumulator and 10.8 um apart over the lane logic
 (``runs/ir-drop.rst``).
@@ -277,9 +284,9 @@ the pins, and each corner's view is written in a session of its own. For
 the chip you need the top's GDS, LEF and Liberty views. The kit ships no
 layout for its memories, so the 23 memory instances are empty cells in the
 GDS, and you merge their layout with the chip's. The partition's views
-serve a flat analysis of the block or a reuse of the partition, and at RTL
-freeze they carry the partition's routing violations and slack, so they are
-not a production abstract yet.
+serve a flat analysis of the block or a reuse of the partition. In release
+1.1 they come from a partition whose routing, DRC, LVS, timing and IR drop
+pass sign-off, on an outline larger than the locked one.
 
 Partition budgets and pin order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,27 +324,27 @@ take the worst of the four instance positions. The partition's minimum
 input delays are 100 ps on the crossbar inputs, 20 ps on the term inputs and
 12 ps on the step inputs (``rst_n``, ``ctl_*``, ``bank_load_*``,
 ``bank_drain_ready``), from the earliest arrivals measured flat
-(specification, Minimum delays). The flat analysis at RTL freeze checked the hops in both
-directions between the orientations (in release 1.0 every hop has at least
-+118.9 ps):
+(specification, Minimum delays). The top's layout flow pads any partition
+input that its spine reaches less than 5 ps after that minimum. The flat
+analysis checks the hops in both directions between the orientations:
 
 .. list-table::
    :header-rows: 1
 
    * - Hop, functional mode, slow corner
-     - Slack at RTL freeze (ps)
+     - Slack in release 1.1 (ps)
    * - Request, ``u_bank0`` (MY) lane to ``u_bank3`` (R0) bank
-     - +78.0
+     - +237.9
    * - Request, ``u_bank3`` (R0) lane to ``u_bank0`` (MY) bank
-     - +109.4
+     - +191.1
    * - Scatter, ``u_bank0`` to ``u_bank3``
-     - +64.4
+     - +201.7
    * - Response, ``u_bank3`` bank to ``u_bank0`` lane
-     - +111.8
+     - +149.9
    * - Request grant
-     - +34.8
+     - +147.3
    * - Scatter grant
-     - +74.0
+     - +183.3
 
 ``bgu_bank.pins.csv`` lists every partition pin with its layer and its
 height on the spine-facing edge, in order along the edge. MY mirrors the
@@ -345,37 +352,26 @@ partition about its vertical axis, so the heights and the order are the
 same in both orientations, and the spine's buses follow that order. The
 clock pin sits at the middle of the edge with the crossbar buses on either
 side of it, then the term, load and drain buses, and the static and test
-pins outermost. In release 1.0 the 1,008 pins span 78.8 to 140.5 um of the
-edge, with the clock at 106.572 um (the partition floorplan's log).
+pins outermost. In release 1.1 the 1,008 pins span 91.4 to 154.0 um of the
+edge, with the clock at 120.012 um (the partition floorplan's log).
 
 Open items
 ----------
 
-These items are open in release 1.0 and are tracked in ``signoff/pending``:
+These items are open in release 1.1 and are tracked in ``signoff/pending``:
 
-* The partition's routing does not close at 54% utilization on M1 to M6
-  (78,594 violations left). Its DRC, LVS (997 shorts), setup slack (-209.5
-  ps at the slow corner) and slew follow from it, and so do the top's DRC,
-  the top's LVS (four shorts through ``u_bank1``'s pins) and the top's
-  minimum period at the partition's clock pin, 145.6 ps short.
-* 85 step inputs of the partitions arrive up to 18 ps under their 50 ps
-  minimum budget at the fast corner, since the spine's clock moved 37 ps
-  earlier. Flat hold passes, by +3.5 ps at the fast corner.
-* Both outlines are 0.6% over their locked areas.
-* The sustained term rate is 0.820 terms per cycle against 0.9.
+* The partition's outline, 143.856 x 239.76 um (34,491 um\ :sup:`2`), is 30%
+  over its locked 26,438 um\ :sup:`2`, because its wires route clean on M2 to
+  M6 only at 42% utilization against the specification's 54%
+  (``runs/partition-region.rst``). The die follows it, 26% over its locked
+  142,743 um\ :sup:`2`. The top's ``levels`` check needs the partition's
+  sign-off to pass, so it stays open with it.
+* The sustained term rate is 0.872 terms per cycle against 0.9. The compute
+  core's reservation table limits it (``runs/term-rate.rst``).
 * Sign-off cannot evaluate the top's aspect goal, and the floorplan check
   holds the die to 1.33 to 1.47 in its place (1.401).
 
-After release 1.0 the partition is built at 42% utilization with its
-crossbar port registers beside its pins (144.288 x 239.76 um, die 358.992 x
-501.66 um), and its hop budgets are 23.5% of the period inside each
-partition. Its routing, DRC, LVS and IR drop, and the top's, then pass
-sign-off. Its setup slack (-43.3 ps), one scan input's slew, the flat
-clock's insertion delay (652.7 ps against 595) and skew (101.8 ps against
-100), the term rate and both areas stayed open there
-(``runs/partition-signoff.rst``). In the ``make signoff`` run of a5c78f1
-the partition's setup (+2.7 ps) and every electrical rule pass, and flat
-across both levels the insertion delay is 576.5 ps, the skew 68.0 ps and
-the port registers of the four partitions lie within 4.4 ps
-(``runs/partition-setup.rst``, ``runs/memory-clock.rst``). The term rate
-and both areas stay open. The views of that build have not been released.
+The partition's setup margin at sign-off is 2.7 ps, and the closest
+partition input arrives 2.9 ps past its minimum budget in the flat analysis
+(``u_bank1/bank_load_data[70]``). Plan on the figures of this release and
+not on more margin.

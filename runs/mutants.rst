@@ -116,6 +116,13 @@ of the shift limit inverted, not judged), and ``bgu_lane_gather.sv:199``
 (the reset of a staging valid ignored, which the two-state runs start from
 zero and do not see).
 
+After the stride read order (e006b7a), the sign-off runs of both levels on
+the partition of a5c78f1 and the top built at 70bafc2 caught 93.3% and 90%
+of the partition's mutants and 90% and 90% of the top's. The top's
+survivors were ``bgu_rr_arbiter.sv:42``, ``bgu_narrow.sv:31`` and
+``bgu_lane_tags.sv:92``, each listed above, and no mutant of the changed
+streamer survived.
+
 Not run
 -------
 

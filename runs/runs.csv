@@ -71,3 +71,10 @@ release-b37ddf1,2026-12-23,b37ddf1,bgu,signoff,57.8,,9.5,,0,179658.5,16099,"make
 release-a5c78f1,2026-12-23,a5c78f1,bgu_bank,signoff,2.7,,5.6,,0,34490.9,87140,"make signoff in a fresh clone, 82 min at 8 threads; SIGNOFF OPEN: 27 passed, open goals (die area); IR 0.81%, 76.0 mW, mutants 93.3% and 90%"
 release-a5c78f1,2026-12-23,a5c78f1,bgu,signoff,57.8,,9.5,,0,179658.5,16099,"same run; SIGNOFF OPEN: 28 passed, open levels, goals; IR 1.13%, 328.7 mW; flat insertion 576.5 ps, skew 68.0 ps, setup +6.0 ps, hold +6.5 ps fast; project checks 9 passed, 1 open"
 ci-5e909cd,2026-12-23,5e909cd,bgu_bank,3_1_gplace,,,,,,,,".ci/run in a fresh clone with an empty HOME, 8 threads: 7 passed, 1 open (check-gplace-bgu_bank, listed), 864 s"
+term-rate-stride,2026-12-23,e006b7a,bgu,bench,,,,,,,,"workload run in the simulator: 0.8200 to 0.8723 terms per cycle with each term buffer read at a stride of 16"
+partition-signoff-stride,2026-12-23,70bafc2,bgu_bank,signoff,2.7,,5.6,,0,34490.9,87140,"partition of a5c78f1 with the stride's bench, --record; SIGNOFF OPEN: 26 passed, open goals; IR 0.81%, 77.4 mW, mutants 93.3% and 90%"
+top-signoff-stride,2026-12-23,70bafc2,bgu,signoff,96.3,,10.6,,0,179658.5,17707,"top built at 3e8aa0a, --record; SIGNOFF OPEN: 27 passed, open levels, goals; IR 1.14%, 336.0 mW, mutants 90% and 90%; flat check failed with 2 partition inputs under their minimum budget"
+budget-eco,2026-12-23,2425cb8,bgu,5_eco,99.5,0.0,10.6,,0,,,"5 partition inputs buffered in one round; flat inputs under minimum budget 2 to 0, closest +2.9 ps"
+release-ff17e8a,2026-12-23,ff17e8a,bgu_bank,signoff,2.7,,5.6,,0,34490.9,87140,"make signoff in a fresh clone, 70 min at 8 threads; SIGNOFF OPEN: 27 passed, open goals; IR 0.81%, 77.4 mW"
+release-ff17e8a,2026-12-23,ff17e8a,bgu,signoff,96.3,,10.6,,0,179658.5,17707,"same run; SIGNOFF OPEN: 28 passed, open levels, goals; IR 1.14%, 336.0 mW; flat insertion 576.1 ps, skew 71.6 ps, setup +6.0 ps, hold +6.5 ps fast, 0 inputs under budget; project checks 9 passed, 1 open"
+ci-d95b980,2026-12-23,d95b980,bgu_bank,3_1_gplace,,,,,,,,".ci/run in a fresh clone with an empty HOME, 8 threads: 7 passed, 1 open (check-gplace-bgu_bank, listed), 790 s"

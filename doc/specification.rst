@@ -1015,7 +1015,10 @@ insertion limit, set by the partition's memories on one long feed net
 (``runs/partition-setup.rst``). With the memory column (39b0254, partition
 rebuilt from its clock tree stage on that placement) they are 576.5 ps and
 68.0 ps, the southwest partition latest, and the four partitions' port
-registers lie within 4.4 ps (``runs/memory-clock.rst``).
+registers lie within 4.4 ps (``runs/memory-clock.rst``). In release 1.1,
+with the same partition and the top built after the stride read order, they
+are 576.1 ps and 71.6 ps, with the port registers within 1.3 ps (the
+``make signoff`` run of ff17e8a).
 
 Power and IR drop
 -----------------

@@ -93,3 +93,23 @@ command (sign-off 1.6d, ``--only placement,goals``, its own ``--out`` folder,
 The goal still names a figure that the command does not measure, so the
 ``tool:`` row stays, with the project's floorplan check standing in (ratio
 1.401).
+
+Retried on the layout of release 1.1
+------------------------------------
+
+The issue's note still asks for every ``tool:`` row to be tried again. Same
+command (sign-off 1.6d, ``--only placement,goals``, its own ``--out``
+folder, ``-j 1``), on 2026-12-23, on the top of the release 1.1 build of
+ff17e8a (die 358.128 x 501.660 um):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 12 s
+   ERROR goals        0 of 8 items passed, 0 s
+           fail die_area_um2: 1.7966e+05 (at most 1.4274e+05)
+           error aspect_ratio: this run measured no figure height_um; it has cell_area_um2,
+             core_area_um2, core_height_um, core_width_um, die_area_um2, die_height_um,
+             die_width_um, macro_area_um2, placed_cells, utilisation_pct
+
+The command is still 1.6d and the result is unchanged, so the ``tool:`` row
+stays, with the project's floorplan check standing in (ratio 1.401).

@@ -449,8 +449,10 @@ The lane sizes, measured on the rebuilt core at the RTL freeze (commit
 needed. With the stride read order, one size fewer at a time still costs
 rate for the term slots (4 gave 0.866), the context slots (10 gave 0.864)
 and scatter columns 0, 2 and 3, but 12 tags (0.873) and 5 rows in scatter
-column 1 (0.876) keep it. These sizes were not changed, because the
-partition's layout was closed with the present ones.
+column 1 (0.876) keep it, and both together give 0.8722. These sizes were
+not changed, because the partition's layout was closed with the present
+ones and the denser outlines that the cut was tried with did not close
+(``runs/partition-density.rst``).
 
 The stride helps input in which runs of one type are shorter than the
 buffer. An input whose types repeat every 16 records, such as 9 dihedrals
@@ -631,8 +633,11 @@ um\ :sup:`2` with scan flops counted) that gives 888 rows, a partition of
 144.288 x 239.76 um (34,594 um\ :sup:`2`) and a die of 358.992 x 501.66
 um, 1.40 times as tall as wide. These are 31% and 26% over the locked areas,
 and both stay open goals. At 46% the partition routed clean only with its
-lane straps narrowed to 0.12 um, whose drop was not measured, and at 50%
-and 54% it did not route clean.
+lane straps narrowed to 0.12 um, and at 50% and 54% it did not route clean.
+With the lane cut to 12 tags and 5 rows in scatter column 1, builds at 44%
+and 46% with the narrow straps dropped 0.81%, as at 42%, but none of them
+routed clean with met timing at the flow's 8 threads
+(``runs/partition-density.rst``), so the flow stays at 42%.
 
 The spine needs 1,042 + 2,106.7 = 3,149 um\ :sup:`2`, its cells at the
 first synthesis (``runs/first_synthesis.rst``) and its macros, which fills

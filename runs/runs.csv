@@ -78,3 +78,7 @@ budget-eco,2026-12-23,2425cb8,bgu,5_eco,99.5,0.0,10.6,,0,,,"5 partition inputs b
 release-ff17e8a,2026-12-23,ff17e8a,bgu_bank,signoff,2.7,,5.6,,0,34490.9,87140,"make signoff in a fresh clone, 70 min at 8 threads; SIGNOFF OPEN: 27 passed, open goals; IR 0.81%, 77.4 mW"
 release-ff17e8a,2026-12-23,ff17e8a,bgu,signoff,96.3,,10.6,,0,179658.5,17707,"same run; SIGNOFF OPEN: 28 passed, open levels, goals; IR 1.14%, 336.0 mW; flat insertion 576.1 ps, skew 71.6 ps, setup +6.0 ps, hold +6.5 ps fast, 0 inputs under budget; project checks 9 passed, 1 open"
 ci-d95b980,2026-12-23,d95b980,bgu_bank,3_1_gplace,,,,,,,,".ci/run in a fresh clone with an empty HOME, 8 threads: 7 passed, 1 open (check-gplace-bgu_bank, listed), 790 s"
+aspect-ff17e8a,2026-12-23,ff17e8a,bgu,signoff,,,,,,179658.5,,"--only placement,goals on the release 1.1 top at sign-off 1.6d: aspect goal still an error (no figure height_um); tool: row stays"
+partition-density-b,2026-12-23,90e49f5,bgu_bank,6_final,-60.3,-1809.1,6.6,92300,1763,30874.8,63712,"scratch: 12 tags, 5 rows in scatter column 1, 46%, density 0.54, 0.12 um lane straps, 8 threads; router left 287; IR 0.81% (--only ir); shift ECO slew buffers in the worst path"
+partition-density-44,2026-12-23,90e49f5,bgu_bank,6_final,-56.4,-535.2,6.2,71792,39,32199.6,63712,"scratch: same lane cut, 44%, density 0.52, 0.12 um lane straps, 8 threads; router left 52; ECO +2.7 ps, final -56.4 ps after the shift ECO"
+partition-density-46d,2026-12-23,90e49f5,bgu_bank,6_final,-70.9,-1186.0,7.0,80471,0,30874.8,63712,"scratch: same lane cut, 46%, density 0.50, 0.12 um lane straps, 6 threads; routed clean in 18 rounds; ECO -11.2 ps, final -70.9 ps after the shift ECO"

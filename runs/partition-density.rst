@@ -58,7 +58,7 @@ stage.
      - 61,389 edges by 71,792 tracks, 41.8%, tightest 131%
      - 52 after 23 rounds; 39 after the ECO stages
      - -24.0, +2.7, -56.4
-   * - 46%, density 0.50, 0.12 um straps, 12 tags, 6 threads
+   * - 46%, density 0.50, 0.12 um straps, 12 tags, 6 and 8 threads
      - 135.648 x 227.61 (30,875 um\ :sup:`2`)
      - 67,666 edges by 80,471 tracks, 50.6%, tightest 139%
      - 0 after 18 rounds
@@ -78,13 +78,18 @@ Findings
 
 * The narrow lane straps cost no drop: the worst drop of the partition is
   not under the lane straps.
-* Routing at 44 to 46% is at its edge. With density 0.50 the 46% build
-  routed clean at 6 threads; with 0.54 at 46%, and 0.52 at 44%, the router
-  stopped with 287 and 52 violations left, in the lane band at x = 55 to 70
-  um (end-of-line keep-outs and shorts on M2 and M4, as at 46% before). The
-  flow's builds repeat only at 8 threads, so the clean 6-thread build cannot
-  be taken as the 8-thread result.
-* Timing is the new limit. After routing, the denser builds had 30 to 45
+* Routing at 44 to 46% is at its edge, and the placement density decides
+  it. With density 0.50 the 46% build routed clean in 18 rounds; with 0.54
+  at 46%, and 0.52 at 44%, the router stopped with 287 and 52 violations
+  left, in the lane band at x = 55 to 70 um (end-of-line keep-outs and
+  shorts on M2 and M4, as at 46% before). The density-0.50 build was run
+  at 6 threads and then again at the flow's 8: the two routed databases are
+  bit-identical (``5_route.odb``, sha256 79715272...), and so is every
+  later stage's figure.
+* Timing is the new limit. At 46% the worst paths before the ECO are the
+  scatter port's (``lane_sct_grant`` to ``port_data``, -11.2 ps, and
+  ``port_data`` to ``lane_sct_data``), which the ECO took from -20.1 to
+  +2.4 ps at 42%. After routing, the denser builds had 30 to 45
   slew and capacitance violations against 15 at 42%. In all three, the
   routed-database ECO's first round routed its nets longer than it foresaw
   (setup -24.2 to -29.8 ps on its new extraction) and was taken back, so the
@@ -115,16 +120,21 @@ Findings
 Decision
 --------
 
-No build reached a clean route with met timing at 8 threads, so the
+The 46% build at density 0.50 routes clean at 8 threads with the drop
+met, but no build met timing, so the
 partition stays at 42% with 14 tags and 6 rows in scatter column 1, and the
 area goals stay open with the figures of release 1.1. The storage cut was
 not merged on its own: at 42% it would reopen the closed partition for 226
-flops (1.3%) without closing the goal. The miss's cause stands as recorded
-before, the lane band's wiring, now with the routed-database ECO's slew
-repair as the next limit at 44 to 46%.
+flops (1.3%) without closing the goal. At 46% the open work is now the
+timing ECO: a first round that does not lengthen its routes, and a shift
+ECO that times ``func``. Taking the partition to 46% would bring it from
+34,491 to 30,875 um\ :sup:`2` (17% over the locked area instead of 30%).
 
 Not run
 -------
 
-Sign-off beyond the IR check, the top on any of these partitions, the clean
-6-thread configuration at 8 threads, and a shift ECO that times ``func``.
+Sign-off beyond the IR check, the top on any of these partitions, and a
+shift ECO that times ``func``: reading the functional constraints inside the
+shift session would leave the top's functional hold exceptions (from the
+reset pins, between the clocks) in force for its shift hold repair, so it
+was not done in the time left.

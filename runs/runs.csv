@@ -82,3 +82,4 @@ aspect-ff17e8a,2026-12-23,ff17e8a,bgu,signoff,,,,,,179658.5,,"--only placement,g
 partition-density-b,2026-12-23,90e49f5,bgu_bank,6_final,-60.3,-1809.1,6.6,92300,1763,30874.8,63712,"scratch: 12 tags, 5 rows in scatter column 1, 46%, density 0.54, 0.12 um lane straps, 8 threads; router left 287; IR 0.81% (--only ir); shift ECO slew buffers in the worst path"
 partition-density-44,2026-12-23,90e49f5,bgu_bank,6_final,-56.4,-535.2,6.2,71792,39,32199.6,63712,"scratch: same lane cut, 44%, density 0.52, 0.12 um lane straps, 8 threads; router left 52; ECO +2.7 ps, final -56.4 ps after the shift ECO"
 partition-density-46d,2026-12-23,90e49f5,bgu_bank,6_final,-70.9,-1186.0,7.0,80471,0,30874.8,63712,"scratch: same lane cut, 46%, density 0.50, 0.12 um lane straps, 6 threads; routed clean in 18 rounds; ECO -11.2 ps, final -70.9 ps after the shift ECO"
+partition-density-46d8,2026-12-23,90e49f5,bgu_bank,6_final,-70.9,-1186.0,7.0,80471,0,30874.8,63712,"scratch: the 46% density 0.50 build again at 8 threads; 5_route.odb bit-identical to the 6-thread build, same figures at every stage"

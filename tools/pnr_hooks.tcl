@@ -42,3 +42,17 @@ proc eco_trial {action} {
     undo {end_trial -undo}
   }
 }
+
+# The layout tool's own repair of a routed database, in place of the flow's rounds: it repairs on the extraction,
+# routes what it changed, extracts again and takes back a round that ends worse, and it routes late nets that
+# went round anew. On the 46% partition's routed database the flow's rounds took setup from -11.2 to -24.2 ps
+# and were taken back with 31 slew violations left; this repair ended at +1.5 ps with none, in a minute at six
+# threads (runs/partition-density.rst).
+proc eco_tool_repair {stage} {
+  repair_routed_timing -rounds $::eco_rounds -more_rounds -all_gains \
+    -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
+    -extract_args [list -ext_model_file [file join $::platform_dir rcx_patterns.rules]] \
+    -hold_args $::tool_options(eco_hold) \
+    -design_args [list -slew_margin $::slew_margin -cap_margin $::cap_margin] \
+    -route_args [list -droute_end_iter $::detailed_route_iterations]
+}

@@ -55,7 +55,7 @@ $(eval $(call layout_stage,bgu_bank,5_route,route,\
 $(eval $(call layout_stage,bgu_bank,5_eco,eco,\
   $(BANK_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/clock_lib.tcl flow/scripts/eco.tcl $(BANK_SETUP) $(BANK_SDC)))
 $(eval $(call layout_stage,bgu_bank,5_eco_shift,eco_shift,\
-  $(BANK_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco_shift.tcl $(BANK_SETUP) $(BANK_SDC) \
+  $(BANK_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco_judge.tcl flow/scripts/eco_shift.tcl $(BANK_SETUP) $(BANK_SDC) \
   constraints/bgu_bank.shift.sdc))
 $(eval $(call layout_stage,bgu_bank,6_final,finish,\
   $(BANK_DIR)/5_eco_shift.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(BANK_SETUP) $(BANK_SDC)))
@@ -113,7 +113,7 @@ $(eval $(call layout_stage,bgu,5_eco,eco_budgets,\
   $(TOP_DIR)/5_route.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/clock_lib.tcl flow/scripts/eco.tcl \
   flow/scripts/eco_budgets.tcl $(BANK_DIR)/views/bgu_bank.reference.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call layout_stage,bgu,5_eco_shift,eco_shift,\
-  $(TOP_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco_shift.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS) \
+  $(TOP_DIR)/5_eco.odb $(FLOW_COMMON) flow/scripts/eco_lib.tcl flow/scripts/eco_judge.tcl flow/scripts/eco_shift.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS) \
   constraints/bgu.shift.sdc))
 $(eval $(call layout_stage,bgu,6_final,finish,\
   $(TOP_DIR)/5_eco_shift.odb $(FLOW_COMMON) flow/scripts/finish.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)))

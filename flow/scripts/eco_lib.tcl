@@ -73,20 +73,76 @@ proc eco_repair_and_route {stage repair} {
 
 # Score of the routed design on its extraction: slew and capacitance violations, then the worst slack of setup
 # and hold, in ps
+#
+# Where a stage names ::eco_free_controls (ports and the values that its constraints hold them at), the
+# violations are counted with those ports free: sign-off counts the slew of the scan enable's tree in every mode,
+# and a shift round that left one of its buffers at 333.6 ps against 320 counted none with the enable held.
 proc eco_score {} {
-  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set slack [expr {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min]) / 1e-12}]
+  if {[info exists ::eco_free_controls]} {
+    unset_case_analysis [get_ports [dict keys $::eco_free_controls]]
+  }
+  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {[info exists ::eco_free_controls]} {
+    dict for {port value} $::eco_free_controls {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
   return [list $violations $slack]
+}
+
+# Timing of the database at hand in another mode, from a session of its own
+#
+# The shift ECO times shift alone. At 46% utilization its slew repair put buffers on functional paths, which took
+# the partition's functional setup from -11.2 to -70.9 ps unseen (runs/partition-density.rst). A session holds one
+# mode's constraints, and the functional ones read into the shift session would leave their hold exceptions (the
+# top's reset pins) in force for shift's hold repair. So a second session of the same program reads the database
+# with the other mode's constraints, extracts it and times it. Returns the worst setup and hold slack, in ps; a
+# session that fails or prints no result stops the stage.
+proc eco_judge {stage sdc} {
+  set name ${stage}_judge
+  set database [file join $::build_dir $name.odb]
+  set log [file join $::report_dir $name.log]
+  write_db $database
+  set ::env(JUDGE_STAGE) $name
+  set ::env(JUDGE_SDC) $sdc
+  set command [list [info nameofexecutable] -no_init -no_splash -exit -threads [thread_count] \
+                 [file join $::flow_dir scripts eco_judge.tcl]]
+  set failed [catch {exec {*}$command > $log 2>@1} message]
+  file delete $database
+  if {$failed} {
+    error "eco: judging $stage in $sdc failed ($message); see $log"
+  }
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^judge: setup (\S+) ps, hold (\S+) ps$} $text -> setup hold] ||
+      ![string is double -strict $setup] || ![string is double -strict $hold]} {
+    error "eco: judging $stage in $sdc gave no result; see $log"
+  }
+  return [list $setup $hold]
+}
+
+# Score of the routed design, judged also in the mode of ::eco_judge_sdc where a stage names one
+proc eco_judged_score {stage} {
+  set score [eco_score]
+  if {[info exists ::eco_judge_sdc]} {
+    lassign [eco_judge $stage $::eco_judge_sdc] setup hold
+    puts [format "eco: %s judged in %s: setup %.1f ps, hold %.1f ps" $stage [file tail $::eco_judge_sdc] $setup $hold]
+    lset score 1 [expr {min([lindex $score 1], $setup, $hold)}]
+  }
+  return $score
 }
 
 # Whether score a is worse than score b in either of its parts
 #
 # A round that took the slew violations from 4 to 2 took the worst slack from -1.1 to -17.1 ps, so a round must
-# lose in neither.
+# lose in neither. A slack that stays met counts as met: in the release layout the shift round padded shift hold
+# from 3.5 to 6.5 ps and left functional setup at 1.7 ps, where it had been 2.4.
 proc eco_worse {a b} {
   lassign $a violations_a slack_a
   lassign $b violations_b slack_b
-  return [expr {$violations_a > $violations_b || $slack_a < $slack_b - 0.5}]
+  return [expr {$violations_a > $violations_b || min($slack_a, 0.0) < min($slack_b, 0.0) - 0.5}]
 }
 
 # Rounds of repair and route, each judged on a new extraction of its routed wires
@@ -101,7 +157,7 @@ proc eco_worse {a b} {
 # through a round that buffered it once.
 proc eco_rounds {stage repair rounds} {
   set trials [llength [info procs ::eco_trial]]
-  set score [eco_score]
+  set score [eco_judged_score ${stage}_before]
   puts "eco: $stage before the rounds: [lindex $score 0] slew and capacitance violations, worst slack [format %.1f [lindex $score 1]] ps"
   for {set round 1} {$round <= $rounds} {incr round} {
     if {$round > 1 && [lindex $score 0] == 0 && [lindex $score 1] >= 0} {
@@ -116,7 +172,7 @@ proc eco_rounds {stage repair rounds} {
     extract_parasitics -for_timing
     reread_constraints
     report_stage ${stage}_round$round
-    set new [eco_score]
+    set new [eco_judged_score ${stage}_round$round]
     puts "eco: $stage round $round touched $touched instances: [lindex $new 0] slew and capacitance violations, worst slack [format %.1f [lindex $new 1]] ps"
     if {$trials && [eco_worse $new $score]} {
       eco_trial undo
@@ -130,5 +186,62 @@ proc eco_rounds {stage repair rounds} {
       return
     }
     set score $new
+  }
+}
+
+# Nets of the trees that the named ports drive, through buffers and inverters
+proc test_control_nets {ports} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set queue {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "no port $port"
+    }
+    lappend queue [$bterm getNet]
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Hold every signal net but the given ones as it is, and return those held
+proc hold_nets_except {nets} {
+  set keep [dict create]
+  foreach net $nets {
+    dict set keep [$net getName] 1
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [dict exists $keep [$net getName]]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  return $held
+}
+
+proc release_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
   }
 }

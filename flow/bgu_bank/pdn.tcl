@@ -17,8 +17,10 @@ set lane_east [expr {[um [[[lindex $caches 0] getBBox] xMin]] - $halo_pin_side}]
 # Space the M5 pairs for the lane logic and pack them over the memory column
 #
 # West of the position cache the pairs repeat every 10.8 um, because each pair's M2 to M5 via stacks take M2 to
-# M4 tracks that the lane logic needs. Their straps are 0.216 um wide, since the drop of a large clock buffer
-# halfway between two pairs is bounded by the rails and the stacks rather than by the strap pitch. From the cache
+# M4 tracks that the lane logic needs. Their straps are 0.12 um wide, since the drop of a large clock buffer
+# halfway between two pairs is bounded by the rails and the stacks rather than by the strap pitch or width: at
+# 46% utilization the partition dropped 0.81% with them, as with 0.216 um straps at 42%, and the narrower straps
+# leave M5 tracks to the lane logic. From the cache
 # east, where the memories and the accumulator logic draw most of the power, the pairs repeat every 2.7 um on
 # the same phase.
 #
@@ -28,7 +30,7 @@ set lane_east [expr {[um [[[lindex $caches 0] getBBox] xMin]] - $halo_pin_side}]
 set strap_offset 0.3
 set lane_pitch 10.8
 set dense_pitch 2.7
-set pair_width [expr {2 * 0.216 + 0.072}]
+set pair_width [expr {2 * 0.12 + 0.072}]
 set dense_offset [expr {$strap_offset + floor(($lane_east - $strap_offset - $pair_width) / $dense_pitch) * $dense_pitch}]
 set lane_pairs [expr {int(ceil(($dense_offset - $strap_offset) / $lane_pitch - 1e-6))}]
 set dense_pairs [expr {int(ceil(($core_east - $dense_offset) / $dense_pitch))}]
@@ -42,7 +44,7 @@ puts [format "grid: %d M5 pairs every %.1f um west of %.3f um, %d pairs every %.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch $lane_pitch -offset $strap_offset \
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $lane_pitch -offset $strap_offset \
   -number_of_straps $lane_pairs
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $dense_pitch -offset $dense_offset \
   -number_of_straps $dense_pairs

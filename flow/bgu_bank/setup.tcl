@@ -15,8 +15,9 @@ set block_libs [dict create \
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* DLL* DHL*}
 
 # Floorplan
-# Fill the core to 42%, because at 46% and above detailed routing did not close in the lane logic's band
-set target_utilization 0.42
+# Fill the core to 46%, the densest that routed clean in the lane logic's band (at placement density 0.50, with
+# 12 tags and narrow lane straps); 48% and above did not close there (runs/partition-density.rst)
+set target_utilization 0.46
 set min_core_rows 556
 set top_aspect 1.4
 set top_spine_width 70.0
@@ -71,7 +72,8 @@ set clock_layers M4-M6
 set routing_adjustment 0.25
 
 # Let global routing end over capacity, because with the 25% adjustment it still overflows in the lane band at
-# 42% utilization while detailed routing closes there
+# 42% utilization and above while detailed routing closes there. At 46% the router needed 18 rounds, so it may
+# take up to 128.
 set route_allow_congestion 1
-set detailed_route_iterations 64
+set detailed_route_iterations 128
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

@@ -50,10 +50,15 @@ module bgu_lane #(
   //                 0.7833, 0.7814 or 0.7810
   // Column 3 takes dihedrals only and needs the fewest rows. TAG_BITS stays
   // at the width of the compute core's tag port.
+  // Since the term buffers are read at a stride of 16 (specification, section
+  // Measured rate), 12 tags and 5 rows in column 1 keep the workload run at
+  // 0.8722 terms per cycle on seeds 1 to 3 (6,376 cycles), against 0.8723
+  // with 14 tags and 6 rows (runs/partition-density.rst); they take 226
+  // flops out of each partition.
   localparam int SLOTS    = 5;
-  localparam int TAGS     = 14;
+  localparam int TAGS     = 12;
   localparam int TAG_BITS = 4;
-  localparam logic [3:0][3:0] SCATTER_ROWS = {4'd3, 4'd5, 4'd6, 4'd6};
+  localparam logic [3:0][3:0] SCATTER_ROWS = {4'd3, 4'd5, 4'd5, 4'd6};
 
   // Turn bank
   // All lanes leave reset on the same edge, so lane_id plus the cycle count

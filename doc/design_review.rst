@@ -321,7 +321,12 @@ back-to-back steps, drops, the table-access stall, parameter rewrites,
 buffer release, the end of COMPUTE and the gather path worked through;
 rows 42 to 46 are its findings, and the release of full and end-of-step
 buffers, COMPUTE's end, the counters, the error flags, the sums and the
-gather latency held.
+gather latency held. The lane cut to 12 tags and 5 rows in scatter column 1
+(bd5fe66) changes two sizes and no unit, pipeline or interface, so it was
+given no review of its own. It rests on runs: the ``workload`` run on seeds
+1 to 3 (0.8722 terms per cycle), the lane's unit bench in both simulators,
+sign-off's bench, and the assertion ``insert_into_free_entry`` in every run
+(``runs/partition-density.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -32,7 +32,7 @@ nearest-image correction, narrows them to 16-bit fixed point and runs them
 through its vector unit (dot and cross products) and its function unit
 (reciprocal square root, arctangent and the dihedral's cosine series). A
 bond takes one pass, an angle two and a dihedral three. Each term in the
-lane's compute core carries one of 14 tags, and the core shares one function
+lane's compute core carries one of 12 tags, and the core shares one function
 unit among the three term types. The lane then scatters one force and energy
 update for each atom back through the crossbar to the atom's bank, where the
 force accumulator adds it by read-modify-write in 32-bit fixed point.
@@ -74,8 +74,8 @@ Units and memories
        registers, reset synchronizers
    * - Geometry lane (``bgu_lane``)
      - Partition
-     - Five term slots, 14 compute tags, the gather window, a scatter
-       window of 20 entries, the compute core (``bgu_lane_compute``) and
+     - Five term slots, 12 compute tags, the gather window, a scatter
+       window of 19 entries, the compute core (``bgu_lane_compute``) and
        the latency monitors
    * - Position cache
      - Partition
@@ -349,12 +349,15 @@ are now:
      - 5
      - 4 slots gave 0.7627
    * - Compute tags
-     - 14
-     - 11, 12 and 13 tags gave 0.7808, 0.7832 and 0.7852
+     - 12
+     - 14 until commit bd5fe66, where 11, 12 and 13 tags gave 0.7808,
+       0.7832 and 0.7852; with the stride read order, 12 keep the rate
+       (see Measured rate)
    * - Scatter window, columns 0 to 3 (atom position in the term)
-     - 6, 6, 5 and 3 rows, 20 entries
+     - 6, 5, 5 and 3 rows, 19 entries
      - One row fewer in column 0, 1, 2 or 3 gave 0.7847, 0.7833, 0.7814
-       or 0.7810. Column 3 takes dihedrals only
+       or 0.7810, before the stride read order, which keeps the rate with 5
+       rows in column 1 (see Measured rate). Column 3 takes dihedrals only
    * - Compute core's term slots (context store)
      - 11
      - 10 slots gave 0.7822 and 9 gave 0.7768
@@ -370,7 +373,8 @@ seeds differed by one cycle at most, and the sizes of that commit gave
 0.7860 terms per cycle (5,561 terms in 7,075 cycles). Each size above is
 the smallest that keeps that figure, and the reasons give terms per cycle of
 the whole block. Tags were 16 until this measurement, and 14 to 16 give the
-same figure.
+same figure. The tags and column 1 were measured again with the stride read
+order and cut at commit bd5fe66 (see Measured rate).
 
 Measured rate
 ~~~~~~~~~~~~~
@@ -418,6 +422,10 @@ block:
      - Each term buffer read with a stride of 16 records
      - 0.872 (5,561 terms in 6,375 cycles, seed 1)
      - ``runs/term-rate.rst``
+   * - bd5fe66
+     - 12 tags and 5 rows in scatter column 1
+     - 0.872 (5,561 terms in 6,376 cycles, seeds 1 to 3)
+     - ``runs/partition-density.rst``
 
 The block misses the 0.9 target by 0.028 terms per cycle, and the miss is an
 open item of sign-off. The records make three causes unlikely. The
@@ -449,10 +457,9 @@ The lane sizes, measured on the rebuilt core at the RTL freeze (commit
 needed. With the stride read order, one size fewer at a time still costs
 rate for the term slots (4 gave 0.866), the context slots (10 gave 0.864)
 and scatter columns 0, 2 and 3, but 12 tags (0.873) and 5 rows in scatter
-column 1 (0.876) keep it, and both together give 0.8722. These sizes were
-not changed, because the partition's layout was closed with the present
-ones and the denser outlines that the cut was tried with did not close
-(``runs/partition-density.rst``).
+column 1 (0.876) keep it, and both together give 0.8722. Commit bd5fe66
+cut both, which takes 226 flops out of each partition, for the 46% outline
+(see Sizes; ``runs/partition-density.rst``).
 
 The stride helps input in which runs of one type are shorter than the
 buffer. An input whose types repeat every 16 records, such as 9 dihedrals
@@ -631,13 +638,18 @@ derivation with 0.42 in place of 0.54 (``runs/partition-region.rst``). With
 the wire-priced synthesis of f98fd66 (66,570 logic cells, 11,964.2
 um\ :sup:`2` with scan flops counted) that gives 888 rows, a partition of
 144.288 x 239.76 um (34,594 um\ :sup:`2`) and a die of 358.992 x 501.66
-um, 1.40 times as tall as wide. These are 31% and 26% over the locked areas,
-and both stay open goals. At 46% the partition routed clean only with its
-lane straps narrowed to 0.12 um, and at 50% and 54% it did not route clean.
-With the lane cut to 12 tags and 5 rows in scatter column 1, builds at 44%
-and 46% with the narrow straps dropped 0.81%, as at 42%, but none of them
-routed clean with met timing at the flow's 8 threads
-(``runs/partition-density.rst``), so the flow stays at 42%.
+um, 1.40 times as tall as wide. At 50% and 54% the partition did not route
+clean. Since commit bd5fe66 the flow builds it at 46%, with the lane cut to
+12 tags and 5 rows in scatter column 1 (63,712 cells, 17,024 flops, 10,395.8
+um\ :sup:`2` in synthesis), the lane straps narrowed to 0.12 um and a
+placement density of 0.50: 843 rows, a partition of 135.648 x 227.61 um
+(30,875 um\ :sup:`2`) and a die of 341.712 x 477.63 um (163,212
+um\ :sup:`2`), 1.40 times as tall as wide. These are 17% and 14% over the
+locked areas, and both stay open goals. At 46% the partition routes clean
+and drops 0.81%, as at 42%, and it meets timing with the layout tool's own
+routed-database repair and a shift ECO that is also timed in function
+(``runs/partition-density.rst``). At 44% and 46% with a density of 0.52 or
+0.54 the router left violations.
 
 The spine needs 1,042 + 2,106.7 = 3,149 um\ :sup:`2`, its cells at the
 first synthesis (``runs/first_synthesis.rst``) and its macros, which fills
@@ -1023,7 +1035,9 @@ rebuilt from its clock tree stage on that placement) they are 576.5 ps and
 registers lie within 4.4 ps (``runs/memory-clock.rst``). In release 1.1,
 with the same partition and the top built after the stride read order, they
 are 576.1 ps and 71.6 ps, with the port registers within 1.3 ps (the
-``make signoff`` run of ff17e8a).
+``make signoff`` run of ff17e8a). In release 1.2, with the partition at 46% and the
+die at 341.712 x 477.63 um, they are 555.7 ps and 55.9 ps, with the port
+registers within 0.9 ps (the release 1.2 ``make signoff`` run).
 
 Power and IR drop
 -----------------
@@ -1150,3 +1164,11 @@ and each one is listed here with its reason.
      - The term streamer reads each buffer with a stride of 16 records
      - Runs of up to 18 dihedrals reached all four lanes at once. The
        workload went from 0.8200 to 0.8723 (``runs/term-rate.rst``)
+   * - bd5fe66
+     - The lane has 12 compute tags instead of 14, and scatter column 1 has
+       5 rows instead of 6
+     - The partition's outline misses its locked area. With the stride read
+       order the workload keeps 0.8722 terms per cycle with both cuts
+       (0.8723 before), and the 226 flops fewer let the partition route
+       clean and meet timing at 46% instead of 42%
+       (``runs/partition-density.rst``, see Sizes)

@@ -113,3 +113,25 @@ ff17e8a (die 358.128 x 501.660 um):
 
 The command is still 1.6d and the result is unchanged, so the ``tool:`` row
 stays, with the project's floorplan check standing in (ratio 1.401).
+
+Retried at the start of the session of 2026-12-23 (eighth)
+----------------------------------------------------------
+
+The issue's newest note asks again for every ``tool:`` row to be tried. Same
+command (sign-off 1.6d, ``--only placement,goals``, its own ``--out``
+folder, ``-j 2``), on the release 1.1 top of ff17e8a (die 358.128 x
+501.660 um), in 12 s:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 12 s
+   ERROR goals        0 of 8 items passed, 0 s
+           fail die_area_um2: 1.7966e+05 (at most 1.4274e+05)
+           error aspect_ratio: this run measured no figure height_um; it has cell_area_um2,
+             core_area_um2, core_height_um, core_width_um, die_area_um2, die_height_um,
+             die_width_um, macro_area_um2, placed_cells, utilisation_pct
+
+The command is still 1.6d and the result is unchanged. The whole sign-off
+of the release 1.2 top (the 46% partition, die 341.712 x 477.630 um) meets
+the same error in its ``goals`` check; the ``tool:`` row stays, with the
+project's floorplan check standing in (ratio 1.398 on that layout).

@@ -123,6 +123,19 @@ survivors were ``bgu_rr_arbiter.sv:42``, ``bgu_narrow.sv:31`` and
 ``bgu_lane_tags.sv:92``, each listed above, and no mutant of the changed
 streamer survived.
 
+After the lane cut to 12 tags and 5 rows in scatter column 1 (bd5fe66), the
+mutant draw of the changed RTL, in the sign-off runs of release 1.2's
+layout, caught 90% and 95% of the partition's mutants (27 of 30, 19 of 20)
+and 86.7% and 95% of the top's (26 of 30, 19 of 20), all over the bars. The
+partition's survivors were ``bgu_narrow.sv:28``, ``bgu_bank.sv:69`` and
+``bgu_lane_compute.sv:912`` (the freeze's survivors above, the last at its
+new line), and one new draw without a killing test, which stays a listed
+miss: ``bgu_compute_pkg.sv:151``, bit 5 of ``-amount`` stuck at 0 in the
+function unit's energy saturation. Why no bench run catches it was not
+looked into in this session. The top's survivors were ``bgu_rr_arbiter.sv:42``,
+``bgu_narrow.sv:31``, ``bgu_lane_tags.sv:92``, ``bgu_lane_gather.sv:199``
+and ``bgu_function_unit.sv:236``, each listed above.
+
 Not run
 -------
 

@@ -137,4 +137,85 @@ Sign-off beyond the IR check, the top on any of these partitions, and a
 shift ECO that times ``func``: reading the functional constraints inside the
 shift session would leave the top's functional hold exceptions (from the
 reset pins, between the clocks) in force for its shift hold repair, so it
-was not done in the time left.
+was not done in the time left. The fifth attempt below did both.
+
+Fifth attempt: the ECOs (adopted)
+---------------------------------
+
+On 2026-12-23 (eighth session) the two ECO faults above were mended on the
+routed 46% database of the density-0.50 build (``5_route.odb``, sha256
+79715272...), each change tried on that database in a scratch build folder
+of the same settings, then committed (75b74c1, 1dbec39, bd5fe66).
+
+Functional ECO. The layout tool's own routed-database repair
+(``eco_tool_repair`` in ``tools/pnr_hooks.tcl``, called by
+``flow/scripts/eco.tcl``) repairs on the extraction, routes only what it
+changed, extracts again and undoes a round that ends worse, and at the end
+of a narrow miss routes late nets that went round anew. Its log on the 46%
+database, at 6 and at 8 threads alike:
+
+.. code-block:: text
+
+   [INFO RCX-0910] Routed: setup slack -11.241, total -78.384, hold slack 6.053, pins at or over limits 35.
+   [INFO RCX-0911] Round 1 kept: setup slack -7.814, total -74.590, hold slack 6.055, pins at or over limits 0.
+   [INFO RCX-0911] Round 2 kept: setup slack -5.785, total -48.845, hold slack 6.056, pins at or over limits 0.
+   [INFO RCX-0912] Round 3 undone: what it won weighs less than what it lost in total slack, hold or limits ...
+   [INFO RCX-0972] New ways for late nets that went round (1): setup slack 1.535, total 0.000, hold slack 6.056, pins at or over limits 0.
+   5_eco: worst slack 1.5 ps, total negative slack 0.0 ps, worst hold slack 6.1 ps
+
+The router left 0 violations after each of its rounds and the antenna check
+found none. Upsizing the clock leaves ahead of this repair, as the flow's
+own rounds did, took setup from -11.2 to -27.0 ps (hold -5.9 ps), and the
+repair after it ended at -16.6 ps. The leaves' worst slew at the typical
+corner, where sign-off judges it against 60 ps, was 44.2 ps without the
+upsizing (a probe over all 17,033 register clock pins), so the tool path
+leaves the leaves as they are; sign-off's ``clocks`` check passes.
+
+Shift ECO. Three changes in ``flow/scripts/eco_shift.tcl`` and
+``eco_lib.tcl``:
+
+* Each round is also timed in function by a second session of the layout
+  tool on the round's database (``eco_judge.tcl``). On the earlier 5_eco
+  database (-11.2 ps, 31 slew violations) the old shift repair's round 1
+  read -92.4 ps in function and was taken back, where before it had been
+  kept and the final setup had fallen to -70.9 ps. On the repaired database
+  the same round read -94.3 ps and was taken back.
+* The cause: with the test controls free, ``repair_design`` also buffered
+  functional nets, among them the accumulator operand ``addend_q[14]``'s
+  (``load_slew101488``, a BUFx2 at 218 ps slew). It now repairs the nets of
+  the ``scan_en`` and ``test_mode`` trees alone (882 nets, traced through
+  buffers and inverters) with every other net held. A probe on the repaired
+  database: 31 nets buffered before, 7 of them outside the trees; with the hold,
+  24, all in the trees, and no slew violation left.
+* Slew and load are counted with the test controls free. With them held the
+  score saw 0 violations where 190 pins of the trees were over the limit,
+  and a first build ended with ``load_slew101486/A`` at 333.6 ps against
+  320 in sign-off's ``electrical`` check (both modes, slow corner). Counted
+  free, the stage ran a second round, which repaired it:
+
+.. code-block:: text
+
+   eco: 5_eco_shift before the rounds: 190 slew and capacitance violations, worst slack 1.5 ps
+   eco: 5_eco_shift_round1 judged in bgu_bank.func.sdc: setup 2.9 ps, hold 6.0 ps
+   eco: 5_eco_shift round 1 touched 45 instances: 1 slew and capacitance violations, worst slack 2.9 ps
+   eco: 5_eco_shift round 2 touched 2 instances: 0 slew and capacitance violations, worst slack 2.9 ps
+   6_final: worst slack 2.8 ps, total negative slack 0.0 ps, worst hold slack 6.1 ps
+
+A round is now taken back when it adds violations or leaves a failing slack
+over 0.5 ps worse; a slack that stays met counts as met. In the release 1.1
+layout every round of both ECOs at both levels would have been kept under
+either rule.
+
+The build from an empty folder in a fresh clone of bd5fe66 (synthesis to the
+top's GDS, 24 minutes at 8 threads) gave a partition ``6_final.odb``
+bit-identical to the scratch build's (sha256 a3f609c6...). Its figures and
+sign-off are those of release 1.2 in the README. Its views were written one corner a
+session, as before; ``bank_drain_valid`` reads 290.4 ps at the slow corner
+and 185.8 ps at the fast one, and sign-off's ``corners`` check, which fails
+a view that carries another corner's delays, passes at both levels.
+
+The partition is now 135.648 x 227.61 um (30,875 um\ :sup:`2`, 17% over the
+locked 26,438 against 30% at 42%), and the top 341.712 x 477.630 um
+(163,212 um\ :sup:`2`, 14% over 142,743 against 26%). Both area goals stay
+open; the 46% build is the densest that routed clean (44% at density 0.52
+and 46% at 0.54 did not, nor 50% and 54% before).

@@ -83,3 +83,9 @@ partition-density-b,2026-12-23,90e49f5,bgu_bank,6_final,-60.3,-1809.1,6.6,92300,
 partition-density-44,2026-12-23,90e49f5,bgu_bank,6_final,-56.4,-535.2,6.2,71792,39,32199.6,63712,"scratch: same lane cut, 44%, density 0.52, 0.12 um lane straps, 8 threads; router left 52; ECO +2.7 ps, final -56.4 ps after the shift ECO"
 partition-density-46d,2026-12-23,90e49f5,bgu_bank,6_final,-70.9,-1186.0,7.0,80471,0,30874.8,63712,"scratch: same lane cut, 46%, density 0.50, 0.12 um lane straps, 6 threads; routed clean in 18 rounds; ECO -11.2 ps, final -70.9 ps after the shift ECO"
 partition-density-46d8,2026-12-23,90e49f5,bgu_bank,6_final,-70.9,-1186.0,7.0,80471,0,30874.8,63712,"scratch: the 46% density 0.50 build again at 8 threads; 5_route.odb bit-identical to the 6-thread build, same figures at every stage"
+aspect-ff17e8a-s8,2026-12-23,ff17e8a,bgu,signoff,,,,,,179658.5,,"--only placement,goals on the release 1.1 top at sign-off 1.6d, eighth session: aspect goal still an error (no figure height_um); tool: row stays"
+eco-tool-46,2026-12-23,54d5716,bgu_bank,5_eco,1.5,0.0,6.1,,0,30874.8,63712,"scratch: the layout tool's routed repair on the 46% density-0.50 5_route.odb, 6 and 8 threads: -11.2 to +1.5 ps, slew violations 31 to 0, router 0"
+eco-clock-upsize-46,2026-12-23,54d5716,bgu_bank,5_eco,-16.6,-341.5,3.2,,0,30874.8,63712,"scratch: clock leaves upsized ahead of the routed repair: -27.0 ps after the upsizing, -16.6 ps after the repair; not kept"
+eco-shift-judge-46,2026-12-23,54d5716,bgu_bank,5_eco_shift,-11.2,,6.1,,,30874.8,63712,"scratch: old 5_eco (31 slew violations); shift round 1 judged -92.4 ps in func and taken back"
+partition-46-scratch,2026-12-23,bd5fe66,bgu_bank,signoff,3.4,,5.8,,0,30874.8,63712,"scratch build, --record: 24 passed, goals open; drc and lvs failed on a GDS written before the last shift round (stale file), passed in the release run"
+top-46-scratch,2026-12-23,bd5fe66,bgu,signoff,128.0,,7.5,,0,163211.9,6771,"fresh-clone build of bd5fe66, --record with the partition's run in another folder: 27 passed, open levels and goals; power and IR without the partitions' power, recorded again below"

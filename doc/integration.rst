@@ -8,12 +8,14 @@ one hardened bank partition (``bgu_bank``), two on either side. Its term,
 atom and force ports lie on the south edge below the spine, and the clocks,
 resets, register port and test ports at the southwest corner.
 
-The block is not signed off. Release 1.1 (tag ``v1.1``) is the build whose
-``make signoff`` ran in a fresh clone of ff17e8a, and the figures below come
+The block is not signed off. Release 1.2 (tag ``v1.2``) is the build whose
+``make signoff`` ran in a fresh clone of 0d77291, and the figures below come
 from that run unless another run is named. Every timing, electrical, clock,
 routing, DRC, LVS and IR check of both levels passes there, and so does
 flat timing across both levels. What is still open is listed under Open
-items. Release 1.0 (tag ``v1.0``, commit 393f497) was the closure build of
+items. Release 1.1 (tag ``v1.1``, ff17e8a) had the partition at 42%
+utilization and a die of 358.128 x 501.66 um. Release 1.0 (tag ``v1.0``,
+commit 393f497) was the closure build of
 the second RTL freeze (``runs/closure-build.rst``).
 
 The ports, records, registers and the behaviour at every edge, resets
@@ -28,11 +30,11 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - Release 1.1
+     - Release 1.2
    * - Outline
-     - 358.128 x 501.66 um (1.40:1)
+     - 341.712 x 477.63 um (1.40:1)
    * - Partitions
-     - 143.856 x 239.76 um each, 10.032 um channel between the north and
+     - 135.648 x 227.61 um each, 10.086 um channel between the north and
        the south pair
    * - Signal layers
      - M1 to M7, with the block's pins on M5 and M7 of the south edge
@@ -41,7 +43,7 @@ Outline and pins
    * - Clock, reset, register port and test pins (105)
      - South edge, 1.0 to 6.9 um from the southwest corner
    * - Term, atom and force pins (327)
-     - South edge, 170.1 to 188.5 um, below the spine (143.9 to 214.3 um)
+     - South edge, 161.9 to 180.3 um, below the spine (135.6 to 206.1 um)
 
 The pin ranges are those of the release build's floorplan log, and
 ``bgu.lef`` gives every pin's shape. The abstract blocks M1 to M9 over the
@@ -65,10 +67,10 @@ Clocks
 
 Both clocks enter at the southwest corner. The ``clk`` tree runs along the
 south strip and up the spine, and each partition carries its own tree from
-its clock pin. In release 1.1 the flat analysis at the slow corner puts
-the insertion delay at 576.1 ps against a limit of 595 ps and the spread
-across both levels at 71.6 ps against 100 ps, with the port registers of
-the four partitions within 1.3 ps of each other. The stream ports are timed from the
+its clock pin. In release 1.2 the flat analysis at the slow corner puts
+the insertion delay at 555.7 ps against a limit of 595 ps and the spread
+across both levels at 55.9 ps against 100 ps, with the port registers of
+the four partitions within 0.9 ps of each other. The stream ports are timed from the
 mean clock arrival at the block's port registers, so balance the tile's
 ``clk`` tree to the clock tree delay that the block's Liberty view gives at
 its ``clk`` pin.
@@ -123,7 +125,7 @@ The next step's COMPUTE then waits, while terms and the next frame's
 positions are still accepted.
 
 Plan the tile's step time on the rate that the block reaches now, not on
-its target. In release 1.1 the sign-off testbench measures 0.872 terms per
+its target. In release 1.2 the sign-off testbench measures 0.872 terms per
 cycle on the sustained workload against the 0.9 of the specification. The
 streamer reads each buffer of 256 terms with a stride of 16 records, which
 mixes the term types of chain-ordered input. Input whose types repeat every
@@ -151,8 +153,8 @@ Scan
      - Value
    * - Chains
      - 8, ``scan_in[n]`` to ``scan_out[n]``
-   * - Chain length in release 1.1
-     - Each a partition chain of 8,625 flops and 182 or 183 spine flops
+   * - Chain length in release 1.2
+     - Each a partition chain of 8,512 flops and 182 or 183 spine flops
        (the release build's scan log)
    * - Shift
      - 100 MHz on both clock ports from one tester clock, ``scan_en`` = 1,
@@ -200,32 +202,32 @@ testbench's ``workload`` run.
    :header-rows: 1
 
    * - Level
-     - Power in release 1.1
+     - Power in release 1.2
      - Run
    * - ``bgu_bank``, each
-     - 77.4 mW
-     - Partition sign-off at ff17e8a
+     - 77.5 mW
+     - Partition sign-off of the release 1.2 run
    * - ``bgu``, the whole block with its four partitions
-     - 336.0 mW
-     - Top sign-off at ff17e8a
+     - 335.9 mW
+     - Top sign-off of the release 1.2 run
 
 .. list-table::
    :header-rows: 1
 
-   * - Static IR drop in release 1.1
+   * - Static IR drop in release 1.2
      - Limit
      - Result
    * - Partition
      - 1%
-     - 0.81%
+     - 0.82%
    * - Top with the partitions
      - 2%
-     - 1.14%
+     - 1.32%
 
 The top's analysis draws each partition's power at its power pins, and the
-partition's own drop comes on top of it, so the two add to 1.95% against
+partition's own drop comes on top of it, so the two add to 2.14% against
 the 3% budget. The partition's M5 straps are 2.7 um apart over its memory
-column and accumulator and 10.8 um apart over the lane logic
+column and accumulator and 10.8 um apart, 0.12 um wide, over the lane logic
 (``runs/ir-drop.rst``).
 
 Estimates
@@ -285,7 +287,7 @@ the chip you need the top's GDS, LEF and Liberty views. The kit ships no
 layout for its memories, so the 23 memory instances are empty cells in the
 GDS, and you merge their layout with the chip's. The partition's views
 serve a flat analysis of the block or a reuse of the partition. In release
-1.1 they come from a partition whose routing, DRC, LVS, timing and IR drop
+1.2 they come from a partition whose routing, DRC, LVS, timing and IR drop
 pass sign-off, on an outline larger than the locked one.
 
 Partition budgets and pin order
@@ -332,19 +334,19 @@ analysis checks the hops in both directions between the orientations:
    :header-rows: 1
 
    * - Hop, functional mode, slow corner
-     - Slack in release 1.1 (ps)
+     - Slack in release 1.2 (ps)
    * - Request, ``u_bank0`` (MY) lane to ``u_bank3`` (R0) bank
-     - +237.9
+     - +197.5
    * - Request, ``u_bank3`` (R0) lane to ``u_bank0`` (MY) bank
-     - +191.1
+     - +204.3
    * - Scatter, ``u_bank0`` to ``u_bank3``
-     - +201.7
+     - +215.2
    * - Response, ``u_bank3`` bank to ``u_bank0`` lane
-     - +149.9
+     - +168.8
    * - Request grant
-     - +147.3
+     - +188.1
    * - Scatter grant
-     - +183.3
+     - +204.9
 
 ``bgu_bank.pins.csv`` lists every partition pin with its layer and its
 height on the spine-facing edge, in order along the edge. MY mirrors the
@@ -352,26 +354,26 @@ partition about its vertical axis, so the heights and the order are the
 same in both orientations, and the spine's buses follow that order. The
 clock pin sits at the middle of the edge with the crossbar buses on either
 side of it, then the term, load and drain buses, and the static and test
-pins outermost. In release 1.1 the 1,008 pins span 91.4 to 154.0 um of the
-edge, with the clock at 120.012 um (the partition floorplan's log).
+pins outermost. In release 1.2 the 1,008 pins span 85.3 to 147.8 um of the
+edge, with the clock at 113.868 um (the partition floorplan's log).
 
 Open items
 ----------
 
-These items are open in release 1.1 and are tracked in ``signoff/pending``:
+These items are open in release 1.2 and are tracked in ``signoff/pending``:
 
-* The partition's outline, 143.856 x 239.76 um (34,491 um\ :sup:`2`), is 30%
+* The partition's outline, 135.648 x 227.61 um (30,875 um\ :sup:`2`), is 17%
   over its locked 26,438 um\ :sup:`2`, because its wires route clean on M2 to
-  M6 only at 42% utilization against the specification's 54%
-  (``runs/partition-region.rst``). The die follows it, 26% over its locked
+  M6 only up to 46% utilization against the specification's 54%
+  (``runs/partition-density.rst``). The die follows it, 14% over its locked
   142,743 um\ :sup:`2`. The top's ``levels`` check needs the partition's
   sign-off to pass, so it stays open with it.
 * The sustained term rate is 0.872 terms per cycle against 0.9. The compute
   core's reservation table limits it (``runs/term-rate.rst``).
 * Sign-off cannot evaluate the top's aspect goal, and the floorplan check
-  holds the die to 1.33 to 1.47 in its place (1.401).
+  holds the die to 1.33 to 1.47 in its place (1.398).
 
-The partition's setup margin at sign-off is 2.7 ps, and the closest
-partition input arrives 2.9 ps past its minimum budget in the flat analysis
-(``u_bank1/bank_load_data[70]``). Plan on the figures of this release and
-not on more margin.
+The partition's setup margin at sign-off is 3.4 ps and its hold margin
+5.8 ps at the fast corner, and every partition input arrives past its
+minimum budget in the flat analysis. Plan on the figures of this release
+and not on more margin.

@@ -89,3 +89,7 @@ eco-clock-upsize-46,2026-12-23,54d5716,bgu_bank,5_eco,-16.6,-341.5,3.2,,0,30874.
 eco-shift-judge-46,2026-12-23,54d5716,bgu_bank,5_eco_shift,-11.2,,6.1,,,30874.8,63712,"scratch: old 5_eco (31 slew violations); shift round 1 judged -92.4 ps in func and taken back"
 partition-46-scratch,2026-12-23,bd5fe66,bgu_bank,signoff,3.4,,5.8,,0,30874.8,63712,"scratch build, --record: 24 passed, goals open; drc and lvs failed on a GDS written before the last shift round (stale file), passed in the release run"
 top-46-scratch,2026-12-23,bd5fe66,bgu,signoff,128.0,,7.5,,0,163211.9,6771,"fresh-clone build of bd5fe66, --record with the partition's run in another folder: 27 passed, open levels and goals; power and IR without the partitions' power, recorded again below"
+top-46-power,2026-12-23,bd5fe66,bgu,signoff,,,,,,163211.9,,"--only power,ir,levels --record on the fresh-clone build with the partition's run in build/signoff: 335.9 mW, IR 1.32%; levels open"
+release-0d77291,2026-12-23,0d77291,bgu_bank,signoff,3.4,,5.8,,0,30874.8,63712,"make signoff in a fresh clone on a copy of the fresh-clone build of bd5fe66, 68 min at 8 threads; SIGNOFF OPEN: 27 passed, open goals; IR 0.82%, 77.5 mW, mutants 90% and 95%"
+release-0d77291,2026-12-23,0d77291,bgu,signoff,128.0,,7.5,,0,163211.9,6771,"same run; SIGNOFF OPEN: 28 passed, open levels, goals; IR 1.32%, 335.9 mW, mutants 86.7% and 95%; flat insertion 555.7 ps, skew 55.9 ps, setup +6.3 ps, hold +6.1 ps fast, 0 inputs under budget; project checks 9 passed, 1 open"
+ci-0d77291,2026-12-23,0d77291,bgu_bank,3_1_gplace,,,,,,,,".ci/run in a fresh clone with an empty HOME, 8 threads: 7 passed, 1 open (check-gplace-bgu_bank, listed), 866 s"

@@ -223,17 +223,26 @@ module bgu_tb;
   // ------------------------------------------------------------------
   // Core reset monitor
   //
-  // The pins change at a falling edge. The synchronized reset is asserted
-  // after the second rising edge that samples the pin low, so every ready
-  // output must read 0 from the third edge on, and the clearing sweep keeps
-  // the inputs' ready low for at least 128 edges after the release.
+  // The pins change at a falling edge. Counting the first rising edge that
+  // samples the pin low as edge 1, the synchronized reset is asserted after
+  // edge 2, so every ready output and force_valid must read 0 from the cycle
+  // after edge 2 on, also where the pin is high again by then, and the
+  // clearing sweep keeps them 0 for at least 128 edges after the release.
+  // With test_mode at 1 the pin is the synchronized reset, so they read 0
+  // from the cycle after edge 1. A new reset within the window of an earlier
+  // one keeps the window open.
 
   int core_low_edges;
   int core_high_edges;
+  int core_reset_edges;
   bit core_reset_seen;
+  bit core_window;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      if (core_low_edges == 0) begin
+        core_reset_edges = 0;
+      end
       core_low_edges++;
       core_high_edges = 0;
       core_reset_seen = 1'b1;
@@ -243,15 +252,21 @@ module bgu_tb;
         core_high_edges++;
       end
     end
-    // In test mode the pin is the synchronized reset, so it acts on the first edge
-    if (core_low_edges >= RESET_ACTS_EDGE || (test_mode && core_low_edges >= 1)
-        || (core_reset_seen && rst_n && core_high_edges <= SWEEP_EDGES)) begin
+    if (core_reset_seen && core_reset_edges < 1_000_000) begin
+      core_reset_edges++;
+    end
+    // This edge reads the outputs of the cycle before it
+    core_window = (test_mode && core_low_edges >= 1)
+        || (core_reset_seen && core_reset_edges >= (test_mode ? 2 : 3) && (!rst_n || core_high_edges <= SWEEP_EDGES))
+        || (core_window && core_reset_edges < 3);
+    if (core_window) begin
       if (term_ready !== 1'b0 || atom_ready !== 1'b0) begin
-        error($sformatf("term_ready %b, atom_ready %b in reset or sweep (low edges %0d, high edges %0d)",
-                        term_ready, atom_ready, core_low_edges, core_high_edges));
+        error($sformatf("term_ready %b, atom_ready %b in reset or sweep (edge %0d of the reset, high edges %0d)",
+                        term_ready, atom_ready, core_reset_edges, core_high_edges));
       end
       if (force_valid !== 1'b0) begin
-        error("force_valid in reset or sweep");
+        error($sformatf("force_valid in reset or sweep (edge %0d of the reset, high edges %0d)",
+                        core_reset_edges, core_high_edges));
       end
     end
     if (core_low_edges == 0 && core_high_edges > SWEEP_EDGES) begin
@@ -851,7 +866,9 @@ module bgu_tb;
     cfg_high_edges = 0;
     core_low_edges = 0;
     core_high_edges = 0;
+    core_reset_edges = 0;
     core_reset_seen = 1'b0;
+    core_window = 1'b0;
     term_entry = 0;
     term_position = 0;
     term_entry_limit = 0;

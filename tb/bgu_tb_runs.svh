@@ -390,6 +390,7 @@
     logic [31:0] high_word;
     int phase_hits [3] = '{0, 0, 0};
     int ack_hits [3] = '{0, 0, 0};
+    int stall_before;
     if (!$value$plusargs("rounds=%d", rounds)) begin
       rounds = 48;
     end
@@ -568,6 +569,28 @@
       wait_sweep();
     end
     test_mode = 1'b0;
+
+    // In functional mode, pulse the pin across one edge and then two while a
+    // step drains into a ready sink. The synchronizer output and the re-timed
+    // reset behind it are then low in different cycles, and the monitor holds
+    // force_valid and both readies at 0 from the cycle after edge 2 until the
+    // sweep has ended.
+    stall_before = force_stall_percent;
+    force_stall_percent = 0;
+    for (int low_edges = 1; low_edges <= 2; low_edges++) begin
+      atom_last_hold = 1'b0;
+      while (!(force_valid === 1'b1 && force_ready === 1'b1 && force_index >= 4)) begin
+        @(posedge clk);
+      end
+      $display("bench: functional reset of %0d edge(s) in DRAIN at cycle %0d, record %0d of step entry %0d taken",
+               low_edges, cycle, force_index, force_entry);
+      core_reset_pulse(low_edges);
+      restart_sources_held();
+      forget_registers();
+      write_step_registers(0);
+      wait_sweep();
+    end
+    force_stall_percent = stall_before;
 
     // A full step after the last reset
     atom_last_hold = 1'b0;

@@ -30,6 +30,7 @@ module bgu_force_output (
   logic skid_valid;
   logic skid_last;
   logic [127:0] skid_data;
+  logic port_open;
   logic send;
   logic out_load;
   logic skid_load;
@@ -47,7 +48,12 @@ module bgu_force_output (
     end
   end
 
-  assign send = out_valid & force_ready;
+  // The port is open only while both views of the core reset are high: the
+  // synchronizer output (port_enable) falls one edge before the re-timed reset
+  // (rst_n) and rises one edge before it, so a record is offered and taken
+  // only where both agree.
+  assign port_open = port_enable & rst_n;
+  assign send = out_valid & port_open & force_ready;
 
   // A taken record goes to the output register when it is free, else to the skid register
   assign out_load = (take & (~out_valid | send)) | (send & skid_valid);
@@ -106,7 +112,7 @@ module bgu_force_output (
     end
   end
 
-  assign force_valid = out_valid & port_enable;
-  assign force_last = out_last & port_enable;
+  assign force_valid = out_valid & port_open;
+  assign force_last = out_last & port_open;
   assign drain_finished = send & out_last;
 endmodule

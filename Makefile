@@ -199,13 +199,17 @@ CI_TOP_THREADS = $(shell echo $$(( (($(THREADS) - 1) * 4 + 3) / 7 > 1 ? (($(THRE
 CI_BANK_THREADS = $(shell echo $$(( $(THREADS) - 1 - $(CI_TOP_THREADS) > 1 ? $(THREADS) - 1 - $(CI_TOP_THREADS) : 1 )))
 
 test:
-	@scripts/run_checks.sh --side-by-side "$(CI_TOP_THREADS):bench-bgu" "$(CI_BANK_THREADS):bench-bgu_bank lane-bench" \
+	@scripts/run_checks.sh --side-by-side "$(CI_TOP_THREADS):bench-bgu" "$(CI_BANK_THREADS):bench-bgu_bank lane-bench bank-bench" \
 	  "1:$(CI_FLOW_CHECKS)"
 
 # The lane's own bench, which checks the scatter window's hold cycle by cycle
-.PHONY: lane-bench
+.PHONY: lane-bench bank-bench
 lane-bench:
 	@$(MAKE) --no-print-directory -C tests/unit/lane BUILD_DIR=$(abspath $(BUILD))/lane/unit
+
+# The partition at its own ports: gathers, loads, updates, drain and sweep, in two-state and four-state runs
+bank-bench:
+	@$(MAKE) --no-print-directory -C tests/unit/bank verilator fourstate BUILD_DIR=$(abspath $(BUILD))/bank/unit
 
 ci: test
 

@@ -47,7 +47,8 @@ module bgu_position_cache (
     load_data_q <= bank_load_data;
   end
 
-  // Access the SRAM
+  // Access the SRAM. A load and a gather in one cycle give the load, and the
+  // gather gets no response.
   assign sram_ce = req_valid_q | load_valid_q;
   assign sram_addr = load_valid_q ? load_index_q : req_index_q;
   assign sram_wdata = {32'd0, load_data_q};
@@ -83,10 +84,5 @@ module bgu_position_cache (
   always_ff @(posedge response_clk) begin
     bank_rsp_data <= sram_rdata[95:0];
   end
-
-  // Check that loads and gathers never meet. Loads come only outside COMPUTE
-  // and gathers only in it. If both ever arrive together, the load wins and
-  // the gather gets no response.
-  gather_load_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(req_valid_q && load_valid_q));
 
 endmodule

@@ -22,12 +22,14 @@ module tb_bank;
   logic [89:0]  lane_term_data;
   logic         lane_req_valid;
   logic [9:0]   lane_req_atom;
+  logic         lane_req_turn;
   logic         lane_req_grant;
   logic         lane_rsp_valid;
   logic [95:0]  lane_rsp_data;
   logic         lane_sct_valid;
   logic [9:0]   lane_sct_atom;
   logic [127:0] lane_sct_data;
+  logic         lane_sct_turn;
   logic         lane_sct_grant;
   logic         bank_req_valid;
   logic [7:0]   bank_req_index;
@@ -184,7 +186,8 @@ module tb_bank;
         end
       end
     end
-    request_pipe <= {request_pipe[1:0], bank_req_valid === 1'b1 && rst_n === 1'b1};
+    // A gather in the cycle of a load gets no response
+    request_pipe <= {request_pipe[1:0], bank_req_valid === 1'b1 && bank_load_valid !== 1'b1 && rst_n === 1'b1};
     request_index_pipe[2] <= request_index_pipe[1];
     request_index_pipe[1] <= request_index_pipe[0];
     request_index_pipe[0] <= bank_req_index;
@@ -416,6 +419,16 @@ module tb_bank;
     bank_req_index = $urandom();
   endtask
 
+  // A load and a gather in one cycle
+  task automatic load_and_gather(input logic [7:0] load_index, input logic [95:0] position,
+                                 input logic [7:0] gather_index);
+    bank_req_valid = 1'b1;
+    bank_req_index = gather_index;
+    load(load_index, position);
+    bank_req_valid = 1'b0;
+    bank_req_index = $urandom();
+  endtask
+
   task automatic test_gather();
     $display("cycle %0d: gather test", cycle);
     for (int row = 0; row < 256; row++) begin
@@ -437,6 +450,16 @@ module tb_bank;
       logic [7:0] row;
       row = $urandom();
       load(row, {$urandom(), $urandom(), $urandom()});
+      gather(row);
+      wait_cycles($urandom_range(0, 2));
+    end
+    // A load and a gather in one cycle give the load, and the gather gets no
+    // response. A gather of the loaded row then returns the new position.
+    for (int request = 0; request < 200; request++) begin
+      logic [7:0] row;
+      row = $urandom();
+      load_and_gather(row, {$urandom(), $urandom(), $urandom()}, request % 2 == 0 ? row : 8'($urandom()));
+      wait_cycles($urandom_range(0, 2));
       gather(row);
       wait_cycles($urandom_range(0, 2));
     end

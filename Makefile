@@ -155,12 +155,17 @@ power-sources: $(TOP_DIR)/power_sources.toml
 
 # Sign-off of every level, from the RTL to GDS
 
-PROJECT_CHECKS += check-floorplan-bgu_bank check-floorplan-bgu measure measure-flat xcheck
+PROJECT_CHECKS += check-floorplan-bgu_bank check-utilization-bgu_bank check-floorplan-bgu check-floorplan-fault
+PROJECT_CHECKS += measure measure-flat xcheck
 PROJECT_CHECKS += scan-shift-bgu_bank scan-shift-bgu scan-shift-fault
 
-.PHONY: check-floorplan-bgu_bank check-floorplan-bgu signoff-bgu_bank signoff-bgu
+.PHONY: check-floorplan-bgu_bank check-utilization-bgu_bank check-floorplan-bgu check-floorplan-fault
+.PHONY: signoff-bgu_bank signoff-bgu
 check-floorplan-bgu_bank:
-	@$(MAKE) --no-print-directory check-floorplan LEVEL=bgu_bank STAGE=6_final BANK_ABSTRACT_STAGE=6_final
+	@$(MAKE) --no-print-directory check-floorplan LEVEL=bgu_bank STAGE=6_final BANK_ABSTRACT_STAGE=6_final CHECK_ITEMS=layout
+check-utilization-bgu_bank:
+	@$(MAKE) --no-print-directory check-floorplan LEVEL=bgu_bank STAGE=6_final BANK_ABSTRACT_STAGE=6_final \
+	  CHECK_ITEMS=utilization
 check-floorplan-bgu:
 	@$(MAKE) --no-print-directory check-floorplan LEVEL=bgu STAGE=6_final BANK_ABSTRACT_STAGE=6_final
 
@@ -179,13 +184,20 @@ signoff:
 
 # Continuous integration
 
-.PHONY: bench-bgu_bank bench-bgu early-bgu_bank early-bgu check-gplace-bgu_bank
+.PHONY: bench-bgu_bank bench-bgu early-bgu_bank early-bgu check-gplace-bgu_bank check-gplace-utilization-bgu_bank
 bench-bgu_bank:
 	signoff run -j $(THREADS) signoff/bgu_bank.toml --only lock,design,bench,coverage,mutants
 bench-bgu:
 	signoff run -j $(THREADS) signoff/bgu.toml --only lock,design,bench,coverage,mutants
 check-gplace-bgu_bank:
-	@$(MAKE) --no-print-directory check-floorplan LEVEL=bgu_bank STAGE=3_1_gplace
+	@$(MAKE) --no-print-directory check-floorplan LEVEL=bgu_bank STAGE=3_1_gplace CHECK_ITEMS=layout
+check-gplace-utilization-bgu_bank:
+	@$(MAKE) --no-print-directory check-floorplan LEVEL=bgu_bank STAGE=3_1_gplace CHECK_ITEMS=utilization
+
+# The floorplan check on copies of the placed partition with one fault each, which it must fail and which
+# the check runner must count as failed, not as an open item
+check-floorplan-fault: $(BANK_DIR)/3_1_gplace.odb
+	tests/check/floorplan_fault.sh $(BANK_DIR)/3_1_gplace.odb $(BUILD)/checks/floorplan_fault
 early-bgu_bank: $(BANK_DIR)/3_1_gplace.odb
 	signoff run -j $(THREADS) signoff/bgu_bank.toml --early $(BANK_DIR)/3_1_gplace.def
 early-bgu: $(TOP_NETLIST)
@@ -194,7 +206,7 @@ early-bgu: $(TOP_NETLIST)
 # The two bench checks, whose mutant runs take most of the time, run beside the partition's flow and the checks
 # that read it. THREADS is shared out by the mutant runs' share of the work: one thread for the flow and, of the
 # rest, four sevenths for the top's bench (runs/ci-time.rst).
-CI_FLOW_CHECKS := bank-gplace equivalence early-bgu_bank early-bgu check-gplace-bgu_bank
+CI_FLOW_CHECKS := bank-gplace equivalence early-bgu_bank early-bgu check-gplace-bgu_bank check-gplace-utilization-bgu_bank
 CI_TOP_THREADS = $(shell echo $$(( (($(THREADS) - 1) * 4 + 3) / 7 > 1 ? (($(THREADS) - 1) * 4 + 3) / 7 : 1 )))
 CI_BANK_THREADS = $(shell echo $$(( $(THREADS) - 1 - $(CI_TOP_THREADS) > 1 ? $(THREADS) - 1 - $(CI_TOP_THREADS) : 1 )))
 

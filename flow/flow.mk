@@ -176,14 +176,27 @@ top-place: $(TOP_DIR)/3_2_place.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/final/bgu.gds
 
-# Floorplan and scan target check of a placed level (LEVEL=bgu_bank or bgu, STAGE as in the build folder)
+# Floorplan and scan target check of a placed level (LEVEL=bgu_bank or bgu, STAGE as in the build folder).
+# CHECK_ITEMS=layout judges every item but the partition's utilization, CHECK_ITEMS=utilization only that;
+# CHECK_DB names another database, such as a faulty copy.
 LEVEL ?= bgu_bank
 STAGE ?= 3_1_gplace
-check-floorplan: $(BUILD)/$(LEVEL)/$(STAGE).odb
-	@echo "check: floorplan and scan targets of $(LEVEL) at $(STAGE)"
-	@status=0; $($(LEVEL)_env) CHECK_DB=$(BUILD)/$(LEVEL)/$(STAGE).odb \
-	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/$(LEVEL)/logs/check_floorplan.log 2>&1 || status=$$?; \
-	  grep -E '^(PASS|FAIL|      |floorplan check)' $(BUILD)/$(LEVEL)/logs/check_floorplan.log; exit $$status
+CHECK_ITEMS ?= layout
+CHECK_DB ?= $(BUILD)/$(LEVEL)/$(STAGE).odb
+check-floorplan: $(CHECK_DB)
+	@echo "check: floorplan and scan targets of $(LEVEL) at $(STAGE), $(CHECK_ITEMS) items, $(CHECK_DB)"
+	@mkdir -p $(BUILD)/$(LEVEL)/logs
+	@status=0; $($(LEVEL)_env) CHECK_DB=$(CHECK_DB) CHECK_ITEMS=$(CHECK_ITEMS) \
+	  $(PNR) scripts/check_floorplan.tcl > $(BUILD)/$(LEVEL)/logs/check_floorplan_$(CHECK_ITEMS).log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL|      |floorplan check)' $(BUILD)/$(LEVEL)/logs/check_floorplan_$(CHECK_ITEMS).log; exit $$status
+
+# A copy of a placed partition with one fault (FAULT, FAULT_IN, FAULT_OUT), for tests/check/floorplan_fault.sh
+.PHONY: floorplan-fault-db
+floorplan-fault-db: $(FAULT_IN) tests/check/floorplan_fault.tcl
+	@mkdir -p $(dir $(FAULT_OUT))
+	@$(bgu_bank_env) FAULT=$(FAULT) DB_IN=$(FAULT_IN) DB_OUT=$(FAULT_OUT) $(PNR) tests/check/floorplan_fault.tcl \
+	  > $(FAULT_OUT:.odb=.fault.log) 2>&1 || { tail -n 20 $(FAULT_OUT:.odb=.fault.log); exit 1; }
+	@grep '^fault:' $(FAULT_OUT:.odb=.fault.log)
 
 # Feed points of the top's supplies, for the sign-off's power sources
 $(TOP_DIR)/power_sources.toml: $(TOP_DIR)/2_1_floorplan.odb flow/scripts/power_sources.tcl

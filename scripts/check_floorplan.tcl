@@ -4,8 +4,24 @@ source [file join [file dirname [info script]] .. flow scripts common.tcl]
 
 set failures 0
 set passes 0
+set others 0
 
-proc result {ok text} {
+# Each item belongs to a group, and a run judges one group (CHECK_ITEMS): "layout", the default, holds
+# every item but the utilization, whose two items of the partition are judged by a target of their own
+set check_items layout
+if {[info exists ::env(CHECK_ITEMS)] && $::env(CHECK_ITEMS) ne ""} {
+  set check_items $::env(CHECK_ITEMS)
+}
+if {$check_items ni {layout utilization}} {
+  puts "floorplan check: unknown item group '$check_items'"
+  exit 1
+}
+
+proc result {ok text {group layout}} {
+  if {$group ne $::check_items} {
+    incr ::others
+    return
+  }
   if {$ok} {
     incr ::passes
     puts "PASS  $text"
@@ -17,7 +33,7 @@ proc result {ok text} {
 
 read_libraries
 set database $::env(CHECK_DB)
-puts "floorplan check: $design, $database"
+puts "floorplan check: $design, $database, $check_items items"
 read_db $database
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -83,7 +99,8 @@ foreach net [$block getNets] {
 }
 result [expr {$high_wires == 0}] "no signal wire above $top_signal_layer ($high_wires nets)"
 
-puts "floorplan check: $passes passed, $failures failed"
-if {$failures > 0} {
+puts "floorplan check: $passes passed, $failures failed, $others items of the other group not judged here"
+# A group with no item judged nothing, which is a failure
+if {$failures > 0 || $passes == 0} {
   exit 1
 }

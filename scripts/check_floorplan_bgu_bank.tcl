@@ -5,14 +5,16 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 # Outline
-result [expr {$target_utilization == 0.54}] "utilization target in the settings is 54% ([expr {100 * $target_utilization}]%)"
+result [expr {$target_utilization == 0.54}] "utilization target in the settings is 54% ([expr {100 * $target_utilization}]%)" \
+  utilization
 set outline_file [file join $build_dir reports outline.txt]
 if {[file exists $outline_file]} {
   set stream [open $outline_file]
   array set outline [read $stream]
   close $stream
   set planned [expr {($outline(cell_area) + $outline(macro_area)) / $core_area}]
-  result [expr {abs($planned - 0.54) <= 0.015}] [format "synthesized cells and macros fill %.1f%% of the core (54%%)" [expr {100 * $planned}]]
+  result [expr {abs($planned - 0.54) <= 0.015}] [format "synthesized cells and macros fill %.1f%% of the core (54%%)" [expr {100 * $planned}]] \
+    utilization
 } else {
   result 0 "outline derivation $outline_file is missing"
 }

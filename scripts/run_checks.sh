@@ -92,7 +92,7 @@ done
 passed=()
 failed=()
 echo
-printf '%-24s %-6s %8s\n' check result seconds
+printf '%-34s %-6s %8s\n' check result seconds
 for group in "${groups[@]}"; do
   for target in $group; do
     if [ -f "$log_dir/$target.result" ]; then
@@ -101,7 +101,7 @@ for group in "${groups[@]}"; do
       result=FAIL
       seconds=-
     fi
-    printf '%-24s %-6s %8s\n' "$target" "$result" "$seconds"
+    printf '%-34s %-6s %8s\n' "$target" "$result" "$seconds"
     if [ "$result" = PASS ]; then
       passed+=("$target")
     else

@@ -86,7 +86,7 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "the lockup latch that the layout flow puts where chain 0 passes from the register port's cfg_clk flops to clk flops, open while its clock is low so that the next flop takes the value one edge later"
+reason = "the lockup latch that the layout flow puts where chain 0 passes from clk flops into the register port's cfg_clk flops at its end, clocked by clk and open while clk is low, so that the cfg_clk flop takes the value one edge later"
 
 # Inputs that the top does not read
 [[allow]]

@@ -22,10 +22,16 @@ if make --no-print-directory -f tools/sim.mk bench-run BENCH_TEST=workload BENCH
   echo "account fault: FAIL, the workload run passed with the accounting broken"
   exit 1
 fi
-if ! grep -q "^ERROR.*account: " "$out/poppy/workload.log"; then
-  echo "account fault: FAIL, the workload run failed for another reason:"
-  tail -n 5 "$out/poppy/workload.log"
+# The simulator's log, in the folder that tools/sim.mk gives it under BENCH_DIR
+log=$(ls "$out"/*/workload.log 2> /dev/null | head -n 1)
+if [ -z "$log" ]; then
+  echo "account fault: FAIL, the workload run left no log under $out"
   exit 1
 fi
-grep "^ERROR.*account: " "$out/poppy/workload.log" | head -n 3
+if ! grep -q "^ERROR.*account: " "$log"; then
+  echo "account fault: FAIL, the workload run failed for another reason:"
+  tail -n 5 "$log"
+  exit 1
+fi
+grep "^ERROR.*account: " "$log" | head -n 3
 echo "account fault: PASS, the accounting's check caught the broken count"

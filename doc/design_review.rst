@@ -568,8 +568,9 @@ sign-off's bench, and the assertion ``insert_into_free_entry`` in every run
      - ``workload`` (0.8723).
    * - 46
      - Input whose term types repeat every 16 records turns into one run of
-       each type, such as 144 dihedrals in a row, where four lanes are held
-       near 0.84 terms per cycle.
+       each type, such as 144 dihedrals in a row, where four lanes run at
+       the rate of dihedrals alone, 0.562 terms per cycle
+       (``runs/term-rate-chains.rst``).
      - Minor
      - No change, since the target is set on protein-like input. The
        specification states the dependence on input order.

@@ -125,8 +125,9 @@ The next step's COMPUTE then waits, while terms and the next frame's
 positions are still accepted.
 
 Plan the tile's step time on the rate that the block reaches now, not on
-its target. In release 1.2 the sign-off testbench measures 0.872 terms per
-cycle on the sustained workload against the 0.9 of the specification. The
+its target. Chains of the project's generator run at 0.843 to 0.881 terms
+per cycle (median 0.869, ``runs/term-rate-chains.rst``), and the sign-off
+testbench's workload chain at 0.872, against the 0.9 of the specification. The
 streamer reads each buffer of 256 terms with a stride of 16 records, which
 mixes the term types of chain-ordered input. Input whose types repeat every
 16 records loses that mix and runs slower (Verdigris-BGU interface, section
@@ -368,8 +369,10 @@ These items are open in release 1.2 and are tracked in ``signoff/pending``:
   (``runs/partition-density.rst``). The die follows it, 14% over its locked
   142,743 um\ :sup:`2`. The top's ``levels`` check needs the partition's
   sign-off to pass, so it stays open with it.
-* The sustained term rate is 0.872 terms per cycle against 0.9. The compute
-  core's reservation table limits it (``runs/term-rate.rst``).
+* The sustained term rate is 0.843 to 0.881 terms per cycle on the mix
+  (median 0.869) and 0.872 on the sign-off bench's chain, against 0.9. The
+  compute core's reservation table limits it (``runs/term-rate.rst``,
+  ``runs/term-rate-chains.rst``).
 * Sign-off cannot evaluate the top's aspect goal, and the floorplan check
   holds the die to 1.33 to 1.47 in its place (1.398).
 

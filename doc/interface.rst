@@ -125,7 +125,8 @@ Top-level ports
      - in
      - 1
      -
-     - Register port clock, 250 MHz, asynchronous to ``clk``
+     - Register port clock, 250 MHz, asynchronous to ``clk``. It may stop
+       while no access is open and neither reset is asserted
    * - ``cfg_rst_n``
      - in
      - 1
@@ -555,6 +556,8 @@ acknowledged. The two low address bits are ignored.
 ``ERROR`` fields: bit 0 ``index_range``, bit 1 ``unknown_type``, bit 2
 ``range``.
 
+Bits that no field names read 0.
+
 Parameter writes
 ~~~~~~~~~~~~~~~~
 
@@ -652,7 +655,8 @@ Where requests meet
    * - Two lanes scatter to one atom
      - Both updates are added. The scatter arbiter of the atom's bank takes
        one lane per cycle, a turn-bank update first and round robin among
-       equals. The order is free because the sum does not depend on it.
+       equals. The order is free because the sum does not depend on it. An
+       update that is not granted waits in the scatter port register.
    * - Updates to one atom in consecutive cycles, or in any two cycles
      - The accumulator accepts one update per cycle. An update that follows
        one to the same row in the next cycle is added to the forwarded sum,
@@ -666,7 +670,9 @@ Where requests meet
      - Cannot meet at the top, because atom records are accepted only
        outside COMPUTE and gathers happen only in it. At the partition's
        ports a load and a gather in one cycle give the load, and the gather
-       gets no response.
+       gets no response. A gather whose request enters the bank request port
+       register before a load of its row returns the old position, and one
+       that enters after it the new.
    * - Term input while the streamer reads the store
      - They never meet on one buffer, because the input writes the filling
        buffer and the streamer reads closed ones.
@@ -705,7 +711,8 @@ as ``u_bank0`` to ``u_bank3``, and instance ``b`` holds lane ``b`` and bank
 ``b``. Bank ``b`` holds the atoms whose index has ``index[1:0] = b``, at local
 index ``index[9:2]``. All ports are synchronous to ``clk``. The parameter
 ``MUL_COLUMNS`` sets the lane's multiplier columns: 4 (the default) or 3. Any
-other value stops elaboration with an error.
+other value stops elaboration with an error. A term gathers and scatters
+once for each index field that its type uses, also where indices repeat.
 
 .. list-table::
    :header-rows: 1
@@ -717,7 +724,10 @@ other value stops elaboration with an error.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - Clock, and the spine's synchronized core reset (synchronous)
+     - Clock, and the spine's synchronized core reset (synchronous).
+       Registered once more inside, so the partition's state resets at the
+       second edge that samples it low (the first with ``test_mode`` at 1);
+       ``mon_ready`` falls at the first
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -741,11 +751,15 @@ other value stops elaboration with an error.
    * - ``ctl_drain_start``
      - in
      - 1
-     - One-cycle pulse that starts the bank's drain
+     - One-cycle pulse that starts the bank's drain. At least two cycles
+       after the last ``bank_sct_valid``; no update arrives during the drain
+       or before ``mon_ready``
    * - ``ctl_mon_clear``
      - in
      - 1
-     - One-cycle pulse that resets the latency monitors
+     - One-cycle pulse. The monitors are reset at the edge after the one
+       that samples it, and a gather whose operand is registered at that edge
+       counts after the reset
    * - ``lane_term_valid``, ``lane_term_ready``
      - in, out
      - 1

@@ -427,14 +427,20 @@ block:
      - 0.872 (5,561 terms in 6,376 cycles, seeds 1 to 3)
      - ``runs/partition-density.rst``
 
-The block misses the 0.9 target by 0.028 terms per cycle, and the miss is an
-open item of sign-off. The records make three causes unlikely. The
-multiplier columns are not the limit on the whole mix, because the first
-core ran as fast with 4 columns as with 6. In a run of dihedrals, though,
-four columns allow a lane one term in 4.75 cycles (19 column passes, 0.21
-terms per cycle), so
-a stretch of dihedrals that every lane meets at once caps the block near
-0.84, and the rebuilt core cannot use more than four columns. The
+The ``workload`` run is one chain. On the mix, 26 chains of the project's
+generator built as Workload below describes give 0.843 to 0.881 terms per
+cycle, median 0.869, and 15 of them are below the ``workload`` chain's
+0.872 (``scripts/term_rate_chains.py``, ``runs/term-rate-chains.rst``). The
+block misses the 0.9 target by 0.019 to 0.057 terms per cycle on the mix,
+and the miss is an open item of sign-off. The records make three causes
+unlikely. The multiplier columns are not the limit on the whole mix,
+because the first core ran as fast with 4 columns as with 6. In a run of
+dihedrals four columns bound a lane at one term in 4.75 cycles (19 column
+passes, 0.21 terms per cycle), which bounds the block at 0.84, and the
+rebuilt core cannot use more than four columns; the core's schedule holds
+a lane below that bound, at one dihedral in about 7.1 cycles, so a step of
+dihedrals alone runs at 0.562 terms per cycle
+(``runs/term-rate-chains.rst``). The
 crossbar's turn order is not the limit, because every turn-bank gather was
 granted in its first cycle at commit a659fba. The compute core alone is not
 the limit, because its schedule allows 1.08 terms per cycle on four lanes.
@@ -463,8 +469,10 @@ cut both, which takes 226 flops out of each partition, for the 46% outline
 
 The stride helps input in which runs of one type are shorter than the
 buffer. An input whose types repeat every 16 records, such as 9 dihedrals
-and 7 angles in turn, is read as one long run of each type, and during the
-run of dihedrals the block is held near 0.84 terms per cycle.
+and 7 angles in turn, is read as one long run of each type. During the run
+of dihedrals the block runs at the rate of dihedrals alone, 0.562 terms per
+cycle, and such input gives 0.709 to 0.716 as a whole
+(``runs/term-rate-chains.rst``).
 
 .. note::
 

@@ -93,3 +93,4 @@ top-46-power,2026-12-23,bd5fe66,bgu,signoff,,,,,,163211.9,,"--only power,ir,leve
 release-0d77291,2026-12-23,0d77291,bgu_bank,signoff,3.4,,5.8,,0,30874.8,63712,"make signoff in a fresh clone on a copy of the fresh-clone build of bd5fe66, 68 min at 8 threads; SIGNOFF OPEN: 27 passed, open goals; IR 0.82%, 77.5 mW, mutants 90% and 95%"
 release-0d77291,2026-12-23,0d77291,bgu,signoff,128.0,,7.5,,0,163211.9,6771,"same run; SIGNOFF OPEN: 28 passed, open levels, goals; IR 1.32%, 335.9 mW, mutants 86.7% and 95%; flat insertion 555.7 ps, skew 55.9 ps, setup +6.3 ps, hold +6.1 ps fast, 0 inputs under budget; project checks 9 passed, 1 open"
 ci-0d77291,2026-12-23,0d77291,bgu_bank,3_1_gplace,,,,,,,,".ci/run in a fresh clone with an empty HOME, 8 threads: 7 passed, 1 open (check-gplace-bgu_bank, listed), 866 s"
+term-rate-chains,2026-12-24,55e9bf5,bgu,bench,,,,,,,,"scripts/term_rate_chains.py at 6a2f529, four-state bench workload run: 26 chains of the generator 0.8431 to 0.8810 terms per cycle, median 0.8690, 15 below 0.8722; dihedrals alone 0.5622 to 0.5628 (8 chains); 9 dihedrals and 7 angles in turn 0.7092 to 0.7163 (8 chains)"

@@ -21,8 +21,9 @@ set_case_analysis 0 [get_ports test_mode]
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-# The kit has only a typical view of its memories, so they get 10% instead of 5%.
-set macros [get_lib_cells */fakeram_256x64]
+# The kit has only a typical view of its memories, so they get 10% instead of 5%: the spine's memory, and the
+# partitions' memories where both levels are timed flat.
+set macros [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_delay $macros
 

@@ -4,20 +4,20 @@ bgu,bench_gather_latency_bank1,5
 bgu,bench_gather_latency_bank2,5
 bgu,bench_gather_latency_bank3,5
 bgu,bench_terms_per_cycle,0.8722
-bgu,cell_area_um2,2345.15
+bgu,cell_area_um2,2303.06
 bgu,core_area_um2,163212
 bgu,die_area_um2,163212
 bgu,excepted_endpoints,770
 bgu,exceptions,11
 bgu,gather_latency_spread,0
-bgu,hold_slack_ns,0.007451
+bgu,hold_slack_ns,0.007701
 bgu,max_delays_ns,0.9375
 bgu,period_ns,0.9375
-bgu,power_mw,335.935
-bgu,setup_slack_ns,0.127977
-bgu,synth_cells,6771
+bgu,power_mw,336.403
+bgu,setup_slack_ns,0.115589
+bgu,synth_cells,6949
 bgu,timed_endpoints,11072
-bgu,wire_length_um,674175
+bgu,wire_length_um,672155
 bgu_bank,bench_gather_latency_bank0,5
 bgu_bank,bench_gather_latency_bank1,5
 bgu_bank,bench_gather_latency_bank2,5

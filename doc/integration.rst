@@ -8,12 +8,15 @@ one hardened bank partition (``bgu_bank``), two on either side. Its term,
 atom and force ports lie on the south edge below the spine, and the clocks,
 resets, register port and test ports at the southwest corner.
 
-The block is not signed off. Release 1.2 (tag ``v1.2``) is the build whose
-``make signoff`` ran in a fresh clone of 0d77291, and the figures below come
-from that run unless another run is named. Every timing, electrical, clock,
-routing, DRC, LVS and IR check of both levels passes there, and so does
-flat timing across both levels. What is still open is listed under Open
-items. Release 1.1 (tag ``v1.1``, ff17e8a) had the partition at 42%
+The block is not signed off. Release 1.3 (tag ``v1.3``) is the build whose
+sign-off and project checks ``runs/release-1-3.rst`` gives, and the figures
+below come from those runs unless another run is named. Every timing,
+electrical, clock, routing, DRC, LVS and IR check of both levels passes
+there, and so does flat timing across both levels. What is still open is
+listed under Open items. Release 1.3 keeps the partition's layout of
+release 1.2 (tag ``v1.2``) and lays the top out again with its force output
+mended (Verdigris-BGU interface, section Resets). Release 1.1 (tag
+``v1.1``, ff17e8a) had the partition at 42%
 utilization and a die of 358.128 x 501.66 um. Release 1.0 (tag ``v1.0``,
 commit 393f497) was the closure build of
 the second RTL freeze (``runs/closure-build.rst``).
@@ -30,7 +33,7 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - Release 1.2
+     - Release 1.3
    * - Outline
      - 341.712 x 477.63 um (1.40:1)
    * - Partitions
@@ -67,10 +70,10 @@ Clocks
 
 Both clocks enter at the southwest corner. The ``clk`` tree runs along the
 south strip and up the spine, and each partition carries its own tree from
-its clock pin. In release 1.2 the flat analysis at the slow corner puts
-the insertion delay at 555.7 ps against a limit of 595 ps and the spread
-across both levels at 55.9 ps against 100 ps, with the port registers of
-the four partitions within 0.9 ps of each other. The stream ports are timed from the
+its clock pin. In release 1.3 the flat analysis at the slow corner puts
+the insertion delay at 547.3 ps against a limit of 595 ps and the spread
+across both levels at 60.1 ps against 100 ps, with the port registers of
+the four partitions within 1.9 ps of each other. The stream ports are timed from the
 mean clock arrival at the block's port registers, so balance the tile's
 ``clk`` tree to the clock tree delay that the block's Liberty view gives at
 its ``clk`` pin.
@@ -154,7 +157,7 @@ Scan
      - Value
    * - Chains
      - 8, ``scan_in[n]`` to ``scan_out[n]``
-   * - Chain length in release 1.2
+   * - Chain length in release 1.3
      - Each a partition chain of 8,512 flops and 182 or 183 spine flops
        (the release build's scan log)
    * - Shift
@@ -203,19 +206,19 @@ testbench's ``workload`` run.
    :header-rows: 1
 
    * - Level
-     - Power in release 1.2
+     - Power in release 1.3
      - Run
    * - ``bgu_bank``, each
      - 77.5 mW
-     - Partition sign-off of the release 1.2 run
+     - Partition sign-off of release 1.3
    * - ``bgu``, the whole block with its four partitions
-     - 335.9 mW
-     - Top sign-off of the release 1.2 run
+     - 336.4 mW
+     - Top sign-off of release 1.3
 
 .. list-table::
    :header-rows: 1
 
-   * - Static IR drop in release 1.2
+   * - Static IR drop in release 1.3
      - Limit
      - Result
    * - Partition
@@ -288,7 +291,7 @@ the chip you need the top's GDS, LEF and Liberty views. The kit ships no
 layout for its memories, so the 23 memory instances are empty cells in the
 GDS, and you merge their layout with the chip's. The partition's views
 serve a flat analysis of the block or a reuse of the partition. In release
-1.2 they come from a partition whose routing, DRC, LVS, timing and IR drop
+1.3 they come from a partition whose routing, DRC, LVS, timing and IR drop
 pass sign-off, on an outline larger than the locked one.
 
 Partition budgets and pin order
@@ -335,19 +338,19 @@ analysis checks the hops in both directions between the orientations:
    :header-rows: 1
 
    * - Hop, functional mode, slow corner
-     - Slack in release 1.2 (ps)
+     - Slack in release 1.3 (ps)
    * - Request, ``u_bank0`` (MY) lane to ``u_bank3`` (R0) bank
-     - +197.5
+     - +195.5
    * - Request, ``u_bank3`` (R0) lane to ``u_bank0`` (MY) bank
-     - +204.3
+     - +291.4
    * - Scatter, ``u_bank0`` to ``u_bank3``
-     - +215.2
+     - +244.5
    * - Response, ``u_bank3`` bank to ``u_bank0`` lane
-     - +168.8
+     - +133.4
    * - Request grant
-     - +188.1
+     - +190.3
    * - Scatter grant
-     - +204.9
+     - +201.3
 
 ``bgu_bank.pins.csv`` lists every partition pin with its layer and its
 height on the spine-facing edge, in order along the edge. MY mirrors the
@@ -355,13 +358,13 @@ partition about its vertical axis, so the heights and the order are the
 same in both orientations, and the spine's buses follow that order. The
 clock pin sits at the middle of the edge with the crossbar buses on either
 side of it, then the term, load and drain buses, and the static and test
-pins outermost. In release 1.2 the 1,008 pins span 85.3 to 147.8 um of the
+pins outermost. In release 1.3 the 1,008 pins span 85.3 to 147.8 um of the
 edge, with the clock at 113.868 um (the partition floorplan's log).
 
 Open items
 ----------
 
-These items are open in release 1.2 and are tracked in ``signoff/pending``:
+These items are open in release 1.3 and are tracked in ``signoff/pending``:
 
 * The partition's outline, 135.648 x 227.61 um (30,875 um\ :sup:`2`), is 17%
   over its locked 26,438 um\ :sup:`2`, because its wires route clean on M2 to

@@ -1043,9 +1043,10 @@ rebuilt from its clock tree stage on that placement) they are 576.5 ps and
 registers lie within 4.4 ps (``runs/memory-clock.rst``). In release 1.1,
 with the same partition and the top built after the stride read order, they
 are 576.1 ps and 71.6 ps, with the port registers within 1.3 ps (the
-``make signoff`` run of ff17e8a). In release 1.2, with the partition at 46% and the
-die at 341.712 x 477.63 um, they are 555.7 ps and 55.9 ps, with the port
-registers within 0.9 ps (the release 1.2 ``make signoff`` run).
+``make signoff`` run of ff17e8a). In release 1.3, with the partition at 46% and the
+die at 341.712 x 477.63 um, they are 547.3 ps and 60.1 ps, with the port
+registers within 1.9 ps (the project checks of release 1.3,
+``runs/release-1-3.rst``).
 
 Power and IR drop
 -----------------

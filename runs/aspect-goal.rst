@@ -135,3 +135,21 @@ The command is still 1.6d and the result is unchanged. The whole sign-off
 of the release 1.2 top (the 46% partition, die 341.712 x 477.630 um) meets
 the same error in its ``goals`` check; the ``tool:`` row stays, with the
 project's floorplan check standing in (ratio 1.398 on that layout).
+
+Retried in the session of 2026-12-24 (ninth)
+--------------------------------------------
+
+The issue's newest note asks again for every ``tool:`` row to be tried. The
+whole sign-off of the release 1.3 top (sign-off 1.6d, ``make signoff-bgu``
+with ``--record``, the die still 341.712 x 477.630 um) ends its ``goals``
+check with the same error:
+
+.. code-block:: text
+
+   OPEN  goals        5 of 8 items passed, 0 s
+           error aspect_ratio: this run measured no figure height_um; it has all_levels_cells, ...
+             core_height_um, core_width_um, ... die_height_um, die_width_um, ...
+
+The command is still 1.6d and the result is unchanged, so the ``tool:`` row
+stays, with the project's floorplan check standing in (ratio 1.398, ``make
+check-floorplan-bgu`` on the release 1.3 layout).

@@ -136,6 +136,12 @@ looked into in this session. The top's survivors were ``bgu_rr_arbiter.sv:42``,
 ``bgu_narrow.sv:31``, ``bgu_lane_tags.sv:92``, ``bgu_lane_gather.sv:199``
 and ``bgu_function_unit.sv:236``, each listed above.
 
+In release 1.3 (the force output mended at 3cae323 and the testbench's new
+functional reset pulses, sign-off runs at a92fb6e), the draws caught the
+same shares, 90% and 95% of the partition's mutants and 86.7% and 95% of
+the top's, with the same survivors at both levels, among them
+``bgu_compute_pkg.sv:151``, still a listed miss.
+
 Not run
 -------
 

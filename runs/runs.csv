@@ -94,3 +94,8 @@ release-0d77291,2026-12-23,0d77291,bgu_bank,signoff,3.4,,5.8,,0,30874.8,63712,"m
 release-0d77291,2026-12-23,0d77291,bgu,signoff,128.0,,7.5,,0,163211.9,6771,"same run; SIGNOFF OPEN: 28 passed, open levels, goals; IR 1.32%, 335.9 mW, mutants 86.7% and 95%; flat insertion 555.7 ps, skew 55.9 ps, setup +6.3 ps, hold +6.1 ps fast, 0 inputs under budget; project checks 9 passed, 1 open"
 ci-0d77291,2026-12-23,0d77291,bgu_bank,3_1_gplace,,,,,,,,".ci/run in a fresh clone with an empty HOME, 8 threads: 7 passed, 1 open (check-gplace-bgu_bank, listed), 866 s"
 term-rate-chains,2026-12-24,55e9bf5,bgu,bench,,,,,,,,"scripts/term_rate_chains.py at 6a2f529, four-state bench workload run: 26 chains of the generator 0.8431 to 0.8810 terms per cycle, median 0.8690, 15 below 0.8722; dihedrals alone 0.5622 to 0.5628 (8 chains); 9 dihedrals and 7 angles in turn 0.7092 to 0.7163 (8 chains)"
+release13-layout,2026-12-24,a92fb6e,bgu,6_final,105.3,0.0,10.3,,,163211.9,18223,"make views from an empty folder, 8 threads; partition netlist unchanged by issue 22, so its layout is release 1.2's; top laid out again with the force output mended and the memories derated by 10%"
+release13-record,2026-12-24,a92fb6e,bgu_bank,signoff,3.4,,5.8,,0,30874.8,63712,"sign-off with --record on the release 1.3 build; SIGNOFF OPEN: 27 passed, open goals; figures as recorded for release 1.2"
+release13-record,2026-12-24,a92fb6e,bgu,signoff,115.6,,7.7,,0,163211.9,6949,"sign-off with --record (synthesized cells 6,771 to 6,949); SIGNOFF OPEN: 28 passed, open levels, goals; IR 1.32%, 336.4 mW, mutants 86.7% and 95%; aspect goal: same tool error"
+release13-checks,2026-12-24,a92fb6e,bgu,flat,6.3,0.0,6.1,,,,,"project checks of make signoff on the release 1.3 build: 9 passed, 1 open (check-utilization-bgu_bank); flat insertion 547.3 ps, skew 60.1 ps, port registers within 1.9 ps, 0 inputs under budget; floorplan fault copies all caught"
+ci-a92fb6e,2026-12-24,a92fb6e,bgu_bank,3_1_gplace,,,,,,,,".ci/run in a fresh clone with an empty HOME, 8 threads, beside the layout and other runs: 9 passed, 1 open (check-gplace-utilization-bgu_bank, listed), 1643 s"

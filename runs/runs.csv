@@ -99,3 +99,4 @@ release13-record,2026-12-24,a92fb6e,bgu_bank,signoff,3.4,,5.8,,0,30874.8,63712,"
 release13-record,2026-12-24,a92fb6e,bgu,signoff,115.6,,7.7,,0,163211.9,6949,"sign-off with --record (synthesized cells 6,771 to 6,949); SIGNOFF OPEN: 28 passed, open levels, goals; IR 1.32%, 336.4 mW, mutants 86.7% and 95%; aspect goal: same tool error"
 release13-checks,2026-12-24,a92fb6e,bgu,flat,6.3,0.0,6.1,,,,,"project checks of make signoff on the release 1.3 build: 9 passed, 1 open (check-utilization-bgu_bank); flat insertion 547.3 ps, skew 60.1 ps, port registers within 1.9 ps, 0 inputs under budget; floorplan fault copies all caught"
 ci-a92fb6e,2026-12-24,a92fb6e,bgu_bank,3_1_gplace,,,,,,,,".ci/run in a fresh clone with an empty HOME, 8 threads, beside the layout and other runs: 9 passed, 1 open (check-gplace-utilization-bgu_bank, listed), 1643 s"
+release13,2026-12-24,7ab8dbb,bgu,signoff,115.6,,7.7,,0,163211.9,6949,"make signoff in a fresh clone on a copy of the a92fb6e build, 131 min at 8 threads; bgu_bank SIGNOFF OPEN 27 passed (open goals), bgu SIGNOFF OPEN 28 passed (open levels, goals), record passed at both levels; project checks 11 passed, 1 open"

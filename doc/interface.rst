@@ -725,9 +725,10 @@ once for each index field that its type uses, also where indices repeat.
      - in
      - 1
      - Clock, and the spine's synchronized core reset (synchronous).
-       Registered once more inside, so the partition's state resets at the
-       second edge that samples it low (the first with ``test_mode`` at 1);
-       ``mon_ready`` falls at the first
+       Registered once more inside, so the partition's state is reset from
+       the edge after the first that samples it low (from that edge with
+       ``test_mode`` at 1), for a pulse of one cycle too; ``mon_ready``
+       falls at the first
    * - ``scan_en``, ``test_mode``
      - in
      - 1

@@ -36,6 +36,7 @@ Mix
 
 26 chains: 0.8431 to 0.8810 terms per cycle, median 0.8690, mean 0.8685.
 15 of the 26 are below the ``workload`` chain's 0.8722.
+Each row gives the chain's line as the script printed it in this run.
 
 .. list-table::
    :header-rows: 1
@@ -45,82 +46,82 @@ Mix
      - Terms per cycle
    * - 1
      - 5,510
-     - terms
+     - 0.8674
    * - 2
      - 5,495
-     - terms
+     - 0.8431
    * - 3
      - 5,527
-     - terms
+     - 0.8696
    * - 4
      - 5,479
-     - terms
+     - 0.8661
    * - 5
      - 5,560
-     - terms
+     - 0.8756
    * - 6
      - 5,533
-     - terms
+     - 0.8556
    * - 7
      - 5,533
-     - terms
+     - 0.8785
    * - 8
      - 5,524
-     - terms
+     - 0.8736
    * - 9
      - 5,534
-     - terms
+     - 0.8748
    * - 10
      - 5,529
-     - terms
+     - 0.8531
    * - 11
      - 5,522
-     - terms
+     - 0.8740
    * - 12
      - 5,525
-     - terms
+     - 0.8607
    * - 13
      - 5,563
-     - terms
+     - 0.8798
    * - 14
      - 5,527
-     - terms
+     - 0.8616
    * - 15
      - 5,535
-     - terms
+     - 0.8728
    * - 16
      - 5,588
-     - terms
+     - 0.8788
    * - 17
      - 5,551
-     - terms
+     - 0.8628
    * - 18
      - 5,491
-     - terms
+     - 0.8619
    * - 19
      - 5,510
-     - terms
+     - 0.8683
    * - 20
      - 5,545
-     - terms
+     - 0.8684
    * - 21
      - 5,542
-     - terms
+     - 0.8673
    * - 22
      - 5,524
-     - terms
+     - 0.8810
    * - 23
      - 5,552
-     - terms
+     - 0.8697
    * - 24
      - 5,527
-     - terms
+     - 0.8677
    * - 25
      - 5,549
-     - terms
+     - 0.8758
    * - 26
      - 5,564
-     - terms
+     - 0.8724
 
 Dihedrals
 ---------
